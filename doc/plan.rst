@@ -1,0 +1,428 @@
+ABRAXAS-AQ block specification
+==============================
+
+ABRAXAS-AQ grades each 16x16 luma block of a stripe for texture masking, so
+that film grain on flat areas does not draw a high QP from rate control. Luma
+enters on the west edge at four 16-bit samples a core cycle. The block takes
+second differences at full and half resolution, multiplies them into eight
+block sums and sixteen 4x4 sub-block energies, ranks the energies, and emits
+one 32-bit result per block on the east edge a fixed number of core cycles
+after the beat that completes the block's window.
+
+It is one flat ASAP7 block, ``abraxas_aq``, closed at 1.125 GHz with nine
+SRAM macros. The pipeline has four lanes. A two-lane build is not provided,
+because a column of three row-buffer macros does not fit its outline (see
+Floorplan).
+
+Every rounding below is fixed, and the reference model in ``model/`` is
+bit-exact with this document. The port, register and reset behaviour is in
+the interface guide (``doc/interface.rst``).
+
+Stream
+------
+
+A stripe is 1,024 samples wide and any number of rows high. A beat carries
+four horizontally adjacent 16-bit unsigned samples, the leftmost in
+``in_data[15:0]``. A row is 256 beats. ``in_sos`` is asserted with the first
+beat of a stripe. Beats may be separated by gaps of any length, and the block
+never pushes back.
+
+Beats are counted from the beat that carries ``in_sos``. Beat ``k`` of row
+``n`` carries samples ``x[n][4k]`` to ``x[n][4k+3]``. Beats that arrive after a
+reset and before the first ``in_sos`` are discarded. An ``in_sos`` that
+arrives at a beat other than beat 0 of a row sets the framing error flag, and
+that beat starts a new stripe at row 0, beat 0 all the same. Blocks of the old
+stripe whose completing beat had already arrived are still delivered.
+
+Block ``(b, c)`` covers rows ``16b`` to ``16b+15`` and samples ``16c`` to
+``16c+15``, for ``c`` from 0 to 63. Its completing beat is beat ``4c+3`` of row
+``16b+15``. A stripe whose height is not a multiple of 16 gets no results for
+its last partial block row.
+
+Edge replication
+~~~~~~~~~~~~~~~~
+
+Outside the stripe at the top and left, samples repeat the edge:
+``x[n][j] = x[max(n,0)][max(j,0)]``. Only rows and columns -3 to -1 are ever
+needed. No sample below the last row or right of column 1023 is needed.
+
+Half-resolution scale
+---------------------
+
+The decimator forms the half-resolution scale by a 2x2 average, rounded half
+up::
+
+    y[R][J] = (x[2R][2J] + x[2R][2J+1] + x[2R+1][2J] + x[2R+1][2J+1] + 2) >> 2
+
+for ``R >= 0`` and ``J`` from 0 to 511. Half-resolution row ``R`` is complete
+when full-resolution row ``2R+1`` has arrived. Outside the stripe,
+``y[R][J] = y[max(R,0)][max(J,0)]``, which repeats the decimated edge and not a
+decimation of repeated samples.
+
+Directional responses
+---------------------
+
+At each scale ``f`` (``x`` or ``y``) the filters take second differences in
+four directions::
+
+    H(r,j) = 2 f[r][j] - f[r][j-1]   - f[r][j+1]
+    V(r,j) = 2 f[r][j] - f[r-1][j]   - f[r+1][j]
+    D(r,j) = 2 f[r][j] - f[r-1][j-1] - f[r+1][j+1]
+    A(r,j) = 2 f[r][j] - f[r-1][j+1] - f[r+1][j-1]
+
+A response is an 18-bit signed value. The operand stage rounds it half up by
+a fixed shift of 4 and saturates it to 10 bits signed::
+
+    q(d) = min(max((d + 8) >>> 4, -512), 511)
+
+where ``>>>`` is an arithmetic shift (floor division by 16). Full-resolution
+operands are written ``qH, qV, qD, qA`` at ``(r, j)``, and half-resolution
+operands ``pH, pV, pD, pA`` at ``(R, J)``.
+
+Statistics window
+-----------------
+
+The window of block ``(b, c)`` holds the responses centred on rows ``16b-2``
+to ``16b+13`` and columns ``16c-2`` to ``16c+13``, two samples up and left of
+the coded block. With this offset every term of the window is known at the
+block's completing beat, also at the bottom and right edges of a stripe. The
+last two rows and columns of the stripe enter only as neighbours.
+
+The hardware follows the window exactly. While row ``n`` arrives, beat ``k``
+computes the responses of row ``r = n-2`` at columns ``4k-2`` to ``4k+1``, one
+column a lane. Row ``n`` of the stream therefore feeds the window of block
+row ``floor(n/16)``, and beat ``k`` the window of block column ``floor(k/4)``.
+
+Products
+--------
+
+At each window position ``(r, j)`` six kinds of product are formed.
+
+Cross-scale products pair each full-resolution operand with the half-resolution
+operand of the same direction. They are formed only on odd centre rows, with
+weight two::
+
+    C_d(r,j) = 2 qd(r,j) pd((r-1)/2, floor(j/2))   for odd r, d in H, V, D, A
+    C_d(r,j) = 0                                   for even r
+
+On odd rows the half-resolution row ``(r-1)/2`` is the aligned one, and it is
+the newest row whose lower neighbour is complete when row ``r+2`` arrives.
+On even rows the only half-resolution row with that property is one row above
+the aligned one. Pairing with it would cancel the vertical cross-scale sum of
+a regular horizontal texture (rows 0, 0, L, L repeating give products of
+alternating sign), so even rows are left out and odd rows count twice. Every
+half-resolution row is still used once, and no memory or port is added.
+
+Autocorrelation products use the full-resolution horizontal and vertical
+operands at lags 0 and 1::
+
+    H0(r,j) = qH(r,j) * qH(r,j)
+    H1(r,j) = qH(r,j) * qH(r,j+1)
+    V0(r,j) = qV(r,j) * qV(r,j)
+    V1(r,j) = qV(r,j) * qV(r+1,j)
+
+For ``r = 16b+13`` the lag-1 vertical term uses row ``16b+14``, and for
+``j = 16c+13`` the lag-1 horizontal term uses column ``16c+14``. Both are known
+at the completing beat.
+
+Block sums
+----------
+
+The eight block sums of block ``(b, c)`` are the sums of the products over its
+256 window positions, in this order:
+
+===== ============ ==============================
+Index Name         Sum of
+===== ============ ==============================
+0     ``CH``       ``C_H``
+1     ``CV``       ``C_V``
+2     ``CD``       ``C_D``
+3     ``CA``       ``C_A``
+4     ``AH0``      ``H0``
+5     ``AH1``      ``H1``
+6     ``AV0``      ``V0``
+7     ``AV1``      ``V1``
+===== ============ ==============================
+
+Each sum is a 32-bit signed register whose every addition saturates to
+``[-2^31, 2^31-1]``. With operands of at most 512 in magnitude, a product is
+at most ``2^18``, so no sum can exceed ``2^26`` in magnitude (a cross-scale
+sum has 128 products of weight two). The saturation therefore cannot be
+reached from the ports, and coverage excludes the saturating arms with that
+bound as the reason.
+
+Sub-block energies
+------------------
+
+Block ``(b, c)`` contains sixteen 4x4 sub-blocks ``(i, l)``, for ``i`` and
+``l`` from 0 to 3, each covering window rows ``16b-2+4i`` to ``16b+1+4i`` and
+columns ``16c-2+4l`` to ``16c+1+4l``. The energy of a sub-block is the sum of
+its lag-0 products::
+
+    E(i,l) = sum of H0(r,j) + V0(r,j) over its 16 positions
+
+An energy is at most ``2^23`` and is held in 24 bits. A sub-block column is
+exactly the four columns of one beat.
+
+Logarithm
+---------
+
+Energies and the decision's inputs are compared in a piecewise-linear log2
+domain with a 5-bit exponent and a 7-bit mantissa. For an unsigned ``v``::
+
+    log2code(0) = 0
+    e = floor(log2(v))                       (0 to 30)
+    m = (v >> (e-7)) & 127     if e >= 7
+    m = (v << (7-e)) & 127     if e < 7
+    log2code(v) = 128 e + m                   (12 bits)
+
+The mantissa is truncated. ``log2code(1)`` is also 0.
+
+Rank
+----
+
+The rank unit orders the sixteen sub-block codes ``L(i,l) = log2code(E(i,l))``
+of a block and takes the fourth-lowest (index 3 in ascending order, ties
+counted separately) as the grain floor ``F``.
+
+It uses compare-exchange networks after Batcher (A Taxonomy of Parallel
+Sorting, section 2.1, with the odd-even merge of section 2.1.1). Each
+sub-block row's four codes are sorted by a four-input odd-even merge sort as
+they complete, and merged with the sorted codes of the block's earlier rows.
+The sorted list of a block's rows so far is kept in SE, sixteen 16-bit fields
+in ascending order with the unused fields at ``0xFFFF``, so after the
+completing beat only the last row's sort and the final merge remain.
+
+Decision
+--------
+
+From the block sums the decision unit forms three codes::
+
+    Cmax = max(CH, CV, CD, CA, 0)
+    E0   = AH0 + AV0                    (saturating, at most 2^31-1)
+    A1   = max(AH1, 0) + max(AV1, 0)    (saturating)
+    K    = clamp(log2code(Cmax) - log2code(E0) + 2048, 0, 4095)
+    Q    = clamp(log2code(A1)   - log2code(E0) + 2048, 0, 4095)
+
+``K`` is the coherence and ``Q`` the autocorrelation, both as log2 ratios with
+128 codes an octave and an offset of 2048 for a ratio of one. The class
+follows from ``F``, ``K`` and ``Q`` and the active thresholds, tested in this
+order:
+
+===== ======= =============================================
+Class Name    Condition
+===== ======= =============================================
+0     flat    ``F < FLOOR_LO``
+1     grain   ``K < COH_TH`` and ``Q < ACORR_TH``
+2     texture ``F < FLOOR_HI``
+3     busy    otherwise
+===== ======= =============================================
+
+The QP offset is the class's base value, and for texture and busy blocks it
+rises with the floor::
+
+    offset = QP_BASE[class]                                            class 0, 1
+    offset = clamp(QP_BASE[class] + (((F - FLOOR_LO) * STRENGTH) >> 9), -32, 31)   class 2, 3
+
+``F - FLOOR_LO`` is not negative in classes 2 and 3, and the shift truncates.
+
+Result
+------
+
+=========== ======= =============================================
+Bits        Field   Meaning
+=========== ======= =============================================
+[31:26]     offset  signed QP offset, two's complement
+[25:24]     class   0 flat, 1 grain, 2 texture, 3 busy
+[23:12]     floor   ``F``
+[11:0]      coh     ``K``
+=========== ======= =============================================
+
+Results leave in the order of their completing beats. ``out_valid`` is high
+for exactly one cycle per result, and ``out_result`` holds the last result
+(0 after a reset) while ``out_valid`` is low.
+
+Thresholds
+----------
+
+Software writes a working set of thresholds and commits it (see the interface
+guide). The core holds two copies: a waiting set, which a commit fills, and
+an active set, which the decision unit reads. A stripe is graded with the set
+that was waiting when its ``in_sos`` was taken. The copy from waiting to active
+happens when the stripe's start mark, which travels down the valid pipeline
+with the ``in_sos`` beat, reaches the decision unit, so the last blocks of the
+previous stripe, decided after the new ``in_sos``, keep the old set. While a
+start mark is in flight the core does not fill the waiting set.
+
+============ ===== ======= ===============================================
+Name         Bits  Default Meaning
+============ ===== ======= ===============================================
+``COH_TH``   12    0x780   coherence below which energy may be grain
+``ACORR_TH`` 12    0x700   autocorrelation below which energy may be grain
+``FLOOR_LO`` 12    0x500   floor below which a block is flat
+``FLOOR_HI`` 12    0x900   floor from which a block is busy
+``QP_BASE``  4x6   -3, -1, +1, +3   base offsets of classes 0 to 3
+``STRENGTH`` 6     8       slope of the offset with the floor
+============ ===== ======= ===============================================
+
+Latency and throughput
+----------------------
+
+The block accepts one beat every core cycle, four samples a cycle or
+4.5 Gsample/s at 1.125 GHz. The latency is counted from the cycle in which
+``in_valid`` carries a block's completing beat to the cycle in which
+``out_valid`` carries its result. It is a constant 20 core cycles, whatever
+the gaps in the stream, and must never exceed 24. Stages after capture are
+driven by time with valid bits, so a gap delays the completing beat but not
+the result after it.
+
+============================================ ======
+Stage                                        Cycles
+============================================ ======
+capture (free-running)                       2
+SRAM read, window registers                  2
+decimation, filters, operand rounding        3
+multiplies                                   2
+lane sums, block-sum add and saturate        3
+log2                                         2
+sort of the last row, final merge            3
+decision, output register                    3
+total                                        20
+============================================ ======
+
+Memories and schedule
+---------------------
+
+Each macro is single-ported and takes one access a cycle, and one word is
+one beat. Every access to a macro is made at one fixed pipeline stage for
+that macro, at most once per beat. Because two beats never occupy the same
+stage in the same cycle, no macro ever sees two accesses in one cycle, for
+back-to-back beats, gaps of any length, row and stripe boundaries and an
+``in_sos`` in mid-row alike. Read data is used only in the cycle after the
+read, and is registered there when it is needed later.
+
+=========== ================ ===== =========================================
+Instance    Macro            Count Contents
+=========== ================ ===== =========================================
+row buffer  fakeram_256x64   4     one full-resolution row each
+half buffer fakeram_256x64   2     two half-resolution rows each, by parity
+PE          fakeram7_128x64  1     partial sub-block energies, two a word
+BS          fakeram7_64x256  1     eight block sums of each block column
+SE          fakeram7_64x256  1     sorted sub-block codes of each block column
+=========== ================ ===== =========================================
+
+Row buffers
+~~~~~~~~~~~
+
+Row ``n`` is written into row buffer ``n mod 4`` at word ``k``. While it
+arrives, the other three buffers are read at word ``k`` for rows ``n-3``,
+``n-2`` and ``n-1``. So every row buffer sees exactly one access a beat.
+
+========================= =============== =============== ===============
+Beat of row ``n``         buffer n mod 4  other three     replication
+========================= =============== =============== ===============
+any beat ``k``            write word k    read word k     rows below 0
+                                                          take row 0
+========================= =============== =============== ===============
+
+Half buffers
+~~~~~~~~~~~~
+
+Half row ``R`` is kept in half buffer ``R mod 2`` at words ``128 (floor(R/2)
+mod 2) + w``, four samples a word. Cross-scale products are formed only on odd
+rows ``n`` of the stream, and these are the rows in which half row
+``R+1 = (n-1)/2`` is formed. On such a row, beat ``k`` forms ``y[R+1][2k]`` and
+``y[R+1][2k+1]``, and the half responses of row ``R = (n-3)/2`` at columns
+``2k-1`` and ``2k`` need half rows ``R-1`` and ``R`` from the buffers.
+
+======================= ===================== =====================
+Beat of odd row ``n``   buffer of ``R+1``     other buffer
+======================= ===================== =====================
+even ``k = 2w``         read word w of R-1    read word w of R
+odd ``k = 2w+1``        write word w of R+1   idle
+======================= ===================== =====================
+
+Row ``R-1`` and row ``R+1`` share a buffer but are reached on different beats.
+On even rows the half buffers are idle.
+
+Accumulator memories
+~~~~~~~~~~~~~~~~~~~~
+
+PE keeps the partial energies of sub-block columns ``2w`` and ``2w+1`` in word
+``w``, 32 bits each. On every row it is read on even beats and written on odd
+beats. The first row of a sub-block row ignores the read value, and the last
+row passes the completed energies to the log2 unit and writes nothing.
+
+BS keeps block column ``c``'s eight sums in word ``c`` (sum ``s`` in bits
+``32s+31`` to ``32s``). On every row it is read at beat ``4c`` and written at
+beat ``4c+3``. Row ``16b`` ignores the read value, and row ``16b+15`` passes the
+final sums to the decision unit.
+
+SE keeps block column ``c``'s sorted codes in word ``c`` (field ``f`` in bits
+``16f+15`` to ``16f``, ascending). On rows ``16b+4i+3`` it is read at beat
+``4c`` and written at beat ``4c+3`` with the merged list. Row ``16b+3`` ignores
+the read value, and row ``16b+15`` passes its merge to the decision unit and
+writes nothing.
+
+Clocks, resets and modes
+------------------------
+
+======= ====== ======== ============================== =====================
+Clock   Port   Period   Uncertainty (setup / hold)     Serves
+======= ====== ======== ============================== =====================
+clk     clk    889 ps   27 / 8 ps                      pipeline, SRAMs
+hclk    hclk   2.5 ns   75 / 8 ps                      AHB-Lite, registers
+======= ====== ======== ============================== =====================
+
+The clocks are asynchronous. In the shift mode both run at 200 MHz with
+``scan_en`` and ``scan_mode`` at 1. Both resets are synchronous to their
+clocks: ``rst_n`` is released in step with ``clk`` and ``hresetn`` in step with
+``hclk``, each with a port budget, so that a beat or a transfer in the first
+cycle after a reset is taken. The capture register of ``in_valid`` is reset
+from the ``rst_n`` port directly, and each later stage is released before the
+first beat can reach it.
+
+The core clock enters a root clock gate at its pin. A small free-running
+branch keeps the two capture stages, the crossing synchronizers, the reset
+registers and the wake controller. The wake controller opens the root gate
+while a beat is in capture, while a result is in flight, while ``rst_n`` is
+asserted and while a commit request waits to be copied, and closes it 32
+cycles after the last of these. The capture stages always add the same two
+cycles, so the latency does not depend on whether the gate was closed.
+Fine-grain gates on stage enables are inferred by synthesis. Every gate's
+test enable is held by ``scan_mode``.
+
+Scan
+----
+
+Full scan uses the ASAP7 scan flops, eight chains on ``clk`` and one on
+``hclk``, stitched by placement. No chain crosses between the clocks and no
+chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a 1.3:1 rectangle sized for 54% starting utilization (cells,
+taps and macros over the core) from the first placed area. A column of three
+42 um row-buffer macros needs about 134 um of core height with halos, which
+four lanes give and two lanes do not. The floorplan script checks the core
+height against its macro columns.
+
+============ ==========================================================
+Region       Contents
+============ ==========================================================
+west third   row-buffer and half-buffer macros in two columns of three
+             facing each other (west column mirrored against the core
+             edge, east column in R0), with capture, window, decimator,
+             filters and operands in the channel between them
+middle third multipliers, lane sums, accumulators
+east third   BS and SE at the north-east and south-east corners, PE beside
+             SE, log2, rank, decision and output registers between them
+south edge   AHB pins, register file and crossings at the middle, scan pins
+============ ==========================================================
+
+``in_*`` and ``clk`` enter the west edge at mid-height and cross the west macro
+column on M5 and M6, above the macros' M1 to M4 obstructions. ``out_*`` leave
+the east edge at mid-height. Signals use M1 to M7. The power grid is M1 and M2
+rails under M8 horizontal and M9 vertical straps, with each SRAM taken as
+2.5 mW at full rate for the 2% static drop.
