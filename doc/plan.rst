@@ -16,7 +16,7 @@ Floorplan).
 
 Every rounding below is fixed, and the reference model in ``model/`` is
 bit-exact with this document. The port, register and reset behaviour is in
-the interface guide (``doc/interface.rst``).
+the ABRAXAS-AQ interface guide.
 
 Stream
 ------

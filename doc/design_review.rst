@@ -1,0 +1,126 @@
+ABRAXAS-AQ design review
+========================
+
+The plan of ABRAXAS-AQ was reviewed against its requirements before design
+work began, and a second review of the plan followed. Each review worked
+concrete cases through the plan and kept only faults that a failing case
+shows. Findings R1 to R8 come from the first review and R9 to R11 from the
+second. All fixes are part of the ABRAXAS-AQ block specification and the
+ABRAXAS-AQ interface guide, and each finding has a bench run or check that
+covers it. A bench run is named by its test, such as ``test=commit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stripes arrive back to back while a commit is pending. Blocks 60 to 63
+       of the old stripe are decided up to 20 cycles after the next
+       ``in_sos``, after the core has copied the new set, and are graded with
+       the next stripe's thresholds.
+     - high
+     - A stripe's set becomes active only when its start mark, carried down
+       the valid pipeline with the ``in_sos`` beat, reaches the decision unit.
+     - ``test=commit``
+   * - R2
+     - ``hresetn`` is released just before an ``hclk`` edge and a write
+       follows in the next address phase. A two-stage reset synchronizer holds
+       the slave in reset for two more edges, and the write is lost while the
+       bus sees OKAY.
+     - high
+     - ``hresetn`` is released in step with ``hclk`` within a port budget and
+       is taken directly as a synchronous reset, without a synchronizer.
+     - ``test=fabric_reset``, ``test=both_resets``
+   * - R3
+     - ``rst_n`` arrives after the core has copied a set and raised its
+       acknowledge. Depending on whether the fabric had seen the acknowledge,
+       the set is lost or copied again, and STATUS shows neither.
+     - medium
+     - A core reset raises a not-configured level, shown as
+       ``CORE_UNCONFIGURED``, and the fabric requests the last commit set
+       again (only after a commit, see R10).
+     - ``test=core_reset``
+   * - R4
+     - ``hresetn`` clears the commit set and the request while the core still
+       sees the request high, and an ``in_sos`` in that window copies a set
+       that is changing.
+     - medium
+     - The commit set has no reset and holds still while the request or the
+       acknowledge is up, so the core gets the new set or the previous one.
+       The crossing check takes the commit set as qualified by the
+       synchronized request.
+     - ``test=fabric_reset``, the crossing check of sign-off
+   * - R5
+     - A commit made in the pause between stripes keeps the root clock gate
+       open for the whole pause. The clock tree then switches at full rate,
+       and the idle power limit fails in normal use, while an idle run
+       without a commit passes.
+     - medium
+     - A commit opens the root gate only until the core has copied it into
+       the waiting set, and the gate closes 32 cycles later. Its request and
+       acknowledge flops are on the free-running branch.
+     - ``test=idle``, and the idle power measurement with a commit made in
+       the idle window
+   * - R6
+     - At two lanes the outline at 54% utilization is about 168 by 130 um,
+       lower than a column of three ``fakeram_256x64`` macros with halos
+       (about 134 um).
+     - medium
+     - The block has four lanes, and a two-lane build is not provided. The
+       floorplan script checks the core height against its macro columns.
+     - the height check of the floorplan script, which must fail on a short
+       outline
+   * - R7
+     - A second commit is recognized from ``hwdata``, which arrives in the
+       data phase. The path from ``hwdata`` to ``hresp`` under 1.25 ns input
+       and output budgets and 75 ps of uncertainty has -75 ps of slack.
+     - medium
+     - COMMIT has a separate address, and the ERROR response is decided
+       from the address phase and registered state.
+     - ``test=ahb``, and functional-mode timing of ``hwdata`` and ``hresp``
+   * - R8
+     - A 32-bit block sum of 10-bit operand products cannot exceed 2^26 in
+       magnitude, so its saturating arms cannot be reached from the ports.
+       Coverage misses them and mutants there survive.
+     - medium
+     - None to the logic. The saturating add stays as specified, the
+       specification states the bound, and coverage excludes the arms with
+       the bound as the reason. A mutant that survives there is listed.
+     - the coverage exclusion with its reason, and the mutant record
+   * - R9
+     - A regular horizontal texture (rows 0, 0, L, L repeating) gives
+       full-resolution vertical responses -L, -L, +L, +L and half-resolution
+       responses of alternating sign. With the plan's row pairing the
+       vertical cross-scale sum of every interior block is 0, while the same
+       picture turned by 90 degrees gets the full sum.
+     - high
+     - Cross-scale products are formed only on odd centre rows, where the
+       pairing is aligned, with weight two.
+     - ``test=texture``
+   * - R10
+     - After a core reset the fabric requests a commit set again even when no
+       commit was made since ``hresetn``. The commit set has no reset, and the
+       core copies only at ``in_sos``, so the request stays pending, software
+       gets ERROR for its commit, and a set that was never written can be
+       loaded.
+     - high
+     - The fabric requests again only when the ``COMMITTED`` flag, cleared by
+       ``hresetn``, records a commit. The core copies a request at once into
+       its waiting set unless a start mark is in flight, and the set applies
+       from the next ``in_sos``.
+     - ``test=commit`` (commit before the first stripe), ``test=core_reset``
+       (request again only with ``COMMITTED``)
+   * - R11
+     - Luma beats sent just after ``rst_n`` is released are lost, the
+       ``in_sos`` beat included. A two-stage synchronizer releases the capture
+       registers two or three edges late, and the port cannot refuse beats.
+     - high
+     - ``rst_n`` is released in step with ``clk`` within a port budget. The
+       ``in_valid`` capture flop is reset from the port directly, and each
+       later stage is released before the first beat can reach it.
+     - ``test=core_reset``, ``test=both_resets``

@@ -1,0 +1,434 @@
+ABRAXAS-AQ interface guide
+==========================
+
+ABRAXAS-AQ has two clock domains. The core domain on ``clk`` takes luma on
+the west edge and delivers one 32-bit result for each 16x16 block on the
+east edge. The fabric domain on ``hclk`` is an AHB-Lite slave that holds the
+threshold registers, the commit control, the status flags and two counters.
+The clocks are asynchronous, and all crossings between them are inside the
+block. Neither side waits for the other. The stream has no back-pressure, and
+no AHB transfer waits on the core, so a core that is stopped, gated or in
+reset cannot stall the bus.
+
+The computation behind each result is given in the ABRAXAS-AQ block
+specification.
+
+Ports
+-----
+
+The budget of a port is its input or output delay at the block pin, relative
+to the clock in its row, in the functional mode. All minimum delays are 0. In
+the shift mode all ports are held to half of the 5 ns shift period each way.
+
+============== ===== ===== ===== ===== ==========================
+Port           Dir   Width Clock Edge  Budget
+============== ===== ===== ===== ===== ==========================
+clk            in    1           west
+rst_n          in    1     clk   west  444.5 ps input
+in_valid       in    1     clk   west  400 ps input
+in_sos         in    1     clk   west  400 ps input
+in_data        in    64    clk   west  400 ps input
+out_valid      out   1     clk   east  445 ps output
+out_result     out   32    clk   east  445 ps output
+hclk           in    1           south
+hresetn        in    1     hclk  south 1.25 ns input
+hsel           in    1     hclk  south 1.25 ns input
+haddr          in    12    hclk  south 1.25 ns input
+htrans         in    2     hclk  south 1.25 ns input
+hwrite         in    1     hclk  south 1.25 ns input
+hsize          in    3     hclk  south 1.25 ns input
+hburst         in    3     hclk  south 1.25 ns input
+hprot          in    4     hclk  south 1.25 ns input
+hwdata         in    32    hclk  south 1.25 ns input
+hready         in    1     hclk  south 1.25 ns input
+hreadyout      out   1     hclk  south 1.25 ns output
+hrdata         out   32    hclk  south 1.25 ns output
+hresp          out   1     hclk  south 1.25 ns output
+scan_en        in    1           south 2.5 ns input (shift)
+scan_mode      in    1           south 2.5 ns input (shift)
+scan_in        in    9           south 2.5 ns input (shift)
+scan_out       out   9           south 2.5 ns output (shift)
+============== ===== ===== ===== ===== ==========================
+
+``hburst`` and ``hprot`` are accepted and ignored. ``hresp`` is 0 for OKAY
+and 1 for ERROR.
+
+The scan chains are inserted after synthesis. In the RTL ``scan_out`` is tied
+low and ``scan_in`` and ``scan_en`` are not read. ``scan_mode`` holds the test
+enable of every clock gate. In the functional mode you must hold ``scan_en``
+and ``scan_mode`` at 0.
+
+Luma stream
+-----------
+
+A beat is a ``clk`` cycle in which ``in_valid`` is high. It carries four
+horizontally adjacent 16-bit unsigned samples, the leftmost in
+``in_data[15:0]`` and the rightmost in ``in_data[63:48]``. ``in_sos`` and
+``in_data`` are read only in a beat.
+
+A stripe is 1,024 samples wide and any number of rows high, so a row is 256
+beats. ``in_sos`` is asserted with the first beat of a stripe. Beats are
+counted from that beat, and beat ``k`` of row ``n`` carries samples
+``x[n][4k]`` to ``x[n][4k+3]``. Beats may be separated by gaps of any length.
+The block has no ready signal and takes each beat. No port marks the end of
+a stripe.
+
+After a core reset, beats are discarded until the first beat with ``in_sos``.
+An ``in_sos`` at beat 0 of a row starts a new stripe. An ``in_sos`` at any
+other beat does the same, and it also sets ``STATUS.FRAME_ERROR``. In both
+cases the blocks of the old stripe whose completing beat had already arrived
+are still delivered.
+
+Results
+-------
+
+Block ``(b, c)`` covers rows ``16b`` to ``16b+15`` and samples ``16c`` to
+``16c+15`` of its stripe, for ``c`` from 0 to 63. Its completing beat is beat
+``4c+3`` of row ``16b+15``. A stripe whose height is not a multiple of 16
+gets no results for its last partial block row.
+
+``out_valid`` is high for exactly one cycle per result, 20 ``clk`` cycles after
+the cycle in which ``in_valid`` carries the completing beat. The latency is the
+same whatever the gaps in the stream and whether the root clock gate was
+closed. Results leave in the order of their completing beats, so two results
+are at least four cycles apart. The port carries no block index, and a
+receiver that needs one must count results from the stripe start, 64 to a
+block row. While ``out_valid`` is low, ``out_result`` holds the last result.
+
+=========== ======= ============================================
+Bits        Field   Meaning
+=========== ======= ============================================
+[31:26]     offset  signed QP offset, two's complement
+[25:24]     class   0 flat, 1 grain, 2 texture, 3 busy
+[23:12]     floor   grain floor ``F``
+[11:0]      coh     coherence ``K``
+=========== ======= ============================================
+
+Registers
+---------
+
+All registers are 32 bits wide and is reached by word transfers at its
+offset in ``haddr[11:0]``. Other offsets below 0x1000 read 0 and ignore
+writes, with an OKAY response. Bits outside the listed
+fields read 0 and are not stored.
+
+====== ========== ======= ===========
+Offset Name       Access  Reset
+====== ========== ======= ===========
+0x000  COH_ACORR  RW      0x0700_0780
+0x004  FLOOR      RW      0x0900_0500
+0x008  QP_BASE    RW      0x0301_3F3D
+0x00C  STRENGTH   RW      0x0000_0008
+0x010  COMMIT     WO      none
+0x014  STATUS     RO, W1C 0x0000_0000
+0x018  RESULTS    RO      0x0000_0000
+0x01C  STRIPES    RO      0x0000_0000
+====== ========== ======= ===========
+
+The first four registers hold the working set of thresholds. They read back
+what was last written, and nothing in the core changes until the set is
+committed. The meaning of each threshold is given in the ABRAXAS-AQ block
+specification, section Thresholds.
+
+COH_ACORR (0x000)
+~~~~~~~~~~~~~~~~~
+
+======= ========== ====== ===== ==================================
+Bits    Field      Access Reset Meaning
+======= ========== ====== ===== ==================================
+[11:0]  COH_TH     RW     0x780 coherence threshold
+[27:16] ACORR_TH   RW     0x700 autocorrelation threshold
+======= ========== ====== ===== ==================================
+
+FLOOR (0x004)
+~~~~~~~~~~~~~
+
+======= ========== ====== ===== ==================================
+Bits    Field      Access Reset Meaning
+======= ========== ====== ===== ==================================
+[11:0]  FLOOR_LO   RW     0x500 floor below which a block is flat
+[27:16] FLOOR_HI   RW     0x900 floor from which a block is busy
+======= ========== ====== ===== ==================================
+
+QP_BASE (0x008)
+~~~~~~~~~~~~~~~
+
+Each field is a 6-bit two's complement offset.
+
+======= ========== ====== ========== ==================================
+Bits    Field      Access Reset      Meaning
+======= ========== ====== ========== ==================================
+[5:0]   QP_FLAT    RW     0x3D (-3)  base offset of class 0
+[13:8]  QP_GRAIN   RW     0x3F (-1)  base offset of class 1
+[21:16] QP_TEXTURE RW     0x01 (+1)  base offset of class 2
+[29:24] QP_BUSY    RW     0x03 (+3)  base offset of class 3
+======= ========== ====== ========== ==================================
+
+STRENGTH (0x00C)
+~~~~~~~~~~~~~~~~
+
+======= ========== ====== ===== ==================================
+Bits    Field      Access Reset Meaning
+======= ========== ====== ===== ==================================
+[5:0]   STRENGTH   RW     8     slope of the offset with the floor
+======= ========== ====== ===== ==================================
+
+COMMIT (0x010)
+~~~~~~~~~~~~~~
+
+Any write commits the working set, whatever the data. A read returns 0. A
+write while ``STATUS.COMMIT_PENDING`` is 1 gets ERROR (see Commit).
+
+STATUS (0x014)
+~~~~~~~~~~~~~~
+
+===== ================== ====== ===== ==================================================
+Bits  Field              Access Reset Meaning
+===== ================== ====== ===== ==================================================
+[0]   COMMIT_PENDING     RO     0     a commit handshake is in progress
+[1]   COMMITTED          RO     0     a commit was made since the last fabric reset
+[2]   CORE_UNCONFIGURED  RO     0     the core has held its defaults since its last reset
+[3]   FRAME_ERROR        W1C    0     an ``in_sos`` arrived in mid-row (sticky)
+===== ================== ====== ===== ==================================================
+
+Writing 1 to bit 3 clears ``FRAME_ERROR``. Writes to the other bits are
+ignored. ``CORE_UNCONFIGURED`` follows the not-configured level of the core
+through a two-flop synchronizer. It reads 1 from shortly after a core reset
+until the core has copied a commit set.
+
+RESULTS (0x018) and STRIPES (0x01C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======== ======= ====== ===== ================================================
+Register Bits    Access Reset Meaning
+======== ======= ====== ===== ================================================
+RESULTS  [15:0]  RO     0     results emitted, modulo 2^16
+STRIPES  [15:0]  RO     0     ``in_sos`` beats taken, modulo 2^16
+======== ======= ====== ===== ================================================
+
+Both counters are kept in the core and cleared by ``rst_n``. They cross to
+``hclk`` in Gray code through two-flop synchronizers and are converted back
+to binary, so a read lags the core by the synchronizer. A fabric reset alone
+does not clear them.
+
+AHB-Lite transfers
+------------------
+
+A transfer is taken when its address phase has ``hsel`` high, ``htrans``
+NONSEQ or SEQ and ``hready`` high. A taken transfer that gets OKAY has
+zero wait states. IDLE and BUSY transfers, and cycles with ``hsel`` low, get
+a zero-wait OKAY and change nothing.
+
+A write lands at the end of its data phase. ``hrdata`` is a register. It is
+loaded at the end of the address phase of a read and holds its value until
+the next read. A read whose address phase falls in the data phase of a write
+to the same register returns the value written, taken from ``hwdata``, with
+the bits outside the fields read as 0.
+
+The block answers ERROR in these cases, and changes no state:
+
+================================ ============================================
+Cause                            Condition in the address phase
+================================ ============================================
+size other than a word           ``hsize`` is not 3'b010
+unaligned address                ``haddr[1:0]`` is not 0
+commit while one is pending      write to COMMIT with ``COMMIT_PENDING`` at 1,
+                                 or in the transfer right after another
+                                 COMMIT write
+================================ ============================================
+
+The ERROR response takes two cycles: ``hreadyout`` 0 with ``hresp`` 1, then
+``hreadyout`` 1 with ``hresp`` 1. It is decided from the address phase and
+registered state only, never from ``hwdata``, because ``hwdata`` arrives too
+late in the data phase to reach ``hresp`` within the port budgets.
+
+Commit
+------
+
+Thresholds are held in four sets:
+
+#. The working set is written by software (the four threshold registers).
+#. A COMMIT write copies it into the commit set in the fabric domain.
+#. The core copies the commit set into its waiting set.
+#. The waiting set becomes the active set, which the decision unit reads,
+   when the next stripe's start mark reaches the decision unit.
+
+To change the thresholds, you write the threshold registers, write COMMIT,
+and wait until ``STATUS.COMMIT_PENDING`` reads 0. The new set is then in the
+waiting set of the core, and the next stripe whose ``in_sos`` is taken is graded
+with it.
+
+Handshake
+~~~~~~~~~
+
+The commit set crosses by a four-phase handshake of levels, ``req`` from the
+fabric and ``ack`` from the core, each seen through a two-flop synchronizer
+(``req_sync``, ``ack_sync``).
+
+A COMMIT write copies the working set into the commit set at the end of its
+data phase, including a threshold write in the immediately preceding
+transfer. It also sets ``COMMITTED`` and raises ``req``. ``COMMIT_PENDING``
+reads ``req`` or ``ack_sync``. The fabric drops ``req`` when ``ack_sync`` is
+1, and the handshake ends when ``ack_sync`` is 0 again.
+
+When ``req_sync`` is 1, ``ack`` is 0 and no start mark is in flight, the core
+opens the root clock gate, copies the commit set into its waiting set, clears
+its not-configured level and raises ``ack``. It drops ``ack`` when
+``req_sync`` is 0. The commit set holds still while ``req`` or ``ack_sync`` is
+1, so the core does not copy a set that is changing.
+
+Stripes and sets
+~~~~~~~~~~~~~~~~
+
+A stripe is graded with the set that was waiting when its ``in_sos`` was
+taken. The start mark travels with the ``in_sos`` beat from capture to the
+decision unit, and its arrival there copies the waiting set into the active
+set. The last
+blocks of the previous stripe, decided after the new ``in_sos``, therefore
+keep the old set. While a start mark is in flight the core makes no copy into
+the waiting set, and a waiting request is copied after the mark has arrived.
+All blocks of a stripe are graded with one set.
+
+Re-request after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset sets the not-configured level, which the fabric shows as
+``STATUS.CORE_UNCONFIGURED``. When ``CORE_UNCONFIGURED`` is 1, ``COMMITTED``
+is 1 and no handshake is in progress, the fabric raises ``req`` again with the
+unchanged commit set, which is the last one committed. With ``COMMITTED`` at 0
+it does not. A commit set that was not written since ``hresetn`` therefore
+cannot replace the defaults, and you can commit before the first stripe. While
+the re-request is in progress ``COMMIT_PENDING`` reads 1.
+
+Resets
+------
+
+Both resets are active low and synchronous to their clocks. Each must be
+released in step with its clock, within its port budget, and has no
+synchronizer in the block. Either reset alone leaves the other domain running
+normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 28 50
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - 16 cycles with ``clk`` running
+     - the whole ``clk`` domain
+   * - ``hresetn``
+     - ``hclk``
+     - 4 cycles with ``hclk`` running
+     - the AHB slave and the register file
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` reaches the core through two registers on the free-running branch.
+The ``in_valid`` capture flop (stage 1) is reset from the port directly.
+``rst_stage1_n`` follows the port by one edge and resets capture stage 2 and
+the wake controller. ``rst_core_n`` follows ``rst_stage1_n`` by one edge and
+resets all registers behind the root clock gate. While ``rst_n`` is low, the
+wake controller holds the root gate open so that these registers see the
+reset.
+
+While ``rst_n`` is low, no beat is taken. The output register is reset by
+``rst_core_n``, two edges after the first edge that samples ``rst_n`` low, and
+``out_valid`` and ``out_result`` are 0 from then on. A result due in those two
+cycles can still appear. The AHB side answers as usual.
+
+On release, the capture flop takes a beat in the first cycle in which
+``rst_n`` is high, and ``rst_stage1_n`` and ``rst_core_n`` release each later
+stage before that beat reaches it. A beat with ``in_sos`` in that cycle
+starts a stripe.
+
+After a core reset:
+
+* the waiting and active sets hold the defaults, and the not-configured level
+  is 1,
+* all results in flight are lost, and the core waits for an ``in_sos``,
+* ``out_valid`` and ``out_result`` are 0,
+* ``RESULTS`` and ``STRIPES`` count from 0,
+* the fabric state, ``FRAME_ERROR`` included, is unchanged.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is taken directly by the AHB slave and the register file. While
+it is low, ``hreadyout`` is 1, ``hresp`` is 0 and no transfer is taken, so
+writes are ignored and ``hrdata`` is 0. A transfer whose address phase is in
+the first cycle in which ``hresetn`` is high is taken. The minimum length
+leaves the core time to see a commit request drop and to return an
+acknowledge.
+
+After a fabric reset:
+
+* the working set holds the defaults,
+* ``COMMITTED``, the commit request and ``FRAME_ERROR`` are 0,
+* the commit set has no reset and keeps its last value,
+* the core keeps its sets, its stream and its counters.
+
+A fabric reset in mid-handshake drops ``req``. The core then holds either the
+new set or the previous one. A COMMIT write after the reset gets ERROR until
+``ack_sync`` has fallen, so you must read ``COMMIT_PENDING`` as 0 before you
+commit. A framing error whose crossing is still in progress when ``hresetn``
+rises can set ``FRAME_ERROR`` again.
+
+Both resets
+~~~~~~~~~~~
+
+Both resets together have both sets of effects. Because ``COMMITTED`` is 0,
+the fabric makes no re-request, and the core grades with the defaults until
+you commit. While the two resets overlap, the order in which they are
+asserted and released is free.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - threshold write in the transfer just before COMMIT
+     - included in the commit
+   * - threshold write in the transfer just after COMMIT, or while ``COMMIT_PENDING`` is 1
+     - changes only the working set
+   * - COMMIT write while ``COMMIT_PENDING`` is 1, also during a re-request or after ``hresetn``
+     - ERROR, no state change
+   * - read in the transfer after a write to the same register
+     - returns the value written
+   * - write of 1 to ``FRAME_ERROR`` in the cycle in which a new framing error arrives
+     - the flag stays set
+   * - commit copied before a stripe's ``in_sos`` is taken
+     - applies to that stripe
+   * - commit copied after a stripe's ``in_sos`` is taken
+     - applies to the next stripe
+   * - ``in_sos`` in mid-row
+     - ``FRAME_ERROR`` is set, a new stripe starts, and the completed blocks of the old stripe are still delivered
+   * - ``rst_n`` during a stripe
+     - results in flight are lost, and a beat with ``in_sos`` in the first cycle after release is taken
+   * - ``rst_n`` during a commit handshake, with ``COMMITTED`` at 1
+     - the core ends with the committed set, copied again on the same request or on the re-request
+   * - COMMIT write while ``rst_n`` is low
+     - stays pending until the core has left reset and copied it
+   * - AHB transfer while ``rst_n`` is low
+     - taken as usual with zero wait states
+   * - beat while ``hresetn`` is low
+     - taken as usual and graded with the active set
+   * - ``hresetn`` during a read or a write
+     - the transfer is dropped, and the next address phase after release is taken
+   * - ``hresetn`` during a commit handshake
+     - the core holds the new set or the previous one
+   * - both resets
+     - both sets of effects, asserted and released in either order while they overlap
+
+A commit that reaches the core close to an ``in_sos`` can be copied before or
+after that ``in_sos`` is taken, and software cannot tell in advance which. If
+a stripe must use a given set, wait until ``COMMIT_PENDING`` reads 0 before
+its first beat is sent.
