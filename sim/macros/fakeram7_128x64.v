@@ -1,0 +1,31 @@
+// Single-port 128x64 SRAM model
+
+module fakeram7_128x64 (
+    output reg [63:0]   rd_out,
+    input      [6:0]    addr_in,
+    input               we_in,
+    input      [63:0]   wd_in,
+    input               clk,
+    input               ce_in
+);
+
+    reg [63:0] memory [0:127];
+
+    // Store and read on an enabled edge
+    always @(posedge clk) begin
+        if (ce_in === 1'b1) begin
+            if (we_in === 1'b1) begin
+                memory[addr_in] <= wd_in;
+            end
+            // Return unknown data on a write, since a write's read data is never used
+            if (we_in === 1'b0) begin
+                rd_out <= memory[addr_in];
+            end else begin
+                rd_out <= {64{1'bx}};
+            end
+        end else begin
+            rd_out <= {64{1'bx}};
+        end
+    end
+
+endmodule
