@@ -20,7 +20,7 @@ covers it. A bench run is named by its test, such as ``test=commit``.
      - Covered by
    * - R1
      - Stripes arrive back to back while a commit is pending. Blocks 60 to 63
-       of the old stripe are decided up to 20 cycles after the next
+       of the old stripe are decided up to 18 cycles after the next
        ``in_sos``, after the core has copied the new set, and are graded with
        the next stripe's thresholds.
      - high

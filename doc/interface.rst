@@ -87,7 +87,7 @@ Block ``(b, c)`` covers rows ``16b`` to ``16b+15`` and samples ``16c`` to
 ``4c+3`` of row ``16b+15``. A stripe whose height is not a multiple of 16
 gets no results for its last partial block row.
 
-``out_valid`` is high for exactly one cycle per result, 20 ``clk`` cycles after
+``out_valid`` is high for exactly one cycle per result, 18 ``clk`` cycles after
 the cycle in which ``in_valid`` carries the completing beat. The latency is the
 same whatever the gaps in the stream and whether the root clock gate was
 closed. Results leave in the order of their completing beats, so two results
@@ -120,7 +120,7 @@ Offset Name       Access  Reset
 0x008  QP_BASE    RW      0x0301_3F3D
 0x00C  STRENGTH   RW      0x0000_0008
 0x010  COMMIT     WO      none
-0x014  STATUS     RO, W1C 0x0000_0000
+0x014  STATUS     RO, W1C 0x0000_0004
 0x018  RESULTS    RO      0x0000_0000
 0x01C  STRIPES    RO      0x0000_0000
 ====== ========== ======= ===========
@@ -187,7 +187,7 @@ Bits  Field              Access Reset Meaning
 ===== ================== ====== ===== ==================================================
 [0]   COMMIT_PENDING     RO     0     a commit handshake is in progress
 [1]   COMMITTED          RO     0     a commit was made since the last fabric reset
-[2]   CORE_UNCONFIGURED  RO     0     the core has held its defaults since its last reset
+[2]   CORE_UNCONFIGURED  RO     1     the core has held its defaults since its last reset
 [3]   FRAME_ERROR        W1C    0     an ``in_sos`` arrived in mid-row (sticky)
 ===== ================== ====== ===== ==================================================
 
@@ -402,7 +402,15 @@ Where requests meet
    * - COMMIT write while ``COMMIT_PENDING`` is 1, also during a re-request or after ``hresetn``
      - ERROR, no state change
    * - read in the transfer after a write to the same register
-     - returns the value written
+     - returns the register's value after that write (for STATUS, the
+       flags after the clearing write)
+   * - COMMIT write in the transfer right after another COMMIT write
+     - ERROR, no state change, and a STATUS read there shows
+       ``COMMIT_PENDING`` and ``COMMITTED`` at 1
+   * - commit whose request crosses while the stripe's ``in_sos`` is in
+       capture
+     - applies to that stripe or to the next one, and every block of a
+       stripe uses one set
    * - write of 1 to ``FRAME_ERROR`` in the cycle in which a new framing error arrives
      - the flag stays set
    * - commit copied before a stripe's ``in_sos`` is taken

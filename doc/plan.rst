@@ -271,24 +271,33 @@ Latency and throughput
 The block accepts one beat every core cycle, four samples a cycle or
 4.5 Gsample/s at 1.125 GHz. The latency is counted from the cycle in which
 ``in_valid`` carries a block's completing beat to the cycle in which
-``out_valid`` carries its result. It is a constant 20 core cycles, whatever
-the gaps in the stream, and must never exceed 24. Stages after capture are
+``out_valid`` carries its result. It is a constant 18 core cycles, whatever
+the gaps in the stream, against a limit of 24. Stages after capture are
 driven by time with valid bits, so a gap delays the completing beat but not
 the result after it.
 
-============================================ ======
-Stage                                        Cycles
-============================================ ======
-capture (free-running)                       2
-SRAM read, window registers                  2
-decimation, filters, operand rounding        3
-multiplies                                   2
-lane sums, block-sum add and saturate        3
-log2                                         2
-sort of the last row, final merge            3
-decision, output register                    3
-total                                        20
-============================================ ======
+====== ===============================================================
+Stage  Work
+====== ===============================================================
+1, 2   capture on the free-running branch
+3      beat and row position, row buffers read and written
+4      window registers with edge replication, half buffers accessed
+5      full-resolution operands
+6      half-resolution window registers
+7      operand bundle
+8, 9   multiplies
+10     lane sums, PE and BS accessed
+11     completed sub-block energies and final block sums
+12, 13 log2 codes
+14     sort of the sub-block row
+15     first merge layers, SE accessed
+16     floor, coherence and autocorrelation codes, active set applied
+17     class, base offset and slope
+18     output register
+====== ===============================================================
+
+The last row's energies and the final block sums meet at stage 11 for every
+block, and the threshold set is read only at stage 16.
 
 Memories and schedule
 ---------------------
