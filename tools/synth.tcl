@@ -1,0 +1,59 @@
+# ABRAXAS-AQ synthesis
+
+set out_dir [lindex $argv 0]
+set sdc_file [lindex $argv 1]
+set sources [lrange $argv 2 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+set_thread_count 8
+
+# Read the slow corner, LVT first, then RVT and SLVT
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    }
+}
+
+# Read the macros last, since the first library sets the time unit
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Read the technology and cell views for wire estimates
+read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+    read_lef $lef_dir/$macro.lef
+}
+
+# Bar the platform's congested cells, the scan flops and the flops without a scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# Bar every clock gate but the root gate's cell, so that inferred gates use the same one
+set_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
+
+# Keep every register under its RTL name so that the layout and the RTL pair up
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_slang -top abraxas_aq {*}$sources
+link_design abraxas_aq
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Infer clock gates on register enables
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+file mkdir $out_dir
+synthesize -effort high -stages $out_dir/stages
+
+report_results
+report_cell_usage > $out_dir/cell_usage.rpt
+report_checks -path_count 20 > $out_dir/checks.rpt
+write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
+write_netlist $out_dir/abraxas_aq.v

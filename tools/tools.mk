@@ -1,0 +1,95 @@
+# ABRAXAS-AQ tool commands
+
+SYNTH_TOOL := $(shell command -v gatesyn)
+LAYOUT_TOOL := $(shell command -v laypnr)
+EQUIV_TOOL := $(shell command -v eqcheck)
+THREADS ?= 8
+
+# Tool versions, and a stop when one is missing
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: $$(gatesyn --version 2>&1 | head -1)"
+	@echo "check-tools: $$(laypnr -version 2>&1 | head -1)"
+	@echo "check-tools: $$(eqcheck --version 2>&1 | head -1)"
+	@echo "check-tools: poppy $$(poppy --version 2>&1 | head -1)"
+
+# Synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+define run_synthesis
+	@echo "synth: gatesyn on $(words $(RTL_FILES)) files"
+	@mkdir -p $(SYNTH_DIR) $(RESULTS_DIR) $(LOG_DIR)
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNCTIONAL_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|FLOW-042|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	cp $(SYNTH_DIR)/abraxas_aq.v $(RESULTS_DIR)/1_2_yosys.v
+	cp $(FUNCTIONAL_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) do-1_synth
+endef
+
+# Layout through the ORFS Makefile, with the synthesized netlist taken as made
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_DIR) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/abraxas_aq.v \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Views of a saved layout for the checks outside the flow
+define write_views
+	ODB=$(1) DEF=$(2) NETLIST=$(3) $(LAYOUT_TOOL) -exit -no_init flow/views.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+endef
+
+# The placement checks against a broken copy of a layout
+define run_checks_test
+	@ODB=$(1) CHECKS=flow/checks.tcl FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) BROKEN_SDC=$(2:.log=.sdc) \
+		$(LAYOUT_TOOL) -exit -no_init tests/flow_checks_bad_input.tcl > $(2) 2>&1; \
+		grep -E "^flow_checks_bad_input|FLW-09|Checks:" $(2); \
+		for fault in FLW-0931 "[1-9][0-9]* unconstrained endpoints" FLW-0932 FLW-0933 FLW-0937 FLW-0930; do \
+			grep -qE "$$fault" $(2) || { echo "FAIL: the checks did not report $$fault"; echo "0 passed, 1 failed"; exit 1; }; \
+		done; \
+		grep -E "passed|FAIL" $(2) | tail -1; grep -q "^1 passed" $(2)
+endef
+
+# Timing of a saved layout at the slow corner
+define report_timing
+	ODB=$(1) SDC=$(FUNCTIONAL_SDC) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/timing.tcl > $(2) 2>&1 || (tail -20 $(2); exit 1)
+	@grep -E "^worst slack|^tns" $(2)
+endef
+
+# Equivalence of a layout's netlist with the RTL, in functional mode with scan held off
+define run_equivalence
+	@echo "eqcheck: $(1) against the RTL"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
+	@$(SYNTH_TOOL) ref --top abraxas_aq $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(EQUIV_DIR)/inputs/reference.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	@perl -0pe 's{^(module abraxas_aq \()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b//; "$$head$$ports$$tail"}sme; s/\boutput \[8:0\] scan_out;/wire [8:0] scan_out;/' $(1) > $(EQUIV_DIR)/inputs/layout.v
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+		"  - ['inputs/layout.v', 'inputs/reference.v.boxes']" \
+		"verilog_design1_top: 'abraxas_aq'" \
+		"verilog_design2_top: 'abraxas_aq'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'hclk']" \
+		"control_rule: off" \
+		"clock_gates: as_enables" \
+		"reset: {rst_n: 0, hresetn: 0}" \
+		"reset_cycles: 16" \
+		"constants: {scan_en: 0, scan_mode: 0}" \
+		"hints: ['$(SYNTH_DIR)/hints']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 900" \
+		"report_json: report.json" \
+		> $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+	@echo "eqcheck: $(1) proved equal to the RTL"
+endef
