@@ -1,0 +1,185 @@
+# ABRAXAS-AQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+comma := ,
+space := $(subst ,, )
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Sources
+RTL_FILES := rtl/aq_pkg.sv $(filter-out rtl/aq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_func.sdc
+SIGNOFF_CONFIG := signoff/abraxas_aq.toml
+
+# Build folders
+FLOW_BUILD ?= build/flow
+FLOW_DIR := $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)
+SYNTH_DIR := $(FLOW_DIR)/synth
+RESULTS_DIR := $(FLOW_DIR)/results/asap7/abraxas_aq/base
+REPORTS_DIR := $(FLOW_DIR)/reports/asap7/abraxas_aq/base
+LOG_DIR := $(FLOW_DIR)/logs/asap7/abraxas_aq/base
+STAMP_DIR := $(FLOW_DIR)/stamps
+EQUIV_DIR := $(FLOW_DIR)/equiv
+VIEW_DIR := $(FLOW_DIR)/views
+
+# Cells kept out of the layout: the platform's list, flops without a scan twin, and every clock gate
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# Libraries for equivalence, slow corner, macros last
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(ASAP7_LIB_DIR)/$(macro).lib)
+
+include tools/tools.mk
+
+# Rewrite a stage's hash only when the content of its inputs changed, so that make reruns exactly the stages behind a change
+define update_hash
+	@mkdir -p $(STAMP_DIR)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(FUNCTIONAL_SDC) tools/synth.tcl
+$(STAMP_DIR)/synth.hash: FORCE
+	$(call update_hash,$(SYNTH_INPUTS))
+$(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.hash
+	$(run_synthesis)
+	@touch $@
+
+# Floorplan, macros, taps, grid and scan swap
+FLOORPLAN_INPUTS := $(STAMP_DIR)/synth.hash flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+$(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.done FORCE
+	$(call update_hash,$(FLOORPLAN_INPUTS))
+$(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.hash
+	@echo "floorplan: running"
+	$(LAYOUT_MAKE) do-floorplan
+	@touch $@
+
+# Global placement, scan stitching and pins
+GLOBAL_PLACE_INPUTS := $(STAMP_DIR)/floorplan.hash flow/scan.tcl flow/checks.tcl
+$(STAMP_DIR)/global_place.hash: $(STAMP_DIR)/floorplan.done FORCE
+	$(call update_hash,$(GLOBAL_PLACE_INPUTS))
+$(STAMP_DIR)/global_place.done: $(STAMP_DIR)/global_place.hash
+	@echo "global placement: running"
+	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+# Repair and detailed placement, then register duplication
+PLACE_INPUTS := $(STAMP_DIR)/global_place.hash flow/scan.tcl flow/duplicate.tcl
+$(STAMP_DIR)/place.hash: $(STAMP_DIR)/global_place.done FORCE
+	$(call update_hash,$(PLACE_INPUTS))
+$(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash
+	@echo "placement: running"
+	$(LAYOUT_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(REPORTS_DIR)/duplication.csv runs/duplication.csv
+	@touch $@
+
+# Clock tree
+CTS_INPUTS := $(STAMP_DIR)/place.hash flow/cts.tcl
+$(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.done FORCE
+	$(call update_hash,$(CTS_INPUTS))
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
+	@echo "clock tree: running"
+	$(LAYOUT_MAKE) do-cts
+	@touch $@
+
+# Routing and final views
+ROUTE_INPUTS := $(STAMP_DIR)/cts.hash
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/cts.done FORCE
+	$(call update_hash,$(ROUTE_INPUTS))
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
+	@echo "routing: running"
+	$(LAYOUT_MAKE) do-route do-finish
+	@touch $@
+
+.PHONY: synth floorplan ci-flow place cts route
+synth: $(STAMP_DIR)/synth.done
+floorplan: $(STAMP_DIR)/floorplan.done
+ci-flow: $(STAMP_DIR)/global_place.done
+place: $(STAMP_DIR)/place.done
+cts: $(STAMP_DIR)/cts.done
+route: $(STAMP_DIR)/route.done
+
+# Latest placed database and its views
+PLACED_ODB = $(firstword $(shell ls -t $(wildcard $(RESULTS_DIR)/3_3_place_gp.odb $(RESULTS_DIR)/3_place.odb) 2>/dev/null))
+PLACED_DEF = $(VIEW_DIR)/$(basename $(notdir $(PLACED_ODB))).def
+PLACED_NETLIST = $(VIEW_DIR)/$(basename $(notdir $(PLACED_ODB))).v
+
+.PHONY: views
+views:
+	@test -n "$(PLACED_ODB)" || (echo "views: no placed database, run make ci-flow or make place first"; exit 1)
+	@$(MAKE) --no-print-directory $(PLACED_DEF)
+
+$(VIEW_DIR)/%.def: $(RESULTS_DIR)/%.odb
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: DEF and netlist of $<"
+	$(call write_views,$<,$@,$(@:.def=.v))
+
+.PHONY: picture
+picture: views
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$(PLACED_DEF:.def=.png) openroad -no_init -exit flow/picture.tcl > $(PLACED_DEF:.def=.png.log) 2>&1 \
+		|| (tail -20 $(PLACED_DEF:.def=.png.log); exit 1)
+	@echo "picture: $(PLACED_DEF:.def=.png)"
+
+.PHONY: timing
+timing:
+	@test -n "$(PLACED_ODB)" || (echo "timing: no placed database, run make ci-flow or make place first"; exit 1)
+	@mkdir -p $(VIEW_DIR)
+	@echo "timing: $(PLACED_ODB) at the slow corner"
+	$(call report_timing,$(PLACED_ODB),$(VIEW_DIR)/$(basename $(notdir $(PLACED_ODB))).timing.rpt)
+
+.PHONY: equivalence
+equivalence: views
+	$(call run_equivalence,$(PLACED_NETLIST))
+
+.PHONY: early
+early: views
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+.PHONY: check-floorplan
+check-floorplan: views
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS_DIR)/scan_chains.txt \
+		--config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 $(if $(findstring 3_3_place_gp,$(PLACED_ODB)),--global-placement) \
+		2>&1 | tee $(VIEW_DIR)/check_floorplan.log
+
+.PHONY: check-floorplan-test
+check-floorplan-test: views
+	tests/check_floorplan_rotated_macro.sh $(PLACED_DEF) $(RESULTS_DIR)/scan_chains.txt $(FLOW_HOME)/platforms/asap7
+
+.PHONY: check-flow-test
+check-flow-test:
+	@test -n "$(PLACED_ODB)" || (echo "check-flow-test: no placed database, run make ci-flow or make place first"; exit 1)
+	@mkdir -p $(VIEW_DIR)
+	$(call run_checks_test,$(PLACED_ODB),$(VIEW_DIR)/check_flow_test.log)
+
+.PHONY: signoff-ci
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+
+CI_STEPS := check-tools signoff-ci ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff
+signoff: route
+	signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(STAMP_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEW_DIR)

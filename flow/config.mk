@@ -1,0 +1,48 @@
+# ABRAXAS-AQ flow settings
+
+# Design
+export DESIGN_NAME = abraxas_aq
+export DESIGN_NICKNAME = abraxas_aq
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+export MACRO_LIB_FILES = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/abraxas_aq_func.sdc
+export FUNCTIONAL_SDC = $(SDC_FILE)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export START_UTILIZATION = 0.54
+export CORE_ASPECT_RATIO = 1.3
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/checks.tcl
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/duplicate.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl

@@ -1,0 +1,76 @@
+include = "signoff/abraxas_aq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/abraxas_aq.v"
+def = "build/flow/results/asap7/abraxas_aq/base/6_final.def"
+gds = "build/flow/results/asap7/abraxas_aq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abraxas_aq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abraxas_aq_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and every clock gate's test enable is tied to scan_mode then"
+
+# Level handshakes, each into a two-flop synchronizer of aq_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_commit.commit_req*"]
+reason = "commit request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.commit_ack*"]
+reason = "commit acknowledge, a level held until the request drops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.core_unconfigured*"]
+reason = "not configured level of the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_error_report.err_req*"]
+reason = "framing error request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_error.u_req_sync.sync_stage2*"]
+reason = "framing error acknowledge, the fabric's synchronized request returned as a level"
+
+# Counters that cross as Gray code, one synchronizer a bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_results_counter.gray*", "u_stripes_counter.gray*"]
+reason = "result and stripe counts, Gray-coded so that one bit changes at a time"
+
+# The commit set holds still while the request or its acknowledge is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_commit.commit_set*"]
+reason = "the core copies the commit set only while its synchronized request is up and the set holds still"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "AHB-Lite burst and protection codes are accepted and ignored, since every transfer is a single word"
