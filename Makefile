@@ -83,7 +83,7 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash
 	@touch $@
 
 # Clock tree
-CTS_INPUTS := $(STAMP_DIR)/place.hash flow/cts.tcl
+CTS_INPUTS := $(STAMP_DIR)/place.hash flow/cts_prepare.tcl flow/cts.tcl
 $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.done FORCE
 	$(call update_hash,$(CTS_INPUTS))
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
@@ -91,13 +91,13 @@ $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
 	$(LAYOUT_MAKE) do-cts
 	@touch $@
 
-# Routing and final views
-ROUTE_INPUTS := $(STAMP_DIR)/cts.hash
+# Routing, fill, final views and GDS
+ROUTE_INPUTS := $(STAMP_DIR)/cts.hash flow/final.tcl
 $(STAMP_DIR)/route.hash: $(STAMP_DIR)/cts.done FORCE
 	$(call update_hash,$(ROUTE_INPUTS))
 $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 	@echo "routing: running"
-	$(LAYOUT_MAKE) do-route do-finish
+	$(LAYOUT_MAKE) do-route do-finish do-gds
 	@touch $@
 
 .PHONY: synth floorplan ci-flow place cts route
@@ -128,6 +128,15 @@ picture: views
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$(PLACED_DEF:.def=.png) openroad -no_init -exit flow/picture.tcl > $(PLACED_DEF:.def=.png.log) 2>&1 \
 		|| (tail -20 $(PLACED_DEF:.def=.png.log); exit 1)
 	@echo "picture: $(PLACED_DEF:.def=.png)"
+
+# Picture of the routed block, committed with this target as its generator
+ROUTED_DEF := $(RESULTS_DIR)/6_final.def
+.PHONY: layout-picture
+layout-picture: $(STAMP_DIR)/route.done
+	@mkdir -p $(VIEW_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_DEF) IMAGE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=800 openroad -no_init -exit flow/picture.tcl > $(VIEW_DIR)/layout.png.log 2>&1 \
+		|| (tail -20 $(VIEW_DIR)/layout.png.log; exit 1)
+	@echo "picture: doc/layout.png"
 
 .PHONY: timing
 timing:
@@ -178,7 +187,7 @@ ci:
 
 .PHONY: signoff
 signoff: route
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 .PHONY: clean-flow
 clean-flow:

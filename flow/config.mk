@@ -44,5 +44,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/duplicate.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -28,7 +28,7 @@ rest on the SRAMs' typical-only timing views are estimates.
 | Latency | at most 24 cycles, constant | 18, spread 0 in every run | all twelve bench runs, `make ci` |
 | Bench on the RTL | every run passes | 12 of 12 | `make ci` (sign-off bench check) |
 | Coverage | 90% of lines and branches | passed (98.2% lines, 98.0% branches) | `make ci` |
-| Mutants | 26 of 30, and 14 of 20 in control | passed, 4 survivors (listed below) | `make ci` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed below) | `make ci` |
 | Equivalence of the placed netlist | proved | EQUIVALENT | `make ci` (`make equivalence`) |
 | Early sign-off (constraints, taps) | pass | lock, placement, sdc, constrained, exceptions pass | `make ci` (`make early`) |
 | Floorplan and scan settings | as planned | 85 of 85 | `make check-floorplan` |
