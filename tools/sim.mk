@@ -1,0 +1,12 @@
+# ABRAXAS-AQ simulator and analysis commands of the project's own checks
+
+CHECK_THREADS ?= 4
+
+# Four-state simulation with the cells' timing left out
+SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# OpenROAD scripts on saved layouts, in laypnr
+LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS)
+
+# Window power, which takes laypnr's read_vcd -nets so that a netlist dump names nets as well as pins
+POWER_SCRIPT = tools/window_power.tcl
