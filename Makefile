@@ -192,3 +192,6 @@ signoff: route
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(STAMP_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEW_DIR)
+
+# Checks of the targets that sign-off does not measure
+include scripts/checks.mk

@@ -1,0 +1,114 @@
+# ABRAXAS-AQ own checks
+
+include tools/sim.mk
+
+CHECKS_DIR := $(shell mkdir -p build/checks && cd build/checks && pwd -P)
+CELL_MODELS := $(CHECKS_DIR)/asap7_cells.v
+SET_RC_TCL := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(ASAP7_LIB_DIR)/$(macro).lib)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(MACRO_LIBS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+SLOW_LIBS := $(call corner_libs,SS)
+
+# Latest layout of any stage, and the latest with a clock tree
+LATEST_ODB = $(firstword $(shell ls -t $(wildcard $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/3_place.odb) 2>/dev/null))
+TREE_ODB = $(firstword $(shell ls -t $(wildcard $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/4_cts.odb) 2>/dev/null))
+VIEWS_DIR := $(CHECKS_DIR)/views/$(notdir $(FLOW_DIR))
+LATEST_NETLIST = $(VIEWS_DIR)/$(basename $(notdir $(LATEST_ODB))).v
+spef_of = $(if $(findstring 6_final,$(1)),$(wildcard $(RESULTS_DIR)/6_final.spef))
+
+CHECK_TARGETS := check-idle-power check-vt-share check-clock-tree check-scan-shift check-reset-x check-duplication
+CHECK_TESTS := $(addsuffix -test,$(CHECK_TARGETS)) check-idle-power-root-gate-test
+
+# Netlist of a layout and models of the kit's cells
+$(VIEWS_DIR)/%.v: $(RESULTS_DIR)/%.odb
+	@mkdir -p $(@D)
+	@echo "checks: netlist of $<"
+	@$(call write_views,$<,$(@:.v=.def),$@)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@python3 scripts/cell_models.py --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --output $@
+
+.PHONY: latest-layout
+ifeq ($(LATEST_ODB),)
+latest-layout:
+	@echo "checks: no placed or routed database in $(RESULTS_DIR)"; exit 1
+else
+latest-layout: $(LATEST_NETLIST) $(CELL_MODELS)
+	@echo "checks: latest layout $(LATEST_ODB), netlist $(LATEST_NETLIST)"
+endif
+
+# Idle power, its failure on a netlist that fails the bench, and its run with the root clock gate held open
+.PHONY: check-idle-power check-idle-power-test check-idle-power-root-gate-test
+IDLE_POWER_ENV = SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" POWER_SCRIPT="$(POWER_SCRIPT)"
+IDLE_POWER_INPUTS = $(LATEST_ODB) $(LATEST_NETLIST) "$(call spef_of,$(LATEST_ODB))" $(CELL_MODELS) "$(TYPICAL_LIBS)" $(SET_RC_TCL)
+
+check-idle-power: latest-layout
+	@$(IDLE_POWER_ENV) python3 scripts/idle_power.py --odb $(LATEST_ODB) --netlist $(LATEST_NETLIST) \
+		$(if $(call spef_of,$(LATEST_ODB)),--spef $(call spef_of,$(LATEST_ODB))) \
+		--cells $(CELL_MODELS) --libs "$(TYPICAL_LIBS)" --set-rc $(SET_RC_TCL) --work $(CHECKS_DIR)/idle_power
+
+check-idle-power-test: latest-layout
+	@$(IDLE_POWER_ENV) tests/idle_power_sram_clock_stopped.sh $(IDLE_POWER_INPUTS) $(CHECKS_DIR)/tests/idle_power_sram
+
+# The limit is expected to catch a root gate that never closes
+check-idle-power-root-gate-test: latest-layout
+	@$(IDLE_POWER_ENV) tests/idle_power_root_gate_open.sh $(IDLE_POWER_INPUTS) $(CHECKS_DIR)/tests/idle_power_root_gate
+
+# SLVT share, and its failure on a copy with its LVT cells swapped to SLVT
+.PHONY: check-vt-share check-vt-share-test
+check-vt-share: latest-layout
+	@ODB=$(LATEST_ODB) LIMIT_PCT=32 $(LAYOUT_SCRIPT) scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; status=$$?; \
+		grep "^vt share" $(CHECKS_DIR)/vt_share.log || tail -5 $(CHECKS_DIR)/vt_share.log; exit $$status
+
+check-vt-share-test: latest-layout
+	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/vt_share_slvt_heavy.sh $(LATEST_ODB) $(CHECKS_DIR)/tests/vt_share
+
+# Clock tree figures, and their failure on a layout without a tree
+.PHONY: check-clock-tree check-clock-tree-test
+check-clock-tree:
+	@test -n "$(TREE_ODB)" || (echo "clock tree: clk and hclk insertion delay and skew N/A"; \
+		echo "clock tree: FAIL: no database with a clock tree in $(RESULTS_DIR)"; exit 1)
+	@echo "clock tree: $(TREE_ODB) at the slow corner"
+	@ODB=$(TREE_ODB) SPEF="$(call spef_of,$(TREE_ODB))" LIBS="$(SLOW_LIBS)" SDC=$(FUNCTIONAL_SDC) SET_RC_TCL=$(SET_RC_TCL) \
+		$(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1; status=$$?; \
+		grep "^clock tree" $(CHECKS_DIR)/clock_tree.log || tail -5 $(CHECKS_DIR)/clock_tree.log; exit $$status
+
+check-clock-tree-test:
+	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/clock_tree_no_tree.sh $(RESULTS_DIR)/3_place.odb "$(SLOW_LIBS)" $(FUNCTIONAL_SDC) $(SET_RC_TCL) $(CHECKS_DIR)/tests/clock_tree
+
+# Scan shift, and its failure with a flop left out of a chain
+.PHONY: check-scan-shift check-scan-shift-test
+check-scan-shift: latest-layout
+	@SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py --netlist $(LATEST_NETLIST) --chains $(RESULTS_DIR)/scan_chains.txt \
+		--cells $(CELL_MODELS) --log $(CHECKS_DIR)/scan_shift.log
+
+check-scan-shift-test: latest-layout
+	@SIMULATE="$(SIMULATE)" tests/scan_shift_short_chain.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt $(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift
+
+# Control outputs after reset, and their failure with the reset of out_valid removed
+.PHONY: check-reset-x check-reset-x-test
+check-reset-x: latest-layout
+	@SIMULATE="$(SIMULATE)" python3 scripts/reset_x.py --netlist $(LATEST_NETLIST) --cells $(CELL_MODELS) --work $(CHECKS_DIR)/reset_x
+
+check-reset-x-test:
+	@SIMULATE="$(SIMULATE)" tests/reset_x_lost_reset.sh $(CHECKS_DIR)/tests/reset_x
+
+# Duplication record, and its failure on a row without a slack
+.PHONY: check-duplication check-duplication-test
+check-duplication:
+	@python3 scripts/check_duplication.py --record runs/duplication.csv --log $(LOG_DIR)/3_5_place_dp.log --flow-record $(REPORTS_DIR)/duplication.csv
+
+check-duplication-test:
+	@tests/duplication_missing_slack.sh $(CHECKS_DIR)/tests/duplication
+
+# Every check, then every check's bad input
+.PHONY: check-own
+check-own:
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS) $(CHECK_TESTS); do \
+		echo "check-own: $$target"; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check-own: $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

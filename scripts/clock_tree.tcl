@@ -1,0 +1,72 @@
+# Clock tree figures
+
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+puts "clock tree: $::env(ODB)"
+
+# Stop where no tree was built
+set tree_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match "clkbuf_*" [$inst getName]]} {
+        incr tree_buffers
+    }
+}
+if {$tree_buffers == 0} {
+    puts "clock tree: clk insertion delay N/A, clk skew N/A, hclk insertion delay N/A, hclk skew N/A"
+    puts "clock tree: FAIL: $::env(ODB) has no clock tree buffers, so the tree is not built yet"
+    exit 1
+}
+puts "clock tree: $tree_buffers tree buffers"
+
+# Sum the areas of cells and macros in the core
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "clock tree: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization by cells and macros %.1f%%" \
+    $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# Time the tree at the slow corner without derates
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_timing_derate
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    puts "clock tree: parasitics from $::env(SPEF)"
+} else {
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
+    puts "clock tree: parasitics estimated from placement"
+}
+
+# Read insertion delay and skew at register and SRAM clock pins
+set failed 0
+foreach clock {clk hclk} {
+    sta::redirect_string_begin
+    report_clock_latency -clocks $clock -digits 1
+    set report [sta::redirect_string_end]
+    if {![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s+([-0-9.]+) skew} $report -> earliest latest skew]} {
+        puts $report
+        puts "clock tree: FAIL: no latency of $clock in the report"
+        set failed 1
+        continue
+    }
+    puts "clock tree: $clock insertion delay $earliest to $latest ps, skew $skew ps (rising edges)"
+}
+if {$failed} {
+    exit 1
+}
+puts "clock tree: PASS: figures taken from $::env(ODB)"
