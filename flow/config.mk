@@ -48,6 +48,7 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+# Repair hold with 15 ps in hand, since extraction takes a few ps off the fast corner's estimate
 export HOLD_SLACK_MARGIN = 15
 
 # Routing

@@ -7,7 +7,8 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Collect every net below a clock net that drives register clock pins
+# Collect the nets of a clock net's own buffer tree that drive registers or clock gates
+# The walk stops at the fine-grain clock gates, since an SRAM must see the root gate's clock unchanged.
 proc register_clock_nets {block root_name} {
     set found {}
     set queue [list [$block findNet $root_name]]
@@ -20,9 +21,9 @@ proc register_clock_nets {block root_name} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[string match "SDF*" [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            if {[regexp {^(SDF|ICG)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
                 set feeds_registers 1
-            } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            } elseif {[string match "BUF*" [$master getName]]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -37,21 +38,35 @@ proc register_clock_nets {block root_name} {
     return $found
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # Hang each SRAM on the register tree
-# Each SRAM takes the leaf net whose driver lies nearest its clock pin, so that it is clocked
-# with the registers around it and its inputs keep the hold time that the library asks.
+# Each SRAM gets a buffer of its own beside its clock pin, fed one level above the nearest leaf.
+# A far SRAM hung on a leaf directly spoiled the clock slew of that leaf's registers.
+set dbu [$block getDbUnitsPerMicron]
 set leaf_nets [dict create]
 dict for {name root_name} $::sram_clock_nets {
     if {![dict exists $leaf_nets $root_name]} {
         dict set leaf_nets $root_name [register_clock_nets $block $root_name]
     }
-    set clock_pin [[$block findInst $name] findITerm clk]
+    set macro [$block findInst $name]
+    set clock_pin [$macro findITerm clk]
     lassign [pin_center $clock_pin] pin_x pin_y
+    # Find the leaf with a pin nearest the SRAM
+    # Leaves that feed clock gates count too. They clock the SRAM a little ahead of its registers,
+    # which suits both its read path and the hold time of its inputs.
     set best ""
     set best_distance ""
     foreach net [dict get $leaf_nets $root_name] {
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock] || [string match "*_clock_buffer" [[$iterm getInst] getName]]} continue
             lassign [pin_center $iterm] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq "" || $distance < $best_distance} {
@@ -60,9 +75,33 @@ dict for {name root_name} $::sram_clock_nets {
             }
         }
     }
-    $clock_pin connect $best
-    puts [format "Clock tree: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
+    if {$best eq ""} {
+        utl::error FLW 941 "No register leaf of $root_name for $name"
+    }
+
+    # Add the SRAM's buffer beside the pin, on the face of the macro that holds it
+    set leaf_buffer [[net_driver $best] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set wrapper [lindex [split $name .] 0]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${wrapper}_clock_buffer"]
+    set clock_net [odb::dbNet_create $block "${wrapper}_clock"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $clock_net
+    $clock_pin connect $clock_net
+    set macro_box [$macro getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - 4 * $dbu}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + 4 * $dbu}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree: %s on %s from %s, whose leaf %s has a pin %.1f um away" \
+        $name [$buffer getName] [$parent getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+global_connect
+detailed_placement
 
 # Read the constraints again so that port budgets count from the built tree
 set ::clock_tree_built 1

@@ -36,5 +36,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 # rails' via stacks; there they join the M9 straps crosswise above the SRAMs' own M4 supply pins
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 5.6 -pitch 14.4 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+# Two columns of cuts keep each stack's M5 to M7 pads under the deck's 0.64 um width limit,
+# which the full width of an M9 strap across an SRAM pin breaks on M7
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
