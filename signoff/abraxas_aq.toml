@@ -1,10 +1,14 @@
 include = "signoff/abraxas_aq.limits.toml"
 design = "design.json"
 
+# Build folder of the layout; a trial build is judged with -D layout=build/NAME
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/abraxas_aq.v"
-def = "build/flow/results/asap7/abraxas_aq/base/6_final.def"
-gds = "build/flow/results/asap7/abraxas_aq/base/6_final.gds"
+synth = "$layout/synth/abraxas_aq.v"
+def = "$layout/results/asap7/abraxas_aq/base/6_final.def"
+gds = "$layout/results/asap7/abraxas_aq/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +78,18 @@ reason = "the core copies the commit set only while its synchronized request is 
 what = "unread_input"
 names = ["hburst", "hprot"]
 reason = "AHB-Lite burst and protection codes are accepted and ignored, since every transfer is a single word"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "IDLE and BUSY are told apart from NONSEQ and SEQ by htrans[1] alone, since both pairs are handled alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[14]", "hwdata[15]", "hwdata[30]", "hwdata[31]"]
+reason = "no register field holds these write data bits, so writes to them are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[30]", "hrdata[31]"]
+reason = "no register field holds these read data bits, so they always read 0"

@@ -1,0 +1,73 @@
+Layout runs
+===========
+
+Each run below took the same synthesized netlist and floorplan through the
+clock tree, routing, filler and the GDS. Runs 2 to 5 were trials in
+``build/phys_run2`` to ``build/phys_run5``, and the flow's own layout is built
+in ``build/flow``. The records beside this table give the cause and the fix of
+each change.
+
+Slacks are the sign-off's figures in the functional mode, setup at the slow
+corner and hold at the fast one. TNS is 0 wherever setup slack is positive.
+Overflow counts the gcell edges that the last global route left over the
+adjusted capacity. No run overflowed the real track count, and detailed
+routing ended with no violation in every run. DRC counts the markers of rules
+that sign-off judges. Area is the router's design area, cells and macros
+together (the macros are 7,687 um2).
+
+======= ============================ ============= ======= ===== ======= ======== ======= =======
+Run     Change                       Stage reached WNS, ps TNS   Hold,   Overflow DRC     Area,
+                                                                 ps      edges            um2
+======= ============================ ============= ======= ===== ======= ======== ======= =======
+1       first pass, SRAMs on any     full sign-off +17.0   0     +12.5   11       67      13,100
+        leaf
+2       SRAMs on the root gate's     partial       +17.9   0     +9.6    34       not run 13,276
+        tree only                    sign-off
+3       SRAM via stacks of two       full sign-off +15.7   0     +11.8   19       0       13,319
+        columns
+4       nearest leaf pin, gate       routed        not run       not run 14       not run 13,068
+        leaves counted
+5       a buffer for each SRAM       partial       +25.9   0     +12.2   30       not run 12,995
+                                     sign-off
+flow    run 5 built again            full sign-off +19.9   0     +13.2   40       0       12,999
+======= ============================ ============= ======= ===== ======= ======== ======= =======
+
+Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
+SRAM clocks, ``drc`` on the SRAM via stacks and ``structure`` on unlisted
+unread inputs and constant outputs, which the configuration now lists. Runs 2
+and 3 failed ``clocks`` on the clock slew at one leaf's registers. Run 3 also
+failed ``ir`` (2.24% on VSS against 2%, in the channel between the west macro
+columns, among hold buffers). The partial sign-offs of runs 2 and 5 ran
+``equiv``, ``slack``, ``clocks`` and ``electrical``, and run 2 ``structure``
+too.
+
+The flow's run ended ``SIGNOFF OPEN``, with 28 checks passed and ``rtl`` open.
+The ``rtl`` check cannot pair 384 registers of the RTL with the netlist's, so
+2,804 register cones and 569 SRAM inputs stay unproved, while all 67 outputs,
+every register's clock and reset, and the check ``equiv`` against the
+synthesized netlist pass. Its items stand on the pending list. The other
+figures of that run:
+
+=============================== =========== =========== ===========
+Figure                          Slow (SS)   Typical     Fast (FF)
+=============================== =========== =========== ===========
+Setup slack, functional, ps     +19.9       +193.4      +256.6
+Hold slack, functional, ps      +29.0       +19.4       +13.2
+Setup slack, shift, ps          +709.9      +773.5      +805.7
+Hold slack, shift, ps           +29.0       +19.4       +13.2
+=============================== =========== =========== ===========
+
+The static drop was 1.95% on VSS and 1.63% on VDD against 2%, both at PE.
+The power was 73.5 mW, of which the SRAMs took 51.1 mW and the clock 7.9 mW.
+Clock skew was 31 ps, port skew 12 ps and the largest clock slew 30.6 ps at
+the typical corner. The router's checker found no violation, the KLayout deck
+found no judged marker on its windows and no antenna rule applies to the kit.
+The cells, without fill and taps, take 5,230 um2, and utilization is 62.6%.
+``runs/signoff.csv`` holds this run's main figures, written by a sign-off run
+with ``--record``, and the later full run matched it.
+
+Records:
+
+- SRAM clocks on the register tree: runs 1 to 5.
+- Power vias over the SRAMs: runs 1 and 3.
+- Global routing across the west macro columns: a trial on run 5's database.
