@@ -54,6 +54,13 @@ define run_checks_test
 		grep -E "passed|FAIL" $(2) | tail -1; grep -q "^1 passed" $(2)
 endef
 
+# One hand-off view of the routed layout: abstract, slow or fast
+define write_handoff
+	ODB=$(RESULTS_DIR)/6_final.odb SPEF=$(RESULTS_DIR)/6_final.spef SDC=$(HANDOFF_DIR)/timing_model.sdc VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1 || (tail -20 $(HANDOFF_DIR)/$(1).log; exit 1)
+	@grep "^Hand-off:" $(HANDOFF_DIR)/$(1).log
+endef
+
 # Timing of a saved layout at the slow corner
 define report_timing
 	ODB=$(1) SDC=$(FUNCTIONAL_SDC) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/timing.tcl > $(2) 2>&1 || (tail -20 $(2); exit 1)
