@@ -13,6 +13,7 @@ export FLOW_HOME
 # Sources
 RTL_FILES := rtl/aq_pkg.sv $(filter-out rtl/aq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_func.sdc
+SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_shift.sdc
 SIGNOFF_CONFIG := signoff/abraxas_aq.toml
 
 # Build folders
@@ -192,6 +193,21 @@ signoff: route
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(STAMP_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEW_DIR)
+
+# Hand-off views of the routed block
+HANDOFF_DIR := $(shell mkdir -p build/handoff && cd build/handoff && pwd -P)
+.PHONY: handoff
+handoff: $(STAMP_DIR)/route.done
+	@echo "handoff: views of $(RESULTS_DIR)/6_final.odb into $(HANDOFF_DIR)"
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/abraxas_aq.gds
+	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/abraxas_aq.spef
+	cp $(FUNCTIONAL_SDC) $(HANDOFF_DIR)/abraxas_aq_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/abraxas_aq_shift.sdc
+	@echo "handoff: port drivers left out of the timing models, which would count them into every arc"
+	grep -v "set_driving_cell" $(FUNCTIONAL_SDC) > $(HANDOFF_DIR)/timing_model.sdc
+	$(call write_handoff,abstract)
+	$(call write_handoff,slow)
+	$(call write_handoff,fast)
 
 # Checks of the targets that sign-off does not measure
 include scripts/checks.mk

@@ -2,9 +2,9 @@ ABRAXAS-AQ integration notes
 ============================
 
 ``abraxas_aq`` is a flat hard block in ASAP7 with nine SRAM macros inside.
-The level above sees a 1.3:1 rectangle with the luma input on the west edge,
-the results on the east edge, and the AHB-Lite and scan ports on the south
-edge. It has two asynchronous clocks, two synchronous resets and one supply
+The level above sees a 1.3:1 rectangle of 178.740 x 138.510 um with the
+luma input on the west edge, the results on the east edge, and the AHB-Lite
+and scan ports on the south edge. It has two asynchronous clocks, two synchronous resets and one supply
 pair. The ports, the registers and the behaviour of each reset are specified
 in the ABRAXAS-AQ interface guide, and the figures measured on the last
 build are in the README.
@@ -48,6 +48,12 @@ Liberty view but no layout, so the GDS holds them as empty cells of the same
 names. The chip layout must provide the memory layouts in their place.
 Because both timing views use the same SRAM model, all figures on paths
 through an SRAM are estimates.
+
+Each timing model is written in a session of its own corner, from the
+functional constraints without the port driving cells, which the model would
+otherwise count into every arc. The models leave out the one-period bounds of
+the paths between ``clk`` and ``hclk``, which have no port at either end, so
+no arc of the model rests on them.
 
 Clocks
 ------
