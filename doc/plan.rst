@@ -14,6 +14,9 @@ SRAM macros. The pipeline has four lanes. A two-lane build is not provided,
 because a column of three row-buffer macros does not fit its outline (see
 Floorplan).
 
+The RTL is frozen. After freeze an RTL change needs a reason from a report,
+a review or a failing test, and the outline stays as stated under Floorplan.
+
 Every rounding below is fixed, and the reference model in ``model/`` is
 bit-exact with this document. The port, register and reset behaviour is in
 the ABRAXAS-AQ interface guide.
@@ -412,7 +415,11 @@ Floorplan
 ---------
 
 The outline is a 1.3:1 rectangle sized for 54% starting utilization (cells,
-taps and macros over the core) from the first placed area. A column of three
+taps and macros over the core) from the first placed area. It is fixed at RTL
+freeze: the die is 178.740 x 138.510 um and the core 174.420 x 134.190 um,
+inset 2.16 um on every side for the pins, which gives 54.0% with the frozen
+RTL. The floorplan script takes the outline from ``FROZEN_CORE_SIZE`` and
+prints the utilization that the synthesized cells give in it. A column of three
 42 um row-buffer macros needs about 134 um of core height with halos, which
 four lanes give and two lanes do not. The floorplan script checks the core
 height against its macro columns.

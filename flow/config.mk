@@ -25,6 +25,8 @@ export FUNCTIONAL_SDC = $(SDC_FILE)
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export START_UTILIZATION = 0.54
 export CORE_ASPECT_RATIO = 1.3
+# Outline frozen at RTL freeze: 54% of the first placed area at 1.3:1, on the site and row grid
+export FROZEN_CORE_SIZE = 174.420 134.190
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 3.0

@@ -64,6 +64,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # Round up to the placement grid
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "Floorplan: the synthesized cells ask for a core of %.3f x %.3f um" $core_width $core_height]
+
+# Take the outline frozen at RTL freeze, and report the utilization that it gives
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+    lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+    set start_utilization [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
+    puts [format "Floorplan: frozen core %.3f x %.3f um, starting utilization %.1f%%" $core_width $core_height [expr {100 * $start_utilization}]]
+}
 
 # Check the core height against a column of three row buffers with their halos
 set column_height [expr {3 * $macro_height + 6 * $::env(MACRO_ROWS_HALO_Y)}]
