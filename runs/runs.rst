@@ -30,6 +30,7 @@ Run     Change                       Stage reached WNS, ps TNS   Hold,   Overflo
 5       a buffer for each SRAM       partial       +25.9   0     +12.2   30       not run 12,995
                                      sign-off
 flow    run 5 built again            full sign-off +19.9   0     +13.2   40       0       12,999
+frozen  outline frozen, rtl names    full sign-off +19.9   0     +13.2   40       0       12,999
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -65,6 +66,18 @@ found no judged marker on its windows and no antenna rule applies to the kit.
 The cells, without fill and taps, take 5,230 um2, and utilization is 62.6%.
 ``runs/signoff.csv`` holds this run's main figures, written by a sign-off run
 with ``--record``, and the later full run matched it.
+
+The layout was then rebuilt with the outline frozen at the same size, and
+the registers that the ``rtl`` check cannot pair by name were listed under
+``[[retimed]]``. The rebuilt layout gave the same figures, and the whole
+sign-off ended ``SIGNOFF PASS`` with 28 checks passed:
+
+::
+
+    PASS  rtl          7 of 7 items passed, 725 s
+            note: not a full proof: 847 of 18930 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 764 s
+    SIGNOFF PASS abraxas_aq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Records:
 

@@ -10,59 +10,75 @@ completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock.
 
-![Placed ABRAXAS-AQ](doc/layout.png)
+![Routed ABRAXAS-AQ](doc/layout.png)
 
-The picture shows the placed block (174.4 x 134.2 um core): the row-buffer and
-half-buffer macros in two facing columns on the west side with the front end
-between them, BS and SE in the east corners with PE beside SE, and the
+The picture shows the routed block (die 178.740 x 138.510 um): the row-buffer
+and half-buffer macros in two facing columns on the west side with the front
+end between them, BS and SE in the east corners with PE beside SE, and the
 multipliers and accumulators in the middle.
 
 ## Targets and results
 
-Figures come from commit `cc4d9e0` unless a row says otherwise. Figures that
-rest on the SRAMs' typical-only timing views are estimates.
+The whole sign-off of the routed layout gives **SIGNOFF PASS** (28 checks
+passed, 5 not applicable). Figures come from that run at commit `423218c`,
+from `make signoff` and `signoff run signoff/abraxas_aq.toml --record`
+(runs/signoff.csv), unless a row names another run. Figures on paths through
+the SRAMs rest on their typical-only timing views and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 samples a cycle | 4.0 | bench `test=workload`, `make ci` |
-| Latency | at most 24 cycles, constant | 18, spread 0 in every run | all twelve bench runs, `make ci` |
-| Bench on the RTL | every run passes | 12 of 12 | `make ci` (sign-off bench check) |
-| Coverage | 90% of lines and branches | passed (98.2% lines, 98.0% branches) | `make ci` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed below) | `make ci` |
-| Equivalence of the placed netlist | proved | EQUIVALENT | `make ci` (`make equivalence`) |
-| Early sign-off (constraints, taps) | pass | lock, placement, sdc, constrained, exceptions pass | `make ci` (`make early`) |
-| Floorplan and scan settings | as planned | 85 of 85 | `make check-floorplan` |
-| Placed cells | about 50,000 (estimate) | 30,090 plus 2,812 taps | `make place`, runs/cell_count.rst |
-| Utilization at start | 54% | 53.9% | `make place` |
-| Setup at SS, placed | within 5% of 889 ps | +24 ps WNS, TNS 0 (ideal clocks, estimate) | `make place`, `make timing` |
-| Setup and hold, both modes, routed | met at SS and FF | open, not yet routed | |
-| SLVT share of cells | at most 32% | open | |
-| Idle to full-load standard-cell power | at most 15% | open | |
-| Static IR drop | 2% per rail | open | |
-| Duplicated registers recorded | every one | none duplicated at placement (runs/duplication.csv) | `make place` |
+| Throughput | 4 samples a cycle | 4.0 | bench `test=workload` |
+| Latency | at most 24 cycles, constant | 18 in every run, spread 0 | all twelve bench runs |
+| Setup, functional | met at SS with OCV | +19.9 ps SS, +193.4 ps TT, +256.6 ps FF (estimate) | sign-off `slack` |
+| Hold, functional | met at SS and FF | +29.0 ps SS, +13.2 ps FF (estimate) | sign-off `slack` |
+| Setup and hold, shift | met | setup +709.9 ps SS, hold +13.2 ps FF | sign-off `slack` |
+| SLVT share of cells | at most 32% | 10.1% (3,342 of 32,933) | `make check-vt-share` |
+| Idle to full-load standard-cell power | at most 15% | 2.0% stream stopped, 2.1% with a commit in the window (estimate) | `make check-idle-power` |
+| Static IR drop | 2% per rail, SRAMs at 2.5 mW | 1.95% VSS, 1.63% VDD | sign-off `ir` |
+| Duplicated registers recorded | every one | none duplicated (runs/duplication.csv) | `make place`, `make check-duplication` |
+| Clock | | skew 31 ps at the port registers, latency 248 ps, slew 30.6 ps | sign-off `clocks` |
+| Power at full rate | | 73.5 mW, of which SRAMs 51.1 mW | sign-off `power` |
+| Placed cells | about 50,000 (estimate) | 32,933 standard cells, 28,604 synthesized | sign-off `placement`, `size` |
+| Utilization | 54% at start | 54.0% at start, 62.6% routed | floorplan log, sign-off `placement` |
+| Bench, coverage, mutants | pass | 12 of 12 runs, 98.2% lines, 98.0% branches, 28 of 30 and 18 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
+| Gate-level bench, equivalence, rtl | pass | all pass | sign-off `gatesim`, `equiv`, `rtl` |
+| DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+
+The idle power, SLVT share, scan shift and four-state reset figures come from
+the project's own scripts (`make check-own`) on the routed layout, with the
+SRAMs' typical views.
 
 ## Status
 
 Closed: the specification, interface guide and review table (doc/), the
-reference model and the self-checking bench, the full RTL at four lanes, the
-functional and shift constraints, and the flow through detailed placement,
-which meets the 5% placement bar. CI runs the bench, coverage, mutants, the
+reference model and bench, the RTL at four lanes, now frozen with the outline
+above, the constraints of both modes, the layout flow to GDS with scan, clock
+tree and grid, the hand-off views (`make handoff`), the whole sign-off and the
+project's own checks. CI (`make ci`) runs the bench, coverage and mutants, the
 flow through global placement, equivalence, the early sign-off and the
 floorplan check.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the project's own
-scripts for idle power, SLVT share, clock figures, the scan shift simulation
-and the four-state reset check. The design is not signed off.
-
-Known weaknesses:
+Open and known weaknesses:
+- The rtl check pairs registers by name, and synthesis names the registers of
+  unpacked arrays otherwise, so the back end's registers are listed under
+  `[[retimed]]` in signoff/abraxas_aq.toml. 847 of 18,930 compare points then
+  rest on random cycles; the equivalence step of `make ci` proves the placed
+  netlist equal to the RTL
+  with registers free.
 - Four mutants survive. Two sit in the rank merge, where only the fourth-lowest
-  code leaves the unit, so the upper entries of the sorted list that SE keeps
-  are never observable at a port. Two sit in the wake controller
-  (`u_wake.holding`, and the front end's share of the busy level), whose only
-  effect is on when the root clock gate opens, which no port shows.
-- The placed cell count is 60% of the plan's estimate of 50,000. Four lanes
-  are the most the specification allows, so nothing is added to reach it.
-- A two-lane build is not provided (see the design review, R6).
+  code leaves the unit, and two in the wake controller, whose only effect is
+  on when the root gate opens (runs/mutants.rst).
+- The test that holds the root clock gate open does not push idle power past
+  the 15% limit (13.2%), so that check cannot tell a stuck root gate. It stays
+  in as a listed miss of `make check-own`.
+- The static drop on VSS is 1.95% against 2%, with 0.4 mV to spare.
+- The last global route leaves 40 gcell edges over the adjusted capacity on
+  M6 above the west macro columns, none over the real track count, and
+  detailed routing is clean (runs/route_global_congestion.rst).
+- The DRC deck ran on 51 of the die's 252 windows, as the sign-off samples it.
+- The placed cell count is two thirds of the plan's estimate of 50,000. Four
+  lanes are the most the specification allows, so nothing is added to reach
+  it. A two-lane build is not provided (design review, R6).
 
 ## Using the repository
 
@@ -77,7 +93,8 @@ It runs the bench, coverage and mutants through `signoff`, synthesis and the
 flow through global placement, equivalence of the placed netlist with the RTL,
 the early sign-off on the placed design and the floorplan check, and closes
 with a line `N passed, N failed`. `make place` runs the flow through detailed
-placement and `make signoff` the whole flow and sign-off. Make `build/` a link
+placement, `make signoff` the whole flow and sign-off, `make handoff` the
+hand-off views and `make check-own` the project's own checks. Make `build/` a link
 to a folder outside the checkout if you want builds kept across clones.
 
 | Folder | Contents |
