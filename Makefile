@@ -189,6 +189,7 @@ ci:
 .PHONY: signoff
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory check-own
 
 .PHONY: clean-flow
 clean-flow:

@@ -79,6 +79,22 @@ sign-off ended ``SIGNOFF PASS`` with 28 checks passed:
     PASS  ir           2 of 2 items passed, 764 s
     SIGNOFF PASS abraxas_aq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Worst paths of that run, from the sign-off's timing reports:
+
+===== ====== ===== ======== ============================================ =====================================================
+Mode  Corner Check Slack ps Startpoint                                   Endpoint
+===== ====== ===== ======== ============================================ =====================================================
+func  SS     setup +19.9    ``u_front.u_bundle.fe_qh[12]``               ``u_back.g_direction[0].g_lane[1].u_cross.high_partial[13]``
+func  FF     hold  +13.2    ``u_back.beat_number[5][5]``                 ``u_back.u_result.out_result[23]``
+shift SS     setup +709.9   ``u_regs.u_commit.commit_set[22]``           ``u_core_config.waiting_set[22]``
+shift FF     hold  +13.2    ``u_back.beat_number[5][5]``                 ``u_back.u_result.out_result[23]``
+===== ====== ===== ======== ============================================ =====================================================
+
+The worst functional setup path is the first stage of a cross-scale
+multiplier, fed from the operand bundle across the channel between the west
+macro columns and the middle of the block. In the shift mode the worst setup
+path is the commit-set crossing under its one-period bound.
+
 Records:
 
 - SRAM clocks on the register tree: runs 1 to 5.
