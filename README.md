@@ -36,7 +36,7 @@ the SRAMs rest on their typical-only timing views and are estimates.
 | Idle to full-load standard-cell power | at most 15% | 2.0% stream stopped, 2.1% with a commit in the window (estimate) | `make check-idle-power` |
 | Static IR drop | 2% per rail, SRAMs at 2.5 mW | 1.95% VSS, 1.63% VDD | sign-off `ir` |
 | Duplicated registers recorded | every one | none duplicated (runs/duplication.csv) | `make place`, `make check-duplication` |
-| Clock | | skew 31 ps at the port registers, latency 248 ps, slew 30.6 ps | sign-off `clocks` |
+| Clock | | skew 31 ps at the port registers, latency 248 ps, slew 30.6 ps; clk insertion 188 to 291 ps over every register and SRAM pin (103 ps spread), hclk 87 to 105 ps | sign-off `clocks`, `make check-clock-tree` |
 | Power at full rate | | 73.5 mW, of which SRAMs 51.1 mW | sign-off `power` |
 | Placed cells | about 50,000 (estimate) | 32,933 standard cells, 28,604 synthesized | sign-off `placement`, `size` |
 | Utilization | 54% at start | 54.0% at start, 62.6% routed | floorplan log, sign-off `placement` |
@@ -44,9 +44,10 @@ the SRAMs rest on their typical-only timing views and are estimates.
 | Gate-level bench, equivalence, rtl | pass | all pass | sign-off `gatesim`, `equiv`, `rtl` |
 | DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 
-The idle power, SLVT share, scan shift and four-state reset figures come from
-the project's own scripts (`make check-own`) on the routed layout, with the
-SRAMs' typical views.
+The idle power, SLVT share, clock tree, scan shift (all nine chains) and
+four-state reset figures come from the project's own scripts on the routed
+layout of the same commit, with the SRAMs' typical views. `make check-own`
+gives 12 passed and 1 failed, the failure being the listed miss below.
 
 ## Status
 
