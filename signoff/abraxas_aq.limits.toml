@@ -85,3 +85,9 @@ max = 0
 figure = "latency_spread_across_runs"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: core 174.420 x 134.190 um at 1.3:1 and 54% starting utilization, die 178.740 x 138.510 um
+[[goal]]
+figure = "die_area_um2"
+min = 24757.2
+max = 24757.4
