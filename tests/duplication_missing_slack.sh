@@ -12,7 +12,7 @@ echo "duplication_missing_slack: one copy stated, record without its slack after
 
 # Run the check and expect it to name the missing slack
 set +e
-python3 scripts/check_duplication.py --record tests/fixtures/duplication_missing_slack.csv --log "$work/place.log" 2>&1 | tee "$work/check.log"
+python3 scripts/check_duplication.py --record tests/cases/duplication_missing_slack.csv --log "$work/place.log" 2>&1 | tee "$work/check.log"
 status=${PIPESTATUS[0]}
 set -e
 if [ "$status" -eq 0 ] || ! grep -q "has no slack_after_ps" "$work/check.log"; then
