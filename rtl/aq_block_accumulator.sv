@@ -24,7 +24,7 @@ module aq_block_accumulator (
   logic                      last_row;
   logic                      read_last;
   logic [255:0]              sums_held;
-  logic signed [24:0]        segment [8];
+  logic [7:0][24:0]          segment;
   logic signed [31:0]        stored [8];
   logic signed [33:0]        total [8];
   logic signed [31:0]        saturated [8];
@@ -71,7 +71,7 @@ module aq_block_accumulator (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       stored[s] = first_row ? '0 : signed'(sums_held[32 * s +: 32]);
-      total[s] = 34'(stored[s]) + 34'(segment[s]) + 34'(beat_sums[s]);
+      total[s] = 34'(stored[s]) + 34'($signed(segment[s])) + 34'(beat_sums[s]);
       if (total[s] > SUM_MAX) begin
         saturated[s] = 32'(SUM_MAX);
       end else if (total[s] < SUM_MIN) begin
