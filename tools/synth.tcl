@@ -40,7 +40,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_slang -top abraxas_aq {*}$sources
+read_rtl -top abraxas_aq -arrays bits -undefined yosys68 -ignore_assertions {*}$sources
 link_design abraxas_aq
 
 read_sdc -read_dir /opt/signoff $sdc_file
@@ -49,7 +49,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 file mkdir $out_dir
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -provable -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt

@@ -72,7 +72,7 @@ define run_equivalence
 	@echo "eqcheck: $(1) against the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
-	@$(SYNTH_TOOL) ref --top abraxas_aq $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	@$(SYNTH_TOOL) ref --top abraxas_aq --names slang --ignore-assertions $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(EQUIV_DIR)/inputs/reference.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
 	@perl -0pe 's{^(module abraxas_aq \()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b//; "$$head$$ports$$tail"}sme; s/\boutput \[8:0\] scan_out;/wire [8:0] scan_out;/' $(1) > $(EQUIV_DIR)/inputs/layout.v
 	@printf '%s\n' \
