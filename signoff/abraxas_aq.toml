@@ -93,8 +93,3 @@ reason = "no register field holds these write data bits, so writes to them are i
 what = "constant_output"
 names = ["hrdata[30]", "hrdata[31]"]
 reason = "no register field holds these read data bits, so they always read 0"
-
-# Registers that the rtl check cannot pair by name
-[[retimed]]
-registers = ["u_back.*", "se_wdata*", "se_addr*", "bs_addr*", "pe_addr*"]
-reason = "synthesis names the registers of unpacked arrays and of registered output ports otherwise than the check reads them from the RTL (u_back.beat_number[1][0] against u_back.beat_number[62]), so they cannot be paired by name; the placed netlist is proved equal to the RTL with registers free by the equivalence step of make ci"
