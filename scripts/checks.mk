@@ -2,7 +2,9 @@
 
 include tools/sim.mk
 
-CHECKS_DIR := $(shell mkdir -p build/checks && cd build/checks && pwd -P)
+# Checks folder, build/checks unless make's command line names another. The override puts its full path in place of the given one.
+CHECKS_DIR ?= build/checks
+override CHECKS_DIR := $(shell mkdir -p $(CHECKS_DIR) && cd $(CHECKS_DIR) && pwd -P)
 CELL_MODELS := $(CHECKS_DIR)/asap7_cells.v
 SET_RC_TCL := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(ASAP7_LIB_DIR)/$(macro).lib)
@@ -18,7 +20,7 @@ LATEST_NETLIST = $(VIEWS_DIR)/$(basename $(notdir $(LATEST_ODB))).v
 spef_of = $(if $(findstring 6_final,$(1)),$(wildcard $(RESULTS_DIR)/6_final.spef))
 
 CHECK_TARGETS := check-idle-power check-vt-share check-clock-tree check-scan-shift check-reset-x check-duplication
-CHECK_TESTS := $(addsuffix -test,$(CHECK_TARGETS)) check-idle-power-root-gate-test
+CHECK_TESTS := $(addsuffix -test,$(CHECK_TARGETS)) check-idle-power-limit-test check-idle-power-root-gate-test
 
 # Netlist of a layout and models of the kit's cells
 $(VIEWS_DIR)/%.v: $(RESULTS_DIR)/%.odb
@@ -38,8 +40,8 @@ latest-layout: $(LATEST_NETLIST) $(CELL_MODELS)
 	@echo "checks: latest layout $(LATEST_ODB), netlist $(LATEST_NETLIST)"
 endif
 
-# Idle power, its failure on a netlist that fails the bench, and its run with the root clock gate held open
-.PHONY: check-idle-power check-idle-power-test check-idle-power-root-gate-test
+# Idle power, its failures on a netlist that fails the bench and on a stream that never stops, and its run with the root clock gate held open
+.PHONY: check-idle-power check-idle-power-test check-idle-power-limit-test check-idle-power-root-gate-test
 IDLE_POWER_ENV = SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" POWER_SCRIPT="$(POWER_SCRIPT)"
 IDLE_POWER_INPUTS = $(LATEST_ODB) $(LATEST_NETLIST) "$(call spef_of,$(LATEST_ODB))" $(CELL_MODELS) "$(TYPICAL_LIBS)" $(SET_RC_TCL)
 
@@ -50,6 +52,9 @@ check-idle-power: latest-layout
 
 check-idle-power-test: latest-layout
 	@$(IDLE_POWER_ENV) tests/idle_power_sram_clock_stopped.sh $(IDLE_POWER_INPUTS) $(CHECKS_DIR)/tests/idle_power_sram
+
+check-idle-power-limit-test: latest-layout
+	@$(IDLE_POWER_ENV) tests/idle_power_stream_running.sh $(IDLE_POWER_INPUTS) $(CHECKS_DIR)/tests/idle_power_stream
 
 # The limit is expected to catch a root gate that never closes
 check-idle-power-root-gate-test: latest-layout
