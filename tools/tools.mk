@@ -38,6 +38,13 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
+# ECO of a routed database in a session of the flow, from the router's copy $(1) to $(2)
+define run_eco
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+		|| (tail -20 $(LOG_DIR)/5_4_eco.log; exit 1)
+	@grep "^ECO:" $(LOG_DIR)/5_4_eco.log
+endef
+
 # Views of a saved layout for the checks outside the flow
 define write_views
 	ODB=$(1) DEF=$(2) NETLIST=$(3) $(LAYOUT_TOOL) -exit -no_init flow/views.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
