@@ -92,21 +92,42 @@ $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
 	$(LAYOUT_MAKE) do-cts
 	@touch $@
 
-# Routing, fill, final views and GDS
-ROUTE_INPUTS := $(STAMP_DIR)/cts.hash flow/final.tcl
-$(STAMP_DIR)/route.hash: $(STAMP_DIR)/cts.done FORCE
-	$(call update_hash,$(ROUTE_INPUTS))
-$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
+# Global and detailed routing, with the router's database kept for the ECO
+ROUTER_ODB := $(RESULTS_DIR)/5_router.odb
+DETAIL_ROUTE_INPUTS := $(STAMP_DIR)/cts.hash
+$(STAMP_DIR)/detail_route.hash: $(STAMP_DIR)/cts.done FORCE
+	$(call update_hash,$(DETAIL_ROUTE_INPUTS))
+$(STAMP_DIR)/detail_route.done: $(STAMP_DIR)/detail_route.hash
 	@echo "routing: running"
-	$(LAYOUT_MAKE) do-route do-finish do-gds
+	$(LAYOUT_MAKE) do-route
+	cp $(RESULTS_DIR)/5_route.odb $(ROUTER_ODB)
 	@touch $@
 
-.PHONY: synth floorplan ci-flow place cts route
+# ECO on the router's database, which writes the 5_route.odb that the final views read
+ECO_INPUTS := $(STAMP_DIR)/detail_route.hash flow/eco.tcl
+$(STAMP_DIR)/eco.hash: $(STAMP_DIR)/detail_route.done FORCE
+	$(call update_hash,$(ECO_INPUTS))
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash
+	@echo "eco: running"
+	$(call run_eco,$(ROUTER_ODB),$(RESULTS_DIR)/5_route.odb)
+	@touch $@
+
+# Fill, final views and GDS of the repaired layout
+ROUTE_INPUTS := $(STAMP_DIR)/eco.hash flow/final.tcl
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/eco.done FORCE
+	$(call update_hash,$(ROUTE_INPUTS))
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
+	@echo "final views: running"
+	$(LAYOUT_MAKE) do-finish do-gds
+	@touch $@
+
+.PHONY: synth floorplan ci-flow place cts eco route
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
 ci-flow: $(STAMP_DIR)/global_place.done
 place: $(STAMP_DIR)/place.done
 cts: $(STAMP_DIR)/cts.done
+eco: $(STAMP_DIR)/eco.done
 route: $(STAMP_DIR)/route.done
 
 # Latest placed database and its views

@@ -57,5 +57,12 @@ export HOLD_SLACK_MARGIN = 15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# ECO after routing, in ps and in percent of each slew and capacitance limit
+# Hold keeps 3 ps in hand, since the ECO reads hold up to 2.2 ps above sign-off's at the ends near the limit.
+# Setup, slew and capacitance keep none, since the ECO reads them all as worse than sign-off does.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 3
+export ECO_LIMIT_MARGIN = 0
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
