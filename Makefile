@@ -217,19 +217,52 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(STAMP_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEW_DIR)
 
 # Hand-off views of the routed block
-HANDOFF_DIR := $(shell mkdir -p build/handoff && cd build/handoff && pwd -P)
-.PHONY: handoff
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_DIR := $(shell mkdir -p $(HANDOFF_BUILD) && cd $(HANDOFF_BUILD) && pwd -P)
+HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
+HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
+HANDOFF_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+.PHONY: handoff check-handoff check-handoff-test
 handoff: $(STAMP_DIR)/route.done
 	@echo "handoff: views of $(RESULTS_DIR)/6_final.odb into $(HANDOFF_DIR)"
+	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/abraxas_aq.gds
 	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/abraxas_aq.spef
-	cp $(FUNCTIONAL_SDC) $(HANDOFF_DIR)/abraxas_aq_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/abraxas_aq_shift.sdc
+	@echo "handoff: plain constraints of each mode at SS and FF, port delays resolved on the routed tree"
+	$(call write_handoff_sdc,SS,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc)
+	$(call write_handoff_sdc,FF,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc)
+	$(call write_handoff_sdc,SS,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ss.sdc)
+	$(call write_handoff_sdc,FF,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ff.sdc)
 	@echo "handoff: port drivers left out of the timing models, which would count them into every arc"
-	grep -v "set_driving_cell" $(FUNCTIONAL_SDC) > $(HANDOFF_DIR)/timing_model.sdc
-	$(call write_handoff,abstract)
-	$(call write_handoff,slow)
-	$(call write_handoff,fast)
+	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ss.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ss.sdc
+	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ff.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ff.sdc
+	$(call write_handoff,abstract,)
+	$(call write_handoff,slow,$(HANDOFF_READBACK_DIR)/timing_model_ss.sdc)
+	$(call write_handoff,fast,$(HANDOFF_READBACK_DIR)/timing_model_ff.sdc)
+	@$(MAKE) --no-print-directory check-handoff
+
+# Abstract against the layout, then the views read back alone against the routed block, in one session a corner
+check-handoff:
+	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
+	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/abraxas_aq.lef --gds $(HANDOFF_DIR)/abraxas_aq.gds \
+		--pins flow/pins.tcl --limits signoff/abraxas_aq.limits.toml --lyt $(HANDOFF_LYT) | tee $(HANDOFF_LOG_DIR)/check_lef.log
+	$(call time_handoff,block,SS,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ss.tsv)
+	$(call time_handoff,block,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/block_ss.tsv)
+	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/model_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ss.lib)
+	$(call time_handoff,block,FF,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ff.tsv)
+	$(call time_handoff,block,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/block_ff.tsv)
+	$(call time_handoff,model,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/model_ff.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
+	python3 scripts/compare_handoff_timing.py --readback $(HANDOFF_READBACK_DIR) --corners ss ff --limit-ps 3 \
+		| tee $(HANDOFF_LOG_DIR)/compare_timing.log
+
+# The abstract check on a copy with a pin on the wrong side and one on the wrong layer, and the timing
+# comparison on the fast model read against the slow block
+check-handoff-test:
+	@mkdir -p $(HANDOFF_READBACK_DIR)
+	tests/check_handoff_lef_bad_pin.sh $(HANDOFF_DIR)/abraxas_aq.lef $(HANDOFF_DIR)/abraxas_aq.gds $(HANDOFF_LYT) $(PYTHON_EXE)
+	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/wrong_corner_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
+	tests/handoff_timing_wrong_corner.sh $(HANDOFF_READBACK_DIR)
 
 # Checks of the targets that sign-off does not measure
 include scripts/checks.mk

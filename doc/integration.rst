@@ -2,58 +2,131 @@ ABRAXAS-AQ integration notes
 ============================
 
 ``abraxas_aq`` is a flat hard block in ASAP7 with nine SRAM macros inside.
-The level above sees a 1.3:1 rectangle of 178.740 x 138.510 um with the
-luma input on the west edge, the results on the east edge, and the AHB-Lite
-and scan ports on the south edge. It has two asynchronous clocks, two synchronous resets and one supply
-pair. The ports, the registers and the behaviour of each reset are specified
-in the ABRAXAS-AQ interface guide, and the figures measured on the last
-build are in the README.
+The level above sees a 1.3:1 rectangle of 178.740 x 138.510 um with the luma
+input on the west edge, the results on the east edge, and the AHB-Lite and
+scan ports on the south edge. It has two asynchronous clocks, two synchronous
+resets and one supply pair. The ports, the registers and the behaviour of
+each reset are specified in the ABRAXAS-AQ interface guide. These notes give
+what you need to place, connect and time the block in a chip.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views and writes them to ``build/handoff/``.
+``make handoff`` writes every view from the routed database of the block and
+then checks them, as described under Checks of the views. The views are
+written to ``build/handoff/`` (``HANDOFF_BUILD`` names another folder). The
+SDC files are build products of the hand-off and are not kept in the
+repository.
+
+All views of one hand-off come from one commit:
+
+    Commit: the README's commit
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 33 45
+   :widths: 14 28 22 36
 
    * - View
      - File
+     - Written by
      - Contents
    * - Layout
      - ``abraxas_aq.gds``
+     - ``make route``, copied by ``make handoff``
      - merged layout of the routed block
    * - Abstract
      - ``abraxas_aq.lef``
-     - outline, pins, supply pins and obstructions
+     - ``make handoff``
+     - outline, signal and supply pins, obstructions
    * - Timing, slow
      - ``abraxas_aq_ss.lib``
-     - SS corner, 0.63 V, 100 C
+     - ``make handoff``
+     - functional mode at SS, 0.63 V, 100 C
    * - Timing, fast
      - ``abraxas_aq_ff.lib``
-     - FF corner, 0.77 V, 0 C
+     - ``make handoff``
+     - functional mode at FF, 0.77 V, 0 C
    * - Netlist
      - ``abraxas_aq.v``
+     - ``make handoff``
      - routed gate-level netlist with the scan chains
    * - Parasitics
      - ``abraxas_aq.spef``
+     - ``make route``, copied by ``make handoff``
      - parasitics extracted from the routed block
    * - Constraints
-     - ``abraxas_aq_func.sdc``, ``abraxas_aq_shift.sdc``
-     - constraints of the block for the functional and the shift mode
+     - ``abraxas_aq_func_ss.sdc``, ``abraxas_aq_func_ff.sdc``,
+       ``abraxas_aq_shift_ss.sdc``, ``abraxas_aq_shift_ff.sdc``
+     - ``make handoff``
+     - plain constraints of the functional and the shift mode at each corner
+
+``make handoff`` reads the routed database and its SPEF. The abstract and the
+netlist come from one session of the layout tool, each timing model from a
+session of its own corner, and each SDC from a session of its mode and corner.
 
 The SRAMs are ASAP7 ``fakeram`` macros. The kit gives them a LEF and a single
-Liberty view but no layout, so the GDS holds them as empty cells of the same
-names. The chip layout must provide the memory layouts in their place.
-Because both timing views use the same SRAM model, all figures on paths
-through an SRAM are estimates.
+typical Liberty view but no layout, so the GDS holds them as empty cells of
+the same names. The chip layout must provide the memory layouts in their
+place. Every figure below that rests on the SRAMs' timing or power is marked
+as an estimate.
 
-Each timing model is written in a session of its own corner, from the
-functional constraints without the port driving cells, which the model would
-otherwise count into every arc. The models leave out the one-period bounds of
-the paths between ``clk`` and ``hclk``, which have no port at either end, so
-no arc of the model rests on them.
+Constraints
+-----------
+
+The block's own constraints in ``constraints/`` are the ones that sign-off
+reads. They count every port budget from the mean clock arrival at the
+block's registers, through a procedure of the sign-off command that
+resolves that arrival on the routed clock tree. You cannot read them without
+that command, so the hand-off gives plain SDC files instead.
+
+A hand-off SDC is the constraint file of its mode with each port delay turned
+into a number. Clocks, uncertainties, case analysis, the bounds and waivers of
+the clock crossings, derates, port drivers and loads are as in the constraint
+file, with the same written reasons. Each port delay is the budget plus the
+clock arrival at the reference register that sign-off picks, the register
+nearest the mean. Sign-off resolves this arrival in each corner's own
+session, so each corner has its own file. An input's maximum adds the late
+arrival and its minimum the early one. An output's maximum subtracts the early
+arrival and its minimum the late one. All delays count from the clock edge
+ahead of the ``BUFx4_ASAP7_75t_L`` driver that the SDC puts on each input,
+clock ports included.
+
+The plain files give exactly sign-off's slacks on every input. On outputs they
+are up to 25 ps tighter, because sign-off credits the clock path that an
+output register shares with the reference register, and no number can carry
+that credit. A chip-level register that captures an output shares nothing
+with the block's tree, so the plain figure is the one that holds at the top.
+
+Use the SS files with the SS model and the FF files with the FF model. The
+SRAM derate lines match no cell when you read a model alone, and the timer
+then warns that ``*/fakeram*`` was not found. Those lines apply only to flat
+timing with the netlist and SPEF.
+
+Timing models
+-------------
+
+Each model is written in a session of its own corner, because a session with
+several corners gives the fast view the slow clock-to-output. The models are
+written from the functional SDC of their corner without the port driving
+cells, which the model would otherwise count into every arc.
+
+The models describe the functional mode only, with ``scan_en`` and
+``scan_mode`` held at 0. For the shift mode, time the netlist with its SPEF
+and the shift SDC, or hold the ports to the shift budgets below. The models
+leave out the one-period bounds between ``clk`` and ``hclk``, which have no
+port at either end. ``hrdata[31:30]`` have no arc, because they are tied low.
+
+The setup and hold checks of the model's inputs include the block's on-chip
+variation. Its clock-to-output arcs are written without it, and your timer
+must apply the SDC's derates (0.95 early, 1.05 late) to the block's instance
+as to any other cell. A derate of 1 on the instance makes the outputs read
+up to 24 ps too good at SS.
+
+Read alone with the abstract and its hand-off SDC, in one session a corner,
+each model gives the routed block's worst port slack of every port group
+within 2.5 ps, at SS and at FF. The comparison is in the run record
+Hand-off views and their read-back. The models' minimum period (875.5 ps at
+SS, 604.9 ps at FF on ``clk``) rests on the SRAM views and is an estimate.
 
 Clocks
 ------
@@ -67,9 +140,100 @@ the two clocks against each other.
 
 ``clk`` enters a root clock gate at its pin, and the clock tree of the block
 is built behind it. The gate closes 32 cycles after the core has no work left,
-so the tree stops switching while the stream is idle. The insertion delay and
-skew measured on the routed block are in the README, and the timing views
-include the insertion delay in their arcs.
+so the tree stops switching while the stream is idle.
+
+The insertion delays below are from the routed database. The mean and the
+reference register are those of the hand-off SDC, which include the delay of
+the port driver (about 7 ps on ``clk`` and 19 ps on ``hclk`` at SS). The tree
+path is the model's own figure, from the block pin to the earliest and the
+latest clock pin, at an input transition of 20 ps. Balance the chip's tree
+against the tree path of the model that you time with.
+
+======= ====== ============== ================== ================
+Clock   Corner Mean, ps       Reference, ps      Tree path, ps
+                              (early to late)    (min to max)
+======= ====== ============== ================== ================
+clk     SS     249.1          225.7 to 272.5     181.4 to 283.2
+clk     FF     147.3          134.7 to 159.9     110.1 to 172.7
+hclk    SS     95.6           85.4 to 105.8      68.7 to 82.7
+hclk    FF     55.0           49.8 to 60.2       42.2 to 49.5
+======= ====== ============== ================== ================
+
+Sign-off measured 31 ps of skew among the registers on port paths and a
+largest clock slew of 30.6 ps. Over every register and SRAM clock pin,
+``make check-clock-tree`` gave 187.8 to 290.8 ps on ``clk`` and 87.2 to
+104.7 ps on ``hclk`` at SS.
+
+Port budgets
+------------
+
+A budget is the time outside the block, from the clock edge to the pin for an
+input and from the pin to the next clock edge for an output. The functional
+budgets of ``in_*`` and ``out_*`` are locked limits of the block. Every other
+port gets half of its clock's period, and every port gets half of the 5 ns
+shift period in the shift mode. All minimum delays are 0. Every input is
+driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 5 fF.
+
+The table gives the budgets and the maximum and minimum delays that the
+functional hand-off SDCs hold at each corner.
+
+================================ ===== ========== ================== ==================
+Ports                            Clock Budget, ps SS, ps             FF, ps
+                                                  (max, min)         (max, min)
+================================ ===== ========== ================== ==================
+``in_valid``, ``in_sos``,        clk   400 in     672.48, 225.71     559.88, 134.71
+``in_data``
+``rst_n``, ``scan_in[7:0]``,     clk   444.5 in   716.98, 225.71     604.38, 134.71
+``scan_en``, ``scan_mode``
+``out_valid``, ``out_result``    clk   445 out    219.29, -272.48    310.29, -159.88
+``scan_out[7:0]``                clk   444.5 out  218.79, -272.48    309.79, -159.88
+AHB-Lite inputs, ``scan_in[8]``, hclk  1250 in    1355.83, 85.44     1310.17, 49.81
+``scan_en``, ``scan_mode``
+AHB-Lite outputs,                hclk  1250 out   1164.56, -105.83   1200.19, -60.17
+``scan_out[8]``
+================================ ===== ========== ================== ==================
+
+The luma budget assumes that the front end is placed next to the west edge.
+The result budget leaves more time outside the block because rate control is
+farther away.
+
+Pins
+----
+
+Signal pins are on M5 and M6, and the block routes its signals on M1 to M7.
+The exact positions are in the LEF.
+
+====== ============================================= ===== ====================
+Edge   Pins                                          Layer Position, um
+====== ============================================= ===== ====================
+west   ``in_valid``, ``in_sos``, ``in_data``,        M6    y 57.3 to 81.2
+       ``clk``, ``rst_n``
+east   ``out_valid``, ``out_result``                 M6    y 75.1 to 79.3
+south  AHB-Lite pins and ``hclk``                    M5    x 68.0 to 110.8
+south  ``scan_en``, ``scan_mode``, ``scan_in``,      M5    x 114.4 to 132.2
+       ``scan_out``
+====== ============================================= ===== ====================
+
+Power
+-----
+
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its grid
+has rails on M1 and M2 under horizontal straps on M8 and vertical straps on
+M9, joined by via stacks, and the SRAMs' supply pins on M4 are joined by the
+same stacks. The LEF gives the M9 straps as the supply pins: 25 shapes of
+``VDD`` and 26 of ``VSS``, 1.6 um wide at a pitch of 7.2 um, with a 0.4 um
+strap of each along the west and east edges. You connect the level above to
+those straps. The abstract obstructs M1 to M9 over the whole block, so the
+chip grid can reach the block only on its pins.
+
+Sign-off analyses the block's static drop with ideal supplies on its M9 pins
+and each SRAM taken as 2.5 mW at full rate, which is an estimate. On the
+layout of the README's commit, the block takes 1.95% on ``VSS`` and 1.63% on
+``VDD`` (13.6 mV and 11.4 mV, both at the PE memory) of the 2% static drop
+allowed to it. The drop of the level above, from the chip supply to the M9
+straps, adds to these. The figures will change with the layout, and the
+README gives those of its commit. Sign-off's power figure is 73.5 mW at full
+rate, of which the SRAMs take 51.1 mW (estimate).
 
 Resets
 ------
@@ -77,60 +241,49 @@ Resets
 Both resets are active low and synchronous, and the block has no reset
 synchronizer. You must release ``rst_n`` in step with ``clk`` and ``hresetn``
 in step with ``hclk``, for example from the last flop of a reset synchronizer
-on that clock at the level above, so that each meets its port budget. Keep
-each clock running for the whole reset, and hold each reset for at least its
-minimum length. The minimum lengths and the effect of each reset are in the
-ABRAXAS-AQ interface guide, section Resets. The two resets need no relation to
-each other, and either can be used alone.
+on that clock, so that each meets its port budget. Keep each clock running for
+the whole reset.
 
-Ports and pins
---------------
+=========== ======= ================================= ====================================
+Reset       Clock   Minimum length                    Resets
+=========== ======= ================================= ====================================
+``rst_n``   clk     16 cycles with ``clk`` running    the whole ``clk`` domain
+``hresetn`` hclk    4 cycles with ``hclk`` running    the AHB slave and the register file
+=========== ======= ================================= ====================================
 
-The port budgets are in the ABRAXAS-AQ interface guide, section Ports. They
-are the delays outside the block, relative to the clock at the block pin.
-All ports are timed with a ``BUFx4_ASAP7_75t_L`` driver and a load of 5 fF,
-and with a minimum delay of 0 for hold. The luma budget assumes that the
-front end is placed next to the west edge. The result budget leaves more time
-outside the block because rate control is farther away.
-
-============ =================================================================
-Edge         Pins
-============ =================================================================
-west         ``in_valid``, ``in_sos``, ``in_data``, ``clk`` and ``rst_n`` at
-             mid-height, with ``in_*`` and ``clk`` on M5 and M6
-east         ``out_valid`` and ``out_result`` at mid-height
-south        AHB-Lite pins at the middle, and the scan pins
-============ =================================================================
-
-Signals inside the block use M1 to M7. The exact pin positions and layers are
-in the LEF.
-
-Power
------
-
-The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its grid
-has rails on M1 and M2 under horizontal straps on M8 and vertical straps on
-M9, joined by via stacks. The SRAMs' supply pins on M4 are joined by the same
-stacks. You connect the level above to the ``VDD`` and ``VSS`` straps on M9,
-which the LEF gives as the supply pins.
-
-The block is analysed for a static drop of at most 2% on each rail, with each
-SRAM taken as 2.5 mW at full rate. That figure is the drop inside the block,
-from its M9 straps down to the cells. The drop of the level above, from the
-chip supply to those straps, adds to it. The drop budget of the chip must
-therefore be shared between the levels, with 2% counted as the share of the
-block. The measured drop is in the README.
+Either reset can be used alone, and it leaves the other domain running
+normally. When both are applied, the order in which they are asserted and
+released is free as long as they overlap. The effect of each reset is given in
+the ABRAXAS-AQ interface guide, section Resets.
 
 Scan
 ----
 
 The block has nine scan chains of ASAP7 scan flops, stitched by placement.
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Eight chains are on
-``clk`` and one is on ``hclk``, no chain crosses between the clocks, and no
-chain ends on the first stage of a synchronizer. To shift, hold ``scan_en``
-and ``scan_mode`` at 1 and run both clocks at 200 MHz. ``scan_mode`` also
-holds the test enable of all clock gates, so all flops are clocked during
-shift. The netlist gives the order and length of each chain.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses
+between the clocks or ends on the first stage of a synchronizer. The ASAP7
+scan flop has only an inverted output, so four chains deliver their data
+inverted.
+
+===== ===== ===== =============
+Chain Clock Flops At scan_out
+===== ===== ===== =============
+0     clk   710   true
+1     clk   710   true
+2     clk   711   inverted
+3     clk   710   true
+4     clk   710   true
+5     clk   711   inverted
+6     clk   710   true
+7     clk   711   inverted
+8     hclk  265   inverted
+===== ===== ===== =============
+
+To shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at
+200 MHz. ``scan_mode`` also holds the test enable of every clock gate, so all
+flops are clocked during shift. The chain lengths and polarities were measured
+by ``make check-scan-shift``, which shifts every chain of the routed netlist.
+The netlist gives the order of each chain.
 
 The RTL ties ``scan_out`` low because the chains are inserted after
 synthesis. A chip-level simulation that uses the RTL therefore sees 0 on
@@ -139,15 +292,22 @@ synthesis. A chip-level simulation that uses the RTL therefore sees 0 on
 Latency
 -------
 
-A result leaves a constant number of ``clk`` cycles after the beat that
-completes its block. The figure, and the rule by which it is counted, are in
-the ABRAXAS-AQ interface guide, section Results. The ABRAXAS-AQ block
-specification limits it to 24 cycles at most. The testbench measures the
-latency in each run, and the measured figures are in the README.
+``out_valid`` is high for one cycle 18 ``clk`` cycles after the cycle in
+which ``in_valid`` carries the block's completing beat (beat ``4c+3`` of row
+``16b+15`` of the stripe). The latency does not depend on gaps in the stream
+or on the root clock gate. The ABRAXAS-AQ block specification limits it to 24
+cycles. All twelve bench runs of sign-off's ``bench`` check (tests workload,
+gaps, edges, midrow, commit, idle, saturation, ahb, core_reset, fabric_reset,
+both_resets and texture) measured 18 cycles with no spread. So did the 96
+gate-level runs of its ``gatesim`` check, each test on the synthesized and the
+routed netlist from four start states.
 
 What you must guarantee
 -----------------------
 
+* ``clk`` and ``hclk`` arrive at the block pins with the budgets above met at
+  each corner, the chip's tree balanced against the model's tree path, and
+  the SDC's derates applied to the block's instance.
 * ``rst_n`` and ``hresetn`` are released in step with their clocks, within
   their port budgets, after at least their minimum lengths with the clocks
   running.
@@ -160,3 +320,23 @@ What you must guarantee
 * Software sends only word transfers to the block, and waits for
   ``COMMIT_PENDING`` to read 0 before it commits again.
 * ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode.
+* The chip supplies the SRAM layouts in place of the empty ``fakeram`` cells,
+  and keeps its own drop to the M9 straps within what the chip budget leaves
+  after the block's share.
+
+Checks of the views
+-------------------
+
+``make handoff`` ends with ``make check-handoff``, which fails the hand-off
+on any fault below. ``make check-handoff-test`` shows each check failing on a
+bad input.
+
+* The abstract check compares the LEF with the GDS. Each signal pin must lie
+  on the edge that the floorplan gives its port and on M1 to M7, each supply
+  pin on M8 or M9, the pin shapes and labels of both files must be equal, and
+  every metal that the GDS uses must be obstructed. Its test moves
+  ``out_valid`` to the west edge and lifts ``in_sos`` to M8.
+* The timing check reads the abstract and each model alone with the hand-off
+  SDC of its corner, and compares the worst setup and hold slack of each port
+  group with the routed block's at the same corner. A difference of more than
+  3 ps fails. Its test reads the FF model against the SS block.

@@ -25,7 +25,6 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
 }
 
 read_db $::env(ODB)
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Abstract check against a pin on the wrong side and a pin on the wrong layer
+
+set -euo pipefail
+
+lef=$1
+gds=$2
+lyt=$3
+python=${4:-python3}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# Move out_valid from the east edge to the west edge, keeping its width
+awk '/^  PIN out_valid$/ { inside = 1 }
+     inside && $1 == "RECT" { width = $4 - $2; $2 = 0; $4 = width; $0 = "        " $0 }
+     /^  END out_valid$/ { inside = 0 }
+     { print }' "$lef" > "$work/west.lef"
+
+# Lift in_sos to M8, above the signal layers
+awk '/^  PIN in_sos$/ { inside = 1 }
+     inside && $1 == "LAYER" { $0 = "      LAYER M8 ;" }
+     /^  END in_sos$/ { inside = 0 }
+     { print }' "$lef" > "$work/lifted.lef"
+
+passed=0
+failed=0
+for case in west:"signal pin out_valid on the west edge, not east" lifted:"signal pin in_sos on M8, above M7"; do
+    name=${case%%:*}
+    expected=${case#*:}
+    if cmp -s "$lef" "$work/$name.lef"; then
+        echo "FAIL: could not make the $name copy of $lef"
+        exit 1
+    fi
+    echo "check_handoff_lef_bad_pin: $name copy, expecting: $expected"
+
+    # Run the check and expect it to fail on the changed pin
+    set +e
+    "$python" scripts/check_handoff_lef.py --lef "$work/$name.lef" --gds "$gds" --pins flow/pins.tcl \
+        --limits signoff/abraxas_aq.limits.toml --lyt "$lyt" > "$work/$name.log" 2>&1
+    status=$?
+    set -e
+    grep "FAIL" "$work/$name.log" || true
+    if [ $status -ne 0 ] && grep -qF "FAIL: $expected" "$work/$name.log"; then
+        echo "check_handoff_lef_bad_pin: the check failed on the $name copy as it must (exit $status)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL: the abstract check passed the $name copy or missed its pin (exit $status)"
+        failed=$((failed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+test $failed -eq 0
