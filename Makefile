@@ -210,6 +210,7 @@ ci:
 .PHONY: signoff
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-own
 
 .PHONY: clean-flow

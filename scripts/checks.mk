@@ -19,7 +19,7 @@ VIEWS_DIR := $(CHECKS_DIR)/views/$(notdir $(FLOW_DIR))
 LATEST_NETLIST = $(VIEWS_DIR)/$(basename $(notdir $(LATEST_ODB))).v
 spef_of = $(if $(findstring 6_final,$(1)),$(wildcard $(RESULTS_DIR)/6_final.spef))
 
-CHECK_TARGETS := check-idle-power check-vt-share check-clock-tree check-scan-shift check-reset-x check-duplication
+CHECK_TARGETS := check-idle-power check-vt-share check-clock-tree check-scan-shift check-reset-x check-duplication check-handoff
 CHECK_TESTS := $(addsuffix -test,$(CHECK_TARGETS)) check-idle-power-limit-test check-idle-power-root-gate-test
 
 # Netlist of a layout and models of the kit's cells
