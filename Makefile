@@ -15,6 +15,8 @@ RTL_FILES := rtl/aq_pkg.sv $(filter-out rtl/aq_pkg.sv,$(sort $(wildcard rtl/*.sv
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_func.sdc
 SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_shift.sdc
 SIGNOFF_CONFIG := signoff/abraxas_aq.toml
+# Extra words for the whole sign-off, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 # Build folders
 FLOW_BUILD ?= build/flow
@@ -209,7 +211,7 @@ ci:
 
 .PHONY: signoff
 signoff: route
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-own
 
