@@ -34,9 +34,16 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 # SRAM supply pins on M4, joined to the M9 straps above them
 # M8 straps run across the SRAMs alone, since over the rows they would stand in the way of the
 # rails' via stacks; there they join the M9 straps crosswise above the SRAMs' own M4 supply pins
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 5.6 -pitch 14.4 -offset 1.0
 # Two columns of cuts keep each stack's M5 to M7 pads under the deck's 0.64 um width limit,
 # which the full width of an M9 strap across an SRAM pin breaks on M7
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PE's supply pins, joined to the M9 straps alone
+# No stack is made within about 1 um of an M8 strap, so the three straps that the pitch above lays over
+# the 21.6 um of PE took the stacks of half its 28 pins of each net. Leave M8 off PE to give every pin
+# a stack at both M9 straps of its net.
+define_pdn_grid -name pe -macro -cells {fakeram7_128x64} -voltage_domains CORE
+add_pdn_connect -grid pe -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
