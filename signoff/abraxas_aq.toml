@@ -59,7 +59,7 @@ reason = "framing error request, a level held until the acknowledge returns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_error.u_req_sync.sync_stage2*"]
+from = ["u_regs.u_error.u_req_sync.data_out*"]
 reason = "framing error acknowledge, the fabric's synchronized request returned as a level"
 
 # Counters that cross as Gray code, one synchronizer a bit
