@@ -273,9 +273,11 @@ reads ``req`` or ``ack_sync``. The fabric drops ``req`` when ``ack_sync`` is
 
 When ``req_sync`` is 1, ``ack`` is 0 and no start mark is in flight, the core
 opens the root clock gate, copies the commit set into its waiting set, clears
-its not-configured level and raises ``ack``. It drops ``ack`` when
-``req_sync`` is 0. The commit set holds still while ``req`` or ``ack_sync`` is
-1, so the core does not copy a set that is changing.
+its not-configured level and raises ``ack``. A copy that has to open a closed
+gate is made one ``clk`` cycle later than one that finds it open (see the
+ABRAXAS-AQ block specification, section Root clock gate). The core drops
+``ack`` when ``req_sync`` is 0. The commit set holds still while ``req`` or
+``ack_sync`` is 1, so the core does not copy a set that is changing.
 
 Stripes and sets
 ~~~~~~~~~~~~~~~~

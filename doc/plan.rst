@@ -396,13 +396,52 @@ first beat can reach it.
 
 The core clock enters a root clock gate at its pin. A small free-running
 branch keeps the two capture stages, the crossing synchronizers, the reset
-registers and the wake controller. The wake controller opens the root gate
-while a beat is in capture, while a result is in flight, while ``rst_n`` is
-asserted and while a commit request waits to be copied, and closes it 32
-cycles after the last of these. The capture stages always add the same two
-cycles, so the latency does not depend on whether the gate was closed.
-Fine-grain gates on stage enables are inferred by synthesis. Every gate's
-test enable is held by ``scan_mode``.
+registers and the wake controller, and everything else runs on the gated
+clock. Fine-grain gates on stage enables are inferred by synthesis. Every
+gate's test enable is held by ``scan_mode``.
+
+Root clock gate
+~~~~~~~~~~~~~~~
+
+The wake controller keeps the gate enable in a register on the free-running
+branch. A wake condition that is present at a ``clk`` edge sets the enable
+and reloads a hold count of 32, and the gate passes the edges that follow
+while the count runs down. The gated clock therefore rises at a ``clk`` edge
+exactly when a wake condition was present at one of the 32 edges before it.
+If the last wake condition is present at edge ``n``, the gated clock rises at
+edges ``n+1`` to ``n+32`` and is closed from edge ``n+33`` until a wake
+condition returns.
+
+Edges in the table are the rising ``clk`` edges at which the ports are
+sampled, and ``c`` is the edge that samples a beat's ``in_valid``.
+
+============== ===========================================================
+Condition      Present at
+============== ===========================================================
+beat           edges ``c+1`` to ``c+18``, the last being the edge that
+               samples ``out_valid`` for the block the beat completes. A
+               beat that completes no block leaves the pipeline sooner.
+reset          every edge after the first one that samples ``rst_n`` low,
+               up to and including the first one that samples it high
+commit         from edge ``A+2`` to the edge at which the core copies the
+               commit set, where ``A`` is the first edge after the COMMIT
+               write lands
+============== ===========================================================
+
+The gate is open whenever the gated clock is needed. A beat sets the enable at
+edge ``c+1``, and the gate passes edge ``c+2``, at which the beat first reaches
+a gated register. The capture stages always add the same two cycles, so the
+latency does not depend on whether the gate was closed. A result keeps the
+gate open until it leaves. While ``rst_n`` is low the enable is held set, so
+the registers behind the gate see ``rst_core_n``.
+
+The waiting set is on the gated clock, so a copy waits for the open gate. The
+core copies at edge ``A+2`` when the gate is open there, and at ``A+3`` when
+the commit has to open it. An ``in_sos`` sampled before the copy edge holds the
+copy back until its start mark reaches the decision unit, and a stripe whose
+``in_sos`` is sampled at the copy edge is graded with the new set. These edges
+hold in a simulation without delays. In silicon the synchronizer can take the
+request one edge later.
 
 Scan
 ----

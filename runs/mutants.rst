@@ -1,11 +1,13 @@
 Surviving mutants
 =================
 
-The mutant check of the CI run at commit ``cc4d9e0`` caught 28 of 30 mutants
-over all modules and 18 of 20 in control logic, against bars of 26 and 14.
-Four mutants survive. Each was examined for an input sequence that makes a
-port (``out_valid``, ``out_result``, ``hreadyout``, ``hresp``, ``hrdata``)
-differ in some cycle. The design and the draw are unchanged.
+The mutant check of ``signoff run signoff/abraxas_aq.toml --only
+design,bench,coverage,mutants``, run on the work tree of commit ``89c6c8b``
+with the root gate trials added to the testbench, caught 28 of 30 mutants over
+all modules and 19 of 20 in control logic, against bars of 26 and 14. Three
+mutants survive. Each was examined for an input sequence that makes a port
+(``out_valid``, ``out_result``, ``hreadyout``, ``hresp``, ``hrdata``) differ in
+some cycle. The design and the draw are unchanged.
 
 ========= ============================================== ====================
 Survivor  Mutant                                         Verdict
@@ -13,9 +15,6 @@ Survivor  Mutant                                         Verdict
 11        ``u_back.u_rank.u_merge.middle[43]`` inverted  no port can show it
 16        ``u_merge.g_distance1[11]`` swap stuck at 1    no port can show it
 90        stages 3 to 5 left out of ``front_busy``       no port can show it
-97        ``u_wake.holding`` stuck at 1                  shows only where the
-                                                         guide allows either
-                                                         outcome
 ========= ============================================== ====================
 
 Survivor 11 flips bit 11 of element 13 of the merge's middle register (the
@@ -36,12 +35,80 @@ in those stages entered capture at most three cycles earlier and reloaded the
 32-cycle hold of the wake controller, so the gate enable is the same in every
 cycle.
 
-Survivor 97 keeps the root gate open. A commit request that reaches an idle
-core is then copied one core cycle earlier, which moves the cycle at which
-STATUS changes and which set a stripe gets when its ``in_sos`` meets the
-copy. The interface guide allows either set in that case and states no copy
-latency, so a check derived from it cannot catch the mutant. Its cost is idle
-power, which the idle power measurement covers.
-
 The first two are a consequence of keeping the sixteen sorted codes in SE, as
 the specification asks: only the fourth-lowest leaves the rank unit.
+
+Mutant 97
+---------
+
+Mutant 97 (``u_wake.holding`` stuck at 1) keeps the root gate open. It
+survived the run at commit ``cc4d9e0`` because no check looked at the gate.
+Its only effect at the ports is on the copy of a commit set: with the gate
+closed, the commit has to open it and the copy is made one ``clk`` edge later.
+
+The block specification now gives the rule (section Root clock gate). The
+gated clock rises at edges ``n+1`` to ``n+32`` after the last wake condition
+at edge ``n`` and is closed from ``n+33``, and the copy is made at edge
+``A+2`` through an open gate and at ``A+3`` through a closed one. The
+testbench cannot see the gated clock, because it must not reach inside the
+design, and the gate-level netlists keep none of its names. Its root gate
+trials therefore place a COMMIT so that its request is first sampled at a
+chosen edge ``A``, put the last wake condition a chosen number of edges ahead
+of ``A+2``, and send a stripe whose ``in_sos`` is sampled at ``A+2`` or
+``A+3``. The stripe's results show which set it was graded with, and so
+whether the copy was made before its ``in_sos`` or after it.
+
+============ ================================== ======== =========
+Run          Last wake condition before A+2     in_sos   Set
+============ ================================== ======== =========
+idle         result, 32 edges                   A+2      new
+idle         result, 33 edges                   A+2      old
+idle         result, 33 edges                   A+3      new
+commit       result, 5 edges                    A+2      new
+commit       result, 128 edges                  A+2      old
+core_reset   ``rst_n`` released, 32 edges       A+2      new
+core_reset   ``rst_n`` released, 33 edges       A+2      old
+both_resets  ``rst_n`` released, 33 edges       A+3      new
+============ ================================== ======== =========
+
+The mutant check now stops on the second idle trial::
+
+    97,control,caught,"test=idle,seed=6",rtl/aq_wake.sv:23: u_wake.holding stuck at 1
+    BENCH FAIL 27736111 ns: root gate should be closed 33 edges after the last
+    wake condition: stripe 5 was graded with the new set
+
+The bench was also run by hand, built as the sign-off builds it, on a copy of
+the RTL in a build folder with ``assign holding = 1'b1;`` in
+``aq_wake.sv``. Runs commit, idle and core_reset failed and the other nine
+passed::
+
+    commit      BENCH FAIL 80901867 ns: root gate should be closed 128 edges after the last wake condition: stripe 20 was graded with the new set
+    idle        BENCH FAIL 27736111 ns: root gate should be closed 33 edges after the last wake condition: stripe 5 was graded with the new set
+    core_reset  BENCH FAIL 145994447 ns: root gate should be closed 33 edges after the last wake condition: stripe 39 was graded with the new set
+
+The same copy failed run idle in the simulator. Copies with a hold of 31
+and of 33 failed idle and core_reset, and a copy in which a waiting commit
+wakes the gate one edge late failed idle and both_resets ("root gate should
+open at the edge after the one at which the commit is seen"). A gate enable
+that opens one edge late for every wake condition was already caught, by lost
+results.
+
+============================= ====================== ======================
+Figure                        Before, ``cc4d9e0``    After
+============================= ====================== ======================
+Mutants caught, all modules   28 of 30               28 of 30
+Mutants caught, control       18 of 20               19 of 20
+Survivors                     11, 16, 90, 97         11, 16, 90
+Runs passed                   12 of 12               12 of 12
+Line coverage                 98.23%                 98.23%
+Branch coverage               97.98%                 97.98%
+============================= ====================== ======================
+
+The trials judge the gate only at the edges they choose, so they are not a
+count of every gated edge. A beat that completes no block is not tried, and
+its wake condition stands in the specification without an exact end. The
+gate-level runs of the sign-off were not part of this run. The four runs with
+trials (idle, commit, core_reset, both_resets) passed by hand on the
+synthesized and the final netlist of the current layout, built as the
+sign-off builds them, from one random start. Idle and core_reset also passed
+on the final netlist from all ones. The other starts were not run.

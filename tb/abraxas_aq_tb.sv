@@ -23,6 +23,13 @@ module abraxas_aq_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int POLL_LIMIT = 200;
+  localparam int LATENCY = 18;
+  localparam int GATE_HOLD = 32;
+
+  // First edges of the clocks, and the least distance at which the bench calls the order of two edges
+  localparam real CLK_START_NS = 0.2;
+  localparam real HCLK_START_NS = 0.57;
+  localparam real EDGE_MARGIN_NS = 0.05;
 
   // Clocks and ports
   logic        clk = 1'b0;
@@ -144,7 +151,7 @@ module abraxas_aq_tb;
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
-    #(0.2);
+    #(CLK_START_NS);
     forever begin
       clk = 1'b1;
       #(high_ns);
@@ -156,7 +163,7 @@ module abraxas_aq_tb;
   // Fabric clock, with its own phase
   initial begin : fabric_clock
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
-    #(0.57);
+    #(HCLK_START_NS);
     forever begin
       hclk = 1'b1;
       #(hclk_period_ns / 2.0);
@@ -350,6 +357,140 @@ module abraxas_aq_tb;
     @(posedge hclk);
   endtask
 
+  // Root gate trials
+
+  // A stripe of one block row that stops ahead of its last beat, for a trial to send
+  function automatic aq_stream_job held_stripe(aq_content content);
+    aq_stream_job job = new(content, 16);
+    job.stop_at(15, BEATS_PER_ROW - 1);
+    stream.push(job);
+    return job;
+  endfunction
+
+  typedef enum {WAKE_BEAT, WAKE_RESET} wake_e;
+
+  // Rising clk edges are numbered as the result checker counts them, from 1
+  function automatic realtime clk_edge_time(longint number);
+    return CLK_START_NS + (number - 1) * period_ns;
+  endfunction
+
+  // First rising clk edge after a time, or -1 when an edge lies too close to it
+  function automatic longint clk_edge_after(realtime time_ns);
+    longint number = longint'($floor((time_ns - CLK_START_NS) / period_ns)) + 2;
+    if (clk_edge_time(number) - time_ns < EDGE_MARGIN_NS || time_ns - clk_edge_time(number - 1) < EDGE_MARGIN_NS)
+      return -1;
+    return number;
+  endfunction
+
+  // Return at the falling clk edge that follows a rising edge
+  task automatic after_clk_edge(longint number);
+    if (results.cycle >= number)
+      bench_fail($sformatf("root gate trial: clk edge %0d had passed when it was planned", number));
+    while (results.cycle < number)
+      @(negedge clk);
+  endtask
+
+  // Pick the falling hclk edge after which to queue a COMMIT, and the first clk edge after it lands.
+  // An idle master presents the write at the next rising edge, so it lands two rising edges later.
+  task automatic plan_commit(realtime ahead_ns, output realtime queue_time, output realtime landing,
+                             output longint first_edge);
+    int fall = int'($ceil(($realtime + ahead_ns - HCLK_START_NS) / hclk_period_ns - 0.5));
+    first_edge = -1;
+    while (first_edge < 0) begin
+      queue_time = HCLK_START_NS + (fall + 0.5) * hclk_period_ns;
+      landing = queue_time + 2.5 * hclk_period_ns;
+      first_edge = clk_edge_after(landing);
+      fall++;
+    end
+  endtask
+
+  // Put the last wake condition `quiet` edges ahead of the edge at which an open gate lets a COMMIT be copied,
+  // and start a stripe `late` edges after that edge. A closed gate delays the copy by one edge, past the stripe's
+  // in_sos, so only a closed gate with late at 0 leaves the stripe with the old set.
+  task automatic gate_trial(wake_e wake, aq_stream_job lead, int quiet, int late, int unsigned picture_seed,
+                            bit hold_last, output aq_stream_job next);
+    aq_thresholds_t old_set = wake == WAKE_RESET ? default_thresholds() : tracker.waiting[0];
+    aq_thresholds_t new_set = random_set(old_set);
+    aq_thresholds_t wanted;
+    bit open = quiet <= GATE_HOLD;
+    longint first_edge;
+    longint copy_edge;
+    realtime queue_time;
+    realtime landing;
+    aq_content content;
+    aq_stream_job tail;
+    aq_ahb_transfer commit_write;
+    aq_stripe_record record;
+
+    if (tracker.waiting.size() != 1 || tracker.copy_in_flight)
+      bench_fail("root gate trial: the core's waiting set is not known");
+    queue_set(new_set);
+    ahb.wait_all();
+    if (lead != null)
+      wait_job(lead);
+    plan_commit((quiet + LATENCY + CORE_RESET_CYCLES + 8) * period_ns + 10.0, queue_time, landing, first_edge);
+    copy_edge = first_edge + 2;
+    content = picture(aq_content::WORKLOAD, picture_seed);
+    next = new(content, 16);
+    if (hold_last)
+      next.stop_at(15, BEATS_PER_ROW - 1);
+    $display("root gate: %0s %0d edges ahead of the copy edge at %0.3f ns, in_sos %0d edges after it, gate %0s",
+             wake == WAKE_BEAT ? "last result" : "reset release", quiet, clk_edge_time(copy_edge), late,
+             open ? "open" : "closed");
+
+    fork
+      begin
+
+        // Send the wake condition, then the stripe
+        if (wake == WAKE_BEAT) begin
+          tail = new(lead.content, 16, 0, 0);
+          tail.row = 15;
+          tail.beat = BEATS_PER_ROW - 1;
+          after_clk_edge(copy_edge - quiet - LATENCY - 2);
+          stream.push(tail);
+        end else begin
+          after_clk_edge(copy_edge - quiet - CORE_RESET_CYCLES - 2);
+          stream.core_reset(CORE_RESET_CYCLES);
+        end
+        after_clk_edge(copy_edge + late - 2);
+        stream.push(next);
+        after_clk_edge(copy_edge + late);
+        record = results.last_stripe();
+      end
+      begin
+        while ($realtime < queue_time - EDGE_MARGIN_NS)
+          @(negedge hclk);
+        commit_write = ahb.queue_write(COMMIT, random.word());
+        ahb.wait_done(commit_write);
+      end
+    join
+
+    // Check the plan, then the set
+    if (commit_write.error || tracker.last_commit < landing - EDGE_MARGIN_NS
+        || tracker.last_commit > landing + EDGE_MARGIN_NS)
+      bench_fail($sformatf("root gate trial: COMMIT landed at %0.3f ns, planned for %0.3f ns",
+                           tracker.last_commit, landing));
+    if (record.start_time < clk_edge_time(copy_edge + late) - EDGE_MARGIN_NS
+        || record.start_time > clk_edge_time(copy_edge + late) + EDGE_MARGIN_NS)
+      bench_fail($sformatf("root gate trial: in_sos taken at %0.3f ns, planned for %0.3f ns",
+                           record.start_time, clk_edge_time(copy_edge + late)));
+    wait_job(next);
+    repeat (LATENCY + 8)
+      @(posedge clk);
+    wanted = open || late > 0 ? new_set : old_set;
+    if (record.candidates.size() != 1)
+      bench_fail($sformatf("root gate trial: the results of stripe %0d fit%s", record.id, record.candidates_text()));
+    else if (record.candidates[0] != wanted)
+      bench_fail($sformatf("root gate %0s: stripe %0d was graded with the %0s set",
+                           open ? $sformatf("should be open %0d edges after the last wake condition", quiet)
+                           : late == 0 ? $sformatf("should be closed %0d edges after the last wake condition", quiet)
+                           : "should open at the edge after the one at which the commit is seen",
+                           record.id, record.candidates[0] == new_set ? "new" : "old"));
+    else
+      $display("root gate: stripe %0d graded with the %0s set", record.id, wanted == new_set ? "new" : "old");
+    wait_copied();
+  endtask
+
   // Sustained full rate, two stripes back to back
   task automatic test_workload();
     aq_content first_picture = picture(aq_content::WORKLOAD, seed);
@@ -525,12 +666,13 @@ module abraxas_aq_tb;
     aq_stream_job stripe2;
     aq_stream_job stripe3;
     aq_stream_job job;
+    aq_stream_job next_job;
     aq_thresholds_t current;
     aq_stripe_record record1;
     aq_stripe_record record;
     aq_ahb_transfer last;
     int differing = 0;
-    expected_results = 2 * 2 * BLOCKS_PER_ROW + 16 * BLOCKS_PER_ROW;
+    expected_results = 2 * 2 * BLOCKS_PER_ROW + 18 * BLOCKS_PER_ROW;
 
     $display("commit before the first stripe after power-up");
     commit(first);
@@ -605,8 +747,11 @@ module abraxas_aq_tb;
       current = next;
     end
     require_set(current);
-    job = stripe(picture(aq_content::WORKLOAD, seed + 80), 16);
-    wait_job(job);
+    job = held_stripe(picture(aq_content::WORKLOAD, seed + 80));
+
+    $display("commit right behind the last result, and long after it");
+    gate_trial(WAKE_BEAT, job, 5, 0, seed + 81, 1, next_job);
+    gate_trial(WAKE_BEAT, next_job, 4 * GATE_HOLD, 0, seed + 82, 0, job);
     wait_results();
   endtask
 
@@ -626,10 +771,11 @@ module abraxas_aq_tb;
   task automatic test_idle();
     aq_thresholds_t set = random_set(default_thresholds());
     aq_stream_job job;
+    aq_stream_job next_job;
     realtime start;
     realtime stop;
     realtime window = 3000 * period_ns;
-    expected_results = 2 * BLOCKS_PER_ROW + 2 * BLOCKS_PER_ROW;
+    expected_results = 7 * BLOCKS_PER_ROW;
 
     job = stripe(picture(aq_content::WORKLOAD, seed + 60), 32);
     wait_job(job);
@@ -657,8 +803,12 @@ module abraxas_aq_tb;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
 
     require_set(set);
-    job = stripe(picture(aq_content::WORKLOAD, seed + 62), 16);
-    wait_job(job);
+    job = held_stripe(picture(aq_content::WORKLOAD, seed + 62));
+
+    $display("root gate on either side of its hold, and one edge late");
+    gate_trial(WAKE_BEAT, job, GATE_HOLD, 0, seed + 63, 1, next_job);
+    gate_trial(WAKE_BEAT, next_job, GATE_HOLD + 1, 0, seed + 64, 1, job);
+    gate_trial(WAKE_BEAT, job, GATE_HOLD + 1, 1, seed + 65, 0, next_job);
     wait_results();
   endtask
 
@@ -868,6 +1018,14 @@ module abraxas_aq_tb;
     wait_job(job);
     wait_results();
     read_status(status);
+
+    $display("root gate held open by rst_n, on either side of its hold");
+    gate_trial(WAKE_RESET, null, GATE_HOLD, 0, seed + 95, 0, job);
+    wait_results();
+    ahb.fabric_reset(FABRIC_RESET_CYCLES);
+    #(30.0);
+    gate_trial(WAKE_RESET, null, GATE_HOLD + 1, 0, seed + 96, 0, job);
+    wait_results();
   endtask
 
   // Fabric reset alone: in mid-traffic, then at each cycle of a commit handshake
@@ -995,6 +1153,12 @@ module abraxas_aq_tb;
     wait_job(job);
     wait_results();
     read_status(value);
+
+    $display("root gate opened by the commit after both resets");
+    ahb.fabric_reset(FABRIC_RESET_CYCLES);
+    #(30.0);
+    gate_trial(WAKE_RESET, null, GATE_HOLD + 1, 1, seed + 151, 0, job);
+    wait_results();
   endtask
 
   // Pick thresholds from the model so that every class and both offset ends occur
