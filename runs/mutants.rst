@@ -1,10 +1,11 @@
 Surviving mutants
 =================
 
-The mutant check of ``signoff run signoff/abraxas_aq.toml --only
-design,bench,coverage,mutants``, run on the work tree of commit ``89c6c8b``
-with the root gate trials added to the testbench, caught 28 of 30 mutants over
-all modules and 19 of 20 in control logic, against bars of 26 and 14. Three
+The mutant check of the whole sign-off at commit ``2d52b9f`` (``make signoff
+SIGNOFF_FLAGS=--record``) caught 28 of 30 mutants over all modules and 19 of
+20 in control logic, against bars of 26 and 14, with the same draw and the
+same verdicts as the first run with the root gate trials, made with ``--only
+design,bench,coverage,mutants`` on the work tree of commit ``89c6c8b``. Three
 mutants survive. Each was examined for an input sequence that makes a port
 (``out_valid``, ``out_result``, ``hreadyout``, ``hresp``, ``hrdata``) differ in
 some cycle. The design and the draw are unchanged.

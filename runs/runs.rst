@@ -1,8 +1,9 @@
 Layout runs
 ===========
 
-Each run below took the same synthesized netlist and floorplan through the
-clock tree, routing, filler and the GDS. Runs 2 to 5 were trials in
+Runs 1 to ``frozen`` took the same synthesized netlist and floorplan through
+the clock tree, routing, filler and the GDS, and the later runs a netlist
+synthesized with the RTL's array names. Runs 2 to 5 were trials in
 ``build/phys_run2`` to ``build/phys_run5``, and the flow's own layout is built
 in ``build/flow``. The records beside this table give the cause and the fix of
 each change.
@@ -31,6 +32,9 @@ Run     Change                       Stage reached WNS, ps TNS   Hold,   Overflo
                                      sign-off
 flow    run 5 built again            full sign-off +19.9   0     +13.2   40       0       12,999
 frozen  outline frozen, rtl names    full sign-off +19.9   0     +13.2   40       0       12,999
+names   array names as the rtl       partial       not run       not run not run  not run not run
+        check reads them             sign-off
+closure names, PE grid, ECO stage    full sign-off +25.4   0     +9.0    51       0       13,006
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -95,8 +99,22 @@ multiplier, fed from the operand bundle across the channel between the west
 macro columns and the middle of the block. In the shift mode the worst setup
 path is the commit-set crossing under its one-period bound.
 
+Run ``names`` built the layout in ``build/flow_names`` with synthesis naming
+array bits as the rtl check reads them, and ran the ``rtl`` and ``equiv``
+checks alone. The first trial left 57 registers unpaired in the
+accumulator's segment array, and the second, with that array packed in the
+RTL, passed ``rtl`` with every register paired. Run ``closure`` is the whole
+sign-off of ``make signoff SIGNOFF_FLAGS=--record`` at commit ``2d52b9f``,
+on the layout rebuilt with the new names, PE's own grid and the ECO stage,
+which found nothing to repair. It gave ``SIGNOFF PASS`` with 28 checks
+passed and wrote ``runs/signoff.csv``.
+
 Records:
 
 - SRAM clocks on the register tree: runs 1 to 5.
 - Power vias over the SRAMs: runs 1 and 3.
 - Global routing across the west macro columns: a trial on run 5's database.
+- Register names, root gate, idle check, ECO stage and static drop: run
+  ``closure`` (runs/closure.rst, runs/mutants.rst, runs/eco.rst,
+  runs/ir_drop.rst).
+- Hand-off views and their read-back: runs/handoff.rst.

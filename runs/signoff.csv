@@ -8,17 +8,17 @@ abraxas_aq,bench_latency_spread_cycles,0
 abraxas_aq,bench_load_end_ns,21909.6
 abraxas_aq,bench_load_start_ns,515.82
 abraxas_aq,bench_samples_per_cycle,4
-abraxas_aq,cell_area_um2,5230.14
+abraxas_aq,cell_area_um2,5237.21
 abraxas_aq,core_area_um2,20753.3
 abraxas_aq,die_area_um2,24757.3
 abraxas_aq,excepted_endpoints,460
 abraxas_aq,exceptions,12
-abraxas_aq,hold_slack_ns,0.013212
+abraxas_aq,hold_slack_ns,0.008992
 abraxas_aq,latency_spread_across_runs,0
 abraxas_aq,max_delays_ns,0.889
 abraxas_aq,period_ns,0.889
-abraxas_aq,power_mw,73.5352
-abraxas_aq,setup_slack_ns,0.019851
-abraxas_aq,synth_cells,28616
+abraxas_aq,power_mw,73.3042
+abraxas_aq,setup_slack_ns,0.025366
+abraxas_aq,synth_cells,28100
 abraxas_aq,timed_endpoints,27634
-abraxas_aq,wire_length_um,211383
+abraxas_aq,wire_length_um,214932
