@@ -124,9 +124,9 @@ up to 24 ps too good at SS.
 
 Read alone with the abstract and its hand-off SDC, in one session a corner,
 each model gives the routed block's worst port slack of every port group
-within 2.5 ps, at SS and at FF. The comparison is in the run record
-Hand-off views and their read-back. The models' minimum period (875.5 ps at
-SS, 604.9 ps at FF on ``clk``) rests on the SRAM views and is an estimate.
+within 2.81 ps, at SS and at FF. The comparison is in the run record
+Hand-off views and their read-back. The models' minimum period (873.4 ps at
+SS, 618.8 ps at FF on ``clk``) rests on the SRAM views and is an estimate.
 
 Clocks
 ------
@@ -139,8 +139,9 @@ Gray-coded counters and four-phase handshakes, so you do not need to balance
 the two clocks against each other.
 
 ``clk`` enters a root clock gate at its pin, and the clock tree of the block
-is built behind it. The gate closes 32 cycles after the core has no work left,
-so the tree stops switching while the stream is idle.
+is built behind it. The gated clock stops from the 33rd ``clk`` edge after
+the last wake condition (ABRAXAS-AQ block specification, section Root clock
+gate), so the tree stops switching while the stream is idle.
 
 The insertion delays below are from the routed database. The mean and the
 reference register are those of the hand-off SDC, which include the delay of
@@ -153,16 +154,16 @@ against the tree path of the model that you time with.
 Clock   Corner Mean, ps       Reference, ps      Tree path, ps
                               (early to late)    (min to max)
 ======= ====== ============== ================== ================
-clk     SS     249.1          225.7 to 272.5     181.4 to 283.2
-clk     FF     147.3          134.7 to 159.9     110.1 to 172.7
-hclk    SS     95.6           85.4 to 105.8      68.7 to 82.7
-hclk    FF     55.0           49.8 to 60.2       42.2 to 49.5
+clk     SS     242.5          220.8 to 264.3     163.5 to 250.9
+clk     FF     141.6          129.7 to 153.5     101.3 to 154.8
+hclk    SS     95.4           85.3 to 105.5      68.1 to 83.0
+hclk    FF     55.1           50.0 to 60.2       42.1 to 50.8
 ======= ====== ============== ================== ================
 
-Sign-off measured 31 ps of skew among the registers on port paths and a
-largest clock slew of 30.6 ps. Over every register and SRAM clock pin,
-``make check-clock-tree`` gave 187.8 to 290.8 ps on ``clk`` and 87.2 to
-104.7 ps on ``hclk`` at SS.
+Sign-off measured 28 ps of skew among the registers on port paths and a
+largest clock slew of 30.9 ps. Over every register and SRAM clock pin,
+``make check-clock-tree`` gave 182.8 to 270.9 ps on ``clk`` and 85.7 to
+103.8 ps on ``hclk`` at SS.
 
 Port budgets
 ------------
@@ -181,15 +182,15 @@ functional hand-off SDCs hold at each corner.
 Ports                            Clock Budget, ps SS, ps             FF, ps
                                                   (max, min)         (max, min)
 ================================ ===== ========== ================== ==================
-``in_valid``, ``in_sos``,        clk   400 in     672.48, 225.71     559.88, 134.71
+``in_valid``, ``in_sos``,        clk   400 in     664.28, 220.76     553.52, 129.69
 ``in_data``
-``rst_n``, ``scan_in[7:0]``,     clk   444.5 in   716.98, 225.71     604.38, 134.71
+``rst_n``, ``scan_in[7:0]``,     clk   444.5 in   708.78, 220.76     598.02, 129.69
 ``scan_en``, ``scan_mode``
-``out_valid``, ``out_result``    clk   445 out    219.29, -272.48    310.29, -159.88
-``scan_out[7:0]``                clk   444.5 out  218.79, -272.48    309.79, -159.88
-AHB-Lite inputs, ``scan_in[8]``, hclk  1250 in    1355.83, 85.44     1310.17, 49.81
+``out_valid``, ``out_result``    clk   445 out    224.24, -264.28    315.31, -153.52
+``scan_out[7:0]``                clk   444.5 out  223.74, -264.28    314.81, -153.52
+AHB-Lite inputs, ``scan_in[8]``, hclk  1250 in    1355.51, 85.32     1310.17, 50.01
 ``scan_en``, ``scan_mode``
-AHB-Lite outputs,                hclk  1250 out   1164.56, -105.83   1200.19, -60.17
+AHB-Lite outputs,                hclk  1250 out   1164.68, -105.51   1199.99, -60.17
 ``scan_out[8]``
 ================================ ===== ========== ================== ==================
 
@@ -228,11 +229,12 @@ chip grid can reach the block only on its pins.
 
 Sign-off analyses the block's static drop with ideal supplies on its M9 pins
 and each SRAM taken as 2.5 mW at full rate, which is an estimate. On the
-layout of the README's commit, the block takes 1.95% on ``VSS`` and 1.63% on
-``VDD`` (13.6 mV and 11.4 mV, both at the PE memory) of the 2% static drop
+layout of the README's commit, the block takes 1.16% on ``VSS`` (8.1 mV, at a
+clock buffer between the west macro columns) and 0.87% on ``VDD`` (6.1 mV, at
+the PE memory) of the 2% static drop
 allowed to it. The drop of the level above, from the chip supply to the M9
 straps, adds to these. The figures will change with the layout, and the
-README gives those of its commit. Sign-off's power figure is 73.5 mW at full
+README gives those of its commit. Sign-off's power figure is 73.3 mW at full
 rate, of which the SRAMs take 51.1 mW (estimate).
 
 Resets
