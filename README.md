@@ -10,73 +10,95 @@ completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock.
 
+This is release 1.0 of the block. Its hand-off views (GDS, abstract LEF,
+Liberty at SS and FF, netlist, SPEF and plain SDC of each mode) are written by
+`make handoff` into `build/handoff/`, and doc/integration.rst tells you how to
+place, connect and time the block in a chip.
+
 ![Routed ABRAXAS-AQ](doc/layout.png)
 
 The picture shows the routed block (die 178.740 x 138.510 um): the row-buffer
 and half-buffer macros in two facing columns on the west side with the front
-end between them, BS and SE in the east corners with PE beside SE, and the
+end between them, BS and SE in the east corners with PE between them, and the
 multipliers and accumulators in the middle.
 
 ## Targets and results
 
 The whole sign-off of the routed layout gives **SIGNOFF PASS** (28 checks
-passed, 5 not applicable). Figures come from that run at commit `423218c`,
-from `make signoff` and `signoff run signoff/abraxas_aq.toml --record`
-(runs/signoff.csv), unless a row names another run. Figures on paths through
-the SRAMs rest on their typical-only timing views and are estimates.
+passed, 5 not applicable). Figures come from `make signoff
+SIGNOFF_FLAGS=--record` at commit `2d52b9f` (runs/signoff.csv, and the
+record runs/closure.rst), unless a row names another run. The release run,
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, is recorded in
+runs/release.rst. Figures on paths through the SRAMs rest on their
+typical-only timing views and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples a cycle | 4.0 | bench `test=workload` |
-| Latency | at most 24 cycles, constant | 18 in every run, spread 0 | all twelve bench runs |
-| Setup, functional | met at SS with OCV | +19.9 ps SS, +193.4 ps TT, +256.6 ps FF (estimate) | sign-off `slack` |
-| Hold, functional | met at SS and FF | +29.0 ps SS, +13.2 ps FF (estimate) | sign-off `slack` |
-| Setup and hold, shift | met | setup +709.9 ps SS, hold +13.2 ps FF | sign-off `slack` |
-| SLVT share of cells | at most 32% | 10.1% (3,342 of 32,933) | `make check-vt-share` |
-| Idle to full-load standard-cell power | at most 15% | 2.0% stream stopped, 2.1% with a commit in the window (estimate) | `make check-idle-power` |
-| Static IR drop | 2% per rail, SRAMs at 2.5 mW | 1.95% VSS, 1.63% VDD | sign-off `ir` |
-| Duplicated registers recorded | every one | none duplicated (runs/duplication.csv) | `make place`, `make check-duplication` |
-| Clock | | skew 31 ps at the port registers, latency 248 ps, slew 30.6 ps; clk insertion 188 to 291 ps over every register and SRAM pin (103 ps spread), hclk 87 to 105 ps | sign-off `clocks`, `make check-clock-tree` |
-| Power at full rate | | 73.5 mW, of which SRAMs 51.1 mW | sign-off `power` |
-| Placed cells | about 50,000 (estimate) | 32,933 standard cells, 28,604 synthesized | sign-off `placement`, `size` |
-| Utilization | 54% at start | 54.0% at start, 62.6% routed | floorplan log, sign-off `placement` |
-| Bench, coverage, mutants | pass | 12 of 12 runs, 98.2% lines, 98.0% branches, 28 of 30 and 18 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
-| Gate-level bench, equivalence, rtl | pass | all pass | sign-off `gatesim`, `equiv`, `rtl` |
+| Latency | at most 24 cycles, constant | 18 in every run, spread 0 | all twelve bench runs, and the 96 gate-level runs |
+| Setup, functional | met at SS with OCV | +25.4 ps SS, +191.2 ps TT, +270.1 ps FF (estimate) | sign-off `slack` |
+| Hold, functional | met at SS and FF | +29.6 ps SS, +9.0 ps FF (estimate) | sign-off `slack` |
+| Setup and hold, shift | met | setup +705.6 ps SS, hold +9.0 ps FF | sign-off `slack` |
+| SLVT share of cells | at most 32% | 13.5% (4,461 of 33,112) | `make check-vt-share` |
+| Idle to full-load standard-cell power | at most 15% | 1.9% with the stream stopped, 2.0% with a commit in the window (estimate) | `make check-idle-power` |
+| Static IR drop | 2% per rail, SRAMs at 2.5 mW | 1.16% VSS (west channel), 0.87% VDD (PE) | sign-off `ir` |
+| Duplicated registers recorded | every one | none duplicated, runs/duplication.csv empty | `make place`, `make check-duplication` |
+| Outline | frozen at RTL freeze | die 178.740 x 138.510 um, 24,757.3 um2 | sign-off `goals` |
+| Clock | | skew 28 ps at the port registers, latency 242 ps, slew 30.9 ps; clk insertion 183 to 271 ps over every register and SRAM pin, hclk 86 to 104 ps | sign-off `clocks`, `make check-clock-tree` |
+| Power at full rate | | 73.3 mW, of which SRAMs 51.1 mW (estimate) | sign-off `power` |
+| Placed cells | about 50,000 (estimate) | 33,112 standard cells, 28,100 synthesized | sign-off `placement`, `size` |
+| Utilization | 54% at start | 54.0% at start, 62.7% routed | floorplan log, sign-off `placement` |
+| Bench, coverage, mutants | pass | 12 of 12 runs, 98.2% lines, 98.0% branches, 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
+| Gate-level bench, equivalence, rtl | pass | all pass; every register paired with the RTL | sign-off `gatesim`, `equiv`, `rtl` |
 | DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Hand-off views | read back alone | every port group within 2.81 ps of the routed block at SS and FF; abstract equal to the GDS | `make check-handoff` |
 
-The idle power, SLVT share, clock tree, scan shift (all nine chains) and
-four-state reset figures come from the project's own scripts on the routed
-layout of the same commit, with the SRAMs' typical views. `make check-own`
-gives 12 passed and 1 failed, the failure being the listed miss below.
+The idle power, SLVT share, clock tree, scan shift (all nine chains),
+four-state reset, duplication and hand-off figures come from the project's
+own scripts on the routed layout of the same run, with the SRAMs' typical
+views. `make check-own` gave 15 passed and 1 failed, the failure being the listed miss
+below. The ECO stage after routing found nothing to repair on this layout
+(runs/eco.rst).
 
 ## Status
 
-Closed: the specification, interface guide and review table (doc/), the
-reference model and bench, the RTL at four lanes, now frozen with the outline
-above, the constraints of both modes, the layout flow to GDS with scan, clock
-tree and grid, the hand-off views (`make handoff`), the whole sign-off and the
-project's own checks. CI (`make ci`) runs the bench, coverage and mutants, the
-flow through global placement, equivalence, the early sign-off and the
-floorplan check.
+Closed: the specification, interface guide, review table and integration
+notes (doc/), the reference model and testbench, the RTL at four lanes with
+the outline frozen and locked, the constraints of both modes, the layout flow
+to GDS with scan, clock tree, grid and a scripted ECO stage after routing,
+the hand-off views with their read-back, the whole sign-off and the project's
+own checks. The weaknesses listed at the previous sign-off were fixed at
+their causes: the rtl check pairs every register, the root clock gate has a
+rule in the specification and a testbench check that catches a gate that
+never closes, the idle power check is seen to fail on its limit, and the
+static drop at PE was halved (runs/closure.rst). CI (`make ci`) runs the
+bench, coverage and mutants, the flow through global placement,
+equivalence, the early sign-off and the floorplan check.
 
-Open and known weaknesses:
-- The rtl check pairs registers by name, and synthesis names the registers of
-  unpacked arrays otherwise, so the back end's registers are listed under
-  `[[retimed]]` in signoff/abraxas_aq.toml. 847 of 18,930 compare points then
-  rest on random cycles; the equivalence step of `make ci` proves the placed
-  netlist equal to the RTL
-  with registers free.
-- Four mutants survive. Two sit in the rank merge, where only the fourth-lowest
-  code leaves the unit, and two in the wake controller, whose only effect is
-  on when the root gate opens (runs/mutants.rst).
-- The test that holds the root clock gate open does not push idle power past
-  the 15% limit (13.2%), so that check cannot tell a stuck root gate. It stays
-  in as a listed miss of `make check-own`.
-- The static drop on VSS is 1.95% against 2%, with 0.4 mV to spare.
-- The last global route leaves 40 gcell edges over the adjusted capacity on
-  M6 above the west macro columns, none over the real track count, and
-  detailed routing is clean (runs/route_global_congestion.rst).
-- The DRC deck ran on 51 of the die's 252 windows, as the sign-off samples it.
+Open, with their reasons:
+- The project's own idle power check cannot tell a stuck root gate. With the
+  root gate held open in the netlist the ratio is 13.2%, under the 15% limit,
+  because the fine-grain gates still stop most of the tree. Its test stays in
+  as the listed miss of `make check-own` (signoff/pending). The root gate
+  itself is now checked by the testbench.
+- The rtl check's proof leaves 759 register cones (mostly multiplier partial
+  products and lane sums) and 65 SRAM inputs undecided, so 824 of 18,966
+  compare points rest on its random runs, as the check allows. The
+  equivalence step proves the same netlist equal to the RTL with registers
+  free.
+- Three mutants survive (runs/mutants.rst). Two sit in the rank merge, where
+  only the fourth-lowest code leaves the unit, and one drops stages 3 to 5 of
+  the front end from the wake condition, which the 32-cycle hold covers.
+- The root gate trials judge the gate at the edges that they choose, not at
+  every edge, and a beat that completes no block is not tried.
+- The timing models describe the functional mode only. The shift mode is
+  handed off as SDC, to be timed on the netlist with its SPEF.
+- The last global route leaves 51 gcell edges over the adjusted capacity, 49
+  of them on M6 above the west macro columns, none over the real track
+  count, and detailed routing is clean (runs/route_global_congestion.rst).
+- The DRC deck ran on 51 of the die's 252 windows, as the sign-off samples
+  it, and none of them covers PE, whose via stacks changed. A clip around PE
+  passed the platform's deck outside the sign-off (runs/ir_drop.rst).
 - The placed cell count is two thirds of the plan's estimate of 50,000. Four
   lanes are the most the specification allows, so nothing is added to reach
   it. A two-lane build is not provided (design review, R6).
@@ -94,8 +116,10 @@ It runs the bench, coverage and mutants through `signoff`, synthesis and the
 flow through global placement, equivalence of the placed netlist with the RTL,
 the early sign-off on the placed design and the floorplan check, and closes
 with a line `N passed, N failed`. `make place` runs the flow through detailed
-placement, `make signoff` the whole flow and sign-off, `make handoff` the
-hand-off views and `make check-own` the project's own checks. Make `build/` a link
+placement, `make route` the flow to GDS through the ECO stage, `make signoff`
+the whole flow, the sign-off, the hand-off views and the project's own
+checks, `make handoff` the hand-off views and `make check-own` the project's
+own checks. Make `build/` a link
 to a folder outside the checkout if you want builds kept across clones.
 
 | Folder | Contents |
