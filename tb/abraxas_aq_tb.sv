@@ -219,7 +219,7 @@ module abraxas_aq_tb;
     return set;
   endfunction
 
-  // AHB helpers
+  // AHB transfers
 
   function automatic void queue_set(aq_thresholds_t set);
     void'(ahb.queue_write(COH_ACORR, noisy(coh_acorr_of(set), 32'hF000_F000)));
@@ -317,7 +317,7 @@ module abraxas_aq_tb;
     ahb.wait_all();
   endtask
 
-  // Stream helpers
+  // Stream jobs
 
   function automatic aq_content picture(aq_content::kind_e kind, int unsigned picture_seed, int level = 0);
     aq_content content = new(kind, picture_seed, level);
@@ -407,7 +407,7 @@ module abraxas_aq_tb;
   // Put the last wake condition `quiet` edges ahead of the edge at which an open gate lets a COMMIT be copied,
   // and start a stripe `late` edges after that edge. A closed gate delays the copy by one edge, past the stripe's
   // in_sos, so only a closed gate with late at 0 leaves the stripe with the old set.
-  task automatic gate_trial(wake_e wake, aq_stream_job lead, int quiet, int late, int unsigned picture_seed,
+  task automatic gate_trial(wake_e wake, aq_stream_job opener, int quiet, int late, int unsigned picture_seed,
                             bit hold_last, output aq_stream_job next);
     aq_thresholds_t old_set = wake == WAKE_RESET ? default_thresholds() : tracker.waiting[0];
     aq_thresholds_t new_set = random_set(old_set);
@@ -426,8 +426,8 @@ module abraxas_aq_tb;
       bench_fail("root gate trial: the core's waiting set is not known");
     queue_set(new_set);
     ahb.wait_all();
-    if (lead != null)
-      wait_job(lead);
+    if (opener != null)
+      wait_job(opener);
     plan_commit((quiet + LATENCY + CORE_RESET_CYCLES + 8) * period_ns + 10.0, queue_time, landing, first_edge);
     copy_edge = first_edge + 2;
     content = picture(aq_content::WORKLOAD, picture_seed);
@@ -443,7 +443,7 @@ module abraxas_aq_tb;
 
         // Send the wake condition, then the stripe
         if (wake == WAKE_BEAT) begin
-          tail = new(lead.content, 16, 0, 0);
+          tail = new(opener.content, 16, 0, 0);
           tail.row = 15;
           tail.beat = BEATS_PER_ROW - 1;
           after_clk_edge(copy_edge - quiet - LATENCY - 2);
@@ -1069,7 +1069,7 @@ module abraxas_aq_tb;
     // Put the start mark of a short stripe across the handshake. The stripe after it shows the set that the core kept.
     for (int offset = 0; offset < sweep; offset++) begin
       int sos_delay = (offset * 5) % 16;
-      aq_stream_job lead;
+      aq_stream_job opener;
       aq_stripe_record record;
       previous = random_set(previous);
       commit(previous);
@@ -1090,9 +1090,9 @@ module abraxas_aq_tb;
         begin
           repeat (sos_delay)
             @(posedge clk);
-          lead = stripe(picture(aq_content::WORKLOAD, seed + 120 + offset), 2);
+          opener = stripe(picture(aq_content::WORKLOAD, seed + 120 + offset), 2);
           job = stripe(picture(aq_content::WORKLOAD, seed + 140 + offset), 16);
-          while (!lead.started)
+          while (!opener.started)
             @(posedge clk);
           repeat (3)
             @(posedge clk);
