@@ -20,7 +20,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: the README's commit
+    Commit: 1249521 (release 1.0)
 
 .. list-table::
    :header-rows: 1

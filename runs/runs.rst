@@ -35,6 +35,8 @@ frozen  outline frozen, rtl names    full sign-off +19.9   0     +13.2   40     
 names   array names as the rtl       partial       not run       not run not run  not run not run
         check reads them             sign-off
 closure names, PE grid, ECO stage    full sign-off +25.4   0     +9.0    51       0       13,006
+release closure built again from a   release       +25.4   0     +9.0    51       0       13,006
+        clean checkout               sign-off
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -107,7 +109,10 @@ RTL, passed ``rtl`` with every register paired. Run ``closure`` is the whole
 sign-off of ``make signoff SIGNOFF_FLAGS=--record`` at commit ``2d52b9f``,
 on the layout rebuilt with the new names, PE's own grid and the ECO stage,
 which found nothing to repair. It gave ``SIGNOFF PASS`` with 28 checks
-passed and wrote ``runs/signoff.csv``.
+passed and wrote ``runs/signoff.csv``. Run ``release`` built commit
+``1249521`` from a clean checkout with ``SIGNOFF_FLAGS=--release`` and gave
+the same figures and ``SIGNOFF PASS`` with 29 checks passed
+(runs/release.rst).
 
 Records:
 
@@ -118,3 +123,4 @@ Records:
   ``closure`` (runs/closure.rst, runs/mutants.rst, runs/eco.rst,
   runs/ir_drop.rst).
 - Hand-off views and their read-back: runs/handoff.rst.
+- Release 1.0: runs/release.rst.

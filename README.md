@@ -10,7 +10,7 @@ completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock.
 
-This is release 1.0 of the block. Its hand-off views (GDS, abstract LEF,
+This is release 1.0 of the block, commit `1249521`. Its hand-off views (GDS, abstract LEF,
 Liberty at SS and FF, netlist, SPEF and plain SDC of each mode) are written by
 `make handoff` into `build/handoff/`, and doc/integration.rst tells you how to
 place, connect and time the block in a chip.
@@ -28,8 +28,12 @@ The whole sign-off of the routed layout gives **SIGNOFF PASS** (28 checks
 passed, 5 not applicable). Figures come from `make signoff
 SIGNOFF_FLAGS=--record` at commit `2d52b9f` (runs/signoff.csv, and the
 record runs/closure.rst), unless a row names another run. The release run,
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, is recorded in
-runs/release.rst. Figures on paths through the SRAMs rest on their
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `1249521`,
+rebuilt the same layout, gave the same figures and printed `SIGNOFF PASS
+abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` with the release bars (runs/release.rst). The commits after
+`1249521` change only the README, the run records and the commit line of
+the integration notes. Figures on paths through the SRAMs rest on their
 typical-only timing views and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
