@@ -122,3 +122,35 @@ define run_equivalence
 		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 	@echo "eqcheck: $(1) proved equal to the RTL"
 endef
+
+# ECO 1: synthesis of the patched copy, the reference for the ECO's equivalence and the guide of its patch
+define run_eco1_synthesis
+	@echo "eco1 synth: gatesyn on $(words $(ECO1_RTL_FILES)) patched files"
+	@mkdir -p $(ECO1_SYNTH_DIR)
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(ECO1_SYNTH_DIR) $(FUNCTIONAL_SDC) $(ECO1_RTL_FILES) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(ECO1_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(ECO1_SYNTH_DIR)/synth.log || true
+endef
+
+# ECO 1: synthesis of the patch logic alone, whose cells the layout ECO adds
+define run_eco1_patch_synthesis
+	@echo "eco1 patch: gatesyn on $(ECO1_PATCH_SOURCE)"
+	@mkdir -p $(ECO1_PATCH_DIR)
+	$(SYNTH_TOOL) tools/eco1_patch.tcl $(ECO1_PATCH_DIR) $(ECO1_PATCH_SDC) $(ECO1_PATCH_SOURCE) > $(ECO1_PATCH_DIR)/synth.log 2>&1 || (tail -30 $(ECO1_PATCH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(ECO1_PATCH_DIR)/synth.log || true
+endef
+
+# ECO 1 layout: the flow's make on the ECO's own folder, with the patched netlist as its synthesis
+ECO1_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO1_FLOW_DIR) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	SYNTH_NETLIST_FILES=$(ECO1_SYNTH_DIR)/abraxas_aq.v \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# ECO 1 on release 1.0's final database, in a session of the flow
+define run_eco1
+	$(ECO1_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 > /dev/null \
+		|| (tail -30 $(ECO1_LOG_DIR)/5_4_eco1.log; exit 1)
+	@grep "^ECO1:" $(ECO1_LOG_DIR)/5_4_eco1.log | grep -v "^ECO1:   " || true
+endef
