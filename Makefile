@@ -269,3 +269,83 @@ check-handoff-test:
 
 # Checks of the targets that sign-off does not measure
 include scripts/checks.mk
+
+# ECO 1 (release 1.1): a functional ECO on release 1.0's routed database
+# The patches in eco/ apply to a copy of the release's RTL, model, testbench and bench list, which builds with
+# the project's scripts. The copy's paths stay relative, since the sign-off runs in a copy of the project.
+ECO1_BUILD ?= build/eco1
+ECO1_SOURCE := $(ECO1_BUILD)/src
+ECO1_STAMP_DIR := $(shell mkdir -p $(ECO1_BUILD)/stamps && cd $(ECO1_BUILD)/stamps && pwd -P)
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_SOURCE_INPUTS := $(ECO1_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) design.json
+
+# Patched copy of the sources
+define update_eco1_hash
+	@mkdir -p $(ECO1_STAMP_DIR)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+$(ECO1_STAMP_DIR)/source.hash: FORCE
+	$(call update_eco1_hash,$(ECO1_SOURCE_INPUTS))
+$(ECO1_STAMP_DIR)/source.done: $(ECO1_STAMP_DIR)/source.hash
+	@echo "eco1 source: $(words $(ECO1_PATCHES)) patches on a copy in $(ECO1_SOURCE)"
+	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	cp -r rtl model tb design.json $(ECO1_SOURCE)/
+	@for patch in $(ECO1_PATCHES); do \
+		echo "eco1 source: $$patch"; \
+		patch -p1 -s -d $(ECO1_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -E -i 's#"(rtl|model|tb)/#"$(ECO1_SOURCE)/\1/#; s#"tb"#"$(ECO1_SOURCE)/tb"#' $(ECO1_SOURCE)/design.json
+	@touch $@
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_STAMP_DIR)/source.done
+
+# Synthesis of the patched copy
+ECO1_FLOW_DIR := $(shell mkdir -p $(ECO1_BUILD)/flow && cd $(ECO1_BUILD)/flow && pwd -P)
+ECO1_SYNTH_DIR := $(ECO1_FLOW_DIR)/synth
+ECO1_RESULTS_DIR := $(ECO1_FLOW_DIR)/results/asap7/abraxas_aq/base
+ECO1_REPORTS_DIR := $(ECO1_FLOW_DIR)/reports/asap7/abraxas_aq/base
+ECO1_LOG_DIR := $(ECO1_FLOW_DIR)/logs/asap7/abraxas_aq/base
+ECO1_RTL_FILES := $(ECO1_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))))
+$(ECO1_STAMP_DIR)/synth.hash: $(ECO1_STAMP_DIR)/source.done FORCE
+	$(call update_eco1_hash,$(ECO1_STAMP_DIR)/source.hash $(FUNCTIONAL_SDC) tools/synth.tcl)
+$(ECO1_STAMP_DIR)/synth.done: $(ECO1_STAMP_DIR)/synth.hash
+	$(run_eco1_synthesis)
+	@touch $@
+
+# Synthesis of the patch logic and its cell list
+ECO1_PATCH_DIR := $(shell mkdir -p $(ECO1_BUILD)/patch && cd $(ECO1_BUILD)/patch && pwd -P)
+ECO1_PATCH_SOURCE := eco/offset_limit_patch.sv
+ECO1_PATCH_SDC := eco/offset_limit_patch.sdc
+ECO1_PATCH_CELLS := $(ECO1_PATCH_DIR)/patch_cells.tcl
+$(ECO1_STAMP_DIR)/patch.hash: FORCE
+	$(call update_eco1_hash,$(ECO1_PATCH_SOURCE) $(ECO1_PATCH_SDC) tools/eco1_patch.tcl scripts/eco1_patch_cells.py)
+$(ECO1_STAMP_DIR)/patch.done: $(ECO1_STAMP_DIR)/patch.hash
+	$(run_eco1_patch_synthesis)
+	python3 scripts/eco1_patch_cells.py --netlist $(ECO1_PATCH_DIR)/offset_limit_patch.v --output $(ECO1_PATCH_CELLS)
+	@touch $@
+
+# The ECO on release 1.0's final database, then fill, final views and GDS
+# Release 1.0 builds first, exactly as its own stages make it.
+ECO1_LAYOUT_INPUTS := $(STAMP_DIR)/route.hash $(ECO1_STAMP_DIR)/synth.hash $(ECO1_STAMP_DIR)/patch.hash flow/eco1.tcl flow/final.tcl
+$(ECO1_STAMP_DIR)/layout.hash: $(STAMP_DIR)/route.done $(ECO1_STAMP_DIR)/synth.done $(ECO1_STAMP_DIR)/patch.done FORCE
+	$(call update_eco1_hash,$(ECO1_LAYOUT_INPUTS))
+$(ECO1_STAMP_DIR)/layout.done: $(ECO1_STAMP_DIR)/layout.hash
+	@echo "eco1 layout: running on $(RESULTS_DIR)/6_final.odb"
+	rm -rf $(ECO1_FLOW_DIR)/results $(ECO1_FLOW_DIR)/reports $(ECO1_FLOW_DIR)/logs $(ECO1_FLOW_DIR)/objects
+	@mkdir -p $(ECO1_RESULTS_DIR) $(ECO1_REPORTS_DIR) $(ECO1_LOG_DIR)
+	ECO1_START=$(RESULTS_DIR)/6_final.odb ECO1_OUTPUT=$(ECO1_RESULTS_DIR)/5_route.odb ECO1_PATCH_CELLS=$(ECO1_PATCH_CELLS) \
+		ECO1_REGISTERS=$(ECO1_SYNTH_DIR)/registers.tsv ECO1_CHAINS_IN=$(RESULTS_DIR)/scan_chains.txt \
+		ECO1_CHAINS_OUT=$(ECO1_RESULTS_DIR)/scan_chains.txt ECO1_REPORT=$(ECO1_REPORTS_DIR)/eco1.rpt \
+		$(run_eco1)
+	cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS_DIR)/5_route.sdc
+	@echo "eco1 layout: final views"
+	$(ECO1_LAYOUT_MAKE) do-finish do-gds
+	@touch $@
+
+.PHONY: eco1-synth eco1-patch eco1
+eco1-synth: $(ECO1_STAMP_DIR)/synth.done
+eco1-patch: $(ECO1_STAMP_DIR)/patch.done
+eco1: $(ECO1_STAMP_DIR)/layout.done
