@@ -5,7 +5,9 @@ The plan of ABRAXAS-AQ was reviewed against its requirements before design
 work began, and a second review of the plan followed. Each review worked
 concrete cases through the plan and kept only faults that a failing case
 shows. Findings R1 to R8 come from the first review and R9 to R11 from the
-second. All fixes are part of the ABRAXAS-AQ block specification and the
+second. Findings E1 to E3 concern ECO 1, which adds the OFFSET_LIMIT register
+in release 1.1, and its placement on the final layout of release 1.0. All
+fixes are part of the ABRAXAS-AQ block specification and the
 ABRAXAS-AQ interface guide, and each finding has a bench run or check that
 covers it. A bench run is named by its test, such as ``test=commit``.
 
@@ -124,3 +126,39 @@ covers it. A bench run is named by its test, such as ``test=commit``.
        ``in_valid`` capture flop is reset from the port directly, and each
        later stage is released before the first beat can reach it.
      - ``test=core_reset``, ``test=both_resets``
+   * - E1
+     - OFFSET_LIMIT is written and keeps its reset value. Each threshold
+       register of the working set loads on a write to its own address or on
+       ``hresetn``, and synthesis gates each register's bits by that enable.
+       New working-set bits placed on the clock gate of another threshold
+       register never load on a write to 0x020.
+     - high
+     - OFFSET_LIMIT has an enable of its own, a write to 0x020 or
+       ``hresetn`` low.
+     - ``test=ahb`` (a write to OFFSET_LIMIT and its read-back, and a read
+       after ``hresetn`` with no write), and results with the default limits
+       equal to release 1.0's in every run, on the RTL and on the ECO netlist
+   * - E2
+     - The stages of ECO 1 are counted against the plan's first stage budget
+       of 20 cycles instead of the released table of 18 stages, so they do
+       not match the released pipeline.
+     - medium
+     - ECO 1 is stated against the stage table of release 1.0. The limits are
+       registered at stage 17 with the class, base offset and slope, and the
+       output register stays at stage 18, so the latency stays 18 cycles.
+     - the latency figure of every bench run on the patched RTL and on the
+       ECO netlist, which must be 18 cycles with a spread of 0, and the
+       locked latency goals of the ``abraxas_aq_eco1`` level
+   * - E3
+     - Timing repair on the frozen placement moves cells of the start layout.
+       An upsized ASAP7 cell grows, and legalization moves its neighbour.
+     - medium
+     - Start cells keep their place and footprint, repair is a
+       threshold-voltage swap, and new cells and buffers take free sites
+       only, with the number of start cells moved held at 0. The lower limit
+       is held as ``min(OFFSET_MIN, OFFSET_MAX)`` at stage 17, so stage 18
+       compares both limits side by side.
+     - the frozen placement check of the ``abraxas_aq_eco1`` sign-off and its
+       goal on moved cells, and ``test=offset_limit`` cases with OFFSET_MIN
+       equal to OFFSET_MAX, OFFSET_MIN above OFFSET_MAX, and offsets of -32
+       and +31 at each limit

@@ -13,6 +13,12 @@ reset cannot stall the bus.
 The computation behind each result is given in the ABRAXAS-AQ block
 specification.
 
+This guide describes release 1.1, which is release 1.0 with one new register,
+OFFSET_LIMIT at 0x020. It limits the QP offset of every result, and with its
+reset value every result is the same as in release 1.0. The ports, the
+latency and the other registers are unchanged. The parts that are new in
+release 1.1 are marked as such.
+
 Ports
 -----
 
@@ -98,7 +104,8 @@ block row. While ``out_valid`` is low, ``out_result`` holds the last result.
 =========== ======= ============================================
 Bits        Field   Meaning
 =========== ======= ============================================
-[31:26]     offset  signed QP offset, two's complement
+[31:26]     offset  signed QP offset, two's complement, within
+                    OFFSET_LIMIT
 [25:24]     class   0 flat, 1 grain, 2 texture, 3 busy
 [23:12]     floor   grain floor ``F``
 [11:0]      coh     coherence ``K``
@@ -107,27 +114,29 @@ Bits        Field   Meaning
 Registers
 ---------
 
-All registers are 32 bits wide and is reached by word transfers at its
+Every register is 32 bits wide and is reached by word transfers at its
 offset in ``haddr[11:0]``. Other offsets below 0x1000 read 0 and ignore
-writes, with an OKAY response. Bits outside the listed
-fields read 0 and are not stored.
+writes, with an OKAY response. Bits outside the listed fields read 0 and are
+not stored.
 
-====== ========== ======= ===========
-Offset Name       Access  Reset
-====== ========== ======= ===========
-0x000  COH_ACORR  RW      0x0700_0780
-0x004  FLOOR      RW      0x0900_0500
-0x008  QP_BASE    RW      0x0301_3F3D
-0x00C  STRENGTH   RW      0x0000_0008
-0x010  COMMIT     WO      none
-0x014  STATUS     RO, W1C 0x0000_0004
-0x018  RESULTS    RO      0x0000_0000
-0x01C  STRIPES    RO      0x0000_0000
-====== ========== ======= ===========
+====== ============ ======= =========== ===================
+Offset Name         Access  Reset       Release
+====== ============ ======= =========== ===================
+0x000  COH_ACORR    RW      0x0700_0780
+0x004  FLOOR        RW      0x0900_0500
+0x008  QP_BASE      RW      0x0301_3F3D
+0x00C  STRENGTH     RW      0x0000_0008
+0x010  COMMIT       WO      none
+0x014  STATUS       RO, W1C 0x0000_0004
+0x018  RESULTS      RO      0x0000_0000
+0x01C  STRIPES      RO      0x0000_0000
+0x020  OFFSET_LIMIT RW      0x0000_1F20 new in release 1.1
+====== ============ ======= =========== ===================
 
-The first four registers hold the working set of thresholds. They read back
-what was last written, and nothing in the core changes until the set is
-committed. The meaning of each threshold is given in the ABRAXAS-AQ block
+The threshold registers (COH_ACORR, FLOOR, QP_BASE, STRENGTH and
+OFFSET_LIMIT) hold the working set of thresholds. They read back what was
+last written, and nothing in the core changes until the set is committed.
+The meaning of each threshold is given in the ABRAXAS-AQ block
 specification, section Thresholds.
 
 COH_ACORR (0x000)
@@ -172,6 +181,24 @@ Bits    Field      Access Reset Meaning
 ======= ========== ====== ===== ==================================
 [5:0]   STRENGTH   RW     8     slope of the offset with the floor
 ======= ========== ====== ===== ==================================
+
+OFFSET_LIMIT (0x020)
+~~~~~~~~~~~~~~~~~~~~
+
+This register is new in release 1.1. Its two fields are 6-bit two's
+complement offsets, and the QP offset of every result, whatever its class, is
+limited to the range from OFFSET_MIN to OFFSET_MAX. If you set OFFSET_MIN
+above OFFSET_MAX, the upper limit wins and every result carries OFFSET_MAX.
+The reset values limit nothing.
+
+======= ========== ====== ========== ==================================
+Bits    Field      Access Reset      Meaning
+======= ========== ====== ========== ==================================
+[5:0]   OFFSET_MIN RW     0x20 (-32) lowest offset of a result
+[13:8]  OFFSET_MAX RW     0x1F (+31) highest offset of a result
+======= ========== ====== ========== ==================================
+
+For example, limits of -2 and +4 are written as 0x0000_043E.
 
 COMMIT (0x010)
 ~~~~~~~~~~~~~~
@@ -247,7 +274,7 @@ Commit
 
 Thresholds are held in four sets:
 
-#. The working set is written by software (the four threshold registers).
+#. The working set is written by software (the five threshold registers).
 #. A COMMIT write copies it into the commit set in the fabric domain.
 #. The core copies the commit set into its waiting set.
 #. The waiting set becomes the active set, which the decision unit reads,
@@ -351,11 +378,16 @@ starts a stripe.
 After a core reset:
 
 * the waiting and active sets hold the defaults, and the not-configured level
-  is 1,
+  is 1 (in release 1.1 the defaults include OFFSET_MIN -32 and OFFSET_MAX +31,
+  so no offset is limited until a set is copied),
 * all results in flight are lost, and the core waits for an ``in_sos``,
 * ``out_valid`` and ``out_result`` are 0,
 * ``RESULTS`` and ``STRIPES`` count from 0,
 * the fabric state, ``FRAME_ERROR`` included, is unchanged.
+
+With ``COMMITTED`` at 1 the fabric then requests the last committed set again
+(see Re-request after a core reset), and its thresholds and offset limits
+apply from the next stripe start after the copy.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -369,13 +401,15 @@ acknowledge.
 
 After a fabric reset:
 
-* the working set holds the defaults,
+* the working set holds the defaults, and OFFSET_LIMIT reads 0x0000_1F20,
 * ``COMMITTED``, the commit request and ``FRAME_ERROR`` are 0,
 * the commit set has no reset and keeps its last value,
 * the core keeps its sets, its stream and its counters.
 
 A fabric reset in mid-handshake drops ``req``. The core then holds either the
-new set or the previous one. A COMMIT write after the reset gets ERROR until
+new set or the previous one, never a mix of the two. The offset limits follow
+this rule with the rest of the set, so the core has either the new limits or
+the previous ones. A COMMIT write after the reset gets ERROR until
 ``ack_sync`` has fallen, so you must read ``COMMIT_PENDING`` as 0 before you
 commit. A framing error whose crossing is still in progress when ``hresetn``
 rises can set ``FRAME_ERROR`` again.
@@ -384,9 +418,9 @@ Both resets
 ~~~~~~~~~~~
 
 Both resets together have both sets of effects. Because ``COMMITTED`` is 0,
-the fabric makes no re-request, and the core grades with the defaults until
-you commit. While the two resets overlap, the order in which they are
-asserted and released is free.
+the fabric makes no re-request, and the core grades with the defaults, the
+offset limits of -32 and +31 included, until you commit. While the two resets
+overlap, the order in which they are asserted and released is free.
 
 Where requests meet
 -------------------
@@ -397,10 +431,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - threshold write in the transfer just before COMMIT
-     - included in the commit
+   * - threshold write in the transfer just before COMMIT, a write to OFFSET_LIMIT included
+     - included in the commit, because the COMMIT's data phase copies the
+       working set after the write's data phase
    * - threshold write in the transfer just after COMMIT, or while ``COMMIT_PENDING`` is 1
-     - changes only the working set
+     - changes only the working set, until the next COMMIT
    * - COMMIT write while ``COMMIT_PENDING`` is 1, also during a re-request or after ``hresetn``
      - ERROR, no state change
    * - read in the transfer after a write to the same register
@@ -419,6 +454,12 @@ Where requests meet
      - applies to that stripe
    * - commit copied after a stripe's ``in_sos`` is taken
      - applies to the next stripe
+   * - blocks of the previous stripe still in the pipeline when a new set is
+       applied
+     - graded with the old set, the old offset limits included, because
+       every field that a block uses is registered at stage 17 from the
+       active set of its own stripe (see the ABRAXAS-AQ block specification,
+       section Latency and throughput)
    * - ``in_sos`` in mid-row
      - ``FRAME_ERROR`` is set, a new stripe starts, and the completed blocks of the old stripe are still delivered
    * - ``rst_n`` during a stripe

@@ -17,6 +17,13 @@ Floorplan).
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test, and the outline stays as stated under Floorplan.
 
+This document describes release 1.1, which is release 1.0 with ECO 1. ECO 1
+adds the register OFFSET_LIMIT, whose two signed fields limit the QP offset of
+every result. With their defaults every result is bit-equal to release 1.0's.
+The latency, the throughput and the ports are unchanged, and the ECO is made
+on release 1.0's final layout (see Floorplan, ECO placement). Parts new in
+release 1.1 are marked as such.
+
 Every rounding below is fixed, and the reference model in ``model/`` is
 bit-exact with this document. The port, register and reset behaviour is in
 the ABRAXAS-AQ interface guide.
@@ -229,13 +236,31 @@ rises with the floor::
 
 ``F - FLOOR_LO`` is not negative in classes 2 and 3, and the shift truncates.
 
+New in release 1.1, the offset of every class is then limited by the signed
+fields of OFFSET_LIMIT::
+
+    offset = min(max(offset, OFFSET_MIN), OFFSET_MAX)
+
+Where OFFSET_MIN is above OFFSET_MAX the upper limit wins, and every offset
+equals OFFSET_MAX. The class, floor and coherence fields do not depend on the
+limits. With the defaults (-32 and +31) the limits change no result.
+
+The hardware holds the lower limit as ``min(OFFSET_MIN, OFFSET_MAX)``, which
+gives the same result in every case, so that the two compares can be made
+side by side::
+
+    offset = (offset > OFFSET_MAX) ? OFFSET_MAX
+           : (offset < min(OFFSET_MIN, OFFSET_MAX)) ? min(OFFSET_MIN, OFFSET_MAX)
+           : offset
+
 Result
 ------
 
 =========== ======= =============================================
 Bits        Field   Meaning
 =========== ======= =============================================
-[31:26]     offset  signed QP offset, two's complement
+[31:26]     offset  signed QP offset, two's complement, limited
+                    by OFFSET_LIMIT
 [25:24]     class   0 flat, 1 grain, 2 texture, 3 busy
 [23:12]     floor   ``F``
 [11:0]      coh     ``K``
@@ -254,19 +279,37 @@ an active set, which the decision unit reads. A stripe is graded with the set
 that was waiting when its ``in_sos`` was taken. The copy from waiting to active
 happens when the stripe's start mark, which travels down the valid pipeline
 with the ``in_sos`` beat, reaches the decision unit, so the last blocks of the
-previous stripe, decided after the new ``in_sos``, keep the old set. While a
-start mark is in flight the core does not fill the waiting set.
+previous stripe, decided after the new ``in_sos``, keep the old set, the
+offset limits included. While a start mark is in flight the core does not
+fill the waiting set.
 
-============ ===== ======= ===============================================
-Name         Bits  Default Meaning
-============ ===== ======= ===============================================
-``COH_TH``   12    0x780   coherence below which energy may be grain
-``ACORR_TH`` 12    0x700   autocorrelation below which energy may be grain
-``FLOOR_LO`` 12    0x500   floor below which a block is flat
-``FLOOR_HI`` 12    0x900   floor from which a block is busy
-``QP_BASE``  4x6   -3, -1, +1, +3   base offsets of classes 0 to 3
-``STRENGTH`` 6     8       slope of the offset with the floor
-============ ===== ======= ===============================================
+A set is 90 bits wide (78 in release 1.0), with its fields packed from bit 0
+in the order of the table. The two offset limits are new in release 1.1 and
+take the top twelve bits. Each ``QP_BASE`` field and both limits are 6-bit
+two's complement values.
+
+============== ===== ============ ======== =========================================
+Name           Width Set bits     Default  Meaning
+============== ===== ============ ======== =========================================
+``COH_TH``     12    11 to 0      0x780    coherence below which energy may be grain
+``ACORR_TH``   12    23 to 12     0x700    autocorrelation below which energy may
+                                           be grain
+``FLOOR_LO``   12    35 to 24     0x500    floor below which a block is flat
+``FLOOR_HI``   12    47 to 36     0x900    floor from which a block is busy
+``QP_BASE``    4x6   71 to 48     -3, -1,  base offsets of classes 0 to 3, class 0
+                                  +1, +3   in the lowest bits
+``STRENGTH``   6     77 to 72     8        slope of the offset with the floor
+``OFFSET_MIN`` 6     83 to 78     -32      lower limit of the offset
+``OFFSET_MAX`` 6     89 to 84     +31      upper limit of the offset, which wins
+                                           where the limits cross
+============== ===== ============ ======== =========================================
+
+The working, waiting and active sets reset to these defaults, and the commit
+set has no reset (see the interface guide, section Resets). Each register of
+the working set loads only on a write to its own address or while ``hresetn``
+is low, and synthesis gates each register's bits by that enable. OFFSET_LIMIT
+has an enable of its own (a write to 0x020 or ``hresetn`` low) and does not
+share the clock gate of another register.
 
 Latency and throughput
 ----------------------
@@ -295,12 +338,17 @@ Stage  Work
 14     sort of the sub-block row
 15     first merge layers, SE accessed
 16     floor, coherence and autocorrelation codes, active set applied
-17     class, base offset and slope
-18     output register
+17     class, base offset and slope, offset limits (new in release 1.1)
+18     offset raised, offset limited (new in release 1.1), output register
 ====== ===============================================================
 
 The last row's energies and the final block sums meet at stage 11 for every
-block, and the threshold set is read only at stage 16.
+block. The active set is applied at stage 16, and every field of it that a
+block uses is registered at stage 17, so a set applied behind a block never
+reaches that block. In release 1.1 this includes both offset limits, with the
+lower one held as ``min(OFFSET_MIN, OFFSET_MAX)`` (see Decision). At stage 18
+the two limit compares are made side by side between the raise of the offset
+and the output register, so ECO 1 adds no stage.
 
 Memories and schedule
 ---------------------
@@ -481,3 +529,13 @@ column on M5 and M6, above the macros' M1 to M4 obstructions. ``out_*`` leave
 the east edge at mid-height. Signals use M1 to M7. The power grid is M1 and M2
 rails under M8 horizontal and M9 vertical straps, with each SRAM taken as
 2.5 mW at full rate for the 2% static drop.
+
+ECO placement
+~~~~~~~~~~~~~
+
+ECO 1 (new in release 1.1) starts from release 1.0's final layout, and the
+ports, pins, pin order, outline and placement of that start layout are kept.
+Every start cell keeps its place and its footprint. An upsized ASAP7
+cell is wider, and legalizing it would move its neighbour, so timing repair is
+limited to threshold-voltage swaps. New cells and buffers are placed on free
+sites only. The number of start cells moved is held at 0.
