@@ -15,6 +15,7 @@ RTL_FILES := rtl/aq_pkg.sv $(filter-out rtl/aq_pkg.sv,$(sort $(wildcard rtl/*.sv
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_func.sdc
 SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_shift.sdc
 SIGNOFF_CONFIG := signoff/abraxas_aq.toml
+ECO1_SIGNOFF_CONFIG := signoff/abraxas_aq_eco1.toml
 # Extra words for the whole sign-off, such as --record or --release
 SIGNOFF_FLAGS ?=
 
@@ -193,11 +194,15 @@ check-flow-test:
 	@mkdir -p $(VIEW_DIR)
 	$(call run_checks_test,$(PLACED_ODB),$(VIEW_DIR)/check_flow_test.log)
 
-.PHONY: signoff-ci
+.PHONY: signoff-ci signoff-ci-eco1
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
-CI_STEPS := check-tools signoff-ci ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test
+# ECO 1's bench and mutants on the patched copy
+signoff-ci-eco1: eco1-source
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci-eco1
+
+CI_STEPS := check-tools signoff-ci signoff-ci-eco1 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test
 
 .PHONY: ci
 ci:
@@ -209,66 +214,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff
-signoff: route
+.PHONY: signoff check-own-eco1
+signoff: route eco1
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory check-own-eco1
+
+# The project's own checks on the ECO's layout, whose placement and duplication are release 1.0's
+check-own-eco1: eco1
+	$(MAKE) --no-print-directory check-own FLOW_BUILD=$(ECO1_BUILD)/flow CHECKS_DIR=$(ECO1_BUILD)/checks \
+		DUPLICATION_LOG=$(LOG_DIR)/3_5_place_dp.log DUPLICATION_FLOW_RECORD=$(REPORTS_DIR)/duplication.csv
 
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(STAMP_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEW_DIR)
-
-# Hand-off views of the routed block
-HANDOFF_BUILD ?= build/handoff
-HANDOFF_DIR := $(shell mkdir -p $(HANDOFF_BUILD) && cd $(HANDOFF_BUILD) && pwd -P)
-HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
-HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
-HANDOFF_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-PYTHON_EXE ?= python3
-.PHONY: handoff check-handoff check-handoff-test
-handoff: $(STAMP_DIR)/route.done
-	@echo "handoff: views of $(RESULTS_DIR)/6_final.odb into $(HANDOFF_DIR)"
-	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
-	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/abraxas_aq.gds
-	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/abraxas_aq.spef
-	@echo "handoff: plain constraints of each mode at SS and FF, port delays resolved on the routed tree"
-	$(call write_handoff_sdc,SS,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc)
-	$(call write_handoff_sdc,FF,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc)
-	$(call write_handoff_sdc,SS,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ss.sdc)
-	$(call write_handoff_sdc,FF,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ff.sdc)
-	@echo "handoff: port drivers left out of the timing models, which would count them into every arc"
-	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ss.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ss.sdc
-	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ff.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ff.sdc
-	$(call write_handoff,abstract,)
-	$(call write_handoff,slow,$(HANDOFF_READBACK_DIR)/timing_model_ss.sdc)
-	$(call write_handoff,fast,$(HANDOFF_READBACK_DIR)/timing_model_ff.sdc)
-	@$(MAKE) --no-print-directory check-handoff
-
-# Abstract against the layout, then the views read back alone against the routed block, in one session a corner
-check-handoff:
-	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
-	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/abraxas_aq.lef --gds $(HANDOFF_DIR)/abraxas_aq.gds \
-		--pins flow/pins.tcl --limits signoff/abraxas_aq.limits.toml --lyt $(HANDOFF_LYT) | tee $(HANDOFF_LOG_DIR)/check_lef.log
-	$(call time_handoff,block,SS,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ss.tsv)
-	$(call time_handoff,block,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/block_ss.tsv)
-	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/model_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ss.lib)
-	$(call time_handoff,block,FF,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ff.tsv)
-	$(call time_handoff,block,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/block_ff.tsv)
-	$(call time_handoff,model,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/model_ff.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
-	python3 scripts/compare_handoff_timing.py --readback $(HANDOFF_READBACK_DIR) --corners ss ff --limit-ps 3 \
-		| tee $(HANDOFF_LOG_DIR)/compare_timing.log
-
-# The abstract check on a copy with a pin on the wrong side and one on the wrong layer, and the timing
-# comparison on the fast model read against the slow block
-check-handoff-test:
-	@mkdir -p $(HANDOFF_READBACK_DIR)
-	tests/check_handoff_lef_bad_pin.sh $(HANDOFF_DIR)/abraxas_aq.lef $(HANDOFF_DIR)/abraxas_aq.gds $(HANDOFF_LYT) $(PYTHON_EXE)
-	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/wrong_corner_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
-	tests/handoff_timing_wrong_corner.sh $(HANDOFF_READBACK_DIR)
-
-# Checks of the targets that sign-off does not measure
-include scripts/checks.mk
 
 # ECO 1 (release 1.1): a functional ECO on release 1.0's routed database
 # The patches in eco/ apply to a copy of the release's RTL, model, testbench and bench list, which builds with
@@ -349,3 +309,57 @@ $(ECO1_STAMP_DIR)/layout.done: $(ECO1_STAMP_DIR)/layout.hash
 eco1-synth: $(ECO1_STAMP_DIR)/synth.done
 eco1-patch: $(ECO1_STAMP_DIR)/patch.done
 eco1: $(ECO1_STAMP_DIR)/layout.done
+
+# Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's
+HANDOFF_LAYOUT ?= eco1
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_RESULTS_DIR := $(if $(filter release,$(HANDOFF_LAYOUT)),$(RESULTS_DIR),$(ECO1_RESULTS_DIR))
+HANDOFF_STAMP := $(if $(filter release,$(HANDOFF_LAYOUT)),$(STAMP_DIR)/route.done,$(ECO1_STAMP_DIR)/layout.done)
+HANDOFF_DIR := $(shell mkdir -p $(HANDOFF_BUILD) && cd $(HANDOFF_BUILD) && pwd -P)
+HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
+HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
+HANDOFF_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+.PHONY: handoff check-handoff check-handoff-test
+handoff: $(HANDOFF_STAMP)
+	@echo "handoff: views of $(HANDOFF_RESULTS_DIR)/6_final.odb into $(HANDOFF_DIR)"
+	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
+	cp $(HANDOFF_RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/abraxas_aq.gds
+	cp $(HANDOFF_RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/abraxas_aq.spef
+	@echo "handoff: plain constraints of each mode at SS and FF, port delays resolved on the routed tree"
+	$(call write_handoff_sdc,SS,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc)
+	$(call write_handoff_sdc,FF,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc)
+	$(call write_handoff_sdc,SS,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ss.sdc)
+	$(call write_handoff_sdc,FF,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ff.sdc)
+	@echo "handoff: port drivers left out of the timing models, which would count them into every arc"
+	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ss.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ss.sdc
+	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ff.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ff.sdc
+	$(call write_handoff,abstract,)
+	$(call write_handoff,slow,$(HANDOFF_READBACK_DIR)/timing_model_ss.sdc)
+	$(call write_handoff,fast,$(HANDOFF_READBACK_DIR)/timing_model_ff.sdc)
+	@$(MAKE) --no-print-directory check-handoff
+
+# Abstract against the layout, then the views read back alone against the routed block, in one session a corner
+check-handoff:
+	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
+	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/abraxas_aq.lef --gds $(HANDOFF_DIR)/abraxas_aq.gds \
+		--pins flow/pins.tcl --limits signoff/abraxas_aq.limits.toml --lyt $(HANDOFF_LYT) | tee $(HANDOFF_LOG_DIR)/check_lef.log
+	$(call time_handoff,block,SS,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ss.tsv)
+	$(call time_handoff,block,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/block_ss.tsv)
+	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/model_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ss.lib)
+	$(call time_handoff,block,FF,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ff.tsv)
+	$(call time_handoff,block,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/block_ff.tsv)
+	$(call time_handoff,model,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/model_ff.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
+	python3 scripts/compare_handoff_timing.py --readback $(HANDOFF_READBACK_DIR) --corners ss ff --limit-ps 3 \
+		| tee $(HANDOFF_LOG_DIR)/compare_timing.log
+
+# The abstract check on a copy with a pin on the wrong side and one on the wrong layer, and the timing
+# comparison on the fast model read against the slow block
+check-handoff-test:
+	@mkdir -p $(HANDOFF_READBACK_DIR)
+	tests/check_handoff_lef_bad_pin.sh $(HANDOFF_DIR)/abraxas_aq.lef $(HANDOFF_DIR)/abraxas_aq.gds $(HANDOFF_LYT) $(PYTHON_EXE)
+	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/wrong_corner_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
+	tests/handoff_timing_wrong_corner.sh $(HANDOFF_READBACK_DIR)
+
+# Checks of the targets that sign-off does not measure
+include scripts/checks.mk

@@ -116,6 +116,11 @@ proc router_violations {report} {
     return $count
 }
 
+# Write an instance name as the database keeps the release's, with its brackets escaped
+proc escaped {name} {
+    string map {[ \\[ ] \\]} [string map {\\ {}} $name]
+}
+
 proc find_inst {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -419,7 +424,7 @@ set output_slack [dict create]
 set file [open $::env(ECO1_CHAINS_IN)]
 while {[gets $file line] >= 0} {
     set name [string map {\\ {}} [lindex [split $line] 1]]
-    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/QN"]
+    set pin [get_pins -quiet "[escaped $name]/QN"]
     dict set output_slack $name [expr {[llength $pin] == 1 ? [get_property $pin slack_max] : -1e9}]
 }
 close $file
@@ -562,7 +567,7 @@ foreach {source instance} $new_registers {
         dict incr clock_loads [$clock getName]
     }
     lassign [$sibling getLocation] x y
-    set flop [new_inst SDFHx1_ASAP7_75t_R $instance [list $x $y]]
+    set flop [new_inst SDFHx1_ASAP7_75t_R [escaped $instance] [list $x $y]]
     [$flop findITerm CLK] connect $clock
     [$flop findITerm SE] connect [pin_net $sibling SE]
     if {$port eq "limit_write"} {
@@ -674,7 +679,7 @@ foreach flop $new_flops {
 set file [open $::env(ECO1_CHAINS_OUT) w]
 foreach chain [lsort -integer [dict keys $chains]] {
     foreach inst [dict get $chains $chain] {
-        puts $file "$chain [string map {[ \\[ ] \\]} [$inst getName]]"
+        puts $file "$chain [escaped [$inst getName]]"
     }
     note "Scan chain $chain: [llength [dict get $chains $chain]] flops"
 }
@@ -715,7 +720,7 @@ if {[llength $missed] > 0} {
     set before [open_layout]
     set_dont_touch [get_cells *]
     foreach inst $new_cells {
-        unset_dont_touch [get_cells [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]]
+        unset_dont_touch [get_cells [escaped [$inst getName]]]
     }
     if {"hold" in $missed} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only -skip_size_down

@@ -101,11 +101,24 @@ check-reset-x-test:
 
 # Duplication record, and its failure on a row without a slack
 .PHONY: check-duplication check-duplication-test
+# A layout made by an ECO names the placement whose duplication it keeps
+DUPLICATION_LOG ?= $(LOG_DIR)/3_5_place_dp.log
+DUPLICATION_FLOW_RECORD ?= $(REPORTS_DIR)/duplication.csv
 check-duplication:
-	@python3 scripts/check_duplication.py --record runs/duplication.csv --log $(LOG_DIR)/3_5_place_dp.log --flow-record $(REPORTS_DIR)/duplication.csv
+	@python3 scripts/check_duplication.py --record runs/duplication.csv --log $(DUPLICATION_LOG) --flow-record $(DUPLICATION_FLOW_RECORD)
 
 check-duplication-test:
 	@tests/duplication_missing_slack.sh $(CHECKS_DIR)/tests/duplication
+
+# Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases
+.PHONY: utilization
+utilization:
+	@set -e; for entry in "release 1.0 at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" "release 1.0 routed=$(RESULTS_DIR)/6_final.odb" \
+		"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb"; do \
+		LABEL="$${entry%%=*}" ODB="$${entry#*=}" $(LAYOUT_SCRIPT) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
+			|| { tail -3 $(CHECKS_DIR)/utilization.log; exit 1; }; \
+		grep "^utilization" $(CHECKS_DIR)/utilization.log; \
+	done
 
 # Every check, then every check's bad input
 .PHONY: check-own

@@ -21,24 +21,6 @@ if {$tree_buffers == 0} {
 }
 puts "clock tree: $tree_buffers tree buffers"
 
-# Sum the areas of cells and macros in the core
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-puts [format "clock tree: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization by cells and macros %.1f%%" \
-    $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-
 # Time the tree at the slow corner without derates
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
