@@ -270,7 +270,7 @@ ECO1_REPORTS_DIR := $(ECO1_FLOW_DIR)/reports/asap7/abraxas_aq/base
 ECO1_LOG_DIR := $(ECO1_FLOW_DIR)/logs/asap7/abraxas_aq/base
 ECO1_RTL_FILES := $(ECO1_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))))
 $(ECO1_STAMP_DIR)/synth.hash: $(ECO1_STAMP_DIR)/source.done FORCE
-	$(call update_eco1_hash,$(ECO1_STAMP_DIR)/source.hash $(FUNCTIONAL_SDC) tools/synth.tcl)
+	$(call update_eco1_hash,$(ECO1_RTL_FILES) $(FUNCTIONAL_SDC) tools/synth.tcl)
 $(ECO1_STAMP_DIR)/synth.done: $(ECO1_STAMP_DIR)/synth.hash
 	$(run_eco1_synthesis)
 	@touch $@

@@ -522,7 +522,8 @@ set sibling_banks [dict create \
     commit_set [bank "u_regs.u_commit.commit_set\\\[*"] \
     waiting_set [bank "u_core_config.waiting_set\\\[*"] \
     active_set [bank "u_back.u_decision.active_set\\\[*"] \
-    held [concat [bank "u_back.u_decision.base_held\\\[*"] [bank "u_back.u_decision.coherence_held\\\[*"]] \
+    held [concat [bank "u_back.u_decision.base_held\\\[*"] [bank "u_back.u_decision.coherence_held\\\[*"] \
+        [bank "u_back.u_decision.floor_held\\\[*"] [bank "u_back.u_decision.slope_held\\\[*"]] \
     limit_write [list $hclk_sibling]]
 set clock_loads [dict create]
 
@@ -547,7 +548,8 @@ foreach {source instance} $new_registers {
         utl::error FLW 983 "The new register $source lies outside OFFSET_LIMIT"
     }
 
-    # Take the sibling branch with the fewest new loads, then the nearest
+    # Take a sibling branch behind a tree buffer before one straight on a gate, which drives less,
+    # and of those the one with the fewest new loads
     set siblings [dict get $sibling_banks $kind]
     if {$kind eq "working_set"} {
         set field [expr {$bit < 6 ? "min" : "max"}]
@@ -557,7 +559,8 @@ foreach {source instance} $new_registers {
         set sibling ""
         foreach candidate $siblings {
             set net [pin_net $candidate CLK]
-            set load [expr {[dict exists $clock_loads [$net getName]] ? [dict get $clock_loads [$net getName]] : 0}]
+            set on_gate [string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+            set load [expr {1000 * $on_gate + ([dict exists $clock_loads [$net getName]] ? [dict get $clock_loads [$net getName]] : 0)}]
             if {$sibling eq "" || $load < $best_load} {
                 set sibling $candidate
                 set best_load $load

@@ -16,6 +16,24 @@ gds = "$layout/results/asap7/abraxas_aq/base/6_final.gds"
 start = "$release/results/asap7/abraxas_aq/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# ECO targets: the specification's estimate of about 200 new cells, about two rerouted nets a new cell,
+# and no start cell moved or removed
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
 [[mode]]
 name = "func"
 sdc = ["constraints/abraxas_aq_func.sdc"]
