@@ -221,10 +221,11 @@ signoff: route eco1
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-own-eco1
 
-# The project's own checks on the ECO's layout, whose placement and duplication are release 1.0's
+# The project's own checks on the ECO's layout, whose placement, duplication and placed stage are release 1.0's
 check-own-eco1: eco1
 	$(MAKE) --no-print-directory check-own FLOW_BUILD=$(ECO1_BUILD)/flow CHECKS_DIR=$(ECO1_BUILD)/checks \
-		DUPLICATION_LOG=$(LOG_DIR)/3_5_place_dp.log DUPLICATION_FLOW_RECORD=$(REPORTS_DIR)/duplication.csv
+		DUPLICATION_LOG=$(LOG_DIR)/3_5_place_dp.log DUPLICATION_FLOW_RECORD=$(REPORTS_DIR)/duplication.csv \
+		CLOCK_TREE_TEST_ODB=$(RESULTS_DIR)/3_place.odb
 
 .PHONY: clean-flow
 clean-flow:

@@ -22,3 +22,26 @@ abraxas_aq,setup_slack_ns,0.025366
 abraxas_aq,synth_cells,28100
 abraxas_aq,timed_endpoints,27634
 abraxas_aq,wire_length_um,214932
+abraxas_aq_eco1,bench_idle_end_ns,16570.6
+abraxas_aq_eco1,bench_idle_quiet_end_ns,10130.6
+abraxas_aq_eco1,bench_idle_quiet_start_ns,7459.8
+abraxas_aq_eco1,bench_idle_start_ns,13889
+abraxas_aq_eco1,bench_latency_cycles,18
+abraxas_aq_eco1,bench_latency_spread_cycles,0
+abraxas_aq_eco1,bench_load_end_ns,21909.6
+abraxas_aq_eco1,bench_load_start_ns,515.82
+abraxas_aq_eco1,bench_samples_per_cycle,4
+abraxas_aq_eco1,cell_area_um2,5272.2
+abraxas_aq_eco1,core_area_um2,20753.3
+abraxas_aq_eco1,die_area_um2,24757.3
+abraxas_aq_eco1,excepted_endpoints,508
+abraxas_aq_eco1,exceptions,12
+abraxas_aq_eco1,hold_slack_ns,0.009344
+abraxas_aq_eco1,latency_spread_across_runs,0
+abraxas_aq_eco1,max_delays_ns,0.889
+abraxas_aq_eco1,period_ns,0.889
+abraxas_aq_eco1,power_mw,73.3109
+abraxas_aq_eco1,setup_slack_ns,0.025311
+abraxas_aq_eco1,synth_cells,28219
+abraxas_aq_eco1,timed_endpoints,27882
+abraxas_aq_eco1,wire_length_um,218015

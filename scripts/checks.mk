@@ -79,8 +79,10 @@ check-clock-tree:
 		$(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1; status=$$?; \
 		grep "^clock tree" $(CHECKS_DIR)/clock_tree.log || tail -5 $(CHECKS_DIR)/clock_tree.log; exit $$status
 
+# A layout made by an ECO has no placed stage of its own, and names the one that it started from
+CLOCK_TREE_TEST_ODB ?= $(RESULTS_DIR)/3_place.odb
 check-clock-tree-test:
-	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/clock_tree_no_tree.sh $(RESULTS_DIR)/3_place.odb "$(SLOW_LIBS)" $(FUNCTIONAL_SDC) $(SET_RC_TCL) $(CHECKS_DIR)/tests/clock_tree
+	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/clock_tree_no_tree.sh $(CLOCK_TREE_TEST_ODB) "$(SLOW_LIBS)" $(FUNCTIONAL_SDC) $(SET_RC_TCL) $(CHECKS_DIR)/tests/clock_tree
 
 # Scan shift, and its failure with a flop left out of a chain
 .PHONY: check-scan-shift check-scan-shift-test
