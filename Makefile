@@ -154,15 +154,6 @@ picture: views
 		|| (tail -20 $(PLACED_DEF:.def=.png.log); exit 1)
 	@echo "picture: $(PLACED_DEF:.def=.png)"
 
-# Picture of the routed block, committed with this target as its generator
-ROUTED_DEF := $(RESULTS_DIR)/6_final.def
-.PHONY: layout-picture
-layout-picture: $(STAMP_DIR)/route.done
-	@mkdir -p $(VIEW_DIR)
-	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_DEF) IMAGE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=800 openroad -no_init -exit flow/picture.tcl > $(VIEW_DIR)/layout.png.log 2>&1 \
-		|| (tail -20 $(VIEW_DIR)/layout.png.log; exit 1)
-	@echo "picture: doc/layout.png"
-
 .PHONY: timing
 timing:
 	@test -n "$(PLACED_ODB)" || (echo "timing: no placed database, run make ci-flow or make place first"; exit 1)
@@ -310,6 +301,23 @@ $(ECO1_STAMP_DIR)/layout.done: $(ECO1_STAMP_DIR)/layout.hash
 eco1-synth: $(ECO1_STAMP_DIR)/synth.done
 eco1-patch: $(ECO1_STAMP_DIR)/patch.done
 eco1: $(ECO1_STAMP_DIR)/layout.done
+
+# Picture of the routed block of release 1.1, committed with this target as its generator
+ROUTED_DEF = $(ECO1_RESULTS_DIR)/6_final.def
+.PHONY: layout-picture
+layout-picture: $(ECO1_STAMP_DIR)/layout.done
+	@mkdir -p $(VIEW_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_DEF) IMAGE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=800 openroad -no_init -exit flow/picture.tcl > $(VIEW_DIR)/layout.png.log 2>&1 \
+		|| (tail -20 $(VIEW_DIR)/layout.png.log; exit 1)
+	@echo "picture: doc/layout.png"
+
+# Picture of ECO 1's new cells on the routed block, committed with this target as its generator
+ECO1_PICTURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_STAMP_DIR)/layout.done
+	python3 scripts/eco1_picture.py --def $(ECO1_RESULTS_DIR)/6_final.def --start $(RESULTS_DIR)/6_final.def \
+		--lef $(ECO1_PICTURE_LEFS) --output doc/eco1_cells.png
 
 # Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's
 HANDOFF_LAYOUT ?= eco1

@@ -9,18 +9,51 @@ resets and one supply pair. The ports, the registers and the behaviour of
 each reset are specified in the ABRAXAS-AQ interface guide. These notes give
 what you need to place, connect and time the block in a chip.
 
+These notes describe release 1.1, which is release 1.0 with ECO 1. The ECO
+adds the OFFSET_LIMIT register and leaves the ports, the pins, the outline and
+the placement of release 1.0 as they were, so a chip built around release 1.0
+takes release 1.1 without a change to its floorplan or its wiring.
+
+Changes in release 1.1
+----------------------
+
+The register map gains one register. Software that never writes it gets
+release 1.0's results bit for bit, because its reset value sets no limit.
+
+======= ================ ====== =============== ==========================================
+Address Register         Access Reset           Fields
+======= ================ ====== =============== ==========================================
+0x020   ``OFFSET_LIMIT`` RW     ``0x0000_1F20`` ``OFFSET_MIN`` [5:0], ``OFFSET_MAX`` [13:8],
+                                                6-bit two's complement
+======= ================ ====== =============== ==========================================
+
+OFFSET_LIMIT belongs to the threshold set, so a write takes effect only after
+``COMMIT``, from the next stripe on. Each result's offset is then limited to
+``min(max(offset, OFFSET_MIN), OFFSET_MAX)``. The ABRAXAS-AQ interface guide,
+section OFFSET_LIMIT, gives the rule in full.
+
+The change was made on the routed database of release 1.0 by a functional
+ECO: 194 cells were added in free sites (61 scan flops, 2 clock gates and 131
+gates), no cell of release 1.0 was moved, removed or resized, and only the
+nets whose pins changed were routed again. The latency stays at 18 ``clk``
+cycles. The timing views, the SPEF and the GDS are new, and the figures below
+are those of release 1.1. Scan chains 0 to 7 each gained four or five flops
+and chain 8 gained 25.
+
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database of the block and
-then checks them, as described under Checks of the views. The views are
-written to ``build/handoff/`` (``HANDOFF_BUILD`` names another folder). The
+``make handoff`` writes every view from the routed database of release 1.1,
+the ECO's final layout, and then checks them, as described under Checks of
+the views. The views are written to ``build/handoff/`` (``HANDOFF_BUILD``
+names another folder). ``make handoff HANDOFF_LAYOUT=release`` writes release
+1.0's views instead. The
 SDC files are build products of the hand-off and are not kept in the
 repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: 1249521 (release 1.0)
+    Commit: 5b186da (release 1.1)
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +65,7 @@ All views of one hand-off come from one commit:
      - Contents
    * - Layout
      - ``abraxas_aq.gds``
-     - ``make route``, copied by ``make handoff``
+     - ``make eco1``, copied by ``make handoff``
      - merged layout of the routed block
    * - Abstract
      - ``abraxas_aq.lef``
@@ -52,7 +85,7 @@ All views of one hand-off come from one commit:
      - routed gate-level netlist with the scan chains
    * - Parasitics
      - ``abraxas_aq.spef``
-     - ``make route``, copied by ``make handoff``
+     - ``make eco1``, copied by ``make handoff``
      - parasitics extracted from the routed block
    * - Constraints
      - ``abraxas_aq_func_ss.sdc``, ``abraxas_aq_func_ff.sdc``,
@@ -124,8 +157,8 @@ up to 24 ps too good at SS.
 
 Read alone with the abstract and its hand-off SDC, in one session a corner,
 each model gives the routed block's worst port slack of every port group
-within 2.81 ps, at SS and at FF. The comparison is in the run record
-Hand-off views and their read-back. The models' minimum period (873.4 ps at
+within 2.80 ps, at SS and at FF. The comparison is in the run record
+Hand-off views and their read-back. The models' minimum period (873.5 ps at
 SS, 618.8 ps at FF on ``clk``) rests on the SRAM views and is an estimate.
 
 Clocks
@@ -154,16 +187,16 @@ against the tree path of the model that you time with.
 Clock   Corner Mean, ps       Reference, ps      Tree path, ps
                               (early to late)    (min to max)
 ======= ====== ============== ================== ================
-clk     SS     242.5          220.8 to 264.3     163.5 to 250.9
-clk     FF     141.6          129.7 to 153.5     101.3 to 154.8
-hclk    SS     95.4           85.3 to 105.5      68.1 to 83.0
-hclk    FF     55.1           50.0 to 60.2       42.1 to 50.8
+clk     SS     242.5          219.5 to 265.6     163.5 to 250.9
+clk     FF     141.6          129.3 to 153.9     101.2 to 154.8
+hclk    SS     97.1           86.9 to 107.3      65.2 to 86.6
+hclk    FF     55.8           50.7 to 61.0       39.5 to 52.8
 ======= ====== ============== ================== ================
 
 Sign-off measured 28 ps of skew among the registers on port paths and a
-largest clock slew of 30.9 ps. Over every register and SRAM clock pin,
-``make check-clock-tree`` gave 182.8 to 270.9 ps on ``clk`` and 85.7 to
-103.8 ps on ``hclk`` at SS.
+largest clock slew of 38.3 ps. Over every register and SRAM clock pin,
+``make check-clock-tree`` gave 182.8 to 270.9 ps on ``clk`` and 83.3 to
+108.0 ps on ``hclk`` at SS.
 
 Port budgets
 ------------
@@ -182,15 +215,15 @@ functional hand-off SDCs hold at each corner.
 Ports                            Clock Budget, ps SS, ps             FF, ps
                                                   (max, min)         (max, min)
 ================================ ===== ========== ================== ==================
-``in_valid``, ``in_sos``,        clk   400 in     664.28, 220.76     553.52, 129.69
+``in_valid``, ``in_sos``,        clk   400 in     665.61, 219.46     553.90, 129.33
 ``in_data``
-``rst_n``, ``scan_in[7:0]``,     clk   444.5 in   708.78, 220.76     598.02, 129.69
+``rst_n``, ``scan_in[7:0]``,     clk   444.5 in   710.11, 219.46     598.40, 129.33
 ``scan_en``, ``scan_mode``
-``out_valid``, ``out_result``    clk   445 out    224.24, -264.28    315.31, -153.52
-``scan_out[7:0]``                clk   444.5 out  223.74, -264.28    314.81, -153.52
-AHB-Lite inputs, ``scan_in[8]``, hclk  1250 in    1355.51, 85.32     1310.17, 50.01
+``out_valid``, ``out_result``    clk   445 out    225.54, -265.61    315.67, -153.90
+``scan_out[7:0]``                clk   444.5 out  225.04, -265.61    315.17, -153.90
+AHB-Lite inputs, ``scan_in[8]``, hclk  1250 in    1357.29, 86.85     1310.97, 50.68
 ``scan_en``, ``scan_mode``
-AHB-Lite outputs,                hclk  1250 out   1164.68, -105.51   1199.99, -60.17
+AHB-Lite outputs,                hclk  1250 out   1163.15, -107.29   1199.32, -60.97
 ``scan_out[8]``
 ================================ ===== ========== ================== ==================
 
@@ -264,21 +297,21 @@ Scan
 The block has nine scan chains of ASAP7 scan flops, stitched by placement.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses
 between the clocks or ends on the first stage of a synchronizer. The ASAP7
-scan flop has only an inverted output, so four chains deliver their data
-inverted.
+scan flop has only an inverted output, so chains of an odd length deliver
+their data inverted.
 
 ===== ===== ===== =============
 Chain Clock Flops At scan_out
 ===== ===== ===== =============
-0     clk   710   true
-1     clk   710   true
-2     clk   711   inverted
-3     clk   710   true
-4     clk   710   true
-5     clk   711   inverted
-6     clk   710   true
-7     clk   711   inverted
-8     hclk  265   inverted
+0     clk   714   true
+1     clk   715   inverted
+2     clk   715   inverted
+3     clk   715   inverted
+4     clk   715   inverted
+5     clk   715   inverted
+6     clk   715   inverted
+7     clk   715   inverted
+8     hclk  290   true
 ===== ===== ===== =============
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at
@@ -298,10 +331,11 @@ Latency
 which ``in_valid`` carries the block's completing beat (beat ``4c+3`` of row
 ``16b+15`` of the stripe). The latency does not depend on gaps in the stream
 or on the root clock gate. The ABRAXAS-AQ block specification limits it to 24
-cycles. All twelve bench runs of sign-off's ``bench`` check (tests workload,
-gaps, edges, midrow, commit, idle, saturation, ahb, core_reset, fabric_reset,
-both_resets and texture) measured 18 cycles with no spread. So did the 96
-gate-level runs of its ``gatesim`` check, each test on the synthesized and the
+cycles. All twelve bench runs of sign-off's ``bench`` check on the ECO level
+(tests workload, gaps, edges, midrow, commit, idle, saturation, ahb followed
+by offset_limit, core_reset, fabric_reset, both_resets and texture) measured
+18 cycles with no spread. So did the 96 gate-level runs of its ``gatesim``
+check, each test on the patched RTL's synthesized netlist and on the ECO's
 routed netlist from four start states.
 
 What you must guarantee

@@ -37,6 +37,8 @@ names   array names as the rtl       partial       not run       not run not run
 closure names, PE grid, ECO stage    full sign-off +25.4   0     +9.0    51       0       13,006
 release closure built again from a   release       +25.4   0     +9.0    51       0       13,006
         clean checkout               sign-off
+eco1    ECO 1 on release's final     full sign-off +25.3   0     +9.3    not run  0       13,041
+        database                     of the level
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -124,3 +126,28 @@ Records:
   runs/ir_drop.rst).
 - Hand-off views and their read-back: runs/handoff.rst.
 - Release 1.0: runs/release.rst.
+- ECO 1, release 1.1: runs/eco1.rst, and its release run in runs/release.rst.
+
+Run ``eco1`` made no new layout. It added ECO 1 to the final database of run
+``release`` with ``make eco1``, routed only the 336 nets whose pins changed
+(the sign-off counts 371 whose routing differs) and was judged by the level
+``abraxas_aq_eco1``, whose ``frozen`` check keeps release 1.0's ports, pins,
+outline and placement. Its global route was incremental, so it has no
+overflow figure of its own. Its area is the sum of cells, taps and macros
+that ``make utilization`` gives, the same sum as the router's design area of
+the earlier runs.
+
+Utilization on the specification's definition, cells, taps and macros over
+the 174.420 x 134.190 um core, from ``make utilization``:
+
+=============================== ============
+Layout                          Utilization
+=============================== ============
+Release 1.0, floorplan          53.3%
+Release 1.0, routed             55.6%
+Release 1.1, routed             55.7%
+=============================== ============
+
+The sign-off's ``utilisation_pct`` (62.6% to 62.8% in the runs above)
+divides by its ``core_area_um2`` of 20,753 um2, which counts the rows alone,
+and is not the specification's figure.
