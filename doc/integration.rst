@@ -53,7 +53,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: 5b186da (release 1.1)
+    Commit: d622794 (release 1.1, tag v1.1)
 
 .. list-table::
    :header-rows: 1

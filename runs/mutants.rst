@@ -113,3 +113,20 @@ trials (idle, commit, core_reset, both_resets) passed by hand on the
 synthesized and the final netlist of the current layout, built as the
 sign-off builds them, from one random start. Idle and core_reset also passed
 on the final netlist from all ones. The other starts were not run.
+
+ECO level
+---------
+
+The mutant check of the ECO level (``signoff run
+signoff/abraxas_aq_eco1.toml --record`` at ``5b186da``, and again in the
+release run) drew its 30 and 20 mutants from the patched RTL and caught 28
+and 19, with the same three survivors as above (11, 16 and 90), the same
+verdicts and the same reasons. None of the draw fell in the logic that ECO 1
+adds. Sixteen faults were therefore put by hand into copies of the patched
+RTL in that logic (decode, write enable, field bits, read-back, the crossing
+of the limits, the stage-17 holds, the clamp and its compares, the set it
+reads and the default) and run against the whole bench. Fifteen fail it. The
+survivor loads the stage-17 limit holds on every cycle instead of with the
+stage-17 load. The holds then take the same value at the stage-17 edge, and
+the output register takes each result at the next edge, before the holds can
+change again, so no port shows it. That argument is not a proof, and the fault stays listed.

@@ -150,3 +150,161 @@ Not run
 The DRC deck ran on 51 of the die's 252 windows, as the sign-off samples it.
 The timing models cover the functional mode only. Nothing else of the
 sign-off or of ``make check-own`` was left out.
+
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``d622794``, tagged ``v1.1``. It was cloned into an
+empty folder with no ``build/`` and no link, beside a copy of the lock folder
+that the lock check compares, and built there with::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+The run synthesized release 1.0's RTL, built its layout to GDS through the
+timing ECO stage, then made the patched copy, its synthesis and the patch
+logic, ran ECO 1 on release 1.0's final database and its final views, signed
+off both levels with the release bars, wrote release 1.1's hand-off views and
+ran the project's own checks on the ECO's layout. It took 65 minutes on 8
+threads. Both final DEFs are byte-equal to those of the working build, whose
+sign-off wrote ``runs/signoff.csv``.
+
+ECO
+---
+
+::
+
+    ECO1: patch: fill cells kept 48492, given up to new cells 284
+    ECO1: patch: nets rerouted 336, router violations 0
+    ECO1: Cells added: 194 (61 registers, 2 clock gates, 131 logic, 0 repair buffers)
+    ECO1:   slow   setup    59.91 ps, hold    34.69 ps over 79 pins
+    ECO1:   fast   setup   420.11 ps, hold    11.32 ps over 79 pins
+
+Sign-off of release 1.0
+-----------------------
+
+``signoff run signoff/abraxas_aq.toml -j 8 --release`` gave the figures of
+the release 1.0 run above, and printed ``SIGNOFF PASS abraxas_aq: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record``
+25 of 25 against ``runs/signoff.csv`` and the report's ``release`` field true.
+
+Sign-off of release 1.1
+-----------------------
+
+``signoff run signoff/abraxas_aq_eco1.toml -j 8 --release`` printed, with its
+notes left out:
+
+::
+
+    signoff 1.6d: abraxas_aq_eco1 (block, asap7); logs in build/signoff/abraxas_aq_eco1
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  size         2 of 2 items passed, 91 s
+    PASS  structure    7 of 7 items passed, 103 s
+    PASS  parasitics   3 of 3 items passed, 229 s
+    PASS  electrical   13 of 13 items passed, 232 s
+    PASS  frozen       5 of 5 items passed, 235 s
+    PASS  slack        36 of 36 items passed, 239 s
+    PASS  corners      11 of 11 items passed, 246 s
+    PASS  design       14 of 14 items passed, 248 s
+    PASS  equiv        6 of 6 items passed, 251 s
+    PASS  crossings    9 of 9 items passed, 252 s
+    PASS  macros       15 of 15 items passed, 303 s
+    PASS  coverage     3 of 3 items passed, 361 s
+    PASS  lvs          7 of 7 items passed, 392 s
+    PASS  routing      6 of 6 items passed, 505 s
+    PASS  exceptions   3 of 3 items passed, 555 s
+    PASS  constrained  19 of 19 items passed, 556 s
+    PASS  clocks       16 of 16 items passed, 556 s
+    PASS  sdc          23 of 23 items passed, 556 s
+    PASS  bench        16 of 16 items passed, 584 s
+    PASS  power        4 of 4 items passed, 843 s
+    PASS  ir           2 of 2 items passed, 1119 s
+    PASS  rtl          7 of 7 items passed, 1185 s
+    PASS  gatesim      24 of 24 items passed, 1339 s
+    PASS  drc          3 of 3 items passed, 1350 s
+    PASS  mutants      2 of 2 items passed, 1425 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       25 of 25 items passed, 0 s
+    figures: bench_load_start_ns=515.82 bench_load_end_ns=21910 bench_samples_per_cycle=4 bench_latency_cycles=18 bench_latency_spread_cycles=0 bench_idle_quiet_start_ns=7459.8 bench_idle_quiet_end_ns=10131 bench_idle_start_ns=13889 bench_idle_end_ns=16571 synth_cells=28219 die_area_um2=24757 core_area_um2=20753 cell_area_um2=5272.2 wire_length_um=2.1801e+05 power_mw=73.311 period_ns=0.889 setup_slack_ns=0.025311 hold_slack_ns=0.009344 timed_endpoints=27882 exceptions=12 excepted_endpoints=508 max_delays_ns=0.889 latency_spread_across_runs=0
+    SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report's ``release`` field is true and no check was left out. The
+``record`` check compared the level's 25 main figures with its rows of
+``runs/signoff.csv`` and found all within 2%.
+
+Hand-off and own checks
+-----------------------
+
+``make handoff`` and ``make check-own-eco1`` on the ECO's layout printed:
+
+::
+
+    handoff lef: PASS: 218 pins on their sides and layers, equal to the layout's pin shapes and labels, every used metal obstructed
+    handoff timing: PASS: 28 port group slacks, views within 2.80 ps of the block (limit 3 ps)
+    idle power: PASS: both idle windows within 15% of the load window
+    vt share: PASS: SLVT is 13.4% of cells, within 32%
+    clock tree: clk insertion delay 182.8 to 270.9 ps, skew 88.1 ps (rising edges)
+    clock tree: hclk insertion delay 83.3 to 108.0 ps, skew 24.7 ps (rising edges)
+    scan shift: PASS: 9 chains of 714, 715, 715, 715, 715, 715, 715, 715, 290 flops
+    reset x: PASS: 2 simulations with out_valid, hreadyout and hresp known after both resets
+    duplication: PASS: nothing was duplicated, and the record is empty
+    check-own: check-idle-power-root-gate-test failed
+    15 passed, 1 failed
+
+The one failure is the listed miss of signoff/pending, as in release 1.0, so
+``make signoff`` ends with the exit status of ``make check-own-eco1``, 2. The
+duplication check reads release 1.0's placement record, since the ECO keeps
+that placement, and the clock tree check's bad input is release 1.0's placed
+database. The idle power check runs release 1.0's testbench on the ECO
+netlist.
+
+The hand-off views of release 1.1, read back alone against the routed block,
+in ps:
+
+============= ============= ============= ============= ============= ============= =============
+Corner        Ports         Check         Sign-off form Block         Views         Views - block
+============= ============= ============= ============= ============= ============= =============
+SS            in_*          setup         +165.24       +165.24       +166.68       +1.44
+SS            in_*          hold          +57.12        +57.12        +55.37        -1.75
+SS            rst_n         setup         +104.08       +104.08       +105.18       +1.10
+SS            rst_n         hold          +71.19        +71.18        +69.28        -1.90
+SS            out_*         setup         +155.48       +139.34       +136.64       -2.70
+SS            out_*         hold          +109.24       +88.68        +90.86        +2.18
+SS            h*_in         setup         +578.74       +578.74       +579.47       +0.73
+SS            h*_in         hold          +35.62        +35.62        +34.32        -1.30
+SS            h*_out        setup         +974.99       +974.99       +973.35       -1.64
+SS            h*_out        hold          +98.98        +97.17        +97.98        +0.81
+SS            scan_in       setup         +177.20       +177.20       +179.42       +2.22
+SS            scan_in       hold          +40.90        +40.90        +41.78        +0.88
+SS            scan_out      setup         +179.78       +163.64       +160.84       -2.80
+SS            scan_out      hold          +74.90        +58.77        +61.06        +2.29
+FF            in_*          setup         +321.59       +321.59       +323.19       +1.60
+FF            in_*          hold          +15.78        +15.78        +14.10        -1.68
+FF            rst_n         setup         +268.43       +268.43       +269.84       +1.41
+FF            rst_n         hold          +21.38        +21.39        +19.55        -1.84
+FF            out_*         setup         +294.82       +286.49       +283.89       -2.60
+FF            out_*         hold          +44.78        +36.45        +38.57        +2.12
+FF            h*_in         setup         +887.77       +887.76       +888.91       +1.15
+FF            h*_in         hold          +11.95        +11.96        +10.49        -1.47
+FF            h*_out        setup         +1086.53      +1081.15      +1079.46      -1.69
+FF            h*_out        hold          +40.89        +40.88        +42.02        +1.14
+FF            scan_in       setup         +304.50       +304.50       +306.66       +2.16
+FF            scan_in       hold          +10.34        +10.34        +10.86        +0.52
+FF            scan_out      setup         +300.57       +292.25       +289.61       -2.64
+FF            scan_out      hold          +34.82        +23.14        +25.35        +2.21
+============= ============= ============= ============= ============= ============= =============
+
+Not run
+-------
+
+The DRC deck ran on 51 of the die's 252 windows, as the sign-off samples it.
+The timing models cover the functional mode only. ``make check-own`` was not
+run on release 1.0's layout in this run, whose own checks are those of the
+release 1.0 run above. Nothing else of either sign-off or of ``make
+check-own-eco1`` was left out.

@@ -39,6 +39,8 @@ release closure built again from a   release       +25.4   0     +9.0    51     
         clean checkout               sign-off
 eco1    ECO 1 on release's final     full sign-off +25.3   0     +9.3    not run  0       13,041
         database                     of the level
+rel 1.1 both levels from a clean     release       +25.3   0     +9.3    not run  0       13,041
+        checkout                     sign-off
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -127,6 +129,11 @@ Records:
 - Hand-off views and their read-back: runs/handoff.rst.
 - Release 1.0: runs/release.rst.
 - ECO 1, release 1.1: runs/eco1.rst, and its release run in runs/release.rst.
+
+Run ``rel 1.1`` built commit ``d622794`` from a clean checkout with
+``SIGNOFF_FLAGS=--release``. It rebuilt release 1.0's layout and the ECO's
+byte for byte and signed off both levels, release 1.0 with 29 checks passed
+and the ECO level with 30.
 
 Run ``eco1`` made no new layout. It added ECO 1 to the final database of run
 ``release`` with ``make eco1``, routed only the 336 nets whose pins changed

@@ -16,7 +16,9 @@ OFFSET_LIMIT register at 0x020. Rate control can then bound the QP offset to
 result is release 1.0's. Ports, pins, outline, latency and throughput are
 unchanged. ECO 1 was made as a functional ECO on release 1.0's signed-off
 routed database, not as a new layout, and release 1.0 still builds exactly
-beside it. The figures below come from commit `5b186da`. The hand-off
+beside it. Release 1.1 is commit `d622794` (tag `v1.1`), and the figures
+below come from commit `5b186da`, whose layout and sign-off figures the
+release run rebuilt unchanged. The hand-off
 views of release 1.1 (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF
 and plain SDC of each mode) are written by `make handoff` into
 `build/handoff/`, and doc/integration.rst tells you how to place, connect and
@@ -41,8 +43,13 @@ final layout as its frozen start, and with the ECO's own goals. Figures of
 release 1.1 come from `signoff run signoff/abraxas_aq_eco1.toml --record`
 at commit `5b186da` (29 checks passed, runs/signoff.csv and runs/eco1.rst),
 and the project's own checks from `make check-own-eco1` on the same layout,
-unless a row names another run. The release run on a clean checkout is
-recorded in runs/release.rst. Figures on paths through the SRAMs rest on
+unless a row names another run. The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `d622794`, rebuilt both
+layouts byte for byte and printed `SIGNOFF PASS abraxas_aq: 29 passed` and
+`SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt,
+levels, faults`, each with the release bars and its record compared
+(runs/release.rst). The commits after `d622794` change only the README, the
+run records and the commit line of the integration notes. Figures on paths through the SRAMs rest on
 their typical-only timing views and are estimates.
 
 | Target (specification) | Limit | Release 1.1 | Run |
@@ -87,8 +94,8 @@ Release 1.0 (commit `1249521`, tag `v1.0`) keeps its own figures in
 runs/signoff.csv and runs/release.rst: setup +25.4 ps SS, hold +9.0 ps FF,
 73.3 mW, 33,112 placed cells, 28,100 synthesized.
 
-`make check-own-eco1` gave 15 passed and 1 failed, the failure being the
-listed miss below.
+`make check-own-eco1` gave 15 passed and 1 failed in the release run, the
+failure being the listed miss below.
 
 ## Status
 
