@@ -30,7 +30,7 @@ endef
 
 # Layout through the ORFS Makefile, with the synthesized netlist taken as made
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/abraxas_aq.v \
@@ -141,7 +141,7 @@ endef
 
 # ECO 1 layout: the flow's make on the ECO's own folder, with the patched netlist as its synthesis
 ECO1_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(ECO1_FLOW_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	SYNTH_NETLIST_FILES=$(ECO1_SYNTH_DIR)/abraxas_aq.v \
