@@ -11,13 +11,35 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # Sources
-RTL_FILES := rtl/aq_pkg.sv $(filter-out rtl/aq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL_FILES := rtl/aq_pkg.sv $(filter-out rtl/aq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(RELEASE_RTL_FILES)
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_func.sdc
 SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_shift.sdc
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk
+DUPLICATION_RECORD := runs/duplication.csv
 SIGNOFF_CONFIG := signoff/abraxas_aq.toml
 ECO1_SIGNOFF_CONFIG := signoff/abraxas_aq_eco1.toml
+G1250_SIGNOFF_CONFIG := signoff/abraxas_aq_g1250.toml
 # Extra words for the whole sign-off, such as --record or --release
 SIGNOFF_FLAGS ?=
+
+# Speed grade: release 1.0's and 1.1's settings, unless make's command line names the 1.25 GHz grade (GRADE=g1250),
+# whose sources, constraints, flow settings and build folder stand beside the release's
+GRADE ?= release
+G1250_BUILD ?= build/g1250
+G1250_SOURCE := $(G1250_BUILD)/src
+ifeq ($(GRADE),g1250)
+RTL_FILES := $(G1250_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(G1250_SOURCE)/rtl/*.sv)))
+FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc
+SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_shift.sdc
+FLOW_CONFIG := $(CURDIR)/flow/g1250.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/g1250.mk $(sort $(wildcard flow/g1250_*.tcl))
+DUPLICATION_RECORD := runs/g1250_duplication.csv
+FLOW_BUILD := $(G1250_BUILD)/flow
+else ifneq ($(GRADE),release)
+$(error GRADE is release or g1250, not $(GRADE))
+endif
 
 # Build folders
 FLOW_BUILD ?= build/flow
@@ -59,7 +81,7 @@ $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.hash
 	@touch $@
 
 # Floorplan, macros, taps, grid and scan swap
-FLOORPLAN_INPUTS := $(STAMP_DIR)/synth.hash flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_INPUTS := $(STAMP_DIR)/synth.hash $(FLOW_CONFIG_FILES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 $(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.done FORCE
 	$(call update_hash,$(FLOORPLAN_INPUTS))
 $(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.hash
@@ -83,7 +105,7 @@ $(STAMP_DIR)/place.hash: $(STAMP_DIR)/global_place.done FORCE
 $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash
 	@echo "placement: running"
 	$(LAYOUT_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	cp $(REPORTS_DIR)/duplication.csv runs/duplication.csv
+	cp $(REPORTS_DIR)/duplication.csv $(DUPLICATION_RECORD)
 	@touch $@
 
 # Clock tree
@@ -185,7 +207,7 @@ check-flow-test:
 	@mkdir -p $(VIEW_DIR)
 	$(call run_checks_test,$(PLACED_ODB),$(VIEW_DIR)/check_flow_test.log)
 
-.PHONY: signoff-ci signoff-ci-eco1
+.PHONY: signoff-ci signoff-ci-eco1 signoff-ci-g1250
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
@@ -193,7 +215,11 @@ signoff-ci:
 signoff-ci-eco1: eco1-source
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci-eco1
 
-CI_STEPS := check-tools signoff-ci signoff-ci-eco1 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test
+# The grade's bench at 800 ps on its patched copy
+signoff-ci-g1250: g1250-source
+	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
+
+CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test
 
 .PHONY: ci
 ci:
@@ -205,12 +231,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Sign-off of all three levels, then each hand-off and the own checks of release 1.1 and of the grade
 .PHONY: signoff check-own-eco1
-signoff: route eco1
+signoff: route eco1 g1250
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory check-own-eco1
+	signoff run $(G1250_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
+	$(MAKE) --no-print-directory handoff GRADE=g1250 || status=1; \
+	$(MAKE) --no-print-directory check-own-g1250 || status=1; \
+	exit $$status
 
 # The project's own checks on the ECO's layout, whose placement, duplication and placed stage are release 1.0's
 check-own-eco1: eco1
@@ -229,7 +261,7 @@ ECO1_BUILD ?= build/eco1
 ECO1_SOURCE := $(ECO1_BUILD)/src
 ECO1_STAMP_DIR := $(shell mkdir -p $(ECO1_BUILD)/stamps && cd $(ECO1_BUILD)/stamps && pwd -P)
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_SOURCE_INPUTS := $(ECO1_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) design.json
+ECO1_SOURCE_INPUTS := $(ECO1_PATCHES) $(RELEASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) design.json
 
 # Patched copy of the sources
 define update_eco1_hash
@@ -260,7 +292,7 @@ ECO1_SYNTH_DIR := $(ECO1_FLOW_DIR)/synth
 ECO1_RESULTS_DIR := $(ECO1_FLOW_DIR)/results/asap7/abraxas_aq/base
 ECO1_REPORTS_DIR := $(ECO1_FLOW_DIR)/reports/asap7/abraxas_aq/base
 ECO1_LOG_DIR := $(ECO1_FLOW_DIR)/logs/asap7/abraxas_aq/base
-ECO1_RTL_FILES := $(ECO1_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))))
+ECO1_RTL_FILES := $(ECO1_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RELEASE_RTL_FILES))))
 $(ECO1_STAMP_DIR)/synth.hash: $(ECO1_STAMP_DIR)/source.done FORCE
 	$(call update_eco1_hash,$(ECO1_RTL_FILES) $(FUNCTIONAL_SDC) tools/synth.tcl)
 $(ECO1_STAMP_DIR)/synth.done: $(ECO1_STAMP_DIR)/synth.hash
@@ -319,11 +351,16 @@ eco1-picture: $(ECO1_STAMP_DIR)/layout.done
 	python3 scripts/eco1_picture.py --def $(ECO1_RESULTS_DIR)/6_final.def --start $(RESULTS_DIR)/6_final.def \
 		--lef $(ECO1_PICTURE_LEFS) --output doc/eco1_cells.png
 
-# Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's
+# Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's, and GRADE=g1250 the grade's
+ifeq ($(GRADE),g1250)
+HANDOFF_LAYOUT := g1250
+HANDOFF_BUILD ?= $(G1250_BUILD)/handoff
+else
 HANDOFF_LAYOUT ?= eco1
 HANDOFF_BUILD ?= build/handoff
-HANDOFF_RESULTS_DIR := $(if $(filter release,$(HANDOFF_LAYOUT)),$(RESULTS_DIR),$(ECO1_RESULTS_DIR))
-HANDOFF_STAMP := $(if $(filter release,$(HANDOFF_LAYOUT)),$(STAMP_DIR)/route.done,$(ECO1_STAMP_DIR)/layout.done)
+endif
+HANDOFF_RESULTS_DIR := $(if $(filter eco1,$(HANDOFF_LAYOUT)),$(ECO1_RESULTS_DIR),$(RESULTS_DIR))
+HANDOFF_STAMP := $(if $(filter eco1,$(HANDOFF_LAYOUT)),$(ECO1_STAMP_DIR)/layout.done,$(STAMP_DIR)/route.done)
 HANDOFF_DIR := $(shell mkdir -p $(HANDOFF_BUILD) && cd $(HANDOFF_BUILD) && pwd -P)
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
 HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
@@ -372,3 +409,57 @@ check-handoff-test:
 
 # Checks of the targets that sign-off does not measure
 include scripts/checks.mk
+
+# The 1.25 GHz grade (release 1.2): release 1.1's function implemented anew at 800 ps from synthesis to GDS, on
+# release 1.1's outline, ports and pins. Its sources are a copy of the release's RTL, model, testbench and bench list with
+# ECO 1's patches in eco/ and then the grade's own in g1250/; each stage runs as the release's does, with GRADE=g1250.
+G1250_STAMP_DIR := $(shell mkdir -p $(G1250_BUILD)/stamps && cd $(G1250_BUILD)/stamps && pwd -P)
+G1250_PATCHES := $(sort $(wildcard g1250/*.patch))
+G1250_SOURCE_INPUTS := $(ECO1_PATCHES) $(G1250_PATCHES) $(RELEASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) design.json
+
+$(G1250_STAMP_DIR)/source.hash: FORCE
+	$(call update_eco1_hash,$(G1250_SOURCE_INPUTS))
+$(G1250_STAMP_DIR)/source.done: $(G1250_STAMP_DIR)/source.hash
+	@echo "g1250 source: $(words $(ECO1_PATCHES)) release 1.1 patches and $(words $(G1250_PATCHES)) grade patches on a copy in $(G1250_SOURCE)"
+	rm -rf $(G1250_SOURCE) && mkdir -p $(G1250_SOURCE)
+	cp -r rtl model tb design.json $(G1250_SOURCE)/
+	@for patch in $(ECO1_PATCHES) $(G1250_PATCHES); do \
+		echo "g1250 source: $$patch"; \
+		patch -p1 -s -d $(G1250_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -E -i 's#"(rtl|model|tb)/#"$(G1250_SOURCE)/\1/#; s#"tb"#"$(G1250_SOURCE)/tb"#' $(G1250_SOURCE)/design.json
+	@touch $@
+
+G1250_STAGES := g1250-synth g1250-floorplan g1250-place g1250-cts g1250-eco g1250-route g1250-views g1250-timing
+.PHONY: g1250-source g1250 $(G1250_STAGES)
+g1250-source: $(G1250_STAMP_DIR)/source.done
+$(G1250_STAGES): g1250-source
+	$(MAKE) --no-print-directory GRADE=g1250 $(patsubst g1250-%,%,$@)
+g1250: g1250-route
+
+# The grade's own checks on its layout, with its bench copy, core period and constraints
+.PHONY: check-own-g1250
+check-own-g1250: g1250-route
+	$(MAKE) --no-print-directory check-own GRADE=g1250 CHECKS_DIR=$(G1250_BUILD)/checks \
+		IDLE_POWER_ARGS="--source $(G1250_SOURCE) --period-ns 0.8 --sdc $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc" \
+		RESET_X_ARGS="--design $(G1250_SOURCE)/design.json --period-ns 0.8"
+
+# Pins of the grade from release 1.1's final layout, committed with this target as its generator
+.PHONY: g1250-pins
+g1250-pins: $(ECO1_STAMP_DIR)/layout.done
+	python3 scripts/g1250_pins.py --def $(ECO1_RESULTS_DIR)/6_final.def --output flow/g1250_pins.tcl
+
+# Setup slack by path class: release 1.1's routed layout timed at 800 ps, and the grade's placed and routed layouts
+G1250_CLASSES_DIR := $(G1250_BUILD)/classes
+define slack_classes
+	@mkdir -p $(G1250_CLASSES_DIR)
+	@ODB=$(1) SPEF="$(2)" SDC=$(CURDIR)/constraints/abraxas_aq_g1250_func.sdc LIBS="$(SLOW_LIBS)" SET_RC_TCL=$(SET_RC_TCL) SLACK_MAX_PS=100 \
+		OUTPUT=$(G1250_CLASSES_DIR)/$(3).tsv $(LAYOUT_SCRIPT) scripts/slack_classes.tcl > $(G1250_CLASSES_DIR)/$(3).log 2>&1 \
+		|| (tail -5 $(G1250_CLASSES_DIR)/$(3).log; exit 1)
+	python3 scripts/slack_classes.py $(G1250_CLASSES_DIR)/$(3).tsv --below-ps 1 | tee $(G1250_CLASSES_DIR)/$(3).txt
+endef
+.PHONY: slack-classes
+slack-classes: $(ECO1_STAMP_DIR)/layout.done g1250-route
+	$(call slack_classes,$(ECO1_RESULTS_DIR)/6_final.odb,$(ECO1_RESULTS_DIR)/6_final.spef,release11_routed_800ps)
+	$(call slack_classes,$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/3_place.odb,,g1250_placed)
+	$(call slack_classes,$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb,$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.spef,g1250_routed)
