@@ -42,11 +42,14 @@ endif
 
 # Idle power, its failures on a netlist that fails the bench and on a stream that never stops, and its run with the root clock gate held open
 .PHONY: check-idle-power check-idle-power-test check-idle-power-limit-test check-idle-power-root-gate-test
-IDLE_POWER_ENV = SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" POWER_SCRIPT="$(POWER_SCRIPT)"
+# A grade names its own bench copy, period and constraints in IDLE_POWER_ARGS and RESET_X_ARGS
+IDLE_POWER_ARGS ?=
+RESET_X_ARGS ?=
+IDLE_POWER_ENV = SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" POWER_SCRIPT="$(POWER_SCRIPT)" IDLE_POWER_ARGS="$(IDLE_POWER_ARGS)"
 IDLE_POWER_INPUTS = $(LATEST_ODB) $(LATEST_NETLIST) "$(call spef_of,$(LATEST_ODB))" $(CELL_MODELS) "$(TYPICAL_LIBS)" $(SET_RC_TCL)
 
 check-idle-power: latest-layout
-	@$(IDLE_POWER_ENV) python3 scripts/idle_power.py --odb $(LATEST_ODB) --netlist $(LATEST_NETLIST) \
+	@$(IDLE_POWER_ENV) python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --odb $(LATEST_ODB) --netlist $(LATEST_NETLIST) \
 		$(if $(call spef_of,$(LATEST_ODB)),--spef $(call spef_of,$(LATEST_ODB))) \
 		--cells $(CELL_MODELS) --libs "$(TYPICAL_LIBS)" --set-rc $(SET_RC_TCL) --work $(CHECKS_DIR)/idle_power
 
@@ -96,7 +99,7 @@ check-scan-shift-test: latest-layout
 # Control outputs after reset, and their failure with the reset of out_valid removed
 .PHONY: check-reset-x check-reset-x-test
 check-reset-x: latest-layout
-	@SIMULATE="$(SIMULATE)" python3 scripts/reset_x.py --netlist $(LATEST_NETLIST) --cells $(CELL_MODELS) --work $(CHECKS_DIR)/reset_x
+	@SIMULATE="$(SIMULATE)" python3 scripts/reset_x.py $(RESET_X_ARGS) --netlist $(LATEST_NETLIST) --cells $(CELL_MODELS) --work $(CHECKS_DIR)/reset_x
 
 check-reset-x-test:
 	@SIMULATE="$(SIMULATE)" tests/reset_x_lost_reset.sh $(CHECKS_DIR)/tests/reset_x
@@ -107,7 +110,7 @@ check-reset-x-test:
 DUPLICATION_LOG ?= $(LOG_DIR)/3_5_place_dp.log
 DUPLICATION_FLOW_RECORD ?= $(REPORTS_DIR)/duplication.csv
 check-duplication:
-	@python3 scripts/check_duplication.py --record runs/duplication.csv --log $(DUPLICATION_LOG) --flow-record $(DUPLICATION_FLOW_RECORD)
+	@python3 scripts/check_duplication.py --record $(DUPLICATION_RECORD) --log $(DUPLICATION_LOG) --flow-record $(DUPLICATION_FLOW_RECORD)
 
 check-duplication-test:
 	@tests/duplication_missing_slack.sh $(CHECKS_DIR)/tests/duplication
@@ -116,7 +119,9 @@ check-duplication-test:
 .PHONY: utilization
 utilization:
 	@set -e; for entry in "release 1.0 at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" "release 1.0 routed=$(RESULTS_DIR)/6_final.odb" \
-		"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb"; do \
+		"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb" \
+		"grade 1250 at the floorplan=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/2_floorplan.odb" \
+		"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb"; do \
 		LABEL="$${entry%%=*}" ODB="$${entry#*=}" $(LAYOUT_SCRIPT) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
 			|| { tail -3 $(CHECKS_DIR)/utilization.log; exit 1; }; \
 		grep "^utilization" $(CHECKS_DIR)/utilization.log; \

@@ -32,18 +32,18 @@ def command(variable):
     return shlex.split(text)
 
 
-def run(arguments, log, environment=None):
+def run(arguments, log, environment=None, cwd=ROOT):
     with log.open("w") as stream:
-        result = subprocess.run(arguments, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT,
+        result = subprocess.run(arguments, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT,
                                 env={**os.environ, **(environment or {})})
     return result.returncode
 
 
-def bench_plusargs(test):
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]
+def bench_plusargs(test, source, period_ns):
+    bench = json.loads((source / "design.json").read_text())["bench"]
     for entry in bench["plusargs"]:
         if f"+test={test}" in entry.split():
-            return entry.split()
+            return entry.split() + ([f"+period_ns={period_ns}"] if period_ns else [])
     fail(f"design.json has no run of +test={test}")
 
 
@@ -109,8 +109,11 @@ def main():
     parser.add_argument("--set-rc", type=Path, help="the platform's wire RC script")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/abraxas_aq_func.sdc")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--source", type=Path, default=ROOT, help="copy of the sources whose testbench and bench list run")
+    parser.add_argument("--period-ns", type=float, help="core clock period of the bench runs, if not the bench's own")
     args = parser.parse_args()
     args.work = args.work.resolve()
+    args.source = args.source.resolve()
     reports = args.work / "reports"
 
     for name in ("odb", "netlist", "cells", "libs", "set_rc"):
@@ -133,7 +136,8 @@ def main():
     for test in sorted({test for test, _, _ in WINDOWS.values()}):
         log = args.work / f"{test}.log"
         print(f"idle power: bench run {test} on the netlist", flush=True)
-        status = run([*simulate, *sources, "--top", "abraxas_aq_tb", *bench_plusargs(test)], log)
+        status = run([*simulate, *sources, "--top", "abraxas_aq_tb", *bench_plusargs(test, args.source, args.period_ns)], log,
+                     cwd=args.source)
         if status != 0:
             fail(f"bench run {test} exited with {status}, see {log}")
         marks[test] = read_marks(log)
@@ -147,8 +151,9 @@ def main():
         vcd = args.work / f"{window}.vcd"
         log = args.work / f"{window}.dump.log"
         print(f"idle power: {window} window, {test} run from {from_ns:.1f} to {to_ns:.1f} ns", flush=True)
-        status = run([*simulate, *sources, "scripts/power_window.sv", "--top", "power_window", *bench_plusargs(test),
-                      f"+window_from_ns={from_ns}", f"+window_to_ns={to_ns}", f"+window_dump={vcd}"], log)
+        status = run([*simulate, *sources, str(ROOT / "scripts/power_window.sv"), "--top", "power_window",
+                      *bench_plusargs(test, args.source, args.period_ns),
+                      f"+window_from_ns={from_ns}", f"+window_to_ns={to_ns}", f"+window_dump={vcd}"], log, cwd=args.source)
         if status != 0 or not vcd.exists():
             fail(f"the dump of the {window} window failed, see {log}")
         dumps += [window, str(vcd)]

@@ -4,13 +4,13 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD_NS = 0.889;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int WATCH_CYCLES = 4400;
   localparam int BEATS = 16 * 256;
 
+  real         clk_period_ns = 0.889;
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
   logic        rst_n = 1'b0;
@@ -71,8 +71,11 @@ module reset_x_tb;
   // Take this slave as the only one on the bus
   assign hready = hreadyout;
 
-  initial forever begin
-    #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0) clk = ~clk;
+    end
   end
 
   initial begin

@@ -22,7 +22,7 @@ echo "idle_power_root_gate_open: root clock gate held open in a copy of $(basena
 
 # Run the check and expect it to fail on the limit
 set +e
-python3 scripts/idle_power.py --odb "$odb" --netlist "$work/root_gate_open.v" ${spef:+--spef "$spef"} --cells "$cells" \
+python3 scripts/idle_power.py ${IDLE_POWER_ARGS:-} --odb "$odb" --netlist "$work/root_gate_open.v" ${spef:+--spef "$spef"} --cells "$cells" \
     --libs "$libs" --set-rc "$set_rc" --work "$work" 2>&1 | tee "$work/check.log"
 status=${PIPESTATUS[0]}
 set -e

@@ -22,7 +22,7 @@ echo "idle_power_sram_clock_stopped: u_bs_sram clock tied low in a copy of $(bas
 
 # Run the check and expect it to stop at the failing bench run
 set +e
-python3 scripts/idle_power.py --odb "$odb" --netlist "$work/sram_clock_stopped.v" ${spef:+--spef "$spef"} --cells "$cells" \
+python3 scripts/idle_power.py ${IDLE_POWER_ARGS:-} --odb "$odb" --netlist "$work/sram_clock_stopped.v" ${spef:+--spef "$spef"} --cells "$cells" \
     --libs "$libs" --set-rc "$set_rc" --work "$work" 2>&1 | tee "$work/check.log"
 status=${PIPESTATUS[0]}
 set -e

@@ -23,7 +23,7 @@ echo "idle_power_stream_running: $(basename "$stream_running") bound into the be
 
 # Run the check and expect it to fail on the limit
 set +e
-SIMULATE="$SIMULATE $stream_running" python3 scripts/idle_power.py --odb "$odb" --netlist "$netlist" ${spef:+--spef "$spef"} \
+SIMULATE="$SIMULATE $stream_running" python3 scripts/idle_power.py ${IDLE_POWER_ARGS:-} --odb "$odb" --netlist "$netlist" ${spef:+--spef "$spef"} \
     --cells "$cells" --libs "$libs" --set-rc "$set_rc" --work "$work" 2>&1 | tee "$work/check.log"
 status=${PIPESTATUS[0]}
 set -e
