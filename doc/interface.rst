@@ -13,11 +13,15 @@ reset cannot stall the bus.
 The computation behind each result is given in the ABRAXAS-AQ block
 specification.
 
-This guide describes release 1.1, which is release 1.0 with one new register,
+This guide describes release 1.2, which holds release 1.1 at 1.125 GHz and
+its 1.25 GHz grade. Release 1.1 is release 1.0 with one new register,
 OFFSET_LIMIT at 0x020. It limits the QP offset of every result, and with its
 reset value every result is the same as in release 1.0. The ports, the
-latency and the other registers are unchanged. The parts that are new in
-release 1.1 are marked as such.
+latency and the other registers are unchanged. The 1.25 GHz grade is release
+1.1 with the core clock at 800 ps. Its ports, registers and results are
+release 1.1's, and only the times that follow from the core clock change (see
+The 1.25 GHz grade). The parts that are new in release 1.1 and in release 1.2
+are marked as such.
 
 Ports
 -----
@@ -483,3 +487,103 @@ A commit that reaches the core close to an ``in_sos`` can be copied before or
 after that ``in_sos`` is taken, and software cannot tell in advance which. If
 a stripe must use a given set, wait until ``COMMIT_PENDING`` reads 0 before
 its first beat is sent.
+
+The 1.25 GHz grade
+------------------
+
+This section is new in release 1.2. The 1.25 GHz grade runs ``clk`` at
+800 ps (1.25 GHz) in place of 889 ps, and ``hclk`` stays at 2.5 ns. It has
+release 1.1's ports, pins, register map and reset values, and it gives the
+same results in the same cycles. Every rule of this guide that is stated in
+``clk`` or ``hclk`` cycles therefore holds unchanged, and only the time that a
+count of ``clk`` cycles takes changes, together with the number of ``clk``
+cycles in one ``hclk`` cycle.
+
+The port table under Ports stays release 1.1's, 400 ps input on ``in_*`` and
+445 ps output on ``out_*``, because these budgets are time spent outside the
+block in the front end and in the wire to rate control, which a faster clock
+does not shorten. The ``rst_n`` budget is half the core period and falls to
+400 ps. In the shift mode both clocks still run at 5 ns.
+
+The times below follow from the cycle counts of this guide and of the
+ABRAXAS-AQ block specification for a simulation without delays. In silicon
+each two-flop synchronizer can take a level one edge later. A read is counted
+at the end of its address phase, when ``hrdata`` is loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Outcome
+     - Release 1.1
+     - 1.25 GHz grade
+   * - core clock period
+     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - luma rate at one beat a cycle
+     - 4.5 Gsample/s
+     - 5.0 Gsample/s
+   * - ``clk`` cycles in one ``hclk`` cycle
+     - 2.81
+     - 3.125
+   * - ``rst_n`` budget, half the core period
+     - 444.5 ps
+     - 400 ps
+   * - latency, 18 ``clk`` cycles from the completing beat to its result
+     - 16.0 ns
+     - 14.4 ns
+   * - shortest spacing of two results, 4 ``clk`` cycles
+     - 3.56 ns
+     - 3.2 ns
+   * - shortest time in which RESULTS wraps, 2^16 results 4 cycles apart
+     - 233.0 us
+     - 209.7 us
+   * - minimum length of ``rst_n``, 16 ``clk`` cycles
+     - 14.2 ns
+     - 12.8 ns
+   * - ``out_valid`` and ``out_result`` at 0 and the not-configured level
+       set, 2 ``clk`` edges after the first edge that samples ``rst_n`` low
+     - 1.78 ns
+     - 1.6 ns
+   * - root gate hold of 32 ``clk`` cycles, and the gated clock closed from
+       the 33rd edge after the last wake condition
+     - 28.4 ns, closed after 29.3 ns
+     - 25.6 ns, closed after 26.4 ns
+   * - commit copy at edge ``A+2`` (gate open), after the COMMIT write lands
+     - 1.78 to 2.67 ns
+     - 1.6 to 2.4 ns
+   * - commit copy at edge ``A+3`` (gate closed), after the COMMIT write lands
+     - 2.67 to 3.56 ns
+     - 2.4 to 3.2 ns
+   * - first read that returns ``COMMIT_PENDING`` at 0, in ``hclk`` cycles
+       after the COMMIT write lands, with no start mark in flight (gate open,
+       gate closed)
+     - 6 or 7, 7 or 8 (15 to 20 ns)
+     - 6, 6 or 7 (15 to 17.5 ns)
+   * - ``ack_sync`` at 0 after ``hresetn`` drops ``req``, within the minimum
+       length of 4 ``hclk`` cycles (10 ns)
+     - by the 3rd ``hclk`` edge (7.5 ns)
+     - by the 2nd ``hclk`` edge (5 ns)
+   * - framing error request, 3 ``clk`` edges after the edge that samples
+       the mid-row ``in_sos`` beat (``FRAME_ERROR`` then reads 1 within
+       3 ``hclk`` cycles in both)
+     - 2.67 ns
+     - 2.4 ns
+   * - framing error crossing, from the request until the fabric's
+       synchronized request falls (a fabric reset released in this time can
+       see ``FRAME_ERROR`` set again)
+     - 7.5 to 12.1 ns
+     - 7.5 to 10.0 ns
+   * - age of the count that a read of RESULTS or STRIPES returns,
+       2 ``hclk`` cycles (5 ns)
+     - 5.6 ``clk`` cycles
+     - 6.25 ``clk`` cycles
+
+Software written for release 1.1 runs on the grade unchanged. A commit ends no
+later than in release 1.1, so a driver that polls ``COMMIT_PENDING`` needs no
+change. RESULTS wraps sooner at full rate, and a driver that counts results
+from the difference of two reads must read it at least every 209 us. The
+Gray-coded counts stay consistent, because every path between the clocks is
+bounded to one core period, now 800 ps, and a count steps at most once a
+core cycle, so a synchronizer never samples a code in which two bits are
+changing.

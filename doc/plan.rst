@@ -17,12 +17,15 @@ Floorplan).
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test, and the outline stays as stated under Floorplan.
 
-This document describes release 1.1, which is release 1.0 with ECO 1. ECO 1
-adds the register OFFSET_LIMIT, whose two signed fields limit the QP offset of
-every result. With their defaults every result is bit-equal to release 1.0's.
+This document describes release 1.2, which holds release 1.1 and its
+1.25 GHz grade. Release 1.1 is release 1.0 with ECO 1. ECO 1 adds the
+register OFFSET_LIMIT, whose two signed fields limit the QP offset of every
+result. With their defaults every result is bit-equal to release 1.0's.
 The latency, the throughput and the ports are unchanged, and the ECO is made
-on release 1.0's final layout (see Floorplan, ECO placement). Parts new in
-release 1.1 are marked as such.
+on release 1.0's final layout (see Floorplan, ECO placement). The 1.25 GHz
+grade is release 1.1 implemented again for an 800 ps core clock, with the same
+function, latency, die and pins (see 1.25 GHz grade). Parts new in release 1.1
+and in release 1.2 are marked as such.
 
 Every rounding below is fixed, and the reference model in ``model/`` is
 bit-exact with this document. The port, register and reset behaviour is in
@@ -539,3 +542,114 @@ Every start cell keeps its place and its footprint. An upsized ASAP7
 cell is wider, and legalizing it would move its neighbour, so timing repair is
 limited to threshold-voltage swaps. New cells and buffers are placed on free
 sites only. The number of start cells moved is held at 0.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade is new in release 1.2. It is release 1.1 bit for bit and
+cycle for cycle, implemented again from synthesis to GDS with ``clk`` at
+800 ps, which gives 5.0 Gsample/s at four samples a cycle. Its sources are
+release 1.1's patched copy with no RTL change, so every register and stage is
+release 1.1's, and the stage table under Latency and throughput holds for the
+grade as it stands, with a constant latency of 18 core cycles. The die, ports,
+pins and pin order are release 1.1's, so a chip that places release 1.1 takes
+the grade unchanged. The grade is signed off as the level
+``abraxas_aq_g1250``.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+======= ====== ======== ============================== =====================
+Clock   Port   Period   Uncertainty (setup / hold)     Mode
+======= ====== ======== ============================== =====================
+clk     clk    800 ps   27 / 8 ps                      functional
+hclk    hclk   2.5 ns   75 / 8 ps                      functional
+clk     clk    5 ns     27 / 8 ps                      shift
+hclk    hclk   5 ns     75 / 8 ps                      shift
+======= ====== ======== ============================== =====================
+
+The uncertainties are those of release 1.0, because jitter and margin do not
+shrink with the period.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is an input or output delay at the pin, counted from the clock's
+mean arrival at its registers as in release 1.1. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 20 30
+
+   * - Ports
+     - Clock
+     - Budget
+     - Derivation
+   * - ``in_valid``, ``in_sos``, ``in_data``
+     - ``clk``
+     - 400 ps input
+     - front end's launch and wire, as in release 1.1
+   * - ``out_valid``, ``out_result``
+     - ``clk``
+     - 445 ps output
+     - wire to rate control, as in release 1.1
+   * - ``rst_n``, ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
+     - ``clk``
+     - 400 ps input
+     - half the core period (444.5 ps in release 1.1)
+   * - ``scan_out[7:0]``
+     - ``clk``
+     - 400 ps output
+     - half the core period (444.5 ps in release 1.1)
+   * - AHB-Lite inputs, ``scan_in[8]``, ``scan_en``, ``scan_mode``
+     - ``hclk``
+     - 1250 ps input
+     - half the ``hclk`` period, as in release 1.1
+   * - AHB-Lite outputs, ``scan_out[8]``
+     - ``hclk``
+     - 1250 ps output
+     - half the ``hclk`` period, as in release 1.1
+   * - every port in the shift mode
+     - ``clk`` or ``hclk``
+     - 2500 ps each way
+     - half the 5 ns shift period
+   * - paths between ``clk`` and ``hclk``, both modes
+     -
+     - 800 ps maximum delay
+     - one core period (889 ps in release 1.1)
+
+The luma and result budgets are time spent outside the block, and a faster
+clock shortens neither the front end's launch and wire nor the wire to rate
+control. They are kept so that a chip that met them around release 1.1 meets
+them around the grade. Inside the block this leaves 400 ps on the luma side
+and 355 ps on the result side before uncertainty, against 489 ps and 444 ps in
+release 1.1. The capture registers therefore stay at the west pins and the
+output registers at the east pins.
+
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For static drop each SRAM is taken at full rate of the faster clock, 2.8 mW
+(2.5 mW x 1250 / 1125 is 2.78 mW, rounded up). The limit stays 2% on each
+rail, ``VDD`` and ``VSS``.
+
+Floorplan and pins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's die of 178.740 x 138.510 um and core of
+174.420 x 134.190 um. The nine macros keep their types and sizes, and in this
+implementation also release 1.0's places, so the regions under Floorplan
+hold. Every signal pin is fixed on release 1.1's layer and rectangle before
+the pin placer runs, by a pin script generated from release 1.1's final DEF.
+The placement of the standard cells is new. Sign-off compares the outline,
+ports, pins and pin order with release 1.1's final layout.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT cells first, then to RVT and SLVT, and timing repair
+swaps threshold voltages. SLVT is limited to 32% of the cells, the product's
+limit, and LVT is unrestricted. Faster cells also shorten hold paths, so hold
+is repaired at the fast corner (FF) after each repair round. The leakage of
+the grade counts in the idle target, and idle standard-cell power must stay
+within 15% of full load.
