@@ -463,3 +463,11 @@ slack-classes: $(ECO1_STAMP_DIR)/layout.done g1250-route
 	$(call slack_classes,$(ECO1_RESULTS_DIR)/6_final.odb,$(ECO1_RESULTS_DIR)/6_final.spef,release11_routed_800ps)
 	$(call slack_classes,$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/3_place.odb,,g1250_placed)
 	$(call slack_classes,$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb,$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.spef,g1250_routed)
+
+# Picture of the grade's routed block, committed with this target as its generator
+.PHONY: g1250-picture
+g1250-picture: g1250-route
+	@mkdir -p $(G1250_BUILD)/views
+	QT_QPA_PLATFORM=offscreen DEF=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.def IMAGE=$(CURDIR)/doc/g1250_layout.png IMAGE_WIDTH=800 \
+		openroad -no_init -exit flow/picture.tcl > $(G1250_BUILD)/views/layout.png.log 2>&1 || (tail -20 $(G1250_BUILD)/views/layout.png.log; exit 1)
+	@echo "picture: doc/g1250_layout.png"
