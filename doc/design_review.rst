@@ -6,7 +6,8 @@ work began, and a second review of the plan followed. Each review worked
 concrete cases through the plan and kept only faults that a failing case
 shows. Findings R1 to R8 come from the first review and R9 to R11 from the
 second. Findings E1 to E3 concern ECO 1, which adds the OFFSET_LIMIT register
-in release 1.1, and its placement on the final layout of release 1.0. All
+in release 1.1, and its placement on the final layout of release 1.0.
+Findings G1 to G5 concern the 1.25 GHz grade of release 1.2. All
 fixes are part of the ABRAXAS-AQ block specification and the
 ABRAXAS-AQ interface guide, and each finding has a bench run or check that
 covers it. A bench run is named by its test, such as ``test=commit``.
@@ -162,3 +163,60 @@ covers it. A bench run is named by its test, such as ``test=commit``.
        goal on moved cells, and ``test=offset_limit`` cases with OFFSET_MIN
        equal to OFFSET_MAX, OFFSET_MIN above OFFSET_MAX, and offsets of -32
        and +31 at each limit
+   * - G1
+     - The grade's luma and result budgets are cut with the period, to
+       360 ps in and 400 ps out. A chip that met 400 ps and 445 ps around
+       release 1.1 is then 40 ps short on luma and 45 ps short on results
+       when it takes the grade in its place.
+     - high
+     - The grade keeps 400 ps input on ``in_*`` and 445 ps output on
+       ``out_*``, time spent outside the block, which leaves 400 ps and
+       355 ps inside it. Capture registers stay at the west pins and output
+       registers at the east pins.
+     - func timing of the ``abraxas_aq_g1250`` sign-off at 800 ps with these
+       budgets, and the grade's hand-off read-back per port group (within
+       1.23 ps of the block at SS and FF), whose budget table is release
+       1.1's
+   * - G2
+     - The gap to close is sized from the worst path alone (64 ps), while
+       the hand-off models give a minimum period of 873.5 ps and a few
+       hundred paths, not one, miss at 800 ps.
+     - medium
+     - The sign-off's slack governs, and the difference from the models is
+       explained. The work is sized against every endpoint under about 90 ps
+       at 889 ps, from a histogram of release 1.1 timed at 800 ps, with a
+       lever for each class of path.
+     - ``make slack-classes``: release 1.1 at 800 ps (1,086 endpoints
+       missing) and the grade's first placed and routed timing by class, in
+       the grade's run record
+   * - G3
+     - The grade's patches are kept under ``build/``, which is not part of
+       the checkout, so a clean checkout cannot rebuild the grade.
+     - medium
+     - The grade's patches are committed in ``g1250/`` and applied to a copy
+       under ``build/``, after ECO 1's patches.
+     - ``make signoff`` on a clean checkout with an empty build folder, which
+       builds and signs off all three levels
+   * - G4
+     - The grade's design file names release 1.1's sources, so bench,
+       coverage, mutants and rtl read release 1.1's RTL, not the grade's,
+       and the bench cannot see a change in stages that no port shows.
+     - medium
+     - The grade's design file names the grade's own copy of the sources.
+       Where the grade's RTL differs from release 1.1's it is proved equal at
+       every port, cycle by cycle from reset, and faults planted in each moved
+       stage must fail the bench or the proof.
+     - the twelve bench runs at 800 ps on the grade's copy, its gate-level
+       runs, ``equiv`` and ``rtl``; the grade has no RTL change, so no stage
+       moved and no proof or planted fault applies
+   * - G5
+     - The plan's clock text makes ``rst_n`` asynchronous and keeps a waiting
+       commit out of the wake conditions, which contradicts the released
+       design and would grade a stripe with the old set.
+     - medium
+     - The specification governs. The grade keeps the synchronous resets, the
+       commit as a wake condition and the copy at edge ``A+2`` or ``A+3``.
+     - the root gate trials of ``test=idle``, ``test=commit``,
+       ``test=core_reset`` and ``test=both_resets`` at 800 ps on the RTL and
+       both netlists, and the grade's ``sdc`` and ``crossings`` checks with
+       ``rst_n`` timed as a synchronous input (400 ps)

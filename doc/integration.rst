@@ -9,10 +9,15 @@ resets and one supply pair. The ports, the registers and the behaviour of
 each reset are specified in the ABRAXAS-AQ interface guide. These notes give
 what you need to place, connect and time the block in a chip.
 
-These notes describe release 1.1, which is release 1.0 with ECO 1. The ECO
-adds the OFFSET_LIMIT register and leaves the ports, the pins, the outline and
-the placement of release 1.0 as they were, so a chip built around release 1.0
-takes release 1.1 without a change to its floorplan or its wiring.
+These notes describe release 1.2. It holds release 1.1, which is release 1.0
+with ECO 1, and the 1.25 GHz grade of release 1.1. The ECO adds the
+OFFSET_LIMIT register and leaves the ports, the pins, the outline and the
+placement of release 1.0 as they were, so a chip built around release 1.0
+takes release 1.1 without a change to its floorplan or its wiring. The grade
+is release 1.1 laid out again for an 800 ps core clock on the same outline,
+pins and pin order, so a chip built around release 1.1 takes the grade in the
+same way (see The 1.25 GHz grade). Unless a section says otherwise, the
+figures below are those of release 1.1.
 
 Changes in release 1.1
 ----------------------
@@ -40,6 +45,78 @@ cycles. The timing views, the SPEF and the GDS are new, and the figures below
 are those of release 1.1. Scan chains 0 to 7 each gained four or five flops
 and chain 8 gained 25.
 
+The 1.25 GHz grade
+------------------
+
+The grade is new in release 1.2. It runs ``clk`` at 800 ps (1.25 GHz,
+5.0 Gsample/s) with release 1.1's registers, results and cycle-exact
+behaviour, and it was laid out again from synthesis on release 1.1's die,
+pins and pin order. You place it where release 1.1 stood and connect it the
+same way. What changes for the chip is its timing and power:
+
+- ``clk`` is constrained at 800 ps with the same uncertainties. The luma and
+  result budgets stay 400 ps and 445 ps, so the front end and the wire to rate
+  control keep the time that they had around release 1.1. ``rst_n`` and the
+  core-clock scan ports get half the period, 400 ps. AHB-Lite and the shift
+  mode are unchanged.
+- The timing models, netlist, SPEF and GDS are the grade's own. Take them
+  from ``make handoff GRADE=g1250``, which writes them to
+  ``build/g1250/handoff/`` and checks them as under Checks of the views.
+- The grade's models give a minimum period of 787.3 ps at SS and 577.9 ps at
+  FF on ``clk`` (estimate, from the SRAM views), and read back within 1.23 ps
+  of the routed grade on every port group.
+- Sign-off's static drop, with each SRAM at 2.8 mW, is 1.31% on ``VSS`` and
+  1.10% on ``VDD``, and its power at full rate is 82.3 mW, of which the SRAMs
+  take 56.9 mW (estimate).
+
+The grade's functional hand-off SDCs hold these delays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 12 23 23
+
+   * - Ports
+     - Clock
+     - Budget, ps
+     - SS, ps (max, min)
+     - FF, ps (max, min)
+   * - ``in_valid``, ``in_sos``, ``in_data``
+     - clk
+     - 400 in
+     - 674.92, 227.72
+     - 561.07, 135.67
+   * - ``rst_n``, ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
+     - clk
+     - 400 in
+     - 674.92, 227.72
+     - 561.07, 135.67
+   * - ``out_valid``, ``out_result``
+     - clk
+     - 445 out
+     - 217.28, -274.93
+     - 309.33, -161.06
+   * - ``scan_out[7:0]``
+     - clk
+     - 400 out
+     - 172.28, -274.93
+     - 264.33, -161.06
+   * - AHB-Lite inputs, ``scan_in[8]``, ``scan_en``, ``scan_mode``
+     - hclk
+     - 1250 in
+     - 1356.74, 86.15
+     - 1310.70, 50.12
+   * - AHB-Lite outputs, ``scan_out[8]``
+     - hclk
+     - 1250 out
+     - 1163.85, -106.74
+     - 1199.88, -60.70
+
+Over every register and SRAM clock pin, ``make check-own-g1250`` gave 192.6 to
+291.3 ps of ``clk`` insertion and 88.0 to 104.3 ps of ``hclk`` insertion at SS.
+Sign-off measured 31 ps of skew among the registers on port paths and a
+largest clock slew of 30.7 ps. The reset lengths in ``clk`` cycles are
+unchanged, so ``rst_n`` needs 16 cycles, 12.8 ns at 800 ps.
+
 Hand-off views
 --------------
 
@@ -53,7 +130,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: d622794 (release 1.1, tag v1.1)
+    Commit: tag v1.2 (release 1.2: release 1.1 and the 1.25 GHz grade)
 
 .. list-table::
    :header-rows: 1
@@ -211,21 +288,45 @@ driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 5 fF.
 The table gives the budgets and the maximum and minimum delays that the
 functional hand-off SDCs hold at each corner.
 
-================================ ===== ========== ================== ==================
-Ports                            Clock Budget, ps SS, ps             FF, ps
-                                                  (max, min)         (max, min)
-================================ ===== ========== ================== ==================
-``in_valid``, ``in_sos``,        clk   400 in     665.61, 219.46     553.90, 129.33
-``in_data``
-``rst_n``, ``scan_in[7:0]``,     clk   444.5 in   710.11, 219.46     598.40, 129.33
-``scan_en``, ``scan_mode``
-``out_valid``, ``out_result``    clk   445 out    225.54, -265.61    315.67, -153.90
-``scan_out[7:0]``                clk   444.5 out  225.04, -265.61    315.17, -153.90
-AHB-Lite inputs, ``scan_in[8]``, hclk  1250 in    1357.29, 86.85     1310.97, 50.68
-``scan_en``, ``scan_mode``
-AHB-Lite outputs,                hclk  1250 out   1163.15, -107.29   1199.32, -60.97
-``scan_out[8]``
-================================ ===== ========== ================== ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 12 23 23
+
+   * - Ports
+     - Clock
+     - Budget, ps
+     - SS, ps (max, min)
+     - FF, ps (max, min)
+   * - ``in_valid``, ``in_sos``, ``in_data``
+     - clk
+     - 400 in
+     - 665.61, 219.46
+     - 553.90, 129.33
+   * - ``rst_n``, ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
+     - clk
+     - 444.5 in
+     - 710.11, 219.46
+     - 598.40, 129.33
+   * - ``out_valid``, ``out_result``
+     - clk
+     - 445 out
+     - 225.54, -265.61
+     - 315.67, -153.90
+   * - ``scan_out[7:0]``
+     - clk
+     - 444.5 out
+     - 225.04, -265.61
+     - 315.17, -153.90
+   * - AHB-Lite inputs, ``scan_in[8]``, ``scan_en``, ``scan_mode``
+     - hclk
+     - 1250 in
+     - 1357.29, 86.85
+     - 1310.97, 50.68
+   * - AHB-Lite outputs, ``scan_out[8]``
+     - hclk
+     - 1250 out
+     - 1163.15, -107.29
+     - 1199.32, -60.97
 
 The luma budget assumes that the front end is placed next to the west edge.
 The result budget leaves more time outside the block because rate control is

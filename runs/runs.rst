@@ -41,6 +41,8 @@ eco1    ECO 1 on release's final     full sign-off +25.3   0     +9.3    not run
         database                     of the level
 rel 1.1 both levels from a clean     release       +25.3   0     +9.3    not run  0       13,041
         checkout                     sign-off
+g1250   1.25 GHz grade, new layout   full sign-off +15.8   0     +12.7   59       0       13,148
+        at 800 ps from synthesis     of the level
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -129,6 +131,7 @@ Records:
 - Hand-off views and their read-back: runs/handoff.rst.
 - Release 1.0: runs/release.rst.
 - ECO 1, release 1.1: runs/eco1.rst, and its release run in runs/release.rst.
+- The 1.25 GHz grade: runs/g1250.rst.
 
 Run ``rel 1.1`` built commit ``d622794`` from a clean checkout with
 ``SIGNOFF_FLAGS=--release``. It rebuilt release 1.0's layout and the ECO's
@@ -144,6 +147,12 @@ overflow figure of its own. Its area is the sum of cells, taps and macros
 that ``make utilization`` gives, the same sum as the router's design area of
 the earlier runs.
 
+Run ``g1250`` is the 1.25 GHz grade, judged at 800 ps by the level
+``abraxas_aq_g1250``, whose ``frozen`` check keeps release 1.1's ports, pins,
+pin order and outline. Its slacks are at 800 ps, the others' at 889 ps. Its
+last global route left 59 gcell edges over the adjusted capacity and none
+short of the real tracks, and detailed routing is clean (runs/g1250.rst).
+
 Utilization on the specification's definition, cells, taps and macros over
 the 174.420 x 134.190 um core, from ``make utilization``:
 
@@ -153,6 +162,8 @@ Layout                          Utilization
 Release 1.0, floorplan          53.3%
 Release 1.0, routed             55.6%
 Release 1.1, routed             55.7%
+Grade 1250, floorplan           54.2%
+Grade 1250, routed              56.2%
 =============================== ============
 
 The sign-off's ``utilisation_pct`` (62.6% to 62.8% in the runs above)

@@ -1,0 +1,178 @@
+1.25 GHz grade
+==============
+
+The grade is release 1.1's function implemented again at an 800 ps core
+clock. Its sources are release 1.1's patched copy with no RTL change of its
+own, so the only grade patch (``g1250/design.patch``) sets the design file's
+core clock to 800 ps and names the grade's flow settings and constraints.
+Synthesis, floorplan, placement, tree, routing, the ECO stage and GDS are the
+release's stages with ``GRADE=g1250``, built in ``build/g1250/flow``.
+
+Release 1.1 at 800 ps
+---------------------
+
+Before the grade was synthesized, release 1.1's routed database was timed at
+800 ps with the grade's constraints and the flow's own extraction
+(``make slack-classes``, table ``release11_routed_800ps``). Of the 2,255
+core-clock endpoints under 100 ps of slack, 1,086 miss at 800 ps, which are
+the endpoints under about 90 ps of slack at 889 ps. Bins are 20 ps wide by
+their lower edge, and levels and span (the distance that the worst path runs
+between its cells) are medians::
+
+    class                                           worst  <1   -80  -60  -40  -20  +0   +20  levels  span um
+    rank merge into SE write data                   -73.5  209  5    30   110  63   1    .    21      62
+    operand bundle into the first multiplier stage  -68.0  157  7    48   53   49   46   50   17      21
+    multiplier stages and lane sums                 -64.0  35   2    14   11   7    27   39   22      24
+    SRAM read data                                  -60.5  7    1    .    3    3    13   13   13      39
+    other logic into u_front.u_full_operands        -57.3  189  .    55   112  22   10   7    20      34
+    other SRAM inputs                               -53.2  163  .    9    45   103  115  23   19      65
+    other logic into u_back.u_decision              -52.5  41   .    3    29   9    14   18   19      25
+    other logic into u_front.u_bundle               -48.7  66   .    4    12   49   7    4    20      29
+    other logic into u_back.u_rank                  -48.2  147  .    26   79   42   5    8    22      36
+    other logic into u_back.u_block_accumulator     -46.9  63   .    1    11   46   118  109  19      39
+    other logic into u_back.u_result                -29.1  6    .    .    5    1    .    .    20      38
+    other logic into u_front.u_decimator            -7.9   3    .    .    .    3    1    4    14      36
+    clock-gate enable                               60.7   0    .    .    .    .    .    .    8       105
+
+The six ``u_back.u_result`` endpoints are ECO 1's clamp into
+``out_result[31:26]``, from the held slope through the limits, at -29.1 ps.
+The clock-gate enables keep 60.7 ps.
+
+The worst path reads -73.5 ps here, which is the hand-off model's minimum
+period of 873.5 ps at SS (800 + 73.5). The model is written by the same
+timing engine from the same extraction (the flow's ``6_final.spef``), so it
+carries the flow's reading of the worst path. The sign-off extracts the
+layout again with its own rules and reads that path 9.8 ps faster, +25.3 ps
+at 889 ps, which is -63.7 ps at 800. The flow's ECO stage showed the same
+difference on release 1.0 (+15.6 ps against the sign-off's +25.4 ps). The
+sign-off's slack governs, so the work was sized against about 64 ps on the
+worst path and against every endpoint in the table, not the worst alone.
+
+Most classes have 13 to 22 levels and short spans, so the paths are dominated
+by gates. The rank merge into SE (62 um) and the SRAM inputs (65 um) run
+furthest. The operand bundle, named as wire-dominated in release 1.0, runs a
+median of 21 um here because placement had already drawn its two ends
+together.
+
+First run of the grade
+----------------------
+
+Synthesis ran at 800 ps from the first run, with scan flops, clock gates,
+OCV derates and uncertainty in the constraints. It gave 30,257 cells against
+28,219 for release 1.1 at 889 ps (+7%), and its own estimate met 800 ps with
+2 ps in hand. Timed after placement with ideal clocks and placement
+parasitics (``g1250_placed``), 14 endpoints missed, all in the filtered
+full-resolution operands of the front end::
+
+    class                                           worst  <1  -40  -20  +0   +20  levels  span um
+    other logic into u_front.u_full_operands        -33.2  14  2    8    8    6    17      74
+    other logic into u_back.u_rank                  4.0    0   .    .    3    17   22      28
+    multiplier stages and lane sums                 29.1   0   .    .    .    4    22      17
+    SRAM read data                                  34.3   0   .    .    .    1    14      38
+    operand bundle into the first multiplier stage  38.6   0   .    .    .    3    17      24
+    rank merge into SE write data                   73.9   0   .    .    .    .    20      58
+
+The misses run 74 um, from the window above the west channel into the
+operands, so they are wire-dominated, and the repair after the clock tree
+took them by buffering and sizing. The gate-dominated classes (rank, lane
+sums, decision) took the repair's threshold-voltage swaps: 8,300 of the 9,314
+resized cells were swaps. The levers, class by class:
+
+================================ ============================================
+Class                            Lever that served it
+================================ ============================================
+operand bundle, full operands    placement and the repair's buffering; the
+                                 bundle and its multiplier stage lie 20 um
+                                 apart after placement
+rank merge into SE write data    synthesis at 800 ps (20 levels against 21),
+                                 then buffering; +26.7 ps routed
+rank, lane sums, decision        Vt swaps of the repair; SLVT 14.9% of cells
+                                 against 13.4% in release 1.1, LVT 32.6%
+                                 against 25.2%
+clock-gate enables               none needed; they keep more than 100 ps
+ECO 1 clamp into ``out_result``  synthesized with the decision logic, +83.3 ps
+                                 routed
+SRAM read data                   none; the SRAMs keep release 1.0's places and
+                                 clocks, +12.7 ps routed (PE)
+RTL balance between stages       not used; no stage lacks slack while its
+                                 neighbour has it
+================================ ============================================
+
+The clock tree's repair inserted 265 buffers, removed 199 and added 1,170 hold
+buffers against 1,770 in release 1.0. The flow's ECO stage found every corner
+within its margins and changed nothing::
+
+    ECO:   corner   setup_ps    hold_ps setup_tns_ps setup_ends  hold_ends
+    ECO:   slow        12.74      36.98         0.00          0          0
+    ECO:   fast       222.12      13.08         0.00          0          0
+
+Routed, with the flow's extraction (``g1250_routed``), no endpoint is under
+12.7 ps. The whole sign-off of ``signoff/abraxas_aq_g1250.toml --record``
+gave ``SIGNOFF PASS`` with 29 checks passed on this layout (built at
+``71a8584``, recorded at ``3e9424e``):
+
+=========================== ============== ================
+Figure                      Release 1.1    Grade
+=========================== ============== ================
+Core clock                  889 ps         800 ps
+Setup, SS / TT / FF         +25.3 / +191.2 +15.8 / +155.2
+                            / +270.4 ps    / +223.2 ps
+Hold, SS / FF               +29.6 / +9.3   +36.4 / +12.7 ps
+Shift setup, SS             +684.7 ps      +599.1 ps
+Synthesized cells           28,219         30,257
+Placed standard cells       33,306         34,439
+SLVT share                  13.4%          14.9%
+Clock slew                  38.3 ps        30.7 ps
+Static drop, VSS / VDD      1.16% / 0.87%  1.31% / 1.10%
+SRAMs for static drop       2.5 mW each    2.8 mW each
+Power at full rate          73.3 mW        82.3 mW
+SRAM power                  51.1 mW        56.9 mW
+Idle / full load            1.9% / 2.0%    2.1% / 2.2%
+Utilization, routed         55.7%          56.2%
+=========================== ============== ================
+
+Power, drop and idle figures rest on the SRAMs' typical-only views and are
+estimates. The worst VSS drop is in the west channel (at 33.6, 53.5 um) and
+the worst VDD drop beside a clock buffer at 57.2, 50.5 um.
+
+Energy per sample
+-----------------
+
+The sign-off's workload is the same traffic in both, about 24,770 core
+cycles at four samples a cycle (22,026 ns at 889 ps, 19,818 ns at 800 ps), so
+its energy divides by the same sample count. Release 1.1 took 1,614.8 nJ and
+the grade 1,631.6 nJ, 1.0% more a sample, 16.5 pJ against 16.3 pJ. The
+SRAMs take the same energy an access. The standard cells take 3% more a
+sample, because synthesis at 800 ps gave 7% more cells and more LVT and SLVT
+cells, whose internal power is higher. Leakage is 1.2 mW in both at TT.
+
+Hold buffers and the west channel
+---------------------------------
+
+The plan keeps hold buffers out of the west channel, between the two west
+macro columns, where the worst static drop lies. The repair places a hold
+buffer beside its sink, and it has no means of barring a region without
+moving the channel's own logic out, so the channel still holds 613 of the
+grade's 1,543 hold buffers (release 1.1: 678 of 2,420). They serve the luma
+capture registers, whose clock arrives about 37 ps after the clock's mean at
+FF while the luma ports' minimum budget is 0, and the 50 ps hold time of the
+west SRAMs' inputs. Both columns face the channel with their pins, so these
+sinks lie nowhere else. The static drop there is 1.31% with the SRAMs at
+2.8 mW, within 2%, and the target is listed as not met.
+
+One trial fed the six west SRAMs' clock buffers one tree level higher, so that
+their clocks would lead their launching registers and need less hold delay.
+It gave 1,703 hold buffers, 645 in the channel, and 9.9 ps of setup at the
+flow's ECO stage, so it was dropped and the layout above was rebuilt without
+it, equal to the first build.
+
+Not done
+--------
+
+- No RTL of the grade differs from release 1.1's, so there was no moved
+  stage to prove equal to release 1.1 or to plant faults in. The sign-off's
+  ``rtl`` and ``equiv`` checks compare the grade's netlists with release
+  1.1's patched RTL, which the grade builds unchanged.
+- The project's own idle check still cannot tell a stuck root gate: with the
+  root gate held open in the grade's netlist the idle windows read 13.0% of
+  load, under 15%.

@@ -7,49 +7,99 @@ half resolution, cross-scale and autocorrelation sums and the fourth-lowest
 of sixteen sub-block energies, and emits one 32-bit result per block (QP
 offset, class, grain floor, coherence) 18 core cycles after the beat that
 completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
-with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
+or, as its faster grade, 1.25 GHz, with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock.
 
-This is release 1.1 of the block: release 1.0 with ECO 1, which adds the
-OFFSET_LIMIT register at 0x020. Rate control can then bound the QP offset to
-`min(max(offset, OFFSET_MIN), OFFSET_MAX)`, and with its reset value every
-result is release 1.0's. Ports, pins, outline, latency and throughput are
-unchanged. ECO 1 was made as a functional ECO on release 1.0's signed-off
-routed database, not as a new layout, and release 1.0 still builds exactly
-beside it. Release 1.1 is commit `d622794` (tag `v1.1`), and the figures
-below come from commit `5b186da`, whose layout and sign-off figures the
-release run rebuilt unchanged. The hand-off
-views of release 1.1 (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF
-and plain SDC of each mode) are written by `make handoff` into
-`build/handoff/`, and doc/integration.rst tells you how to place, connect and
-time the block in a chip and what changed in release 1.1.
+This is release 1.2 of the block. It holds release 1.1 at 1.125 GHz and the
+1.25 GHz grade of release 1.1 (5.0 Gsample/s). Release 1.1 is release 1.0
+with ECO 1, which adds the OFFSET_LIMIT register at 0x020, so that rate
+control can bound the QP offset to `min(max(offset, OFFSET_MIN),
+OFFSET_MAX)`; with its reset value every result is release 1.0's. ECO 1 was
+made as a functional ECO on release 1.0's signed-off routed database. The
+grade is release 1.1's function bit for bit and cycle for cycle, laid out
+again from synthesis at an 800 ps core clock on release 1.1's die, pins and
+pin order, so a chip that places release 1.1 takes the grade unchanged.
+Release 1.0 and 1.1 still build exactly beside it.
+
+Release 1.2 is the commit tagged `v1.2`. The grade's figures below come from
+the sign-off recorded at commit `3e9424e` on the layout built at `71a8584`,
+and release 1.1's from commit `5b186da` (tag `v1.1` is `d622794`). The
+hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
+plain SDC of each mode) are written by `make handoff` for release 1.1 into
+`build/handoff/` and by `make handoff GRADE=g1250` for the grade into
+`build/g1250/handoff/`, and doc/integration.rst tells you how to place,
+connect and time the block in a chip and what changed in releases 1.1 and 1.2.
+
+![Routed ABRAXAS-AQ, 1.25 GHz grade](doc/g1250_layout.png)
+
+The picture shows the grade's routed block (die 178.740 x 138.510 um): the
+row-buffer and half-buffer macros in two facing columns on the west side with
+the front end between them, BS and SE in the east corners with PE between
+them, and the multipliers and accumulators in the middle. The macros keep
+release 1.0's places, and the standard cells are placed anew. The next two
+pictures are release 1.1's routed block and, in red, the 194 cells that ECO 1
+added to release 1.0.
 
 ![Routed ABRAXAS-AQ, release 1.1](doc/layout.png)
-
-The picture shows the routed block (die 178.740 x 138.510 um): the row-buffer
-and half-buffer macros in two facing columns on the west side with the front
-end between them, BS and SE in the east corners with PE between them, and the
-multipliers and accumulators in the middle. The second picture marks in red
-the 194 cells that ECO 1 added, from the register file at the south edge up
-to the decision unit.
 
 ![Cells added by ECO 1](doc/eco1_cells.png)
 
 ## Targets and results
 
-Both levels give **SIGNOFF PASS**. The ECO level, `abraxas_aq_eco1`, is
+All three levels give **SIGNOFF PASS**. The grade, `abraxas_aq_g1250`, is
+judged with its own locked limits (the core clock at 800 ps, the luma and
+result budgets of release 1.1, each SRAM at 2.8 mW for static drop, latency
+18), against release 1.1's final layout as its frozen start for ports, pins,
+pin order and outline. Its figures come from `signoff run
+signoff/abraxas_aq_g1250.toml --record` at commit `3e9424e` (29 checks
+passed, runs/signoff.csv and runs/g1250.rst), and the project's own checks
+from `make check-own-g1250` on the same layout, unless a row names another
+run. Figures on paths through the SRAMs, power and drop rest on the SRAMs'
+typical-only views and are estimates.
+
+| Target (specification) | Limit | 1.25 GHz grade | Run |
+|---|---|---|---|
+| Clock | 800 ps, 27 / 8 ps uncertainty | met | sign-off `sdc`, `slack` |
+| Throughput | 4 samples a cycle | 4.0 (5.0 Gsample/s) | bench `test=workload` at 800 ps |
+| Latency | 18 cycles, constant | 18 in every run, spread 0 | all twelve bench runs at 800 ps, and the gate-level runs |
+| Setup, functional | met at SS with OCV | +15.8 ps SS, +155.2 ps TT, +223.2 ps FF | sign-off `slack` |
+| Hold, functional | met at SS and FF | +36.4 ps SS, +12.7 ps FF | sign-off `slack` |
+| Setup and hold, shift | met | setup +599.1 ps SS, hold +12.7 ps FF | sign-off `slack` |
+| Port budgets | in 400 ps, out 445 ps, as release 1.1 | met; hand-off views within 1.23 ps of the block on every port group | sign-off `sdc`, `make check-handoff` |
+| SLVT share of cells | at most 32% | 14.9% (5,133 of 34,439); LVT 32.6% | `make check-vt-share` |
+| Idle to full-load standard-cell power | at most 15% | 2.1% with the stream stopped, 2.2% with a commit in the window (estimate) | `make check-idle-power` at 800 ps |
+| Static IR drop | 2% per rail, SRAMs at 2.8 mW | 1.31% VSS (west channel), 1.10% VDD (estimate) | sign-off `ir` |
+| Hold buffers | kept out of the west channel | not met: 613 of 1,543 lie there | runs/g1250.rst |
+| Duplicated registers recorded | every one | none duplicated, runs/g1250_duplication.csv empty | `make check-duplication` |
+| Outline, ports, pins, pin order | release 1.1's | 0 changes each, die 24,757.3 um2 | sign-off `frozen`, `goals` |
+| Clock tree | | skew 31 ps at the port registers, slew 30.7 ps; clk insertion 193 to 291 ps, hclk 88 to 104 ps | sign-off `clocks`, `make check-clock-tree` |
+| Power at full rate | reported | 82.3 mW, SRAMs 56.9 mW; 16.5 pJ a sample against 16.3 pJ in release 1.1 (estimate) | sign-off `power` |
+| Placed cells | about 50,000 (estimate) | 34,439 standard cells, 30,257 synthesized | sign-off `placement`, `size` |
+| Utilization | 54% at start | 54.2% at the floorplan, 56.2% routed | `make utilization` |
+| Bench, coverage, mutants | pass | 12 of 12 runs at 800 ps, 98.3% lines, 98.1% branches, 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
+| Gate-level bench, equivalence, rtl | pass | all pass against release 1.1's patched RTL, which the grade builds unchanged | sign-off `gatesim`, `equiv`, `rtl` |
+| DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+
+Energy a sample is 1.0% above release 1.1's, because synthesis at 800 ps
+gave 7% more cells and more LVT and SLVT ones; the SRAMs take the same
+energy an access. Before the grade was synthesized, release 1.1's routed
+layout timed at 800 ps missed on 1,086 endpoints, by up to 73.5 ps in the
+flow's timing (the hand-off models' 873.5 ps minimum period) and 63.7 ps in
+the sign-off's; runs/g1250.rst gives the histogram by path class and the
+lever that served each class.
+
+Release 1.1 is judged as before. The ECO level, `abraxas_aq_eco1`, is
 judged with release 1.0's locked limits unchanged, against release 1.0's
 final layout as its frozen start, and with the ECO's own goals. Figures of
 release 1.1 come from `signoff run signoff/abraxas_aq_eco1.toml --record`
 at commit `5b186da` (29 checks passed, runs/signoff.csv and runs/eco1.rst),
 and the project's own checks from `make check-own-eco1` on the same layout,
-unless a row names another run. The release run, `make signoff
+unless a row names another run. Release 1.1's release run, `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of `d622794`, rebuilt both
 layouts byte for byte and printed `SIGNOFF PASS abraxas_aq: 29 passed` and
 `SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt,
 levels, faults`, each with the release bars and its record compared
-(runs/release.rst). The commits after `d622794` change only the README, the
-run records and the commit line of the integration notes. Figures on paths through the SRAMs rest on
+(runs/release.rst). Figures on paths through the SRAMs rest on
 their typical-only timing views and are estimates.
 
 | Target (specification) | Limit | Release 1.1 | Run |
@@ -99,22 +149,45 @@ failure being the listed miss below.
 
 ## Status
 
-Closed: the specification, interface guide, review table and integration
-notes of release 1.1 (doc/), the reference model and testbench with the
+Closed: the 1.25 GHz grade of release 1.2, with its constraints, flow
+settings and pins beside the release's (constraints/abraxas_aq_g1250_*.sdc,
+flow/g1250*), its design file patch in g1250/, its layout from synthesis to
+GDS, its sign-off level, hand-off views with their read-back, own checks and
+utilization, the slack histogram of release 1.1 at 800 ps and the grade's
+timing by path class (runs/g1250.rst), and its sections in the
+specification, interface guide, review table (G1 to G5) and integration
+notes. Closed before: the specification, interface guide, review table and
+integration notes of release 1.1 (doc/), the reference model and testbench with the
 OFFSET_LIMIT tests as patches in eco/, the patched RTL and its synthesis,
 the functional ECO on release 1.0's routed database with its sign-off level,
 the hand-off views of release 1.1 with their read-back, and release 1.0 as
 before: its RTL, constraints, layout flow to GDS with scan, clock tree, grid
 and the timing ECO stage after routing, and its sign-off. CI (`make ci`) runs
-the bench, coverage and mutants of both levels, the flow through global
+the bench, coverage and mutants of release 1.0 and 1.1, the grade's bench at
+800 ps, the flow through global
 placement, equivalence, the early sign-off and the floorplan check.
 
 Open, with their reasons:
+- The grade's hold buffers are not kept out of the west channel. The repair
+  places each beside its sink and cannot bar a region without moving the
+  channel's own logic, and the sinks there (the luma capture registers and
+  the west SRAMs' inputs, which both macro columns face) lie nowhere else.
+  613 of the grade's 1,543 hold buffers are in the channel, against 678 of
+  2,420 in release 1.1, and the static drop there is 1.31% of the 2%. A trial
+  with the west SRAMs clocked one tree level earlier gave more, and was
+  dropped (runs/g1250.rst).
+- The grade has no RTL change, so no stage moved and the cycle-by-cycle
+  proof against release 1.1 and the faults planted in moved stages had
+  nothing to apply to. The twelve bench runs, the gate-level runs, `rtl` and
+  `equiv` of the grade judge release 1.1's RTL as the grade builds it.
+- The grade's idle check cannot tell a stuck root gate either: with the
+  root gate held open in its netlist the idle windows read 13.0% of load.
 - The project's own idle power check cannot tell a stuck root gate. With the
   root gate held open in the netlist the ratio is 13.2%, under the 15% limit,
   because the fine-grain gates still stop most of the tree. Its test stays in
-  as the listed miss of `make check-own` (signoff/pending). The root gate
-  itself is checked by the testbench.
+  as the listed miss of `make check-own`, `make check-own-eco1` and `make
+  check-own-g1250` (signoff/pending). The root gate itself is checked by the
+  testbench, at 800 ps for the grade.
 - The sign-off drew none of its 30 mutants in the logic that ECO 1 added.
   Of 16 faults put into that logic by hand, 15 fail the bench. The one that
   survives loads the stage-17 limit holds on every cycle, which no port shows
@@ -164,8 +237,8 @@ project's sign-off. The test command is:
 
     make ci
 
-It runs the bench, coverage and mutants of release 1.0 and of the ECO level
-through `signoff`, synthesis and the flow through global placement,
+It runs the bench, coverage and mutants of release 1.0 and of the ECO level,
+and the grade's bench at 800 ps, through `signoff`, synthesis and the flow through global placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed design and the floorplan check, and closes with a line `N passed, N
 failed`.
@@ -181,24 +254,29 @@ beside it:
 | `make eco1-synth` | synthesizes the patched RTL, the reference for the ECO's equivalence |
 | `make eco1-patch` | synthesizes the patch logic of eco/offset_limit_patch.sv alone |
 | `make eco1` | builds release 1.0's database first, then runs flow/eco1.tcl on it and the final views and GDS into `build/eco1/flow` |
-| `make signoff` | builds both, signs off release 1.0 (signoff/abraxas_aq.toml) and the ECO level (signoff/abraxas_aq_eco1.toml), writes release 1.1's hand-off views and runs the project's own checks on the ECO's layout |
-| `make handoff` | the hand-off views of release 1.1 (`HANDOFF_LAYOUT=release` for release 1.0's) |
-| `make check-own`, `make check-own-eco1` | the project's own checks on the release's layout or on the ECO's |
-| `make utilization` | utilization at the floorplan and on both routed layouts |
-| `make layout-picture`, `make eco1-picture` | the two pictures above |
+| `make g1250-source` | copies the sources to `build/g1250/src` and applies the patches in eco/ and then g1250/ |
+| `make g1250-synth`, `g1250-place`, `g1250-route` | the grade's stages at 800 ps, the release's stages with `GRADE=g1250`, into `build/g1250/flow` |
+| `make signoff` | builds all three, signs off release 1.0 (signoff/abraxas_aq.toml), the ECO level (signoff/abraxas_aq_eco1.toml) and the grade (signoff/abraxas_aq_g1250.toml), writes the hand-off views of release 1.1 and of the grade, and runs the project's own checks on both layouts |
+| `make slack-classes` | setup slack by path class: release 1.1 at 800 ps and the grade placed and routed |
+| `make g1250-pins` | writes flow/g1250_pins.tcl from release 1.1's final DEF |
+| `make handoff` | the hand-off views of release 1.1 (`HANDOFF_LAYOUT=release` for release 1.0's, `GRADE=g1250` for the grade's) |
+| `make check-own`, `make check-own-eco1`, `make check-own-g1250` | the project's own checks on the release's layout, the ECO's or the grade's |
+| `make utilization` | utilization at the floorplans and on the three routed layouts |
+| `make g1250-picture`, `make layout-picture`, `make eco1-picture` | the three pictures above |
 
-`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to both
+`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the three
 sign-off runs. Make `build/` a link to a folder outside the checkout if you
 want builds kept across clones.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.1 |
+| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.2 |
 | rtl/ | the RTL of release 1.0, one module per file |
 | eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints |
+| g1250/ | the grade's patch of the design file: the core clock at 800 ps, its flow settings and constraints |
 | model/, tb/ | reference model and testbench of release 1.0 |
 | sim/ | behavioural models of the SRAM macros and the clock gate cell |
-| constraints/ | SDC by mode |
+| constraints/ | SDC by mode, the release's and the grade's |
 | flow/, tools/ | layout scripts, and the tool-specific layer |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run records |
