@@ -130,7 +130,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: tag v1.2 (release 1.2: release 1.1 and the 1.25 GHz grade)
+    Commit: 893bfee (release 1.2, tag v1.2: release 1.1 and the 1.25 GHz grade)
 
 .. list-table::
    :header-rows: 1

@@ -308,3 +308,60 @@ The timing models cover the functional mode only. ``make check-own`` was not
 run on release 1.0's layout in this run, whose own checks are those of the
 release 1.0 run above. Nothing else of either sign-off or of ``make
 check-own-eco1`` was left out.
+
+Release 1.2
+===========
+
+Release 1.2 is commit ``893bfee``, tagged ``v1.2``. It was cloned into an
+empty folder with no ``build/`` and no link, beside a copy of the lock folder
+that the lock check compares, and built there with::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+The run synthesized release 1.0's RTL and built its layout to GDS, made ECO
+1's patched copy and ran the ECO on release 1.0's final database, made the
+grade's copy and built the grade from synthesis at 800 ps to GDS, signed off
+the three levels with the release bars, wrote the hand-off views of release
+1.1 and of the grade, and ran the project's own checks on both layouts. The
+three layouts were built in 7 minutes, and the whole run took
+120 minutes on 8 threads. The final DEFs of release 1.0, release
+1.1 and the grade are byte-equal to those of the working build, whose
+sign-offs wrote ``runs/signoff.csv``.
+
+Sign-off
+--------
+
+Each level printed its verdict with the report's ``release`` field true and
+``record`` 25 of 25 against ``runs/signoff.csv``::
+
+    SIGNOFF PASS abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's run, with its notes left out::
+
+    signoff 1.6d: abraxas_aq_g1250 (block, asap7); logs in build/signoff/abraxas_aq_g1250
+    PASS  frozen       4 of 4 items passed, 201 s
+    PASS  slack        36 of 36 items passed, 177 s
+    PASS  bench        16 of 16 items passed, 546 s
+    PASS  ir           2 of 2 items passed, 903 s
+    PASS  rtl          7 of 7 items passed, 1123 s
+    PASS  gatesim      24 of 24 items passed, 1355 s
+    PASS  drc          3 of 3 items passed, 1367 s
+    PASS  mutants      2 of 2 items passed, 1461 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=82.332 period_ns=0.8 setup_slack_ns=0.015779 hold_slack_ns=0.012693 ...
+    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Hand-off and own checks
+-----------------------
+
+Release 1.1's views read back within 2.80 ps of its routed block, and the
+grade's within 1.23 ps of its own, on every port group at SS and FF::
+
+    handoff timing: PASS: 28 port group slacks, views within 1.23 ps of the block (limit 3 ps)
+
+``make check-own-eco1`` and ``make check-own-g1250`` each gave 15 passed and
+1 failed. The failure in both is the listed miss, the idle check's test with
+the root gate held open (13.2% and 13.0% of load, under the 15% limit), so
+``make signoff`` exits 2.

@@ -43,6 +43,8 @@ rel 1.1 both levels from a clean     release       +25.3   0     +9.3    not run
         checkout                     sign-off
 g1250   1.25 GHz grade, new layout   full sign-off +15.8   0     +12.7   59       0       13,148
         at 800 ps from synthesis     of the level
+rel 1.2 three levels from a clean    release       +15.8   0     +12.7   59       0       13,148
+        checkout                     sign-off
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -146,6 +148,11 @@ outline and placement. Its global route was incremental, so it has no
 overflow figure of its own. Its area is the sum of cells, taps and macros
 that ``make utilization`` gives, the same sum as the router's design area of
 the earlier runs.
+
+Run ``rel 1.2`` built commit ``893bfee`` from a clean checkout with
+``SIGNOFF_FLAGS=--release``. It rebuilt the three layouts byte for byte and
+signed off release 1.0 with 29 checks passed, the ECO level with 30 and the
+grade with 30; its row gives the grade's figures (runs/release.rst).
 
 Run ``g1250`` is the 1.25 GHz grade, judged at 800 ps by the level
 ``abraxas_aq_g1250``, whose ``frozen`` check keeps release 1.1's ports, pins,

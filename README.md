@@ -21,9 +21,16 @@ again from synthesis at an 800 ps core clock on release 1.1's die, pins and
 pin order, so a chip that places release 1.1 takes the grade unchanged.
 Release 1.0 and 1.1 still build exactly beside it.
 
-Release 1.2 is the commit tagged `v1.2`. The grade's figures below come from
-the sign-off recorded at commit `3e9424e` on the layout built at `71a8584`,
-and release 1.1's from commit `5b186da` (tag `v1.1` is `d622794`). The
+Release 1.2 is commit `893bfee` (tag `v1.2`). The grade's figures below come
+from the sign-off recorded at commit `3e9424e` on the layout built at
+`71a8584`, and release 1.1's from commit `5b186da` (tag `v1.1` is `d622794`).
+The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of `893bfee` with an empty build folder, rebuilt all three layouts byte for
+byte and printed `SIGNOFF PASS` for `abraxas_aq` (29 passed),
+`abraxas_aq_eco1` (30 passed) and `abraxas_aq_g1250` (30 passed), each with
+the release bars and its record compared (runs/release.rst). The commits
+after `893bfee` change only the README, the run records and the commit line
+of the integration notes. The
 hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
 plain SDC of each mode) are written by `make handoff` for release 1.1 into
 `build/handoff/` and by `make handoff GRADE=g1250` for the grade into
@@ -144,8 +151,9 @@ Release 1.0 (commit `1249521`, tag `v1.0`) keeps its own figures in
 runs/signoff.csv and runs/release.rst: setup +25.4 ps SS, hold +9.0 ps FF,
 73.3 mW, 33,112 placed cells, 28,100 synthesized.
 
-`make check-own-eco1` gave 15 passed and 1 failed in the release run, the
-failure being the listed miss below.
+`make check-own-eco1` and `make check-own-g1250` each gave 15 passed and 1
+failed in the release run of release 1.2, the failure being the listed miss
+below, so `make signoff` exits 2.
 
 ## Status
 
