@@ -34,7 +34,7 @@ RTL_FILES := $(G1250_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wil
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc
 SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_shift.sdc
 FLOW_CONFIG := $(CURDIR)/flow/g1250.mk
-FLOW_CONFIG_FILES := flow/config.mk flow/g1250.mk $(sort $(wildcard flow/g1250_*.tcl))
+FLOW_CONFIG_FILES := flow/config.mk flow/g1250.mk $(sort $(wildcard flow/g1250_*.tcl)) tools/hold_repair.tcl
 DUPLICATION_RECORD := runs/g1250_duplication.csv
 FLOW_BUILD := $(G1250_BUILD)/flow
 else ifneq ($(GRADE),release)
