@@ -54,17 +54,17 @@ abraxas_aq_g1250,bench_latency_spread_cycles,0
 abraxas_aq_g1250,bench_load_end_ns,19720.2
 abraxas_aq_g1250,bench_load_start_ns,468.2
 abraxas_aq_g1250,bench_samples_per_cycle,4
-abraxas_aq_g1250,cell_area_um2,5379.07
+abraxas_aq_g1250,cell_area_um2,5283.66
 abraxas_aq_g1250,core_area_um2,20753.3
 abraxas_aq_g1250,die_area_um2,24757.3
 abraxas_aq_g1250,excepted_endpoints,508
 abraxas_aq_g1250,exceptions,12
-abraxas_aq_g1250,hold_slack_ns,0.012693
+abraxas_aq_g1250,hold_slack_ns,0.002545
 abraxas_aq_g1250,latency_spread_across_runs,0
 abraxas_aq_g1250,max_delays_ns,0.8
 abraxas_aq_g1250,period_ns,0.8
-abraxas_aq_g1250,power_mw,82.3316
-abraxas_aq_g1250,setup_slack_ns,0.015779
+abraxas_aq_g1250,power_mw,82.0913
+abraxas_aq_g1250,setup_slack_ns,0.018571
 abraxas_aq_g1250,synth_cells,30257
 abraxas_aq_g1250,timed_endpoints,27892
-abraxas_aq_g1250,wire_length_um,217475
+abraxas_aq_g1250,wire_length_um,215451
