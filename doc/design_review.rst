@@ -175,7 +175,7 @@ covers it. A bench run is named by its test, such as ``test=commit``.
        registers at the east pins.
      - func timing of the ``abraxas_aq_g1250`` sign-off at 800 ps with these
        budgets, and the grade's hand-off read-back per port group (within
-       1.23 ps of the block at SS and FF), whose budget table is release
+       1.33 ps of the block at SS and FF), whose budget table is release
        1.1's
    * - G2
      - The gap to close is sized from the worst path alone (64 ps), while

@@ -62,12 +62,17 @@ same way. What changes for the chip is its timing and power:
 - The timing models, netlist, SPEF and GDS are the grade's own. Take them
   from ``make handoff GRADE=g1250``, which writes them to
   ``build/g1250/handoff/`` and checks them as under Checks of the views.
-- The grade's models give a minimum period of 787.3 ps at SS and 577.9 ps at
-  FF on ``clk`` (estimate, from the SRAM views), and read back within 1.23 ps
+- The grade's models give a minimum period of 787.8 ps at SS and 577.4 ps at
+  FF on ``clk`` (estimate, from the SRAM views), and read back within 1.33 ps
   of the routed grade on every port group.
-- Sign-off's static drop, with each SRAM at 2.8 mW, is 1.31% on ``VSS`` and
-  1.10% on ``VDD``, and its power at full rate is 82.3 mW, of which the SRAMs
+- Sign-off's static drop, with each SRAM at 2.8 mW, is 1.28% on ``VSS`` and
+  1.16% on ``VDD``, and its power at full rate is 82.1 mW, of which the SRAMs
   take 56.9 mW (estimate).
+- Release 1.2.1 carries the grade's second layout, whose clock tree feeds
+  every SRAM from one depth and whose hold repair pads no end that meets its
+  margin: 347 hold buffers against 1,543, and hold at FF of +2.5 ps against
+  +12.7 ps in release 1.2, both within the 8 ps hold uncertainty. Its views
+  replace release 1.2's grade views; ports, pins and budgets are the same.
 
 The grade's functional hand-off SDCs hold these delays:
 
@@ -83,38 +88,38 @@ The grade's functional hand-off SDCs hold these delays:
    * - ``in_valid``, ``in_sos``, ``in_data``
      - clk
      - 400 in
-     - 674.92, 227.72
-     - 561.07, 135.67
+     - 676.19, 229.21
+     - 561.99, 136.17
    * - ``rst_n``, ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
      - clk
      - 400 in
-     - 674.92, 227.72
-     - 561.07, 135.67
+     - 676.19, 229.21
+     - 561.99, 136.17
    * - ``out_valid``, ``out_result``
      - clk
      - 445 out
-     - 217.28, -274.93
-     - 309.33, -161.06
+     - 215.79, -276.19
+     - 308.83, -161.99
    * - ``scan_out[7:0]``
      - clk
      - 400 out
-     - 172.28, -274.93
-     - 264.33, -161.06
+     - 170.79, -276.19
+     - 263.83, -161.99
    * - AHB-Lite inputs, ``scan_in[8]``, ``scan_en``, ``scan_mode``
      - hclk
      - 1250 in
-     - 1356.74, 86.15
-     - 1310.70, 50.12
+     - 1356.76, 86.32
+     - 1310.62, 50.20
    * - AHB-Lite outputs, ``scan_out[8]``
      - hclk
      - 1250 out
-     - 1163.85, -106.74
-     - 1199.88, -60.70
+     - 1163.68, -106.76
+     - 1199.80, -60.62
 
-Over every register and SRAM clock pin, ``make check-own-g1250`` gave 192.6 to
-291.3 ps of ``clk`` insertion and 88.0 to 104.3 ps of ``hclk`` insertion at SS.
-Sign-off measured 31 ps of skew among the registers on port paths and a
-largest clock slew of 30.7 ps. The reset lengths in ``clk`` cycles are
+Over every register and SRAM clock pin, ``make check-own-g1250`` gave 192.4 to
+287.1 ps of ``clk`` insertion and 87.9 to 104.5 ps of ``hclk`` insertion at SS.
+Sign-off measured 14 ps of skew among the registers on port paths and a
+largest clock slew of 30.2 ps. The reset lengths in ``clk`` cycles are
 unchanged, so ``rst_n`` needs 16 cycles, 12.8 ns at 800 ps.
 
 Hand-off views
@@ -130,7 +135,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: 893bfee (release 1.2, tag v1.2: release 1.1 and the 1.25 GHz grade)
+    Commit: cc307b3 (release 1.2.1, tag v1.2.1: release 1.1 and the 1.25 GHz grade)
 
 .. list-table::
    :header-rows: 1

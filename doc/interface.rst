@@ -21,7 +21,8 @@ latency and the other registers are unchanged. The 1.25 GHz grade is release
 1.1 with the core clock at 800 ps. Its ports, registers and results are
 release 1.1's, and only the times that follow from the core clock change (see
 The 1.25 GHz grade). The parts that are new in release 1.1 and in release 1.2
-are marked as such.
+are marked as such. Release 1.2.1 lays the grade out again and changes nothing
+that this guide describes.
 
 Ports
 -----

@@ -17,7 +17,8 @@ Floorplan).
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test, and the outline stays as stated under Floorplan.
 
-This document describes release 1.2, which holds release 1.1 and its
+This document describes release 1.2.1, release 1.2 with the grade laid out
+again, which holds release 1.1 and its
 1.25 GHz grade. Release 1.1 is release 1.0 with ECO 1. ECO 1 adds the
 register OFFSET_LIMIT, whose two signed fields limit the QP offset of every
 result. With their defaults every result is bit-equal to release 1.0's.
@@ -653,3 +654,18 @@ limit, and LVT is unrestricted. Faster cells also shorten hold paths, so hold
 is repaired at the fast corner (FF) after each repair round. The leakage of
 the grade counts in the idle target, and idle standard-cell power must stay
 within 15% of full load.
+
+Clock tree and hold of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers are to stay out of the west channel, where the worst static drop
+lies. Since release 1.2.1, the grade feeds every SRAM's own clock buffer from
+the tree two buffers below the root gate, so that no SRAM is clocked after
+the registers that write it, and hold repair keeps 5 ps in hand before
+routing (release 1.1 keeps 15 ps) and pads no end that already meets that;
+the timing ECO stage after routing keeps 3 ps, as in the release. The luma
+capture registers stay on the tree's balanced leaves: their inputs need about
+24 ps of hold delay at FF under the 0 ps minimum input budget, and clocking
+them earlier moves that need onto the next stage and the scan-shift paths of
+the channel. The channel's remaining hold buffers are listed as an open item
+with their count.

@@ -106,34 +106,44 @@ within its margins and changed nothing::
     ECO:   slow        12.74      36.98         0.00          0          0
     ECO:   fast       222.12      13.08         0.00          0          0
 
-Routed, with the flow's extraction (``g1250_routed``), no endpoint is under
-12.7 ps. The whole sign-off of ``signoff/abraxas_aq_g1250.toml --record``
+Routed, with the flow's extraction (``g1250_routed`` of release 1.2's
+layout), no endpoint was under 12.7 ps. The whole sign-off of ``signoff/abraxas_aq_g1250.toml --record``
 gave ``SIGNOFF PASS`` with 29 checks passed on this layout (built at
 ``71a8584``, recorded at ``3e9424e``):
 
-=========================== ============== ================
-Figure                      Release 1.1    Grade
-=========================== ============== ================
-Core clock                  889 ps         800 ps
-Setup, SS / TT / FF         +25.3 / +191.2 +15.8 / +155.2
-                            / +270.4 ps    / +223.2 ps
-Hold, SS / FF               +29.6 / +9.3   +36.4 / +12.7 ps
-Shift setup, SS             +684.7 ps      +599.1 ps
-Synthesized cells           28,219         30,257
-Placed standard cells       33,306         34,439
-SLVT share                  13.4%          14.9%
-Clock slew                  38.3 ps        30.7 ps
-Static drop, VSS / VDD      1.16% / 0.87%  1.31% / 1.10%
-SRAMs for static drop       2.5 mW each    2.8 mW each
-Power at full rate          73.3 mW        82.3 mW
-SRAM power                  51.1 mW        56.9 mW
-Idle / full load            1.9% / 2.0%    2.1% / 2.2%
-Utilization, routed         55.7%          56.2%
-=========================== ============== ================
+=========================== ============== ================ ================
+Figure                      Release 1.1    Grade, 1.2       Grade, 1.2.1
+=========================== ============== ================ ================
+Core clock                  889 ps         800 ps           800 ps
+Setup, SS / TT / FF         +25.3 / +191.2 +15.8 / +155.2   +18.6 / +155.9
+                            / +270.4 ps    / +223.2 ps      / +223.7 ps
+Hold, SS / FF               +29.6 / +9.3   +36.4 / +12.7 ps +17.3 / +2.5 ps
+Shift setup, SS             +684.7 ps      +599.1 ps        +595.5 ps
+Synthesized cells           28,219         30,257           30,257
+Placed standard cells       33,306         34,439           33,194
+Hold buffers                2,420          1,543            347
+Hold buffers, west channel  678            613              224
+SLVT share                  13.4%          14.9%            15.6%
+Clock slew                  38.3 ps        30.7 ps          30.2 ps
+Static drop, VSS / VDD      1.16% / 0.87%  1.31% / 1.10%    1.28% / 1.16%
+SRAMs for static drop       2.5 mW each    2.8 mW each      2.8 mW each
+Power at full rate          73.3 mW        82.3 mW          82.1 mW
+SRAM power                  51.1 mW        56.9 mW          56.9 mW
+Idle / full load            1.9% / 2.0%    2.1% / 2.2%      2.1% / 2.2%
+Utilization, routed         55.7%          56.2%            55.8%
+=========================== ============== ================ ================
+
+The last column is the grade's second layout, release 1.2.1 (below, under
+Hold buffers and the west channel), signed off with ``--record`` at
+``cc307b3`` with 29 checks passed, and its own checks from ``make
+check-own-g1250`` on the same layout (15 passed, 1 failed, the listed
+root-gate miss).
 
 Power, drop and idle figures rest on the SRAMs' typical-only views and are
-estimates. The worst VSS drop is in the west channel (at 33.6, 53.5 um) and
-the worst VDD drop beside a clock buffer at 57.2, 50.5 um.
+estimates. In release 1.2 the worst VSS drop was in the west channel (at
+33.6, 53.5 um) and the worst VDD drop beside a clock buffer at 57.2, 50.5 um;
+in release 1.2.1 the worst VSS drop is at a clock buffer on the channel's east
+edge (33.3, 69.7 um) and the worst VDD drop at the same place as before.
 
 Energy per sample
 -----------------
@@ -141,7 +151,9 @@ Energy per sample
 The sign-off's workload is the same traffic in both, about 24,770 core
 cycles at four samples a cycle (22,026 ns at 889 ps, 19,818 ns at 800 ps), so
 its energy divides by the same sample count. Release 1.1 took 1,614.8 nJ and
-the grade 1,631.6 nJ, 1.0% more a sample, 16.5 pJ against 16.3 pJ. The
+the grade 1,631.6 nJ in release 1.2, 1.0% more a sample, 16.5 pJ against
+16.3 pJ; its second layout takes 1,626.9 nJ, 16.4 pJ a sample, 0.7% more than
+release 1.1, with 1,196 fewer hold buffers. The
 SRAMs take the same energy an access. The standard cells take 3% more a
 sample, because synthesis at 800 ps gave 7% more cells and more LVT and SLVT
 cells, whose internal power is higher. Leakage is 1.2 mW in both at TT.
@@ -150,21 +162,132 @@ Hold buffers and the west channel
 ---------------------------------
 
 The plan keeps hold buffers out of the west channel, between the two west
-macro columns, where the worst static drop lies. The repair places a hold
-buffer beside its sink, and it has no means of barring a region without
-moving the channel's own logic out, so the channel still holds 613 of the
-grade's 1,543 hold buffers (release 1.1: 678 of 2,420). They serve the luma
-capture registers, whose clock arrives about 37 ps after the clock's mean at
-FF while the luma ports' minimum budget is 0, and the 50 ps hold time of the
-west SRAMs' inputs. Both columns face the channel with their pins, so these
-sinks lie nowhere else. The static drop there is 1.31% with the SRAMs at
-2.8 mW, within 2%, and the target is listed as not met.
+macro columns, where the worst static drop lies. The channel holds the front
+end, and both macro columns face it with their pins, so a hold buffer there
+serves a sink in the channel. The repair places each hold buffer beside its
+sink and cannot bar a region. Counts below are of the final DEF, with the
+channel taken as the rows between the columns (x from 21.9 to 33.9 um).
 
-One trial fed the six west SRAMs' clock buffers one tree level higher, so that
-their clocks would lead their launching registers and need less hold delay.
-It gave 1,703 hold buffers, 645 in the channel, and 9.9 ps of setup at the
-flow's ECO stage, so it was dropped and the layout above was rebuilt without
-it, equal to the first build.
+Release 1.2's layout held 613 of its 1,543 hold buffers in the channel. Timed
+at FF alone with its own SPEF in the layout tool, they served three kinds of
+end:
+
+- the luma capture registers (``u_front.u_capture.stage1_*``), whose clock
+  on the free-running branch arrives about 37 ps after the mean arrival that
+  the luma ports' 0 ps minimum budget counts from: without their buffers the
+  64 data ends would miss hold by 26 ps on average;
+- the inputs of row SRAM 2, fed from a leaf at 182 ps while row SRAMs 0 and 3
+  were fed two buffers below the root gate at 132 ps, so that it needed
+  about 49 ps of delay on each data input;
+- scan-shift ends (``SI``) between neighbours in the channel, which met hold
+  by 3 to 11 ps without a buffer but were padded to the repair's 15 ps
+  margin.
+
+Three attempts were made, each built from the clock tree on with the same
+synthesis and placement (the first in release 1.2's run, the others here):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 13 13
+
+   * - Layout
+     - Hold buffers
+     - In the channel
+     - Flow ECO setup, SS, ps
+     - Flow ECO hold, FF, ps
+   * - release 1.2: hold margin 15 ps, release 1.1's SRAM clocks
+     - 1,543
+     - 613
+     - +12.74
+     - +13.08
+   * - 1: the six west SRAMs fed one tree level higher
+     - 1,703
+     - 645
+     - +9.9
+     - not recorded
+   * - 2a: margin 5 ps
+     - 1,310
+     - 618
+     - +13.20
+     - +8.10
+   * - 2b: margin 5 ps, SRAMs at one depth, capture registers' clock gates
+       moved two buffers up
+     - 1,138
+     - 536
+     - +15.18
+     - +7.02
+   * - 2c: margin 5 ps, SRAMs at one depth, capture registers on a buffer
+       of their own, stage 1 74 ps and stage 2 23 ps earlier at SS
+     - 1,135
+     - 524
+     - +20.91
+     - +8.01
+   * - 2d: as 2c, stage 1 99 ps and stage 2 35 ps earlier
+     - 1,255
+     - 672
+     - +14.70
+     - +7.93
+   * - 3a: margin 5 ps, no padding, SRAMs at one depth (release 1.2.1)
+     - 347
+     - 224
+     - +12.20
+     - +3.23
+   * - 3b: as 3a with the margin at 8 ps
+     - 450
+     - 242
+     - +17.24
+     - +4.25
+   * - 3c: as 3a with release 1.1's SRAM clocks
+     - 448
+     - 287
+     - +13.45
+     - +0.84, 4 ends mended
+   * - 3d: as 3a with 2c's early capture clocks
+     - 430
+     - 302
+     - +17.81
+     - +0.37, 1 end mended
+
+Attempt 2 clocked the luma capture registers ahead of the mean, so that the
+port paths would need no delay. Moving their clock gates up the tree (2b)
+gained nothing, since the long wire from the higher buffer to the gates ate
+the shift; a buffer of their own at the centre of their clock pins (2c, 2d)
+gave the shift, but each stage clocked early launches early too, and the
+need moved to the second stage, to the window registers and to the scan
+paths that leave the group in the channel (at 2d the first repair saw
+-109 ps at a window register's scan input). The
+capture pipeline, the window and the row SRAMs share the slack of the chain
+from the port, so clock arrival can move the need between them but not
+remove it, and the trials kept more buffers in the channel than 3a.
+
+Attempt 3 took the padding out. The repair had padded ends that already met
+the margin: in trial 2a its global route step found 52 ends under 5 ps, met
+them at its fifth pass with 124 buffers and went on to 683. The grade's hold
+repair now mends only the ends under the margin (``tools/hold_repair.tcl``,
+sourced at the tree and global route steps), and the margin is 5 ps where the
+release keeps 15; the ECO stage after routing keeps 3 ps, as in the release.
+Feeding every SRAM's own buffer two buffers below the root gate
+(``flow/g1250_cts.tcl``) brought row SRAMs 1 and 2 and half SRAM 0 to the
+same arrival as the others and took every hold buffer off the SRAM inputs:
+3c, with release 1.1's SRAM clocks, kept 103 on them, 61 of them in the
+channel for row SRAM 2. Release 1.2.1 is trial 3a, built again in ``build/g1250``
+and equal to it.
+
+Of 3a's 224 hold buffers in the channel, 170 serve the luma capture
+registers' data inputs, which still need about 24 ps at FF under the 0 ps
+minimum input budget, 53 serve scan-shift ends and one a register's data
+input. The whole layout has 347: 176 on data ends and 171 on scan-shift ends,
+none on an SRAM input. The static drop in the channel fell from 1.31% to
+1.28% of the 2% on VSS. The target is still not met, and it stands in
+signoff/pending as ``g1250_west_channel_hold_buffers`` with this count.
+
+Hold at FF is +2.5 ps at sign-off, against +12.7 ps in release 1.2, on a
+scan-shift end in the multiplier lanes; the 8 ps hold uncertainty is part of
+it. The worst setup path gained 2.8 ps, to +18.6 ps, since the SRAMs' earlier
+clock gives their read paths more time: SRAM read data has +26.4 ps routed in
+the flow's timing (``g1250_routed`` of release 1.2.1's layout), against
++12.7 ps, and the worst class is now the operand bundle into the first
+multiplier stage at +12.2 ps.
 
 Not done
 --------

@@ -45,6 +45,9 @@ g1250   1.25 GHz grade, new layout   full sign-off +15.8   0     +12.7   59     
         at 800 ps from synthesis     of the level
 rel 1.2 three levels from a clean    release       +15.8   0     +12.7   59       0       13,148
         checkout                     sign-off
+g1250   grade laid out again from    full sign-off +18.6   0     +2.5    25       0       13,053
+hold    the tree: SRAMs at one depth of the level
+        hold repair without padding
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -154,11 +157,23 @@ Run ``rel 1.2`` built commit ``893bfee`` from a clean checkout with
 signed off release 1.0 with 29 checks passed, the ECO level with 30 and the
 grade with 30; its row gives the grade's figures (runs/release.rst).
 
+Run ``g1250 hold`` is the grade laid out again from the clock tree on, with
+its synthesis and placement unchanged (commit ``dc86c97``, sign-off recorded
+at ``cc307b3``): every SRAM is clocked two buffers below the root gate, and
+hold repair keeps 5 ps in hand and pads no end that meets it. It has 347 hold
+buffers against 1,543, 224 of them in the west channel against 613
+(runs/g1250.rst). Hold at FF is +2.5 ps, within the 8 ps hold uncertainty;
+the flow's ECO stage read +3.23 ps against its 3 ps margin and changed
+nothing.
+
 Run ``g1250`` is the 1.25 GHz grade, judged at 800 ps by the level
 ``abraxas_aq_g1250``, whose ``frozen`` check keeps release 1.1's ports, pins,
 pin order and outline. Its slacks are at 800 ps, the others' at 889 ps. Its
-last global route left 59 gcell edges over the adjusted capacity and none
-short of the real tracks, and detailed routing is clean (runs/g1250.rst).
+first global route left 59 gcell edges over the adjusted capacity and none
+short of the real tracks, and detailed routing is clean (runs/g1250.rst). Its
+row and release 1.2's give that first figure; the global route after the
+repair, the last before detailed routing, left 15 edges. The row of ``g1250
+hold`` gives its last global route's figure, 25 edges (21 at its first).
 
 Utilization on the specification's definition, cells, taps and macros over
 the 174.420 x 134.190 um core, from ``make utilization``:
@@ -171,6 +186,7 @@ Release 1.0, routed             55.6%
 Release 1.1, routed             55.7%
 Grade 1250, floorplan           54.2%
 Grade 1250, routed              56.2%
+Grade 1250, routed, 1.2.1       55.8%
 =============================== ============
 
 The sign-off's ``utilisation_pct`` (62.6% to 62.8% in the runs above)
