@@ -298,4 +298,4 @@ Not done
   1.1's patched RTL, which the grade builds unchanged.
 - The project's own idle check still cannot tell a stuck root gate: with the
   root gate held open in the grade's netlist the idle windows read 13.0% of
-  load, under 15%.
+  load in release 1.2 and 13.1% in release 1.2.1, under 15%.

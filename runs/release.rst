@@ -365,3 +365,58 @@ grade's within 1.23 ps of its own, on every port group at SS and FF::
 1 failed. The failure in both is the listed miss, the idle check's test with
 the root gate held open (13.2% and 13.0% of load, under the 15% limit), so
 ``make signoff`` exits 2.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 is commit ``cc307b3``, tagged ``v1.2.1``: release 1.2 with the
+grade laid out again from its clock tree on (runs/g1250.rst, Hold buffers
+and the west channel). It was cloned into an empty folder, with ``build/`` a
+link to an empty folder and the lock folder beside it, and built there
+with::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+The three layouts were built in 8 minutes, and the whole run took
+104 minutes on 8 threads, with the project's CI run beside it for
+14 of them. The final DEFs of release 1.0, release 1.1 and the grade are
+byte-equal to those of the working build, whose sign-offs wrote
+``runs/signoff.csv`` (the grade's at ``cc307b3``).
+
+Sign-off
+--------
+
+Each level printed its verdict with the report's ``release`` field true and
+``record`` 25 of 25 against ``runs/signoff.csv``::
+
+    SIGNOFF PASS abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's run, with its notes left out::
+
+    signoff 1.6d: abraxas_aq_g1250 (block, asap7); logs in build/signoff/abraxas_aq_g1250
+    PASS  slack        36 of 36 items passed, 180 s
+    PASS  frozen       4 of 4 items passed, 185 s
+    PASS  bench        16 of 16 items passed, 623 s
+    PASS  rtl          7 of 7 items passed, 771 s
+    PASS  drc          3 of 3 items passed, 1103 s
+    PASS  ir           2 of 2 items passed, 1167 s
+    PASS  gatesim      24 of 24 items passed, 1260 s
+    PASS  mutants      2 of 2 items passed, 1318 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=82.091 period_ns=0.8 setup_slack_ns=0.018571 hold_slack_ns=0.002545 ...
+    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Hand-off and own checks
+-----------------------
+
+Release 1.1's views read back within 2.80 ps of its routed block, and the
+grade's within 1.33 ps of its own, on every port group at SS and FF::
+
+    handoff timing: PASS: 28 port group slacks, views within 1.33 ps of the block (limit 3 ps)
+
+``make check-own-eco1`` and ``make check-own-g1250`` each gave 15 passed and
+1 failed. The failure in both is the listed miss, the idle check's test with
+the root gate held open (13.2% and 13.1% of load, under the 15% limit), so
+``make signoff`` exits 2, as the run printed: ``release run exit 2``.

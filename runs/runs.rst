@@ -48,6 +48,8 @@ rel 1.2 three levels from a clean    release       +15.8   0     +12.7   59     
 g1250   grade laid out again from    full sign-off +18.6   0     +2.5    25       0       13,053
 hold    the tree: SRAMs at one depth of the level
         hold repair without padding
+rel     three levels from a clean    release       +18.6   0     +2.5    25       0       13,053
+1.2.1   checkout                     sign-off
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -153,6 +155,11 @@ that ``make utilization`` gives, the same sum as the router's design area of
 the earlier runs.
 
 Run ``rel 1.2`` built commit ``893bfee`` from a clean checkout with
+``SIGNOFF_FLAGS=--release``. It rebuilt the three layouts byte for byte and
+signed off release 1.0 with 29 checks passed, the ECO level with 30 and the
+grade with 30; its row gives the grade's figures (runs/release.rst).
+
+Run ``rel 1.2.1`` built commit ``cc307b3`` from a clean checkout with
 ``SIGNOFF_FLAGS=--release``. It rebuilt the three layouts byte for byte and
 signed off release 1.0 with 29 checks passed, the ECO level with 30 and the
 grade with 30; its row gives the grade's figures (runs/release.rst).

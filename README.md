@@ -10,8 +10,11 @@ completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 or, as its faster grade, 1.25 GHz, with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock.
 
-This is release 1.2 of the block. It holds release 1.1 at 1.125 GHz and the
-1.25 GHz grade of release 1.1 (5.0 Gsample/s). Release 1.1 is release 1.0
+This is release 1.2.1 of the block. It holds release 1.1 at 1.125 GHz and the
+1.25 GHz grade of release 1.1 (5.0 Gsample/s). Release 1.2.1 is release 1.2
+with the grade laid out again from its clock tree on, to take hold buffers
+off the west channel; release 1.0 and 1.1 and the grade's synthesis and
+placement are unchanged. Release 1.1 is release 1.0
 with ECO 1, which adds the OFFSET_LIMIT register at 0x020, so that rate
 control can bound the QP offset to `min(max(offset, OFFSET_MIN),
 OFFSET_MAX)`; with its reset value every result is release 1.0's. ECO 1 was
@@ -21,16 +24,17 @@ again from synthesis at an 800 ps core clock on release 1.1's die, pins and
 pin order, so a chip that places release 1.1 takes the grade unchanged.
 Release 1.0 and 1.1 still build exactly beside it.
 
-Release 1.2 is commit `893bfee` (tag `v1.2`). The grade's figures below come
-from the sign-off recorded at commit `3e9424e` on the layout built at
-`71a8584`, and release 1.1's from commit `5b186da` (tag `v1.1` is `d622794`).
+Release 1.2.1 is commit `cc307b3` (tag `v1.2.1`). The grade's figures below
+come from the sign-off recorded at that commit on the layout built at
+`dc86c97`, and release 1.1's from commit `5b186da` (tag `v1.1` is
+`d622794`). Release 1.2 (commit `893bfee`, tag `v1.2`) carried the grade's
+first layout, whose figures stay in runs/g1250.rst and runs/release.rst.
 The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of `893bfee` with an empty build folder, rebuilt all three layouts byte for
+of `cc307b3` with an empty build folder, rebuilt all three layouts byte for
 byte and printed `SIGNOFF PASS` for `abraxas_aq` (29 passed),
 `abraxas_aq_eco1` (30 passed) and `abraxas_aq_g1250` (30 passed), each with
-the release bars and its record compared (runs/release.rst). The commits
-after `893bfee` change only the README, the run records and the commit line
-of the integration notes. The
+the release bars and its record compared (runs/release.rst).The commits after `cc307b3` change only the README, the
+run records and the documents. The
 hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
 plain SDC of each mode) are written by `make handoff` for release 1.1 into
 `build/handoff/` and by `make handoff GRADE=g1250` for the grade into
@@ -58,7 +62,7 @@ judged with its own locked limits (the core clock at 800 ps, the luma and
 result budgets of release 1.1, each SRAM at 2.8 mW for static drop, latency
 18), against release 1.1's final layout as its frozen start for ports, pins,
 pin order and outline. Its figures come from `signoff run
-signoff/abraxas_aq_g1250.toml --record` at commit `3e9424e` (29 checks
+signoff/abraxas_aq_g1250.toml --record` at commit `cc307b3` (29 checks
 passed, runs/signoff.csv and runs/g1250.rst), and the project's own checks
 from `make check-own-g1250` on the same layout, unless a row names another
 run. Figures on paths through the SRAMs, power and drop rest on the SRAMs'
@@ -69,27 +73,29 @@ typical-only views and are estimates.
 | Clock | 800 ps, 27 / 8 ps uncertainty | met | sign-off `sdc`, `slack` |
 | Throughput | 4 samples a cycle | 4.0 (5.0 Gsample/s) | bench `test=workload` at 800 ps |
 | Latency | 18 cycles, constant | 18 in every run, spread 0 | all twelve bench runs at 800 ps, and the gate-level runs |
-| Setup, functional | met at SS with OCV | +15.8 ps SS, +155.2 ps TT, +223.2 ps FF | sign-off `slack` |
-| Hold, functional | met at SS and FF | +36.4 ps SS, +12.7 ps FF | sign-off `slack` |
-| Setup and hold, shift | met | setup +599.1 ps SS, hold +12.7 ps FF | sign-off `slack` |
-| Port budgets | in 400 ps, out 445 ps, as release 1.1 | met; hand-off views within 1.23 ps of the block on every port group | sign-off `sdc`, `make check-handoff` |
-| SLVT share of cells | at most 32% | 14.9% (5,133 of 34,439); LVT 32.6% | `make check-vt-share` |
+| Setup, functional | met at SS with OCV | +18.6 ps SS, +155.9 ps TT, +223.7 ps FF | sign-off `slack` |
+| Hold, functional | met at SS and FF | +17.3 ps SS, +2.5 ps FF, with the 8 ps hold uncertainty | sign-off `slack` |
+| Setup and hold, shift | met | setup +595.5 ps SS, hold +2.5 ps FF | sign-off `slack` |
+| Port budgets | in 400 ps, out 445 ps, as release 1.1 | met; hand-off views within 1.33 ps of the block on every port group | sign-off `sdc`, `make check-handoff` |
+| SLVT share of cells | at most 32% | 15.6% (5,177 of 33,194); LVT 32.0% | `make check-vt-share` |
 | Idle to full-load standard-cell power | at most 15% | 2.1% with the stream stopped, 2.2% with a commit in the window (estimate) | `make check-idle-power` at 800 ps |
-| Static IR drop | 2% per rail, SRAMs at 2.8 mW | 1.31% VSS (west channel), 1.10% VDD (estimate) | sign-off `ir` |
-| Hold buffers | kept out of the west channel | not met: 613 of 1,543 lie there | runs/g1250.rst |
+| Static IR drop | 2% per rail, SRAMs at 2.8 mW | 1.28% VSS (west channel's east edge), 1.16% VDD (estimate) | sign-off `ir` |
+| Hold buffers | kept out of the west channel | not met: 224 of 347 lie there (release 1.2: 613 of 1,543), listed in signoff/pending | runs/g1250.rst |
 | Duplicated registers recorded | every one | none duplicated, runs/g1250_duplication.csv empty | `make check-duplication` |
 | Outline, ports, pins, pin order | release 1.1's | 0 changes each, die 24,757.3 um2 | sign-off `frozen`, `goals` |
-| Clock tree | | skew 31 ps at the port registers, slew 30.7 ps; clk insertion 193 to 291 ps, hclk 88 to 104 ps | sign-off `clocks`, `make check-clock-tree` |
-| Power at full rate | reported | 82.3 mW, SRAMs 56.9 mW; 16.5 pJ a sample against 16.3 pJ in release 1.1 (estimate) | sign-off `power` |
-| Placed cells | about 50,000 (estimate) | 34,439 standard cells, 30,257 synthesized | sign-off `placement`, `size` |
-| Utilization | 54% at start | 54.2% at the floorplan, 56.2% routed | `make utilization` |
+| Clock tree | | skew 31 ps among the registers, 14 ps at the port registers, slew 30.2 ps; clk insertion 192 to 287 ps, hclk 88 to 105 ps | sign-off `clocks`, `make check-clock-tree` |
+| Power at full rate | reported | 82.1 mW, SRAMs 56.9 mW; 16.4 pJ a sample against 16.3 pJ in release 1.1 (estimate) | sign-off `power` |
+| Placed cells | about 50,000 (estimate) | 33,194 standard cells, 30,257 synthesized | sign-off `placement`, `size` |
+| Utilization | 54% at start | 54.2% at the floorplan, 55.8% routed | `make utilization` |
 | Bench, coverage, mutants | pass | 12 of 12 runs at 800 ps, 98.3% lines, 98.1% branches, 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
 | Gate-level bench, equivalence, rtl | pass | all pass against release 1.1's patched RTL, which the grade builds unchanged | sign-off `gatesim`, `equiv`, `rtl` |
 | DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 
-Energy a sample is 1.0% above release 1.1's, because synthesis at 800 ps
+Energy a sample is 0.7% above release 1.1's, because synthesis at 800 ps
 gave 7% more cells and more LVT and SLVT ones; the SRAMs take the same
-energy an access. Before the grade was synthesized, release 1.1's routed
+energy an access. The grade's second layout has 1,196 fewer hold buffers than
+its first: the clock tree feeds every SRAM from one depth, and hold repair
+keeps 5 ps in hand and pads no end that meets it (runs/g1250.rst). Before the grade was synthesized, release 1.1's routed
 layout timed at 800 ps missed on 1,086 endpoints, by up to 73.5 ps in the
 flow's timing (the hand-off models' 873.5 ps minimum period) and 63.7 ps in
 the sign-off's; runs/g1250.rst gives the histogram by path class and the
@@ -152,12 +158,14 @@ runs/signoff.csv and runs/release.rst: setup +25.4 ps SS, hold +9.0 ps FF,
 73.3 mW, 33,112 placed cells, 28,100 synthesized.
 
 `make check-own-eco1` and `make check-own-g1250` each gave 15 passed and 1
-failed in the release run of release 1.2, the failure being the listed miss
+failed in the release run of release 1.2.1, the failure being the listed miss
 below, so `make signoff` exits 2.
 
 ## Status
 
-Closed: the 1.25 GHz grade of release 1.2, with its constraints, flow
+Closed: the grade's second layout of release 1.2.1 (flow/g1250_cts.tcl and
+the grade's hold repair in tools/hold_repair.tcl), with its sign-off record,
+hand-off views, own checks and run record. Closed before: the 1.25 GHz grade of release 1.2, with its constraints, flow
 settings and pins beside the release's (constraints/abraxas_aq_g1250_*.sdc,
 flow/g1250*), its design file patch in g1250/, its layout from synthesis to
 GDS, its sign-off level, hand-off views with their read-back, own checks and
@@ -176,20 +184,26 @@ the bench, coverage and mutants of release 1.0 and 1.1, the grade's bench at
 placement, equivalence, the early sign-off and the floorplan check.
 
 Open, with their reasons:
-- The grade's hold buffers are not kept out of the west channel. The repair
-  places each beside its sink and cannot bar a region without moving the
-  channel's own logic, and the sinks there (the luma capture registers and
-  the west SRAMs' inputs, which both macro columns face) lie nowhere else.
-  613 of the grade's 1,543 hold buffers are in the channel, against 678 of
-  2,420 in release 1.1, and the static drop there is 1.31% of the 2%. A trial
-  with the west SRAMs clocked one tree level earlier gave more, and was
-  dropped (runs/g1250.rst).
+- The grade's hold buffers are not kept out of the west channel, after three
+  attempts (runs/g1250.rst; signoff/pending, `g1250_west_channel_hold_buffers`).
+  Release 1.2.1 feeds every SRAM from one depth of the tree and repairs hold
+  without padding, which took the grade from 1,543 hold buffers, 613 in the
+  channel, to 347, 224 in the channel, and none on an SRAM input. Of those
+  224, 170 serve the luma capture registers, whose inputs need about 24 ps at
+  FF under the 0 ps minimum input budget, and 53 scan-shift ends between
+  neighbours there. Clocking the capture registers early moved the need onto
+  the next stage, the window registers and the scan paths of the channel and
+  left more buffers there, so those trials were dropped. The static drop in
+  the channel is 1.28% of the 2%.
+- The grade's hold at FF is +2.5 ps at sign-off (release 1.2: +12.7 ps), with
+  the 8 ps hold uncertainty inside it: the repair keeps 5 ps before routing
+  and the ECO stage 3 ps after it.
 - The grade has no RTL change, so no stage moved and the cycle-by-cycle
   proof against release 1.1 and the faults planted in moved stages had
   nothing to apply to. The twelve bench runs, the gate-level runs, `rtl` and
   `equiv` of the grade judge release 1.1's RTL as the grade builds it.
 - The grade's idle check cannot tell a stuck root gate either: with the
-  root gate held open in its netlist the idle windows read 13.0% of load.
+  root gate held open in its netlist the idle windows read 13.1% of load in release 1.2.1 (13.0% in release 1.2).
 - The project's own idle power check cannot tell a stuck root gate. With the
   root gate held open in the netlist the ratio is 13.2%, under the 15% limit,
   because the fine-grain gates still stop most of the tree. Its test stays in
@@ -278,7 +292,7 @@ want builds kept across clones.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.2 |
+| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.2.1 |
 | rtl/ | the RTL of release 1.0, one module per file |
 | eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints |
 | g1250/ | the grade's patch of the design file: the core clock at 800 ps, its flow settings and constraints |
