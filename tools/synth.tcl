@@ -5,6 +5,10 @@ set sdc_file [lindex $argv 1]
 set sources [lrange $argv 2 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set top abraxas_aq
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
 
 set_thread_count 8
 
@@ -40,8 +44,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top abraxas_aq -arrays bits -undefined yosys68 -ignore_assertions {*}$sources
-link_design abraxas_aq
+read_rtl -top $top -arrays bits -undefined yosys68 -ignore_assertions {*}$sources
+link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -56,4 +60,4 @@ report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt
 write_register_record $out_dir/registers.tsv
 write_hints $out_dir/hints
-write_netlist $out_dir/abraxas_aq.v
+write_netlist $out_dir/$top.v

@@ -21,9 +21,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 define run_synthesis
 	@echo "synth: gatesyn on $(words $(RTL_FILES)) files"
 	@mkdir -p $(SYNTH_DIR) $(RESULTS_DIR) $(LOG_DIR)
-	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNCTIONAL_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	SYNTH_TOP=$(DESIGN_TOP) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNCTIONAL_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|FLOW-042|PROOF-001" $(SYNTH_DIR)/synth.log || true
-	cp $(SYNTH_DIR)/abraxas_aq.v $(RESULTS_DIR)/1_2_yosys.v
+	cp $(SYNTH_DIR)/$(DESIGN_TOP).v $(RESULTS_DIR)/1_2_yosys.v
 	cp $(FUNCTIONAL_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) do-1_synth
 endef
@@ -33,7 +33,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
-	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/abraxas_aq.v \
+	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(DESIGN_TOP).v \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
@@ -94,15 +94,15 @@ define run_equivalence
 	@echo "eqcheck: $(1) against the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
-	@$(SYNTH_TOOL) ref --top abraxas_aq --names slang --ignore-assertions $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	@$(SYNTH_TOOL) ref --top $(DESIGN_TOP) --names slang --ignore-assertions $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(EQUIV_DIR)/inputs/reference.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
-	@perl -0pe 's{^(module abraxas_aq \()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b//; "$$head$$ports$$tail"}sme; s/\boutput \[8:0\] scan_out;/wire [8:0] scan_out;/' $(1) > $(EQUIV_DIR)/inputs/layout.v
+	@perl -0pe 's{^(module $(DESIGN_TOP) \()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b//; "$$head$$ports$$tail"}sme; s/\boutput \[8:0\] scan_out;/wire [8:0] scan_out;/' $(1) > $(EQUIV_DIR)/inputs/layout.v
 	@printf '%s\n' \
 		"input_paths:" \
 		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
 		"  - ['inputs/layout.v', 'inputs/reference.v.boxes']" \
-		"verilog_design1_top: 'abraxas_aq'" \
-		"verilog_design2_top: 'abraxas_aq'" \
+		"verilog_design1_top: '$(DESIGN_TOP)'" \
+		"verilog_design2_top: '$(DESIGN_TOP)'" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
 		"mode: replace" \
 		"golden_x: dont_care" \
