@@ -21,14 +21,18 @@ DUPLICATION_RECORD := runs/duplication.csv
 SIGNOFF_CONFIG := signoff/abraxas_aq.toml
 ECO1_SIGNOFF_CONFIG := signoff/abraxas_aq_eco1.toml
 G1250_SIGNOFF_CONFIG := signoff/abraxas_aq_g1250.toml
+L2_SIGNOFF_CONFIG := signoff/abraxas_aq_l2.toml
+DESIGN_TOP := abraxas_aq
 # Extra words for the whole sign-off, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Speed grade: release 1.0's and 1.1's settings, unless make's command line names the 1.25 GHz grade (GRADE=g1250),
-# whose sources, constraints, flow settings and build folder stand beside the release's
+# Build level: release 1.0's and 1.1's settings, unless make's command line names the 1.25 GHz grade (GRADE=g1250)
+# or the two-lane derivative (GRADE=l2), whose sources, constraints, flow settings and build folders stand beside the release's
 GRADE ?= release
 G1250_BUILD ?= build/g1250
 G1250_SOURCE := $(G1250_BUILD)/src
+L2_BUILD ?= build/l2
+L2_SOURCE := $(L2_BUILD)/src
 ifeq ($(GRADE),g1250)
 RTL_FILES := $(G1250_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(G1250_SOURCE)/rtl/*.sv)))
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc
@@ -37,17 +41,26 @@ FLOW_CONFIG := $(CURDIR)/flow/g1250.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/g1250.mk $(sort $(wildcard flow/g1250_*.tcl)) tools/hold_repair.tcl
 DUPLICATION_RECORD := runs/g1250_duplication.csv
 FLOW_BUILD := $(G1250_BUILD)/flow
+else ifeq ($(GRADE),l2)
+DESIGN_TOP := abraxas_aq_l2
+RTL_FILES := $(L2_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(L2_SOURCE)/rtl/*.sv)))
+FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_l2_func.sdc
+SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_l2_shift.sdc
+FLOW_CONFIG := $(CURDIR)/flow/l2.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/l2.mk $(sort $(wildcard flow/l2_*.tcl))
+DUPLICATION_RECORD := runs/l2_duplication.csv
+FLOW_BUILD := $(L2_BUILD)/flow
 else ifneq ($(GRADE),release)
-$(error GRADE is release or g1250, not $(GRADE))
+$(error GRADE is release, g1250 or l2, not $(GRADE))
 endif
 
 # Build folders
 FLOW_BUILD ?= build/flow
 FLOW_DIR := $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)
 SYNTH_DIR := $(FLOW_DIR)/synth
-RESULTS_DIR := $(FLOW_DIR)/results/asap7/abraxas_aq/base
-REPORTS_DIR := $(FLOW_DIR)/reports/asap7/abraxas_aq/base
-LOG_DIR := $(FLOW_DIR)/logs/asap7/abraxas_aq/base
+RESULTS_DIR := $(FLOW_DIR)/results/asap7/$(DESIGN_TOP)/base
+REPORTS_DIR := $(FLOW_DIR)/reports/asap7/$(DESIGN_TOP)/base
+LOG_DIR := $(FLOW_DIR)/logs/asap7/$(DESIGN_TOP)/base
 STAMP_DIR := $(FLOW_DIR)/stamps
 EQUIV_DIR := $(FLOW_DIR)/equiv
 VIEW_DIR := $(FLOW_DIR)/views
@@ -471,3 +484,34 @@ g1250-picture: g1250-route
 	QT_QPA_PLATFORM=offscreen DEF=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.def IMAGE=$(CURDIR)/doc/g1250_layout.png IMAGE_WIDTH=800 \
 		openroad -no_init -exit flow/picture.tcl > $(G1250_BUILD)/views/layout.png.log 2>&1 || (tail -20 $(G1250_BUILD)/views/layout.png.log; exit 1)
 	@echo "picture: doc/g1250_layout.png"
+
+# The two-lane derivative L2 (release 1.3): release 1.1's function at two samples a cycle, laid out anew from synthesis
+# on an outline of its own. Its sources are a copy of the release's RTL, model, testbench and bench list with ECO 1's
+# patches in eco/ and then L2's own in l2/; each stage runs as the release's does, with GRADE=l2.
+L2_STAMP_DIR := $(shell mkdir -p $(L2_BUILD)/stamps && cd $(L2_BUILD)/stamps && pwd -P)
+L2_PATCHES := $(sort $(wildcard l2/*.patch))
+L2_SOURCE_INPUTS := $(ECO1_PATCHES) $(L2_PATCHES) $(RELEASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) design.json
+
+$(L2_STAMP_DIR)/source.hash: FORCE
+	$(call update_eco1_hash,$(L2_SOURCE_INPUTS))
+$(L2_STAMP_DIR)/source.done: $(L2_STAMP_DIR)/source.hash
+	@echo "l2 source: $(words $(ECO1_PATCHES)) release 1.1 patches and $(words $(L2_PATCHES)) L2 patches on a copy in $(L2_SOURCE)"
+	rm -rf $(L2_SOURCE) && mkdir -p $(L2_SOURCE)
+	cp -r rtl model tb design.json $(L2_SOURCE)/
+	@for patch in $(ECO1_PATCHES) $(L2_PATCHES); do \
+		echo "l2 source: $$patch"; \
+		patch -p1 -s -E -d $(L2_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -E -i 's#"(rtl|model|tb)/#"$(L2_SOURCE)/\1/#; s#"tb"#"$(L2_SOURCE)/tb"#' $(L2_SOURCE)/design.json
+	@touch $@
+
+L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-eco l2-route l2-views l2-timing l2-picture l2-equivalence
+.PHONY: l2-source $(L2_STAGES)
+l2-source: $(L2_STAMP_DIR)/source.done
+$(L2_STAGES): l2-source
+	$(MAKE) --no-print-directory GRADE=l2 $(patsubst l2-%,%,$@)
+
+# L2's bench at 889 ps on its patched copy
+.PHONY: signoff-ci-l2
+signoff-ci-l2: l2-source
+	signoff run $(L2_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-l2
