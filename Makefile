@@ -464,12 +464,13 @@ g1250-pins: $(ECO1_STAMP_DIR)/layout.done
 
 # Setup slack by path class: release 1.1's routed layout timed at 800 ps, and the grade's placed and routed layouts
 G1250_CLASSES_DIR := $(G1250_BUILD)/classes
+# Arguments: layout, parasitics or empty, name, constraints (the grade's by default), folder (the grade's by default)
 define slack_classes
-	@mkdir -p $(G1250_CLASSES_DIR)
-	@ODB=$(1) SPEF="$(2)" SDC=$(CURDIR)/constraints/abraxas_aq_g1250_func.sdc LIBS="$(SLOW_LIBS)" SET_RC_TCL=$(SET_RC_TCL) SLACK_MAX_PS=100 \
-		OUTPUT=$(G1250_CLASSES_DIR)/$(3).tsv $(LAYOUT_SCRIPT) scripts/slack_classes.tcl > $(G1250_CLASSES_DIR)/$(3).log 2>&1 \
-		|| (tail -5 $(G1250_CLASSES_DIR)/$(3).log; exit 1)
-	python3 scripts/slack_classes.py $(G1250_CLASSES_DIR)/$(3).tsv --below-ps 1 | tee $(G1250_CLASSES_DIR)/$(3).txt
+	@mkdir -p $(or $(5),$(G1250_CLASSES_DIR))
+	@ODB=$(1) SPEF="$(2)" SDC=$(or $(4),$(CURDIR)/constraints/abraxas_aq_g1250_func.sdc) LIBS="$(SLOW_LIBS)" SET_RC_TCL=$(SET_RC_TCL) SLACK_MAX_PS=100 \
+		OUTPUT=$(or $(5),$(G1250_CLASSES_DIR))/$(3).tsv $(LAYOUT_SCRIPT) scripts/slack_classes.tcl > $(or $(5),$(G1250_CLASSES_DIR))/$(3).log 2>&1 \
+		|| (tail -5 $(or $(5),$(G1250_CLASSES_DIR))/$(3).log; exit 1)
+	python3 scripts/slack_classes.py $(or $(5),$(G1250_CLASSES_DIR))/$(3).tsv --below-ps 1 | tee $(or $(5),$(G1250_CLASSES_DIR))/$(3).txt
 endef
 .PHONY: slack-classes
 slack-classes: $(ECO1_STAMP_DIR)/layout.done g1250-route
@@ -515,3 +516,18 @@ $(L2_STAGES): l2-source
 .PHONY: signoff-ci-l2
 signoff-ci-l2: l2-source
 	signoff run $(L2_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-l2
+
+# Picture of L2's placed block, committed with this target as its generator
+.PHONY: l2-placement-picture
+l2-placement-picture: l2-place
+	@mkdir -p $(L2_BUILD)/views
+	$(MAKE) --no-print-directory GRADE=l2 views
+	QT_QPA_PLATFORM=offscreen DEF=$(L2_BUILD)/flow/views/3_place.def IMAGE=$(CURDIR)/doc/l2_placement.png IMAGE_WIDTH=800 \
+		openroad -no_init -exit flow/picture.tcl > $(L2_BUILD)/views/placement.png.log 2>&1 || (tail -20 $(L2_BUILD)/views/placement.png.log; exit 1)
+	@echo "picture: doc/l2_placement.png"
+
+# Setup slack by path class of L2's placed layout at the slow corner, from placement's wire estimates
+L2_CLASSES_DIR := $(L2_BUILD)/classes
+.PHONY: l2-slack-classes
+l2-slack-classes: l2-place
+	$(call slack_classes,$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/3_place.odb,,l2_placed,$(CURDIR)/constraints/abraxas_aq_l2_func.sdc,$(L2_CLASSES_DIR))

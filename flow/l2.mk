@@ -12,3 +12,16 @@ export FUNCTIONAL_SDC = $(SDC_FILE)
 # Floorplan: sized from the synthesized cells until the outline is frozen at RTL freeze
 unexport FROZEN_CORE_SIZE
 undefine FROZEN_CORE_SIZE
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/l2_floorplan.tcl
+
+# Macros: row buffers in two facing columns of two around the luma channel, half buffers back to back with
+# the east column, BS and SE at the east corners and PE at mid-height west of them
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/l2_macros.tcl
+export L2_MACRO_ARRANGEMENT = columns
+
+# Pins: luma on the west edge, results on the east edge between BS and SE, AHB-Lite and scan on the south edge
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/l2_pins.tcl
+
+# Placement: spare cells after the first global placement, every row within 20 um of a cluster, then scan stitching
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/l2_io.tcl
+export L2_SPARE_REACH = 20
