@@ -154,3 +154,13 @@ define run_eco1
 		|| (tail -30 $(ECO1_LOG_DIR)/5_4_eco1.log; exit 1)
 	@grep "^ECO1:" $(ECO1_LOG_DIR)/5_4_eco1.log | grep -v "^ECO1:   " || true
 endef
+
+# Count by unit: synthesis of one level's sources with every module kept, and its cell usage by module
+UNIT_COUNT_SCRIPT := tools/unit_count.tcl
+UNIT_COUNT_THREADS ?= 4
+define run_unit_count
+	@echo "unit count: gatesyn with kept levels on $(words $(3)) files, top $(1)"
+	@mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_THREADS=$(UNIT_COUNT_THREADS) $(SYNTH_TOOL) $(UNIT_COUNT_SCRIPT) $(2) $(FUNCTIONAL_SDC) $(3) > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001|SV-014|FLOW-085|FLOW-086" $(2)/synth.log || true
+endef
