@@ -232,7 +232,8 @@ signoff-ci-eco1: eco1-source
 signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
-CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test
+CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test \
+	unit-count-test
 
 .PHONY: ci
 ci:
@@ -515,3 +516,32 @@ $(L2_STAGES): l2-source
 .PHONY: signoff-ci-l2
 signoff-ci-l2: l2-source
 	signoff run $(L2_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-l2
+
+# Cell count by unit: a synthesis of the level's sources that keeps every module, mapped to the plan's units, beside
+# the flow's flat netlist where it exists. The release level counts release 1.1's patched copy.
+ifeq ($(GRADE),release)
+UNIT_COUNT_DIR := $(ECO1_BUILD)/unit_count
+UNIT_COUNT_SOURCE := $(ECO1_STAMP_DIR)/source.done
+UNIT_COUNT_RTL_FILES = $(ECO1_RTL_FILES)
+UNIT_COUNT_FLAT ?= $(ECO1_SYNTH_DIR)/$(DESIGN_TOP).v
+else
+UNIT_COUNT_DIR := $(patsubst %/flow,%,$(FLOW_BUILD))/unit_count
+UNIT_COUNT_SOURCE :=
+UNIT_COUNT_RTL_FILES = $(RTL_FILES)
+UNIT_COUNT_FLAT ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+endif
+UNIT_COUNT_TABLE := $(UNIT_COUNT_DIR)/unit_count.rst
+
+.PHONY: unit-count l2-unit-count unit-count-test
+unit-count: $(UNIT_COUNT_SOURCE)
+	$(call run_unit_count,$(DESIGN_TOP),$(UNIT_COUNT_DIR),$(UNIT_COUNT_RTL_FILES))
+	@test -f $(UNIT_COUNT_FLAT) || echo "unit count: no flat netlist $(UNIT_COUNT_FLAT), flat totals left out"
+	python3 scripts/unit_count.py --report $(UNIT_COUNT_DIR)/cell_usage.rpt --top $(DESIGN_TOP) \
+		$(if $(wildcard $(UNIT_COUNT_FLAT)),--flat $(UNIT_COUNT_FLAT)) --output $(UNIT_COUNT_TABLE)
+
+l2-unit-count: l2-source
+	$(MAKE) --no-print-directory GRADE=l2 unit-count
+
+# The count on a well-formed report, and its failures on bad inputs
+unit-count-test:
+	tests/unit_count_bad_input.sh $(UNIT_COUNT_DIR)/tests
