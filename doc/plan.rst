@@ -10,23 +10,27 @@ one 32-bit result per block on the east edge a fixed number of core cycles
 after the beat that completes the block's window.
 
 It is one flat ASAP7 block, ``abraxas_aq``, closed at 1.125 GHz with nine
-SRAM macros. The pipeline has four lanes. A two-lane build is not provided,
-because a column of three row-buffer macros does not fit its outline (see
-Floorplan).
+SRAM macros. The pipeline has four lanes. A two-lane build, L2, is provided
+as a top of its own, ``abraxas_aq_l2``. It takes two samples a cycle and
+stacks its row buffers in columns of two on an outline of its own, because a
+column of three does not fit its height (see L2, the two-lane derivative).
 
-The RTL is frozen. After freeze an RTL change needs a reason from a report,
-a review or a failing test, and the outline stays as stated under Floorplan.
+The RTL of release 1.1 and of the 1.25 GHz grade is frozen. After freeze an
+RTL change needs a reason from a report, a review or a failing test, and the
+outline stays as stated under Floorplan. L2's RTL is not frozen yet, and its
+outline is fixed at its own RTL freeze.
 
-This document describes release 1.2.1, release 1.2 with the grade laid out
-again, which holds release 1.1 and its
-1.25 GHz grade. Release 1.1 is release 1.0 with ECO 1. ECO 1 adds the
-register OFFSET_LIMIT, whose two signed fields limit the QP offset of every
-result. With their defaults every result is bit-equal to release 1.0's.
-The latency, the throughput and the ports are unchanged, and the ECO is made
-on release 1.0's final layout (see Floorplan, ECO placement). The 1.25 GHz
-grade is release 1.1 implemented again for an 800 ps core clock, with the same
-function, latency, die and pins (see 1.25 GHz grade). Parts new in release 1.1
-and in release 1.2 are marked as such.
+This document describes release 1.3, which holds release 1.1, its 1.25 GHz
+grade as laid out again in release 1.2.1, and L2. Release 1.1 is release 1.0
+with ECO 1. ECO 1 adds the register OFFSET_LIMIT, whose two signed fields
+limit the QP offset of every result. With their defaults every result is
+bit-equal to release 1.0's. The latency, the throughput and the ports are
+unchanged, and the ECO is made on release 1.0's final layout (see Floorplan,
+ECO placement). The 1.25 GHz grade is release 1.1 implemented again for an
+800 ps core clock, with the same function, latency, die and pins (see
+1.25 GHz grade). L2 is release 1.1's function at two samples a cycle, laid
+out anew for the encoder rated at 8K and 60 frames/s. Parts new in release
+1.1, 1.2 and 1.3 are marked as such.
 
 Every rounding below is fixed, and the reference model in ``model/`` is
 bit-exact with this document. The port, register and reset behaviour is in
@@ -512,8 +516,8 @@ inset 2.16 um on every side for the pins, which gives 54.0% with the frozen
 RTL. The floorplan script takes the outline from ``FROZEN_CORE_SIZE`` and
 prints the utilization that the synthesized cells give in it. A column of three
 42 um row-buffer macros needs about 134 um of core height with halos, which
-four lanes give and two lanes do not. The floorplan script checks the core
-height against its macro columns.
+four lanes give and two lanes do not, so L2 has columns of two. The floorplan
+script checks the core height against its macro columns.
 
 ============ ==========================================================
 Region       Contents
@@ -669,3 +673,368 @@ capture registers stay on the tree's balanced leaves: their inputs need about
 them earlier moves that need onto the next stage and the scan-shift paths of
 the channel. The channel's remaining hold buffers are listed as an open item
 with their count.
+
+L2, the two-lane derivative
+---------------------------
+
+L2 is new in release 1.3. It is release 1.1's function at two samples a core
+cycle, 2.25 Gsample/s at 1.125 GHz, for the encoder rated at 8K and
+60 frames/s. That encoder needs 2.123 Gsample/s (8,192 x 4,320 samples a
+frame, the last stripe padded), so L2 has 6% to spare. L2 is made for that
+encoder's power and area, and it is not a drop-in for release 1.1, because
+its luma port is half as wide and its die is smaller.
+
+The registers and their map (OFFSET_LIMIT included), the commit handshake,
+both resets, the wake conditions, the result format and the result order are
+release 1.1's, and so are the clocks, the modes and the port budgets. Every
+result equals the reference model's for the same picture and registers,
+because the model does not depend on the lane count. The top module is
+``abraxas_aq_l2``, so that its views never stand in for those of
+``abraxas_aq`` in a library, and instance names follow release 1.1 wherever
+the unit is the same. L2 is built from release 1.1's patched copy with L2's
+own patches applied, and it is signed off as the level ``abraxas_aq_l2``,
+which keeps nothing of the release's layout.
+
+Stream at two lanes
+~~~~~~~~~~~~~~~~~~~
+
+A beat carries two horizontally adjacent 16-bit samples, the leftmost in
+``in_data[15:0]``, so a row of the 1,024-sample stripe is 512 beats. Beat
+``k`` of row ``n`` carries ``x[n][2k]`` and ``x[n][2k+1]``. Stripes, ``in_sos``
+and edge replication are as under Stream, with beats numbered 0 to 511.
+
+While row ``n`` arrives, beat ``k`` computes the responses of row ``n-2`` at
+columns ``2k-2`` and ``2k-1``, one column a lane. On odd rows it also forms
+the half sample ``y[R+1][k]`` and the half responses of row ``R`` at column
+``k-1``. A sub-block column is therefore two beats and a block column eight
+beats, and block ``(b, c)`` completes at beat ``8c+7`` of row ``16b+15``. As
+in release 1.1, every term of a block's window is known at its completing
+beat, so no cycle is added after it.
+
+Stages of L2
+~~~~~~~~~~~~
+
+L2 keeps release 1.1's 18 stages, and its latency is a constant 18 core
+cycles, counted as under Latency and throughput, against the limit of 24.
+Each gather and read register sits in the stage of the macro that it serves,
+so no stage is added. The stages differ only in the beat of a word on which
+each memory is accessed and in the registers that hold the rest of the word.
+
+====== ================================ =====================================
+Stage  Release 1.1                      L2
+====== ================================ =====================================
+1, 2   capture on the free-running      as release 1.1
+       branch
+3      beat and row position, row       beat and row position, row buffers
+       buffers read and written         read on the even beat of a pair and
+                                        written on the odd beat
+4      window registers with edge       window registers with edge
+       replication, half buffers        replication, odd half of each read
+       accessed                         row word held, half buffers accessed
+                                        on the first and last beat of a word
+5      full-resolution operands         as release 1.1, two lanes
+6      half-resolution window           half-resolution window registers,
+       registers                        rest of each read half word held,
+                                        first two half samples of a word
+                                        gathered
+7      operand bundle                   as release 1.1, two lanes
+8, 9   multiplies                       as release 1.1, two lanes
+10     lane sums, PE and BS accessed    lane sums of two lanes, PE accessed
+                                        on the first and last beat of its
+                                        word and BS on the first and last
+                                        beat of a block column, partial sums
+                                        held between them
+11     completed sub-block energies     as release 1.1
+       and final block sums
+12, 13 log2 codes                       as release 1.1
+14     sort of the sub-block row        as release 1.1, at beat ``8c+7``
+15     first merge layers, SE accessed  first merge layers, SE accessed on
+                                        the first and last beat of a block
+                                        column
+16     floor, coherence and             as release 1.1
+       autocorrelation codes, active
+       set applied
+17     class, base offset and slope,    as release 1.1
+       offset limits
+18     offset raised and limited,       as release 1.1
+       output register
+====== ================================ =====================================
+
+The root clock gate and its wake controller are release 1.1's, with a hold
+count of 32. A beat is a wake condition at edges ``c+1`` to ``c+18``, which
+covers L2's latency, so a beat that completes a block keeps the gate open
+until its result leaves.
+
+Memory schedule of L2
+~~~~~~~~~~~~~~~~~~~~~
+
+The nine macros are release 1.1's, with the same contents and the same word
+layout. A word still holds four samples, so a row-buffer word is two beats,
+a half-buffer or PE word four beats, and a BS or SE word eight beats. Each
+macro is accessed at the same fixed stage as in release 1.1, and a beat makes
+at most one access to it, chosen by the beat's position in its row. A word is
+read on its first beat, held and gathered in registers, and written on its
+last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 25 29 8
+
+   * - Macro
+     - Word
+     - Read
+     - Written
+     - Stage
+   * - row buffer
+     - ``w``, beats ``2w`` and ``2w+1``
+     - beat ``2w``, the three buffers other than ``n mod 4``
+     - beat ``2w+1``, buffer ``n mod 4`` with the pair
+     - 3
+   * - half buffer
+     - ``w``, beats ``4w`` to ``4w+3``
+     - beat ``4w`` of odd rows, both buffers (rows ``R-1`` and ``R``)
+     - beat ``4w+3`` of odd rows, the buffer of row ``R+1``
+     - 4
+   * - PE
+     - ``w``, beats ``4w`` to ``4w+3`` (sub-block columns ``2w`` and ``2w+1``)
+     - beat ``4w`` of every row
+     - beat ``4w+3``, except on rows ``16b+4i+3``
+     - 10
+   * - BS
+     - ``c``, beats ``8c`` to ``8c+7`` (block column ``c``)
+     - beat ``8c`` of every row
+     - beat ``8c+7`` of every row
+     - 10
+   * - SE
+     - ``c``, beats ``8c`` to ``8c+7``
+     - beat ``8c`` of rows ``16b+4i+3``
+     - beat ``8c+7`` of those rows, except row ``16b+15``
+     - 15
+
+Half buffers are idle on even rows, as in release 1.1. Rows ``16b+4i`` ignore
+the value read from PE, and rows ``16b+4i+3`` pass the completed energies to
+the log2 unit. Row ``16b`` ignores the sums read from BS, and row ``16b+15``
+passes the final sums to the decision unit. Row ``16b+3`` ignores the list
+read from SE, and row ``16b+15`` passes its merge to the decision unit.
+
+Read data is valid only in the cycle after the read, so the rest of a word
+is held in registers for its later beats. The even beat of a row-buffer pair
+takes the low half of each read word straight from the macro output, and the
+odd half is held for the odd beat. A half buffer's read words are held after
+their first sample is used, and the first two half samples of a word are
+gathered while the third waits in the decimator's register for the write.
+PE's low column is summed over its two beats in a register, and the high
+column adds its stored energy on its first beat, at least two cycles after
+the read, so that no adder is fed from the macro output. BS sums the first
+seven beats of a block column in a register, and beat ``8c+7`` adds them to
+the held sums and its own and saturates as in release 1.1.
+
+No macro is read ahead of the beat that uses the data. A read one beat early
+would meet the write of the row's last pair at every row end, where beat 511
+writes word 255 of buffer ``n mod 4`` and word 0 of the next row would be read
+from the same buffer.
+
+Every access is made by one beat at one stage, so no macro sees two requests
+in one cycle, whatever the spacing of the beats. Each SRAM wrapper asserts
+that no cycle carries a read and a write. On average every macro is accessed
+at most half as often as in release 1.1.
+
+* At a row end, beat 511 writes the row's last pair, and beat 0 of the next
+  row reads word 0 one cycle later at the earliest.
+* A stripe ends with no mark at the ports. The next stripe's ``in_sos`` beat is
+  beat 0 of row 0, which starts a new word in every macro.
+* In a gap the macros are idle. The held and gathered registers load only
+  with a beat, so a gap of any length inside a word changes nothing.
+* A beat that carries an ``in_sos`` in mid-row becomes beat 0 of a new stripe
+  at once. A word that was partly gathered then is never written and is
+  dropped, in every macro that was gathering one. The new stripe's first rows do not use
+  what they read (rows above the stripe are replicated, and the first rows of
+  a sub-block row and of a block row ignore the read value), so nothing of the
+  old stripe reaches the new stripe's results.
+
+Outline and floorplan of L2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L2's outline is not frozen. It is fixed at L2's RTL freeze, and its die area
+then joins L2's limits. Until then the floorplan script sizes the core at
+every run from the synthesized cells, with the growth of the scan swap, the
+nine macros and an estimate of the tap cells, at 54% starting utilization
+and 1.3:1, and rounds it up to the site and row grid. The core is inset
+2.16 um on every side (40 sites and 8 rows) for the pins. The current
+outline, from the first placement, is:
+
+=================================== ==============================
+Quantity                            First placement
+=================================== ==============================
+synthesized cells, with scan growth 3,571.9 um2 (348.4 um2 of it
+                                    from the scan swap)
+macros                              7,686.8 um2
+core                                166.266 x 127.980 um
+die                                 170.586 x 132.300 um
+utilization at detailed placement   54.1%
+=================================== ==============================
+
+Before synthesis the core was estimated at about 161 x 124 um from about
+3,100 um2 of cells, and the synthesized cells came to more (see Cell count of
+L2).
+
+A column of two 42 um row buffers needs 88.32 um of core height with halos
+(2 x 42 um and 4 x 1.08 um), and the floorplan script stops if the core is
+lower. A column of three would need about 134 um. A 256x64's pins lie along
+one long edge on M4, so every such macro faces a channel of logic with that
+edge.
+
+============ ==============================================================
+Region       Contents
+============ ==============================================================
+west         row buffers 0 and 1 mirrored (MY) against the core's west edge
+             and row buffers 2 and 3 in R0, as two facing columns of two at
+             mid-height, with capture, window, decimator and full-resolution
+             filters in the luma channel between them
+west centre  half buffers 0 and 1 as a third column, mirrored, back to back
+             with the east row-buffer column, pins facing east onto the
+             half-resolution window and filters
+middle       operands, multipliers, lane sums and accumulators
+east         BS at the north-east and SE at the south-east corner in R0, PE
+             at mid-height just west of them in R0 with its pins toward the
+             lane sums, and log2, rank, decision and output registers in the
+             34 um between BS and SE
+south edge   AHB-Lite pins, register file and crossings at the middle, scan
+             pins east of them
+============ ==============================================================
+
+The luma channel is sized for the front end's cells at the placement density
+of 0.62, with a minimum of 12 um, and gets a 3 um halo on either side. The
+front end's 460.4 um2 of cells ask for under 6 um, so the minimum governs and
+the channel is 18.04 um wide.
+PE stands west of BS and SE, and not between them, because stacked there it
+would leave under 7 um of rows on the east edge for the result pins and the
+output registers. The macro script computes every place from the core, so the
+places below move with the outline.
+
+======================== =============== =========== ===============
+Instance                 Macro           Orientation Lower left (um)
+======================== =============== =========== ===============
+``u_row_sram0.u_macro``  fakeram_256x64  MY          2.160, 22.992
+``u_row_sram1.u_macro``  fakeram_256x64  MY          2.160, 67.152
+``u_row_sram2.u_macro``  fakeram_256x64  R0          36.916, 22.992
+``u_row_sram3.u_macro``  fakeram_256x64  R0          36.916, 67.152
+``u_half_sram0.u_macro`` fakeram_256x64  MY          53.636, 22.992
+``u_half_sram1.u_macro`` fakeram_256x64  MY          53.636, 67.152
+``u_pe_sram.u_macro``    fakeram7_128x64 R0          112.428, 55.392
+``u_bs_sram.u_macro``    fakeram7_64x256 R0          135.176, 83.328
+``u_se_sram.u_macro``    fakeram7_64x256 R0          135.176, 2.160
+======================== =============== =========== ===============
+
+``in_*``, ``clk`` and ``rst_n`` enter the west edge on M6 within 12 um of its
+middle (54.15 to 78.15 um in the current die) and cross the west macro column
+on M5 and M6, above the macros' M1 to M4 obstructions. ``out_*`` leave the east
+edge within 6 um of the middle of the gap between BS and SE (60.15 to
+72.15 um), so that no result crosses a macro. The AHB-Lite pins, ``hclk`` and
+``hresetn`` lie on the south edge within 12% of the die width either side of
+its middle (64.82 to 105.76 um), and the scan pins on the south edge from 14%
+to 24% of the die width east of its middle (109.18 to 126.23 um).
+
+Before the outline is frozen, this arrangement is to be judged at placement
+and global route against a second one, with the row buffers in the corners of
+their columns, by overflow, the congestion map and the worst paths by class.
+
+Spare cells
+~~~~~~~~~~~
+
+L2 is the first layout of this block made for production from the start, so
+it carries spare cells for metal-only ECOs. They are laid after the first
+global placement, in clusters of one cell of each kind below, all LVT.
+
+=================== ==========================================================
+Function            Cell
+=================== ==========================================================
+inverter            ``INVx2_ASAP7_75t_L``
+buffer              ``BUFx2_ASAP7_75t_L``
+two-input NAND      ``NAND2x1_ASAP7_75t_L``
+two-input NOR       ``NOR2x1_ASAP7_75t_L``
+AOI21               ``AOI21x1_ASAP7_75t_L``
+OAI21               ``OAI21x1_ASAP7_75t_L``
+XOR2                ``XOR2x1_ASAP7_75t_L``
+two-input mux       ``AO22x1_ASAP7_75t_L``, with the select and its inverse on
+                    its two AND gates, since the kit has no mux cell
+scan flop           ``SDFHx1_ASAP7_75t_L``
+tie low             ``TIELOx1_ASAP7_75t_L``, which ties the cluster's inputs
+=================== ==========================================================
+
+Clusters are first laid on a grid with a pitch of 26 um, 1.3 times the reach
+of 20 um. A cluster is then added at the row point farthest from every
+cluster until each point of every row, the luma channel included, lies
+within 20 um of one, and the script stops with an error if that fails. A
+cluster takes free sites side by side on one row and is held there (FIRM),
+so that legalization does not move it. The first placement has 32 clusters
+with 288 spare cells and 32 tie cells, and its farthest row point lies
+18.9 um from a cluster.
+
+Every input of a spare gate is tied low and its outputs are left open. The
+gates and their tie nets are dont_touch, so timing repair leaves them alone.
+The spare flop is not dont_touch. Before the clock tree is built, its clock
+pin joins the nearest gated leaf of the core clock (the output of a clock gate
+below the root gate), so the tree builder balances it and it does not switch
+while its leaf is closed, which keeps idle power as it was. Its data input is
+tied low and its scan enable is on ``scan_en``, and the scan stitch puts it
+in a chain like any other flop, so the block keeps full scan and the shift
+check covers it. The first placement has eight ``clk`` chains of 565
+or 566 flops and one ``hclk`` chain of 290, 4,811 flops in all, of which 32
+are spares.
+
+Spare cells and their ties are counted apart from the function's cells and
+are left out when the cell count is set against the estimate.
+
+Threshold voltages and power grid of L2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.1, synthesis maps to LVT cells first, then to RVT and SLVT,
+and timing repair swaps threshold voltages. SLVT is limited to 32% of the
+cells, and LVT is unrestricted. The power grid is release 1.1's, M1 and M2
+rails under M8 horizontal and M9 vertical straps, and each SRAM is taken at
+2.5 mW for the static drop, which must stay within 2% on each rail. L2
+accesses each macro at most half as often as release 1.1, so that figure is
+conservative.
+
+Cell count of L2
+~~~~~~~~~~~~~~~~
+
+The cells were counted at L2's first synthesis with the same settings as
+release 1.1's count, once in the flow's flat netlist and once with every
+module kept as a level of its own. The nine macros and the spare cells are not
+counted.
+
+=================================== =========== ======
+Netlist                             Release 1.1 L2
+=================================== =========== ======
+flat synthesis (the flow's netlist) 28,219      21,108
+synthesis with module levels kept   35,506      26,000
+registers                           6,009       4,779
+=================================== =========== ======
+
+============================ =========== ====== ========
+Unit (levels kept)           Release 1.1 L2     L2 share
+============================ =========== ====== ========
+window and control           4,279       3,688  86%
+filters and operands         6,093       3,190  52%
+multipliers                  11,104      5,504  50%
+lane sums and accumulators   6,173       5,711  93%
+log2                         897         897    100%
+rank                         3,445       3,452  100%
+decision                     1,771       1,797  101%
+other pipeline registers     285         302    106%
+registers and crossings      1,419       1,419  100%
+gates and resets             40          40     100%
+total                        35,506      26,000 73%
+============================ =========== ====== ========
+
+Before synthesis L2 was estimated at about 18,000 synthesized and 20,000
+placed cells, 62% of the release, as a lower bound. The four lane-proportional units
+hold three quarters of the release's cells, but only the filters and
+operands and the multipliers halve. Window and control keeps 86% of its cells
+and lane sums and accumulators 93%, because the gather and read registers in
+front of and behind each macro and the block-sum and energy adders do not
+halve, so L2 comes to 75% of release 1.1 in the flat netlist. The first
+placement holds 22,386 cells after repair and scan, without the 2,504 tap
+cells and the 320 spare and tie cells.
