@@ -13,16 +13,18 @@ reset cannot stall the bus.
 The computation behind each result is given in the ABRAXAS-AQ block
 specification.
 
-This guide describes release 1.2, which holds release 1.1 at 1.125 GHz and
-its 1.25 GHz grade. Release 1.1 is release 1.0 with one new register,
-OFFSET_LIMIT at 0x020. It limits the QP offset of every result, and with its
-reset value every result is the same as in release 1.0. The ports, the
-latency and the other registers are unchanged. The 1.25 GHz grade is release
-1.1 with the core clock at 800 ps. Its ports, registers and results are
-release 1.1's, and only the times that follow from the core clock change (see
-The 1.25 GHz grade). The parts that are new in release 1.1 and in release 1.2
-are marked as such. Release 1.2.1 lays the grade out again and changes nothing
-that this guide describes.
+This guide describes release 1.3, which holds release 1.1 at 1.125 GHz, its
+1.25 GHz grade and L2, a two-lane derivative. Release 1.1 is release 1.0
+with one new register, OFFSET_LIMIT at 0x020. It limits the QP offset of
+every result, and with its reset value every result is the same as in
+release 1.0. The ports, the latency and the other registers are unchanged.
+The 1.25 GHz grade is release 1.1 with the core clock at 800 ps. Its ports,
+registers and results are release 1.1's, and only the times that follow from
+the core clock change (see The 1.25 GHz grade). Release 1.2.1 lays the grade
+out again and changes nothing that this guide describes. L2 is release 1.1
+with two samples a beat in place of four, as the top module
+``abraxas_aq_l2`` (see L2, two lanes). The parts that are new in release 1.1,
+1.2 and 1.3 are marked as such.
 
 Ports
 -----
@@ -588,3 +590,60 @@ Gray-coded counts stay consistent, because every path between the clocks is
 bounded to one core period, now 800 ps, and a count steps at most once a
 core cycle, so a synchronizer never samples a code in which two bits are
 changing.
+
+L2, two lanes
+-------------
+
+This section is new in release 1.3. L2 is release 1.1 with a luma port of two
+samples, and it is delivered as the top module ``abraxas_aq_l2``. It takes one
+beat every ``clk`` cycle, two samples a cycle or 2.25 Gsample/s at
+1.125 GHz, which carries 8K luma at 60 frames/s with the last stripe padded.
+A beat carries two horizontally adjacent 16-bit samples, the leftmost in
+``in_data[15:0]`` and the rightmost in ``in_data[31:16]``, so a row of a stripe
+is 512 beats and beat ``k`` of row ``n`` carries ``x[n][2k]`` and
+``x[n][2k+1]``. Block ``(b, c)`` completes at beat ``8c+7`` of row ``16b+15``.
+
+Everything else at the ports is release 1.1's: the other ports and their
+budgets, the clocks and modes, the register map and reset values, the commit,
+the resets and their minimum lengths, the result format and order, and the
+outcomes where requests meet. An ``in_sos`` at any beat other than beat 0 of
+a row sets ``STATUS.FRAME_ERROR``, as in release 1.1. L2 is not a drop-in for
+release 1.1, because its luma port is half as wide and its die is smaller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Outcome
+     - Release 1.1
+     - L2
+   * - top module
+     - ``abraxas_aq``
+     - ``abraxas_aq_l2``
+   * - ``in_data``
+     - 64 bits, four samples
+     - 32 bits, two samples
+   * - beats in a row of a stripe
+     - 256
+     - 512
+   * - completing beat of block ``(b, c)``, in row ``16b+15``
+     - ``4c+3``
+     - ``8c+7``
+   * - throughput at one beat a cycle
+     - 4 samples a cycle, 4.5 Gsample/s
+     - 2 samples a cycle, 2.25 Gsample/s
+   * - latency, from the completing beat to its result
+     - 18 ``clk`` cycles (16.0 ns), constant
+     - 18 ``clk`` cycles (16.0 ns), constant
+   * - shortest spacing of two results
+     - 4 ``clk`` cycles (3.56 ns)
+     - 8 ``clk`` cycles (7.11 ns)
+   * - shortest time in which RESULTS wraps, 2^16 results at that spacing
+     - 233.0 us
+     - 466.1 us
+
+The latency is counted as under Results, and it is the same whatever the gaps
+in the stream and whether the root clock gate was closed. A driver written
+for release 1.1 runs on L2 unchanged, since the registers and the commit are
+the same. A receiver that counts results from the stripe start still counts
+64 to a block row.
