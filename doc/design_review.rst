@@ -7,10 +7,10 @@ concrete cases through the plan and kept only faults that a failing case
 shows. Findings R1 to R8 come from the first review and R9 to R11 from the
 second. Findings E1 to E3 concern ECO 1, which adds the OFFSET_LIMIT register
 in release 1.1, and its placement on the final layout of release 1.0.
-Findings G1 to G5 concern the 1.25 GHz grade of release 1.2. All
-fixes are part of the ABRAXAS-AQ block specification and the
-ABRAXAS-AQ interface guide, and each finding has a bench run or check that
-covers it. A bench run is named by its test, such as ``test=commit``.
+Findings G1 to G5 concern the 1.25 GHz grade of release 1.2, and findings
+D1 to D4 concern L2, the two-lane derivative of release 1.3. All fixes are
+part of the ABRAXAS-AQ block specification and the ABRAXAS-AQ interface
+guide, and each finding has a bench run or check that covers it. A bench run is named by its test, such as ``test=commit``.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,9 @@ covers it. A bench run is named by its test, such as ``test=commit``.
        lower than a column of three ``fakeram_256x64`` macros with halos
        (about 134 um).
      - medium
-     - The block has four lanes, and a two-lane build is not provided. The
-       floorplan script checks the core height against its macro columns.
+     - The block has four lanes. The floorplan script checks the core height
+       against its macro columns. L2, the two-lane build of release 1.3,
+       stacks its macros in columns of two (see D3).
      - the height check of the floorplan script, which must fail on a short
        outline
    * - R7
@@ -220,3 +221,77 @@ covers it. A bench run is named by its test, such as ``test=commit``.
        ``test=core_reset`` and ``test=both_resets`` at 800 ps on the RTL and
        both netlists, and the grade's ``sdc`` and ``crossings`` checks with
        ``rst_n`` timed as a synchronous input (400 ps)
+   * - D1
+     - A macro is read a beat ahead of the beat that uses it and written at
+       the end of the gather. At every row end, beat 511 of row ``n-1`` writes
+       word 255 of its pair into row buffer ``(n-1) mod 4`` and, in the same
+       cycle, reads word 0 of that buffer for row ``n``. The half buffers meet
+       the same clash once per four-beat word of an odd row. A single-port
+       macro takes only one of the two requests, so a row's first word or its
+       last pair is lost at every row end, and gaps in the stream do not help.
+     - high
+     - Each macro keeps one fixed stage for all its accesses, and a beat makes
+       at most one access to it, chosen by its position in the row. A row
+       buffer is read on the even beat of a pair and written with the pair on
+       the odd beat, and the half buffers, PE, BS and SE are read on the first
+       beat of a word and written on its last. Nothing is read ahead, and a
+       partly gathered word is dropped at an ``in_sos``.
+     - the assertion in each SRAM wrapper that no cycle carries a read and a
+       write, seen to fail on a planted fault (a row buffer written at beat 0
+       while it is read), and L2's bench runs that fail unless they reach
+       their case: ``test=workload`` and ``test=edges`` (back-to-back beats
+       across row ends and stripe ends), ``test=gaps`` (across row ends with
+       random gaps) and ``test=midrow`` (an ``in_sos`` in mid-row right behind
+       an odd and an even number of beats, and a cut of an odd row with a word
+       of every macro partly gathered). All twelve runs pass on L2's RTL with
+       latency 18 and spread 0. No gate-level run has been made on L2's
+       netlists yet.
+   * - D2
+     - Spare flops created after global placement are on no clock net, so
+       the tree builder never reaches them and sign-off sees unclocked
+       registers. Clocked by hand, they stay out of every chain and the block
+       loses full scan. On the free-running branch they add idle power.
+       About 200 spare cells counted with the function's would also be set
+       against the cell estimate as logic.
+     - high
+     - Each spare flop's clock pin joins the nearest gated leaf of the core
+       clock before the tree is built, its data input is tied low, and the
+       scan stitch puts it in a chain. Spare gates have their inputs tied low
+       and their outputs open, and they are dont_touch. Spares are counted
+       apart from the function's cells and left out of the comparison with
+       the estimate.
+     - the spare script's own report at placement, which stops the flow if a
+       row point lies more than 20 um from a cluster (first placement: 32
+       clusters, 288 spare cells and 32 ties, farthest row point 18.9 um, and
+       32 spare flops in the chains). Not yet run on L2, which has not been
+       routed: the sign-off's clocks and structure checks on L2's layout, the
+       scan shift through every chain with the spare flops in it, and the
+       idle power check.
+   * - D3
+     - At about 124 um of core height, SE at the bottom (46.8 um), PE above it
+       (21.6 um) and BS at the top (46.8 um), with 1.08 um halos, leave about
+       4 um of rows near 74 um. The 33 ``out_*`` pins, the output registers and
+       the decision unit do not fit there, and mid-height falls on PE.
+     - medium
+     - BS and SE stay at the north-east and south-east corners in R0, and PE
+       stands at mid-height just west of them in R0 with its pins toward the
+       lane sums. The gap between BS and SE takes the result pins, the output
+       registers, decision and rank.
+     - L2's floorplan and first placement (core 166.266 x 127.980 um, 34 um
+       between BS and SE, result pins within 6 um of the gap's middle), and
+       its congestion map and worst paths by class in L2's run record, which
+       is being written. The comparison with a second macro arrangement is not
+       recorded yet.
+   * - D4
+     - The plan said that the lane-proportional units hold three quarters of
+       the release's cells and then gave 62% for L2, without saying that those
+       units halve or that the block-sum and energy adders, the counters and
+       the gather and read registers stay at full size, so 62% read as exact.
+     - low
+     - The estimate of about 18,000 synthesized and 20,000 placed cells is a
+       lower bound, and the count at L2's first synthesis corrects it:
+       21,108 cells flat, 75% of release 1.1, and 26,000 with module levels
+       kept, because window and control and lane sums and accumulators do
+       not halve.
+     - the count by unit beside release 1.1's, from ``make unit-count`` and
+       ``make l2-unit-count``, in L2's run record, which is being written
