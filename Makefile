@@ -159,6 +159,11 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 	$(LAYOUT_MAKE) do-finish do-gds
 	@touch $@
 
+# Global route alone, to judge a placement by its congestion before detailed routing
+.PHONY: global-route
+global-route: $(STAMP_DIR)/cts.done
+	$(LAYOUT_MAKE) do-5_1_grt
+
 .PHONY: synth floorplan ci-flow place cts eco route
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
@@ -233,7 +238,7 @@ signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
 CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test \
-	unit-count-test
+	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence
 
 .PHONY: ci
 ci:
@@ -507,7 +512,7 @@ $(L2_STAMP_DIR)/source.done: $(L2_STAMP_DIR)/source.hash
 	sed -E -i 's#"(rtl|model|tb)/#"$(L2_SOURCE)/\1/#; s#"tb"#"$(L2_SOURCE)/tb"#' $(L2_SOURCE)/design.json
 	@touch $@
 
-L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-eco l2-route l2-views l2-timing l2-picture l2-equivalence
+L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-global-route l2-eco l2-route l2-views l2-timing l2-picture l2-equivalence
 .PHONY: l2-source $(L2_STAGES)
 l2-source: $(L2_STAMP_DIR)/source.done
 $(L2_STAGES): l2-source
