@@ -561,3 +561,32 @@ l2-unit-count: l2-source
 # The count on a well-formed report, and its failures on bad inputs
 unit-count-test:
 	tests/unit_count_bad_input.sh $(UNIT_COUNT_DIR)/tests
+
+# Congestion map of L2's global route from the router's guides, after make l2-route. CONGESTION_BUILD names another
+# L2 build to map instead, and the map of that one goes to build/<its folder name>/congestion. The build's placed DEF
+# gives the die and the macros, or a DEF written here from its placed database where that DEF is older or missing.
+CONGESTION_BUILD ?= $(L2_BUILD)
+CONGESTION_DIR ?= build/$(notdir $(CONGESTION_BUILD))/congestion
+CONGESTION_RESULTS = $(CONGESTION_BUILD)/flow/results/asap7/abraxas_aq_l2/base
+CONGESTION_VIEW_DEF = $(CONGESTION_BUILD)/flow/views/3_place.def
+CONGESTION_DEF = $(if $(shell test $(CONGESTION_VIEW_DEF) -nt $(CONGESTION_RESULTS)/3_place.odb && echo new),$(CONGESTION_VIEW_DEF),$(CONGESTION_DIR)/3_place.def)
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: l2-congestion-map congestion-map-test
+l2-congestion-map: $(CONGESTION_DEF)
+	@mkdir -p $(CONGESTION_DIR)
+	python3 scripts/congestion_map.py --guide $(CONGESTION_RESULTS)/route.guide --def $(CONGESTION_DEF) \
+		--tech-lef $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+		$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,--macro-lef $(ASAP7_LEF_DIR)/$(macro).lef) \
+		--log $(CONGESTION_BUILD)/flow/logs/asap7/abraxas_aq_l2/base/5_1_grt.log \
+		--fastroute $(FLOW_HOME)/platforms/asap7/fastroute.tcl \
+		--png $(CONGESTION_DIR)/congestion.png --summary $(CONGESTION_DIR)/congestion.txt
+
+$(CONGESTION_DIR)/3_place.def: $(CONGESTION_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	@echo "congestion map: DEF of $<"
+	$(call write_views,$<,$@,$(@:.def=.v))
+
+# The map of a small layout, and its failures on bad inputs
+congestion-map-test:
+	tests/congestion_map_bad_input.sh build/congestion_test
