@@ -205,6 +205,11 @@ timing:
 equivalence: views
 	$(call run_equivalence,$(PLACED_NETLIST))
 
+# Equivalence of the final netlist, spare cells and all, with the RTL
+.PHONY: final-equivalence
+final-equivalence: $(VIEW_DIR)/6_final.def
+	$(call run_equivalence,$(VIEW_DIR)/6_final.v)
+
 .PHONY: early
 early: views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -512,7 +517,7 @@ $(L2_STAMP_DIR)/source.done: $(L2_STAMP_DIR)/source.hash
 	sed -E -i 's#"(rtl|model|tb)/#"$(L2_SOURCE)/\1/#; s#"tb"#"$(L2_SOURCE)/tb"#' $(L2_SOURCE)/design.json
 	@touch $@
 
-L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-global-route l2-eco l2-route l2-views l2-timing l2-picture l2-equivalence
+L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-global-route l2-eco l2-route l2-views l2-timing l2-picture l2-equivalence l2-final-equivalence
 .PHONY: l2-source $(L2_STAGES)
 l2-source: $(L2_STAMP_DIR)/source.done
 $(L2_STAGES): l2-source

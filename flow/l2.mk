@@ -18,6 +18,7 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/l2_floorplan.tcl
 # the east column, BS and SE at the east corners and PE at mid-height west of them
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/l2_macros.tcl
 export L2_MACRO_ARRANGEMENT = columns
+export L2_CHANNEL_MIN = 18
 
 # Pins: luma on the west edge, results on the east edge between BS and SE, AHB-Lite and scan on the south edge
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/l2_pins.tcl

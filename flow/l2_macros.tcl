@@ -52,8 +52,9 @@ lassign [macro_size [lindex $row_buffers 0]] column_width macro_height
 lassign [macro_size $bs] wide_width wide_height
 lassign [macro_size $pe] pe_width pe_height
 
-# Size the luma channel for the front end's full-resolution part, at the placement density and never
-# narrower than 12 um, with the row halo on either side
+# Size the luma channel for the front end's cells at the placement density, with the row halo on either side.
+# The window's fan-out to four directions needs more routing than its cells need area, so the rows between
+# the halos are never narrower than L2_CHANNEL_MIN.
 set front_area 0.0
 foreach inst [$block getInsts] {
     if {[string match "u_front?*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
         set front_area [expr {$front_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set channel [expr {max(12.0, $front_area / $core_height / $::env(PLACE_DENSITY)) + 2 * $halo_x}]
+set channel [expr {max($::env(L2_CHANNEL_MIN), $front_area / $core_height / $::env(PLACE_DENSITY)) + 2 * $halo_x}]
 set channel [expr {ceil($channel / 0.054) * 0.054}]
 puts [format "Macros: front end %.1f um2, channel %.2f um, arrangement %s" $front_area $channel $arrangement]
 
