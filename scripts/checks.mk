@@ -42,9 +42,10 @@ endif
 
 # Idle power, its failures on a netlist that fails the bench and on a stream that never stops, and its run with the root clock gate held open
 .PHONY: check-idle-power check-idle-power-test check-idle-power-limit-test check-idle-power-root-gate-test
-# A grade names its own bench copy, period and constraints in IDLE_POWER_ARGS and RESET_X_ARGS
+# A grade names its own bench copy, period and constraints in IDLE_POWER_ARGS and RESET_X_ARGS, and L2 its lanes too
 IDLE_POWER_ARGS ?=
 RESET_X_ARGS ?=
+SCAN_SHIFT_ARGS ?=
 IDLE_POWER_ENV = SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" POWER_SCRIPT="$(POWER_SCRIPT)" IDLE_POWER_ARGS="$(IDLE_POWER_ARGS)"
 IDLE_POWER_INPUTS = $(LATEST_ODB) $(LATEST_NETLIST) "$(call spef_of,$(LATEST_ODB))" $(CELL_MODELS) "$(TYPICAL_LIBS)" $(SET_RC_TCL)
 
@@ -90,19 +91,23 @@ check-clock-tree-test:
 # Scan shift, and its failure with a flop left out of a chain
 .PHONY: check-scan-shift check-scan-shift-test
 check-scan-shift: latest-layout
-	@SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py --netlist $(LATEST_NETLIST) --chains $(RESULTS_DIR)/scan_chains.txt \
+	@SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --netlist $(LATEST_NETLIST) --chains $(RESULTS_DIR)/scan_chains.txt \
 		--cells $(CELL_MODELS) --log $(CHECKS_DIR)/scan_shift.log
 
 check-scan-shift-test: latest-layout
-	@SIMULATE="$(SIMULATE)" tests/scan_shift_short_chain.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt $(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift
+	@SIMULATE="$(SIMULATE)" SCAN_SHIFT_ARGS="$(SCAN_SHIFT_ARGS)" tests/scan_shift_short_chain.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt \
+		$(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift
 
 # Control outputs after reset, and their failure with the reset of out_valid removed
 .PHONY: check-reset-x check-reset-x-test
+# The test copies the RTL folder that its design file lists
+RESET_X_TEST_ARGS ?=
+RESET_X_TEST_RTL ?= rtl
 check-reset-x: latest-layout
 	@SIMULATE="$(SIMULATE)" python3 scripts/reset_x.py $(RESET_X_ARGS) --netlist $(LATEST_NETLIST) --cells $(CELL_MODELS) --work $(CHECKS_DIR)/reset_x
 
 check-reset-x-test:
-	@SIMULATE="$(SIMULATE)" tests/reset_x_lost_reset.sh $(CHECKS_DIR)/tests/reset_x
+	@SIMULATE="$(SIMULATE)" RESET_X_ARGS="$(RESET_X_TEST_ARGS)" tests/reset_x_lost_reset.sh $(CHECKS_DIR)/tests/reset_x $(RESET_X_TEST_RTL)
 
 # Duplication record, and its failure on a row without a slack
 .PHONY: check-duplication check-duplication-test

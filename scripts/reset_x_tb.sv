@@ -2,13 +2,18 @@
 
 `timescale 1ns/1ps
 
-module reset_x_tb;
+module reset_x_tb #(
+  parameter int LANES = 4
+);
 
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
-  localparam int WATCH_CYCLES = 4400;
-  localparam int BEATS = 16 * 256;
+
+  // One block row of beats, watched 304 cycles past its last beat
+  localparam int BEAT_WIDTH = 16 * LANES;
+  localparam int BEATS = 16 * 1024 / LANES;
+  localparam int WATCH_CYCLES = BEATS + 304;
 
   real         clk_period_ns = 0.889;
   logic        clk = 1'b0;
@@ -17,7 +22,7 @@ module reset_x_tb;
   logic        hresetn = 1'b0;
   logic        in_valid = 1'b0;
   logic        in_sos = 1'bx;
-  logic [63:0] in_data = 'x;
+  logic [BEAT_WIDTH-1:0] in_data = 'x;
   logic        hsel = 1'b0;
   logic [11:0] haddr = 'x;
   logic [1:0]  htrans = 2'b00;
@@ -40,33 +45,64 @@ module reset_x_tb;
   int results = 0;
   int errors = 0;
 
-  abraxas_aq dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_sos    (in_sos),
-    .in_data   (in_data),
-    .out_valid (out_valid),
-    .out_result(out_result),
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hburst    (hburst),
-    .hprot     (hprot),
-    .hwdata    (hwdata),
-    .hready    (hready),
-    .hreadyout (hreadyout),
-    .hrdata    (hrdata),
-    .hresp     (hresp),
-    .scan_en   (1'b0),
-    .scan_mode (1'b0),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
+  // Take the two-lane derivative at two lanes, with its half-width luma port
+  if (LANES == 2) begin : two_lanes
+    abraxas_aq_l2 dut (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (in_valid),
+      .in_sos    (in_sos),
+      .in_data   (in_data),
+      .out_valid (out_valid),
+      .out_result(out_result),
+      .hclk      (hclk),
+      .hresetn   (hresetn),
+      .hsel      (hsel),
+      .haddr     (haddr),
+      .htrans    (htrans),
+      .hwrite    (hwrite),
+      .hsize     (hsize),
+      .hburst    (hburst),
+      .hprot     (hprot),
+      .hwdata    (hwdata),
+      .hready    (hready),
+      .hreadyout (hreadyout),
+      .hrdata    (hrdata),
+      .hresp     (hresp),
+      .scan_en   (1'b0),
+      .scan_mode (1'b0),
+      .scan_in   (scan_in),
+      .scan_out  (scan_out)
+    );
+  end else begin : four_lanes
+    abraxas_aq dut (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (in_valid),
+      .in_sos    (in_sos),
+      .in_data   (in_data),
+      .out_valid (out_valid),
+      .out_result(out_result),
+      .hclk      (hclk),
+      .hresetn   (hresetn),
+      .hsel      (hsel),
+      .haddr     (haddr),
+      .htrans    (htrans),
+      .hwrite    (hwrite),
+      .hsize     (hsize),
+      .hburst    (hburst),
+      .hprot     (hprot),
+      .hwdata    (hwdata),
+      .hready    (hready),
+      .hreadyout (hreadyout),
+      .hrdata    (hrdata),
+      .hresp     (hresp),
+      .scan_en   (1'b0),
+      .scan_mode (1'b0),
+      .scan_in   (scan_in),
+      .scan_out  (scan_out)
+    );
+  end
 
   // Take this slave as the only one on the bus
   assign hready = hreadyout;
@@ -138,7 +174,7 @@ module reset_x_tb;
       #(0.1);
       in_valid = 1'b1;
       in_sos = beat == 0;
-      in_data = {16'(beat * 7), 16'(beat * 5), 16'(beat * 3), 16'(beat)};
+      in_data = BEAT_WIDTH'({16'(beat * 7), 16'(beat * 5), 16'(beat * 3), 16'(beat)});
       @(posedge clk);
     end
     #(0.1);

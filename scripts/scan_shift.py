@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--chains", required=True, type=Path, help="chain list of the flow, one 'chain flop' a line")
     parser.add_argument("--cells", required=True, type=Path, help="simulation models of the kit's cells")
     parser.add_argument("--log", required=True, type=Path)
+    parser.add_argument("--lanes", type=int, default=4, help="lanes of the top, 2 for the two-lane derivative")
     args = parser.parse_args()
 
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
@@ -55,7 +56,8 @@ def main():
     print(f"scan shift: simulating {args.netlist}", flush=True)
     with args.log.open("w") as log:
         status = subprocess.run([*simulate, str(args.cells), *macros, str(args.netlist), "scripts/scan_shift_tb.sv",
-                                 "--top", "scan_shift_tb", *plusargs], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
+                                 "--top", "scan_shift_tb", "-G", f"LANES={args.lanes}",
+                                 *plusargs], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
     lines = args.log.read_text().splitlines()
     for line in lines:
         if line.startswith("scan shift:"):

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int LANES = 4
+);
 
   localparam int CHAINS = 9;
   localparam int CORE_CHAINS = 8;
@@ -25,33 +27,64 @@ module scan_shift_tb;
   bit done [CHAINS];
   int seed = 1;
 
-  abraxas_aq dut (
-    .clk       (clk),
-    .rst_n     (1'b1),
-    .in_valid  (1'b0),
-    .in_sos    (1'b0),
-    .in_data   (64'd0),
-    .out_valid (out_valid),
-    .out_result(out_result),
-    .hclk      (hclk),
-    .hresetn   (1'b1),
-    .hsel      (1'b0),
-    .haddr     (12'd0),
-    .htrans    (2'd0),
-    .hwrite    (1'b0),
-    .hsize     (3'd2),
-    .hburst    (3'd0),
-    .hprot     (4'd0),
-    .hwdata    (32'd0),
-    .hready    (1'b1),
-    .hreadyout (hreadyout),
-    .hrdata    (hrdata),
-    .hresp     (hresp),
-    .scan_en   (1'b1),
-    .scan_mode (1'b1),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
+  // Take the two-lane derivative at two lanes, with its half-width luma port
+  if (LANES == 2) begin : two_lanes
+    abraxas_aq_l2 dut (
+      .clk       (clk),
+      .rst_n     (1'b1),
+      .in_valid  (1'b0),
+      .in_sos    (1'b0),
+      .in_data   (32'd0),
+      .out_valid (out_valid),
+      .out_result(out_result),
+      .hclk      (hclk),
+      .hresetn   (1'b1),
+      .hsel      (1'b0),
+      .haddr     (12'd0),
+      .htrans    (2'd0),
+      .hwrite    (1'b0),
+      .hsize     (3'd2),
+      .hburst    (3'd0),
+      .hprot     (4'd0),
+      .hwdata    (32'd0),
+      .hready    (1'b1),
+      .hreadyout (hreadyout),
+      .hrdata    (hrdata),
+      .hresp     (hresp),
+      .scan_en   (1'b1),
+      .scan_mode (1'b1),
+      .scan_in   (scan_in),
+      .scan_out  (scan_out)
+    );
+  end else begin : four_lanes
+    abraxas_aq dut (
+      .clk       (clk),
+      .rst_n     (1'b1),
+      .in_valid  (1'b0),
+      .in_sos    (1'b0),
+      .in_data   (64'd0),
+      .out_valid (out_valid),
+      .out_result(out_result),
+      .hclk      (hclk),
+      .hresetn   (1'b1),
+      .hsel      (1'b0),
+      .haddr     (12'd0),
+      .htrans    (2'd0),
+      .hwrite    (1'b0),
+      .hsize     (3'd2),
+      .hburst    (3'd0),
+      .hprot     (4'd0),
+      .hwdata    (32'd0),
+      .hready    (1'b1),
+      .hreadyout (hreadyout),
+      .hrdata    (hrdata),
+      .hresp     (hresp),
+      .scan_en   (1'b1),
+      .scan_mode (1'b1),
+      .scan_in   (scan_in),
+      .scan_out  (scan_out)
+    );
+  end
 
   // Run both clocks at the shift period, hclk a quarter period later
   initial forever begin

@@ -15,7 +15,7 @@ echo "scan_shift_short_chain: chain 4 listed with $(grep -c "^4 " "$work/short_c
 
 # Run the check and expect chain 4 to fail
 set +e
-python3 scripts/scan_shift.py --netlist "$netlist" --chains "$work/short_chains.txt" --cells "$cells" --log "$work/scan_shift.log" 2>&1 | tee "$work/check.log"
+python3 scripts/scan_shift.py ${SCAN_SHIFT_ARGS:-} --netlist "$netlist" --chains "$work/short_chains.txt" --cells "$cells" --log "$work/scan_shift.log" 2>&1 | tee "$work/check.log"
 status=${PIPESTATUS[0]}
 set -e
 if [ "$status" -eq 0 ] || ! grep -q "^scan shift: chain 4 .*FAIL" "$work/check.log"; then
