@@ -21,6 +21,10 @@ spef_of = $(if $(findstring 6_final,$(1)),$(wildcard $(RESULTS_DIR)/6_final.spef
 
 CHECK_TARGETS := check-idle-power check-vt-share check-clock-tree check-scan-shift check-reset-x check-duplication check-handoff
 CHECK_TESTS := $(addsuffix -test,$(CHECK_TARGETS)) check-idle-power-limit-test check-idle-power-root-gate-test
+# Spare flops, which only L2 carries, and the scan shift check on one stitched into no chain
+ifeq ($(GRADE),l2)
+CHECK_TESTS += check-scan-shift-spare-test
+endif
 
 # Netlist of a layout and models of the kit's cells
 $(VIEWS_DIR)/%.v: $(RESULTS_DIR)/%.odb
@@ -88,8 +92,8 @@ CLOCK_TREE_TEST_ODB ?= $(RESULTS_DIR)/3_place.odb
 check-clock-tree-test:
 	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/clock_tree_no_tree.sh $(CLOCK_TREE_TEST_ODB) "$(SLOW_LIBS)" $(FUNCTIONAL_SDC) $(SET_RC_TCL) $(CHECKS_DIR)/tests/clock_tree
 
-# Scan shift, and its failure with a flop left out of a chain
-.PHONY: check-scan-shift check-scan-shift-test
+# Scan shift, and its failures with a flop left out of a chain list and with a spare flop stitched into no chain
+.PHONY: check-scan-shift check-scan-shift-test check-scan-shift-spare-test
 check-scan-shift: latest-layout
 	@SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --netlist $(LATEST_NETLIST) --chains $(RESULTS_DIR)/scan_chains.txt \
 		--cells $(CELL_MODELS) --log $(CHECKS_DIR)/scan_shift.log
@@ -97,6 +101,10 @@ check-scan-shift: latest-layout
 check-scan-shift-test: latest-layout
 	@SIMULATE="$(SIMULATE)" SCAN_SHIFT_ARGS="$(SCAN_SHIFT_ARGS)" tests/scan_shift_short_chain.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt \
 		$(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift
+
+check-scan-shift-spare-test: latest-layout
+	@SIMULATE="$(SIMULATE)" SCAN_SHIFT_ARGS="$(SCAN_SHIFT_ARGS)" tests/scan_shift_spare_unchained.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt \
+		$(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift_spare
 
 # Control outputs after reset, and their failure with the reset of out_valid removed
 .PHONY: check-reset-x check-reset-x-test

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -17,19 +18,30 @@ def fail(message):
     sys.exit(1)
 
 
-def chain_lengths(path):
+def read_chains(path):
     if not path.exists():
         fail(f"no chain list {path}")
     lengths = [0] * CHAINS
+    flops = set()
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if len(words) != 2 or not words[0].isdigit() or int(words[0]) >= CHAINS:
             fail(f"{path}:{number} is not a chain number and a flop: {line!r}")
         lengths[int(words[0])] += 1
+        flops.add(words[1].replace("\\", ""))
     empty = [str(chain) for chain, length in enumerate(lengths) if length == 0]
     if empty:
         fail(f"chains {', '.join(empty)} have no flops in {path}")
-    return lengths
+    return lengths, flops
+
+
+def scan_flops(path):
+    flops = set()
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*SDF\w+\s+(\S+)\s*\(", line)
+        if match:
+            flops.add(match.group(1).lstrip("\\"))
+    return flops
 
 
 def main():
@@ -47,8 +59,11 @@ def main():
     for path in (args.netlist, args.cells):
         if not path.exists():
             fail(f"no file {path}")
-    lengths = chain_lengths(args.chains)
-    print(f"scan shift: {sum(lengths)} flops in {CHAINS} chains of {args.chains}", flush=True)
+    lengths, chained = read_chains(args.chains)
+    flops = scan_flops(args.netlist)
+    spares = sum(1 for name in chained if name.startswith("spare_"))
+    print(f"scan shift: {sum(lengths)} flops in {CHAINS} chains of {args.chains}" + (f", {spares} of them spare flops" if spares else ""),
+          flush=True)
 
     # Shift every chain at 5 ns on the netlist, with scan_en and scan_mode high
     macros = sorted(str(path) for path in (ROOT / "sim/macros").glob("*.v"))
@@ -66,6 +81,17 @@ def main():
         fail(f"the simulation exited with {status}, see {args.log}")
     if f"scan shift: all {CHAINS} chains shift" not in lines:
         fail(f"the simulation did not report all chains shifting, see {args.log}")
+
+    # Match the chain list with the netlist's scan flops, since a flop stitched into no chain shifts nothing
+    unchained = sorted(flops - chained)
+    unknown = sorted(chained - flops)
+    for name in unchained[:10]:
+        print(f"scan shift: {name} is a scan flop of the netlist in no chain", flush=True)
+    for name in unknown[:10]:
+        print(f"scan shift: {name} is listed in a chain but is no scan flop of the netlist", flush=True)
+    if unchained or unknown:
+        fail(f"{len(unchained)} of the netlist's {len(flops)} scan flops in no chain, {len(unknown)} listed flops not in the netlist")
+    print(f"scan shift: every one of the netlist's {len(flops)} scan flops is in a chain", flush=True)
     print(f"scan shift: PASS: {CHAINS} chains of {', '.join(str(length) for length in lengths)} flops", flush=True)
 
 
