@@ -47,6 +47,19 @@ foreach clock {clk hclk} {
         continue
     }
     puts "clock tree: $clock insertion delay $earliest to $latest ps, skew $skew ps (rising edges)"
+
+    # Find the slowest transition at the same pins
+    set sinks [all_registers -clock $clock -clock_pins]
+    set slowest 0.0
+    set slowest_pin ""
+    foreach pin $sinks {
+        set slew [get_property $pin slew_max]
+        if {$slew > $slowest} {
+            set slowest $slew
+            set slowest_pin [get_full_name $pin]
+        }
+    }
+    puts [format "clock tree: %s slew up to %.1f ps over %d sinks, at %s" $clock $slowest [llength $sinks] $slowest_pin]
 }
 if {$failed} {
     exit 1
