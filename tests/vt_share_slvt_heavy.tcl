@@ -11,6 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} {
         set twin [$db findMaster $twin_name]
         if {$twin ne "NULL"} {
+            # Lift dont_touch in the copy, since spare cells carry it and the share counts them
+            $inst setDoNotTouch 0
             $inst swapMaster $twin
             incr swapped
         }
