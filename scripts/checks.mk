@@ -128,13 +128,15 @@ check-duplication:
 check-duplication-test:
 	@tests/duplication_missing_slack.sh $(CHECKS_DIR)/tests/duplication
 
-# Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases
+# Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases, the grade and L2
 .PHONY: utilization
 utilization:
 	@set -e; for entry in "release 1.0 at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" "release 1.0 routed=$(RESULTS_DIR)/6_final.odb" \
 		"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb" \
 		"grade 1250 at the floorplan=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/2_floorplan.odb" \
-		"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb"; do \
+		"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb" \
+		"L2 at the floorplan=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_floorplan.odb" \
+		"L2 routed=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb"; do \
 		LABEL="$${entry%%=*}" ODB="$${entry#*=}" $(LAYOUT_SCRIPT) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
 			|| { tail -3 $(CHECKS_DIR)/utilization.log; exit 1; }; \
 		grep "^utilization" $(CHECKS_DIR)/utilization.log; \
