@@ -365,10 +365,18 @@ eco1-picture: $(ECO1_STAMP_DIR)/layout.done
 	python3 scripts/eco1_picture.py --def $(ECO1_RESULTS_DIR)/6_final.def --start $(RESULTS_DIR)/6_final.def \
 		--lef $(ECO1_PICTURE_LEFS) --output doc/eco1_cells.png
 
-# Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's, and GRADE=g1250 the grade's
+# Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's, GRADE=g1250 the grade's
+# and GRADE=l2 L2's, which the abstract check holds to L2's own pin regions and limits
+HANDOFF_PINS := flow/pins.tcl
+HANDOFF_LIMITS := signoff/abraxas_aq.limits.toml
 ifeq ($(GRADE),g1250)
 HANDOFF_LAYOUT := g1250
 HANDOFF_BUILD ?= $(G1250_BUILD)/handoff
+else ifeq ($(GRADE),l2)
+HANDOFF_LAYOUT := l2
+HANDOFF_BUILD ?= $(L2_BUILD)/handoff
+HANDOFF_PINS := flow/l2_pins.tcl
+HANDOFF_LIMITS := signoff/abraxas_aq_l2.limits.toml
 else
 HANDOFF_LAYOUT ?= eco1
 HANDOFF_BUILD ?= build/handoff
@@ -403,7 +411,7 @@ handoff: $(HANDOFF_STAMP)
 check-handoff:
 	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
 	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/abraxas_aq.lef --gds $(HANDOFF_DIR)/abraxas_aq.gds \
-		--pins flow/pins.tcl --limits signoff/abraxas_aq.limits.toml --lyt $(HANDOFF_LYT) | tee $(HANDOFF_LOG_DIR)/check_lef.log
+		--pins $(HANDOFF_PINS) --limits $(HANDOFF_LIMITS) --lyt $(HANDOFF_LYT) | tee $(HANDOFF_LOG_DIR)/check_lef.log
 	$(call time_handoff,block,SS,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ss.tsv)
 	$(call time_handoff,block,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/block_ss.tsv)
 	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/model_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ss.lib)
@@ -417,7 +425,8 @@ check-handoff:
 # comparison on the fast model read against the slow block
 check-handoff-test:
 	@mkdir -p $(HANDOFF_READBACK_DIR)
-	tests/check_handoff_lef_bad_pin.sh $(HANDOFF_DIR)/abraxas_aq.lef $(HANDOFF_DIR)/abraxas_aq.gds $(HANDOFF_LYT) $(PYTHON_EXE)
+	tests/check_handoff_lef_bad_pin.sh $(HANDOFF_DIR)/abraxas_aq.lef $(HANDOFF_DIR)/abraxas_aq.gds $(HANDOFF_LYT) $(PYTHON_EXE) \
+		$(HANDOFF_PINS) $(HANDOFF_LIMITS)
 	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/wrong_corner_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
 	tests/handoff_timing_wrong_corner.sh $(HANDOFF_READBACK_DIR)
 

@@ -53,7 +53,7 @@ if {$view eq "block" && [info exists ::env(TOP)]} {
         set width [dict get $widths $name]
         puts $file [format "  %s %s%s;" [dict get $directions $name] [expr {$width < 0 ? "" : "\[$width:0\] "}] $name]
     }
-    puts $file "  abraxas_aq u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+    puts $file "  [[ord::get_db_block] getName] u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
     puts $file "endmodule"
     close $file
 }

@@ -7,6 +7,8 @@ lef=$1
 gds=$2
 lyt=$3
 python=${4:-python3}
+pins=${5:-flow/pins.tcl}
+limits=${6:-signoff/abraxas_aq.limits.toml}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
@@ -35,8 +37,8 @@ for case in west:"signal pin out_valid on the west edge, not east" lifted:"signa
 
     # Run the check and expect it to fail on the changed pin
     set +e
-    "$python" scripts/check_handoff_lef.py --lef "$work/$name.lef" --gds "$gds" --pins flow/pins.tcl \
-        --limits signoff/abraxas_aq.limits.toml --lyt "$lyt" > "$work/$name.log" 2>&1
+    "$python" scripts/check_handoff_lef.py --lef "$work/$name.lef" --gds "$gds" --pins "$pins" \
+        --limits "$limits" --lyt "$lyt" > "$work/$name.log" 2>&1
     status=$?
     set -e
     grep "FAIL" "$work/$name.log" || true
