@@ -527,6 +527,17 @@ $(L2_STAGES): l2-source
 signoff-ci-l2: l2-source
 	signoff run $(L2_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-l2
 
+# L2's own checks on its layout, with its bench copy, core period, constraints and two lanes, after its hand-off views.
+# A failed hand-off is left to check-own to count, so that every other check still runs.
+.PHONY: check-own-l2
+check-own-l2: l2-route
+	$(MAKE) --no-print-directory handoff GRADE=l2 || echo "check-own-l2: the hand-off views or their check failed"
+	$(MAKE) --no-print-directory check-own GRADE=l2 CHECKS_DIR=$(L2_BUILD)/checks \
+		IDLE_POWER_ARGS="--source $(L2_SOURCE) --period-ns 0.889 --sdc $(CURDIR)/constraints/abraxas_aq_l2_func.sdc" \
+		RESET_X_ARGS="--design $(L2_SOURCE)/design.json --period-ns 0.889 --lanes 2" \
+		RESET_X_TEST_ARGS="--design $(L2_SOURCE)/design.json --period-ns 0.889 --lanes 2" RESET_X_TEST_RTL=$(L2_SOURCE)/rtl \
+		SCAN_SHIFT_ARGS="--lanes 2"
+
 # Picture of L2's placed block, committed with this target as its generator
 .PHONY: l2-placement-picture
 l2-placement-picture: l2-place
