@@ -21,6 +21,10 @@ spef_of = $(if $(findstring 6_final,$(1)),$(wildcard $(RESULTS_DIR)/6_final.spef
 
 CHECK_TARGETS := check-idle-power check-vt-share check-clock-tree check-scan-shift check-reset-x check-duplication check-handoff
 CHECK_TESTS := $(addsuffix -test,$(CHECK_TARGETS)) check-idle-power-limit-test check-idle-power-root-gate-test
+# Spare flops, which only L2 carries, and the scan shift check on one stitched into no chain
+ifeq ($(GRADE),l2)
+CHECK_TESTS += check-scan-shift-spare-test
+endif
 
 # Netlist of a layout and models of the kit's cells
 $(VIEWS_DIR)/%.v: $(RESULTS_DIR)/%.odb
@@ -42,9 +46,10 @@ endif
 
 # Idle power, its failures on a netlist that fails the bench and on a stream that never stops, and its run with the root clock gate held open
 .PHONY: check-idle-power check-idle-power-test check-idle-power-limit-test check-idle-power-root-gate-test
-# A grade names its own bench copy, period and constraints in IDLE_POWER_ARGS and RESET_X_ARGS
+# A grade names its own bench copy, period and constraints in IDLE_POWER_ARGS and RESET_X_ARGS, and L2 its lanes too
 IDLE_POWER_ARGS ?=
 RESET_X_ARGS ?=
+SCAN_SHIFT_ARGS ?=
 IDLE_POWER_ENV = SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" POWER_SCRIPT="$(POWER_SCRIPT)" IDLE_POWER_ARGS="$(IDLE_POWER_ARGS)"
 IDLE_POWER_INPUTS = $(LATEST_ODB) $(LATEST_NETLIST) "$(call spef_of,$(LATEST_ODB))" $(CELL_MODELS) "$(TYPICAL_LIBS)" $(SET_RC_TCL)
 
@@ -87,22 +92,30 @@ CLOCK_TREE_TEST_ODB ?= $(RESULTS_DIR)/3_place.odb
 check-clock-tree-test:
 	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/clock_tree_no_tree.sh $(CLOCK_TREE_TEST_ODB) "$(SLOW_LIBS)" $(FUNCTIONAL_SDC) $(SET_RC_TCL) $(CHECKS_DIR)/tests/clock_tree
 
-# Scan shift, and its failure with a flop left out of a chain
-.PHONY: check-scan-shift check-scan-shift-test
+# Scan shift, and its failures with a flop left out of a chain list and with a spare flop stitched into no chain
+.PHONY: check-scan-shift check-scan-shift-test check-scan-shift-spare-test
 check-scan-shift: latest-layout
-	@SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py --netlist $(LATEST_NETLIST) --chains $(RESULTS_DIR)/scan_chains.txt \
+	@SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --netlist $(LATEST_NETLIST) --chains $(RESULTS_DIR)/scan_chains.txt \
 		--cells $(CELL_MODELS) --log $(CHECKS_DIR)/scan_shift.log
 
 check-scan-shift-test: latest-layout
-	@SIMULATE="$(SIMULATE)" tests/scan_shift_short_chain.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt $(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift
+	@SIMULATE="$(SIMULATE)" SCAN_SHIFT_ARGS="$(SCAN_SHIFT_ARGS)" tests/scan_shift_short_chain.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt \
+		$(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift
+
+check-scan-shift-spare-test: latest-layout
+	@SIMULATE="$(SIMULATE)" SCAN_SHIFT_ARGS="$(SCAN_SHIFT_ARGS)" tests/scan_shift_spare_unchained.sh $(LATEST_NETLIST) $(RESULTS_DIR)/scan_chains.txt \
+		$(CELL_MODELS) $(CHECKS_DIR)/tests/scan_shift_spare
 
 # Control outputs after reset, and their failure with the reset of out_valid removed
 .PHONY: check-reset-x check-reset-x-test
+# The test copies the RTL folder that its design file lists
+RESET_X_TEST_ARGS ?=
+RESET_X_TEST_RTL ?= rtl
 check-reset-x: latest-layout
 	@SIMULATE="$(SIMULATE)" python3 scripts/reset_x.py $(RESET_X_ARGS) --netlist $(LATEST_NETLIST) --cells $(CELL_MODELS) --work $(CHECKS_DIR)/reset_x
 
 check-reset-x-test:
-	@SIMULATE="$(SIMULATE)" tests/reset_x_lost_reset.sh $(CHECKS_DIR)/tests/reset_x
+	@SIMULATE="$(SIMULATE)" RESET_X_ARGS="$(RESET_X_TEST_ARGS)" tests/reset_x_lost_reset.sh $(CHECKS_DIR)/tests/reset_x $(RESET_X_TEST_RTL)
 
 # Duplication record, and its failure on a row without a slack
 .PHONY: check-duplication check-duplication-test
@@ -115,13 +128,15 @@ check-duplication:
 check-duplication-test:
 	@tests/duplication_missing_slack.sh $(CHECKS_DIR)/tests/duplication
 
-# Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases
+# Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases, the grade and L2
 .PHONY: utilization
 utilization:
 	@set -e; for entry in "release 1.0 at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" "release 1.0 routed=$(RESULTS_DIR)/6_final.odb" \
 		"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb" \
 		"grade 1250 at the floorplan=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/2_floorplan.odb" \
-		"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb"; do \
+		"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb" \
+		"L2 at the floorplan=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_floorplan.odb" \
+		"L2 routed=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb"; do \
 		LABEL="$${entry%%=*}" ODB="$${entry#*=}" $(LAYOUT_SCRIPT) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
 			|| { tail -3 $(CHECKS_DIR)/utilization.log; exit 1; }; \
 		grep "^utilization" $(CHECKS_DIR)/utilization.log; \
