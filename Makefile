@@ -255,17 +255,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of all three levels, then each hand-off and the own checks of release 1.1 and of the grade
+# Sign-off of all four levels, then each hand-off, the own checks of release 1.1, the grade and L2, and the
+# equivalence of L2's final netlist, which stands in for the sign-off's on L2's spare flops
 .PHONY: signoff check-own-eco1
-signoff: route eco1 g1250
+signoff: route eco1 g1250 l2-route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(G1250_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(L2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
 	$(MAKE) --no-print-directory handoff GRADE=g1250 || status=1; \
 	$(MAKE) --no-print-directory check-own-g1250 || status=1; \
+	$(MAKE) --no-print-directory check-own-l2 || status=1; \
+	$(MAKE) --no-print-directory l2-final-equivalence || status=1; \
 	exit $$status
 
 # The project's own checks on the ECO's layout, whose placement, duplication and placed stage are release 1.0's
@@ -532,10 +536,10 @@ l2-source: $(L2_STAMP_DIR)/source.done
 $(L2_STAGES): l2-source
 	$(MAKE) --no-print-directory GRADE=l2 $(patsubst l2-%,%,$@)
 
-# L2's bench at 889 ps on its patched copy
+# L2's bench at 889 ps and its mutants on its patched copy
 .PHONY: signoff-ci-l2
 signoff-ci-l2: l2-source
-	signoff run $(L2_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-l2
+	signoff run $(L2_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci-l2
 
 # L2's own checks on its layout, with its bench copy, core period, constraints and two lanes, after its hand-off views.
 # A failed hand-off is left to check-own to count, so that every other check still runs.

@@ -9,9 +9,9 @@ export DESIGN_NICKNAME = abraxas_aq_l2
 export SDC_FILE = $(PROJECT_DIR)/constraints/abraxas_aq_l2_func.sdc
 export FUNCTIONAL_SDC = $(SDC_FILE)
 
-# Floorplan: sized from the synthesized cells until the outline is frozen at RTL freeze
-unexport FROZEN_CORE_SIZE
-undefine FROZEN_CORE_SIZE
+# Floorplan: outline frozen at RTL freeze, 54% of the first placed area (cells, spares, taps and macros) at 1.3:1,
+# on the site and row grid; die 170.532 x 132.300 um
+export FROZEN_CORE_SIZE = 166.212 127.980
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/l2_floorplan.tcl
 
 # Macros: row buffers in two facing columns of two around the luma channel, half buffers back to back with
