@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -15,6 +16,12 @@ SCAN_PORTS = re.compile(r"^(scan_en|scan_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
 WEST_MACROS = ("u_row_sram0", "u_row_sram1", "u_row_sram2")
 EAST_MACROS = ("u_row_sram3", "u_half_sram0", "u_half_sram1")
 CORNER_MACROS = ("u_bs_sram", "u_se_sram", "u_pe_sram")
+L2_WEST_MACROS = ("u_row_sram0", "u_row_sram1")
+L2_EAST_MACROS = ("u_row_sram2", "u_row_sram3")
+L2_HALF_MACROS = ("u_half_sram0", "u_half_sram1")
+SPARE_GATES = {"tie": "TIELOx1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L", "buf": "BUFx2_ASAP7_75t_L",
+               "nand2": "NAND2x1_ASAP7_75t_L", "nor2": "NOR2x1_ASAP7_75t_L", "aoi21": "AOI21x1_ASAP7_75t_L",
+               "oai21": "OAI21x1_ASAP7_75t_L", "xor2": "XOR2x1_ASAP7_75t_L", "mux2": "AO22x1_ASAP7_75t_L"}
 
 
 class Check:
@@ -31,12 +38,27 @@ class Check:
             print(f"FAIL: {message}")
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL: no flow settings in {path}")
     for line in open(path):
         match = re.match(r"^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+            continue
+
+        # Read an included file in place, so that later lines win as in make. Its name is taken
+        # beside the including file, as $(dir $(lastword $(MAKEFILE_LIST))) gives it.
+        match = re.match(r"^\s*include\s+(.+?)\s*$", line)
+        if match:
+            read_config(os.path.join(os.path.dirname(path), os.path.basename(re.sub(r"\$\(.*\)", "", match.group(1)))), settings)
+            continue
+
+        # Drop what the file undefines or stops exporting, since the flow's scripts read only exported settings
+        match = re.match(r"^\s*(?:undefine|unexport)\s+(\w+)\s*$", line)
+        if match:
+            settings.pop(match.group(1), None)
     return settings
 
 
@@ -68,12 +90,151 @@ def records(body):
     return [record.strip() for record in body.split(";") if record.strip().startswith("-")]
 
 
+def check_release_macros(check, macros, core):
+    tolerance = 0.01
+    for wrapper in WEST_MACROS:
+        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
+        check.expect(orient == "FN" and position and abs(position[0] - core[0]) < tolerance,
+                     f"{wrapper} mirrored (MY) against the core's west edge: {orient} at {position}")
+    east_x = {macros[w][2][0] for w in EAST_MACROS if w in macros and macros[w][2]}
+    for wrapper in EAST_MACROS:
+        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
+        check.expect(orient == "N" and len(east_x) == 1, f"{wrapper} in R0 in the east column: {orient} at {position}")
+    for wrapper in CORNER_MACROS:
+        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
+        check.expect(orient == "N" and position and abs(position[0] + width - core[2]) < tolerance,
+                     f"{wrapper} in R0 against the core's east edge: {orient} at {position}")
+    if "u_bs_sram" in macros and "u_se_sram" in macros:
+        check.expect(abs(macros["u_bs_sram"][2][1] + macros["u_bs_sram"][5] - core[3]) < 0.1
+                     and abs(macros["u_se_sram"][2][1] - core[1]) < 0.1, "BS at the north-east and SE at the south-east corner")
+
+
+def check_l2_macros(check, macros, core, settings, row_segments, row_height, site_width):
+    tolerance = 0.01
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    channel_min = float(settings["L2_CHANNEL_MIN"])
+    middle = (core[1] + core[3]) / 2
+    placed = {wrapper: component for wrapper, component in macros.items() if component[2]}
+
+    # Row buffers in two facing columns, the half buffers back to back with the east one
+    for wrapper in L2_WEST_MACROS:
+        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
+        check.expect(orient == "FN" and position and abs(position[0] - core[0]) < tolerance,
+                     f"{wrapper} mirrored (MY) against the core's west edge: {orient} at {position}")
+    west_edge = max((placed[w][2][0] + placed[w][4] for w in L2_WEST_MACROS if w in placed), default=None)
+    for wrapper in L2_EAST_MACROS:
+        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
+        check.expect(orient == "N" and position and west_edge is not None and position[0] > west_edge + tolerance,
+                     f"{wrapper} in R0 east of the west column: {orient} at {position}")
+    for half, row in zip(L2_HALF_MACROS, L2_EAST_MACROS):
+        master, status, position, orient, width, height = macros.get(half, (None,) * 6)
+        beside = placed.get(row)
+        abutting = position and beside and abs(position[0] - beside[2][0] - beside[4]) < tolerance and abs(position[1] - beside[2][1]) < tolerance
+        check.expect(orient == "FN" and abutting, f"{half} mirrored (MY) back to back with {row}: {orient} at {position}")
+
+    # Each column of two at mid-height, the halos of both macros between them
+    for lower, upper in (L2_WEST_MACROS, L2_EAST_MACROS, L2_HALF_MACROS):
+        if lower not in placed or upper not in placed:
+            check.expect(False, f"{lower} and {upper} stacked at mid-height with their halos (not both placed)")
+            continue
+        bottom, top = placed[lower], placed[upper]
+        gap = top[2][1] - bottom[2][1] - bottom[5]
+        offset = (bottom[2][1] + top[2][1] + top[5]) / 2 - middle
+        check.expect(abs(bottom[2][0] - top[2][0]) < tolerance and gap >= 2 * halo_y - tolerance and abs(offset) <= row_height + tolerance,
+                     f"{lower} and {upper} stacked at mid-height with their halos: {gap:.3f} um apart (at least {2 * halo_y:.2f}), "
+                     f"centre {offset:+.3f} um from the core's middle")
+
+    # Luma channel between the row-buffer columns
+    east_edge = min((placed[w][2][0] for w in L2_EAST_MACROS if w in placed), default=None)
+    if west_edge is None or east_edge is None:
+        check.expect(False, "luma channel between the row-buffer columns (a column is not placed)")
+    else:
+        between = east_edge - west_edge - 2 * halo_x
+        check.expect(between >= channel_min - 1e-6,
+                     f"luma channel {between:.3f} um wide between the halos, at least L2_CHANNEL_MIN {channel_min:g} um")
+
+        # Rows are cut at the halos and their ends snapped inward onto the site grid, so each end may lose up to a site
+        column = [placed[w] for w in L2_WEST_MACROS + L2_EAST_MACROS if w in placed]
+        band_low = min(c[2][1] for c in column) - halo_y
+        band_high = max(c[2][1] + c[5] for c in column) + halo_y
+        band = {y for x, y, end in row_segments if y < band_high and y + row_height > band_low}
+        channel_rows = [(x, y, end) for x, y, end in row_segments
+                        if y in band and x >= west_edge - tolerance and end <= east_edge + tolerance]
+        missing = band - {y for x, y, end in channel_rows}
+        narrowest = min((end - x for x, y, end in channel_rows), default=0.0)
+        allowed = channel_min - 2 * site_width
+        check.expect(channel_rows and not missing and narrowest >= allowed - 1e-6,
+                     f"{len(channel_rows)} rows in the luma channel, narrowest {narrowest:.3f} um, at least {allowed:.3f} um "
+                     f"(L2_CHANNEL_MIN less a site at either end; {len(missing)} rows of the columns' height missing)")
+
+    # BS and SE in the east corners, PE at mid-height west of them
+    for wrapper in ("u_bs_sram", "u_se_sram"):
+        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
+        check.expect(orient == "N" and position and abs(position[0] + width - core[2]) < tolerance,
+                     f"{wrapper} in R0 against the core's east edge: {orient} at {position}")
+    if "u_bs_sram" in placed and "u_se_sram" in placed:
+        check.expect(abs(macros["u_bs_sram"][2][1] + macros["u_bs_sram"][5] - core[3]) < 0.1
+                     and abs(macros["u_se_sram"][2][1] - core[1]) < 0.1, "BS at the north-east and SE at the south-east corner")
+    master, status, position, orient, width, height = macros.get("u_pe_sram", (None,) * 6)
+    if position and "u_bs_sram" in placed and "u_se_sram" in placed:
+        offset = position[1] + height / 2 - middle
+        wide_west = min(placed["u_bs_sram"][2][0], placed["u_se_sram"][2][0])
+        check.expect(orient == "N" and abs(offset) <= row_height + tolerance and position[0] + width < wide_west,
+                     f"u_pe_sram in R0 at mid-height west of BS and SE: {orient} at {position}, centre {offset:+.3f} um from the core's middle, "
+                     f"east edge at {position[0] + width:.3f} um against their west edge at {wide_west:.3f} um")
+    else:
+        check.expect(False, f"u_pe_sram in R0 at mid-height west of BS and SE: {orient} at {position}")
+
+
+def check_spares(check, components, row_segments, row_height, reach):
+    clusters = {}
+    for name, component in components.items():
+        match = re.match(r"^spare_(\d+)_(\w+)$", name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = component
+
+    # Each cluster holds a tie, the eight gates and a scan flop
+    incomplete = []
+    for index, cells in sorted(clusters.items()):
+        kinds_ok = set(cells) == set(SPARE_GATES) | {"flop"}
+        masters_ok = all(cells[kind][0] == master for kind, master in SPARE_GATES.items() if kind in cells)
+        if not (kinds_ok and masters_ok and cells.get("flop", ("",))[0].startswith("SDF")):
+            incomplete.append(f"spare_{index}")
+    check.expect(clusters and not incomplete,
+                 f"{len(clusters)} spare clusters of a tie, eight gates and a scan flop ({len(incomplete)} incomplete{': ' + ', '.join(incomplete[:5]) if incomplete else ''})")
+    gates = [(f"spare_{index}_{kind}", cell) for index, cells in clusters.items() for kind, cell in cells.items() if kind != "flop"]
+    loose = [f"{name} {cell[1]}" for name, cell in sorted(gates) if cell[1] != "FIXED"]
+    check.expect(gates and not loose, f"{len(gates)} spare gates and ties FIXED ({len(loose)} not{': ' + ', '.join(loose[:5]) if loose else ''})")
+
+    # Sample every row along its middle each micron and at its ends, against each cluster's centre
+    centres = []
+    for cells in clusters.values():
+        boxes = [(c[2][0], c[2][1], c[2][0] + c[4], c[2][1] + c[5]) for c in cells.values() if c[2]]
+        if boxes:
+            centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2, (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    worst, worst_point = 0.0, None
+    if centres:
+        for x0, y, x1 in row_segments:
+            middle = y + row_height / 2
+            near = [(cx, (cy - middle) ** 2) for cx, cy in centres]
+            for x in [x0 + step for step in range(int(x1 - x0) + 1)] + [x1]:
+                distance = min((cx - x) ** 2 + dy for cx, dy in near)
+                if distance > worst:
+                    worst, worst_point = distance, (round(x, 3), round(middle, 3))
+    worst = math.sqrt(worst)
+    check.expect(centres and worst <= reach,
+                 f"every row point within L2_SPARE_REACH {reach:g} um of a spare cluster (farthest {worst:.1f} um, at {worst_point})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--level", choices=("release", "l2"), default="release",
+                        help="judge release 1.0's floorplan, or L2's with its settings file as --config")
     parser.add_argument("--tolerance", type=float, default=0.03)
     parser.add_argument("--global-placement", action="store_true",
                         help="the DEF is not legalized yet, so allow 1%% of the cell centres in keep-outs")
@@ -83,6 +244,11 @@ def main():
     print(f"check_floorplan: reading {args.def_file}")
     text = open(args.def_file).read()
     settings = read_config(args.config)
+    if args.level == "l2":
+        print(f"check_floorplan: L2's rules, with the settings of {args.config}")
+        for name in ("L2_CHANNEL_MIN", "L2_SPARE_REACH"):
+            if name not in settings:
+                raise SystemExit(f"FAIL: {args.config} sets no {name}")
     sizes = read_lef_sizes(args.platform)
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -96,6 +262,7 @@ def main():
     if not rows:
         raise SystemExit("FAIL: the DEF has no rows")
     site_width, row_height = sizes.get(rows[0][0], (0.054, 0.27))
+    row_segments = [(float(r[1]) / dbu, float(r[2]) / dbu, (float(r[1]) + int(r[4]) * float(r[5])) / dbu) for r in rows]
     row_core = [min(float(r[1]) for r in rows) / dbu, min(float(r[2]) for r in rows) / dbu,
                 max(float(r[1]) + int(r[4]) * float(r[5]) for r in rows) / dbu, max(float(r[2]) for r in rows) / dbu + row_height]
 
@@ -132,6 +299,16 @@ def main():
     unplaced = [name for name, (m, s, p, o, w, h) in components.items() if s == "UNPLACED" or p is None]
     check.expect(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
 
+    # Outline against the frozen core size, once L2's settings give one
+    if args.level == "l2":
+        frozen = settings.get("FROZEN_CORE_SIZE")
+        if frozen:
+            frozen_width, frozen_height = (float(v) for v in frozen.split())
+            check.expect(abs(core[2] - core[0] - frozen_width) < 0.001 and abs(core[3] - core[1] - frozen_height) < 0.001,
+                         f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um as frozen ({frozen_width:.3f} x {frozen_height:.3f})")
+        else:
+            print(f"check_floorplan: outline not frozen, {args.config} sets no FROZEN_CORE_SIZE")
+
     # Macros by wrapper
     macros = {}
     for name, component in components.items():
@@ -139,22 +316,10 @@ def main():
             wrapper = re.split(r"[./]u_macro$", name)[0].split(".")[-1].split("/")[-1]
             macros[wrapper] = component
     check.expect(len(macros) == 9, f"nine macros found ({sorted(macros)})")
-    tolerance = 0.01
-    for wrapper in WEST_MACROS:
-        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
-        check.expect(orient == "FN" and position and abs(position[0] - core[0]) < tolerance,
-                     f"{wrapper} mirrored (MY) against the core's west edge: {orient} at {position}")
-    east_x = {macros[w][2][0] for w in EAST_MACROS if w in macros and macros[w][2]}
-    for wrapper in EAST_MACROS:
-        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
-        check.expect(orient == "N" and len(east_x) == 1, f"{wrapper} in R0 in the east column: {orient} at {position}")
-    for wrapper in CORNER_MACROS:
-        master, status, position, orient, width, height = macros.get(wrapper, (None,) * 6)
-        check.expect(orient == "N" and position and abs(position[0] + width - core[2]) < tolerance,
-                     f"{wrapper} in R0 against the core's east edge: {orient} at {position}")
-    if "u_bs_sram" in macros and "u_se_sram" in macros:
-        check.expect(abs(macros["u_bs_sram"][2][1] + macros["u_bs_sram"][5] - core[3]) < 0.1
-                     and abs(macros["u_se_sram"][2][1] - core[1]) < 0.1, "BS at the north-east and SE at the south-east corner")
+    if args.level == "l2":
+        check_l2_macros(check, macros, core, settings, row_segments, row_height, site_width)
+    else:
+        check_release_macros(check, macros, core)
     for wrapper, (master, status, position, orient, width, height) in macros.items():
         check.expect(status in ("FIXED", "FIRM"), f"{wrapper} fixed ({status})")
 
@@ -186,6 +351,7 @@ def main():
 
     # Pins: side, height and layer
     pins = {}
+    spans = {}
     for record in records(parts["PINS"]):
         name = record.split()[1].replace("\\", "")
         layer = re.search(r"LAYER (\S+)", record)
@@ -194,10 +360,18 @@ def main():
             pins.setdefault(name, []).append((layer.group(1) if layer else None, None))
             continue
         pins[name] = [(layer.group(1) if layer else None, (float(placed.group(1)) / dbu, float(placed.group(2)) / dbu) if placed else None)]
+        shape = re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", record)
+        if shape and placed:
+            spans[name] = ((float(placed.group(2)) + float(shape.group(2))) / dbu, (float(placed.group(2)) + float(shape.group(4))) / dbu)
     middle_y = (die[1] + die[3]) / 2
     middle_x = (die[0] + die[2]) / 2
     edge = 0.5
     sides = {"west": [], "east": [], "south": [], "other": []}
+
+    # Results of L2 leave through the gap between SE's top and BS's bottom, so that none crosses a macro
+    result_gap = (math.inf, -math.inf)
+    if args.level == "l2" and macros.get("u_se_sram", (None,) * 6)[2] and macros.get("u_bs_sram", (None,) * 6)[2]:
+        result_gap = (macros["u_se_sram"][2][1] + macros["u_se_sram"][5], macros["u_bs_sram"][2][1])
     for name, shapes in pins.items():
         layer, place = shapes[0]
         if place is None:
@@ -205,6 +379,10 @@ def main():
         if WEST_PORTS.match(name):
             ok = abs(place[0] - die[0]) < edge and abs(place[1] - middle_y) < 20 and layer in ("M5", "M6")
             sides["west" if ok else "other"].append(name)
+        elif EAST_PORTS.match(name) and args.level == "l2":
+            low, high = spans.get(name, (place[1], place[1]))
+            ok = abs(place[0] - die[2]) < edge and result_gap[0] <= low and high <= result_gap[1]
+            sides["east" if ok else "other"].append(name)
         elif EAST_PORTS.match(name):
             ok = abs(place[0] - die[2]) < edge and abs(place[1] - middle_y) < 25
             sides["east" if ok else "other"].append(name)
@@ -214,8 +392,13 @@ def main():
         elif SCAN_PORTS.match(name):
             ok = abs(place[1] - die[1]) < edge
             sides["south" if ok else "other"].append(name)
-    check.expect(len(sides["west"]) == 68, f"68 luma, clock and reset pins on the west edge at mid-height on M5 or M6 ({len(sides['west'])})")
-    check.expect(len(sides["east"]) == 33, f"33 result pins on the east edge at mid-height ({len(sides['east'])})")
+    west_count = 36 if args.level == "l2" else 68
+    check.expect(len(sides["west"]) == west_count, f"{west_count} luma, clock and reset pins on the west edge at mid-height on M5 or M6 ({len(sides['west'])})")
+    if args.level == "l2":
+        check.expect(len(sides["east"]) == 33, f"33 result pins on the east edge between SE's top at {result_gap[0]:.3f} um "
+                     f"and BS's bottom at {result_gap[1]:.3f} um ({len(sides['east'])})")
+    else:
+        check.expect(len(sides["east"]) == 33, f"33 result pins on the east edge at mid-height ({len(sides['east'])})")
     check.expect(len(sides["south"]) == 95 + 20, f"115 AHB and scan pins on the south edge, AHB at the middle ({len(sides['south'])})")
     check.expect(not sides["other"], f"no pin off its side ({', '.join(sides['other'][:5])})")
 
@@ -230,6 +413,10 @@ def main():
         check.expect(supply_pins and set(supply_pins) == {"M9"}, f"{net} pins on M9 ({sorted(set(supply_pins))})")
     signal_layers = set(re.findall(r"\b(M\d)\b", parts["NETS"]))
     check.expect(all(int(layer[1:]) <= 7 for layer in signal_layers), f"no signal wire above M7 ({sorted(signal_layers)})")
+
+    # Spare cells of L2
+    if args.level == "l2":
+        check_spares(check, components, row_segments, row_height, float(settings["L2_SPARE_REACH"]))
 
     # Scan chains
     chains = {}
@@ -287,6 +474,11 @@ def main():
     flops = [name for name, component in components.items() if component[0].startswith(("SDF", "DFF")) and not name.endswith("_copy")]
     chained = sum(len(members) for members in chains.values())
     check.expect(chained == len(flops), f"every flop in a chain ({chained} of {len(flops)})")
+    if args.level == "l2":
+        members = {name for names in chains.values() for name in names}
+        spare_flops = [name for name in components if re.match(r"^spare_\d+_flop$", name)]
+        check.expect(spare_flops and all(name in members for name in spare_flops),
+                     f"every spare flop in a chain ({sum(1 for name in spare_flops if name in members)} of {len(spare_flops)})")
 
     print(f"{check.passes} passed, {check.failures} failed")
     return 1 if check.failures else 0
