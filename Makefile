@@ -214,15 +214,24 @@ final-equivalence: $(VIEW_DIR)/6_final.def
 early: views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# Floorplan rules of the build level: L2's own, read from its settings, or the release's for the others
+ifeq ($(GRADE),l2)
+FLOORPLAN_CHECK_ARGS := --level l2 --config flow/l2.mk
+FLOORPLAN_CHECK_TEST := tests/l2_check_floorplan_bad_input.sh
+else
+FLOORPLAN_CHECK_ARGS := --config flow/config.mk
+FLOORPLAN_CHECK_TEST := tests/check_floorplan_rotated_macro.sh
+endif
+
 .PHONY: check-floorplan
 check-floorplan: views
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS_DIR)/scan_chains.txt \
-		--config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 $(if $(findstring 3_3_place_gp,$(PLACED_ODB)),--global-placement) \
+		$(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7 $(if $(findstring 3_3_place_gp,$(PLACED_ODB)),--global-placement) \
 		2>&1 | tee $(VIEW_DIR)/check_floorplan.log
 
 .PHONY: check-floorplan-test
 check-floorplan-test: views
-	tests/check_floorplan_rotated_macro.sh $(PLACED_DEF) $(RESULTS_DIR)/scan_chains.txt $(FLOW_HOME)/platforms/asap7
+	$(FLOORPLAN_CHECK_TEST) $(PLACED_DEF) $(RESULTS_DIR)/scan_chains.txt $(FLOW_HOME)/platforms/asap7
 
 .PHONY: check-flow-test
 check-flow-test:
@@ -243,7 +252,7 @@ signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
 CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test \
-	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence
+	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test
 
 .PHONY: ci
 ci:
@@ -530,6 +539,11 @@ L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-global-route l2
 .PHONY: l2-source $(L2_STAGES)
 l2-source: $(L2_STAMP_DIR)/source.done
 $(L2_STAGES): l2-source
+	$(MAKE) --no-print-directory GRADE=l2 $(patsubst l2-%,%,$@)
+
+# L2's floorplan check and its test on the DEF of L2's latest placed database, which they write if it is older
+.PHONY: l2-check-floorplan l2-check-floorplan-test
+l2-check-floorplan l2-check-floorplan-test:
 	$(MAKE) --no-print-directory GRADE=l2 $(patsubst l2-%,%,$@)
 
 # L2's bench at 889 ps on its patched copy
