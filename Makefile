@@ -205,10 +205,14 @@ timing:
 equivalence: views
 	$(call run_equivalence,$(PLACED_NETLIST))
 
-# Equivalence of the final netlist, spare cells and all, with the RTL
-.PHONY: final-equivalence
+# Equivalence of the final netlist, spare cells and all, with the RTL, and its failure on a netlist with a gate changed
+EQUIV_NETLIST ?= $(VIEW_DIR)/6_final.v
+.PHONY: final-equivalence final-equivalence-test
 final-equivalence: $(VIEW_DIR)/6_final.def
-	$(call run_equivalence,$(VIEW_DIR)/6_final.v)
+	$(call run_equivalence,$(EQUIV_NETLIST))
+
+final-equivalence-test: $(VIEW_DIR)/6_final.def
+	tests/final_equivalence_broken_gate.sh $(VIEW_DIR)/6_final.v $(FLOW_DIR)/equiv_test $(MAKE) --no-print-directory final-equivalence
 
 .PHONY: early
 early: views
@@ -279,6 +283,7 @@ signoff: route eco1 g1250 l2-route
 	$(MAKE) --no-print-directory check-own-g1250 || status=1; \
 	$(MAKE) --no-print-directory check-own-l2 || status=1; \
 	$(MAKE) --no-print-directory l2-final-equivalence || status=1; \
+	$(MAKE) --no-print-directory l2-final-equivalence-test || status=1; \
 	exit $$status
 
 # The project's own checks on the ECO's layout, whose placement, duplication and placed stage are release 1.0's
@@ -539,7 +544,7 @@ $(L2_STAMP_DIR)/source.done: $(L2_STAMP_DIR)/source.hash
 	sed -E -i 's#"(rtl|model|tb)/#"$(L2_SOURCE)/\1/#; s#"tb"#"$(L2_SOURCE)/tb"#' $(L2_SOURCE)/design.json
 	@touch $@
 
-L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-global-route l2-eco l2-route l2-views l2-timing l2-picture l2-equivalence l2-final-equivalence
+L2_STAGES := l2-synth l2-floorplan l2-ci-flow l2-place l2-cts l2-global-route l2-eco l2-route l2-views l2-timing l2-picture l2-equivalence l2-final-equivalence l2-final-equivalence-test
 .PHONY: l2-source $(L2_STAGES)
 l2-source: $(L2_STAMP_DIR)/source.done
 $(L2_STAGES): l2-source
@@ -580,6 +585,11 @@ L2_CLASSES_DIR := $(L2_BUILD)/classes
 .PHONY: l2-slack-classes
 l2-slack-classes: l2-place
 	$(call slack_classes,$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/3_place.odb,,l2_placed,$(CURDIR)/constraints/abraxas_aq_l2_func.sdc,$(L2_CLASSES_DIR))
+
+# The same of L2's routed layout, with its extraction
+.PHONY: l2-slack-classes-routed
+l2-slack-classes-routed: l2-route
+	$(call slack_classes,$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb,$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.spef,l2_routed,$(CURDIR)/constraints/abraxas_aq_l2_func.sdc,$(L2_CLASSES_DIR))
 
 # Cell count by unit: a synthesis of the level's sources that keeps every module, mapped to the plan's units, beside
 # the flow's flat netlist where it exists. The release level counts release 1.1's patched copy.
@@ -638,3 +648,17 @@ $(CONGESTION_DIR)/3_place.def: $(CONGESTION_RESULTS)/3_place.odb
 # The map of a small layout, and its failures on bad inputs
 congestion-map-test:
 	tests/congestion_map_bad_input.sh build/congestion_test
+
+# Picture of L2's routed block, committed with this target as its generator
+.PHONY: l2-layout-picture
+l2-layout-picture: l2-route
+	@mkdir -p $(L2_BUILD)/views
+	QT_QPA_PLATFORM=offscreen DEF=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.def IMAGE=$(CURDIR)/doc/l2_layout.png IMAGE_WIDTH=800 \
+		openroad -no_init -exit flow/picture.tcl > $(L2_BUILD)/views/layout.png.log 2>&1 || (tail -20 $(L2_BUILD)/views/layout.png.log; exit 1)
+	@echo "picture: doc/l2_layout.png"
+
+# Congestion map of L2's global route, committed with this target as its generator
+.PHONY: l2-congestion-picture
+l2-congestion-picture: l2-congestion-map
+	cp $(CONGESTION_DIR)/congestion.png doc/l2_congestion.png
+	@echo "picture: doc/l2_congestion.png"
