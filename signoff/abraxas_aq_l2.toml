@@ -75,6 +75,27 @@ scheme = "qualified"
 from = ["u_regs.u_commit.commit_set*"]
 reason = "the core copies the commit set only while its synchronized request is up and the set holds still"
 
+# Saturating arms that no picture reaches: with operands of at most 512 in magnitude a product is at most 2^18,
+# so no block sum (256 products, or 128 of weight two) passes 2^26 in magnitude
+[[coverage.exclude]]
+module = "aq_block_accumulator"
+text = ["if (total[s] > SUM_MAX) begin", "end else if (total[s] < SUM_MIN) begin"]
+reason = "a block sum is at most 2^26 in magnitude, far inside the 32-bit saturation bounds"
+
+# The decision unit's operand sums add two block sums of at most 2^26 each
+[[coverage.exclude]]
+module = "aq_decision"
+text = ["if (energy_total > 33'(SUM_MAX)) begin", "if (lag_total > 33'(SUM_MAX)) begin"]
+reason = "each total adds two block sums of at most 2^26, so it stays far below 2^31 - 1"
+
+# The lag ratio passes 4095 only with the lag total 2^16 times the energy (16 octaves at 128 codes an octave).
+# Every lag-1 product has one factor inside the window, whose square counts in the energy, and one of at most
+# 512 in magnitude, so the lag total stays within about 2^10 times the energy, and is 0 when the energy is 0
+[[coverage.exclude]]
+module = "aq_decision"
+text = ["end else if (lag_ratio > 14'sd4095) begin"]
+reason = "the lag total is at most about 2^10 times the energy, and this arm needs 2^16"
+
 [[allow]]
 what = "unread_input"
 names = ["hburst", "hprot"]
