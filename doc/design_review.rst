@@ -244,8 +244,8 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        random gaps) and ``test=midrow`` (an ``in_sos`` in mid-row right behind
        an odd and an even number of beats, and a cut of an odd row with a word
        of every macro partly gathered). All twelve runs pass on L2's RTL with
-       latency 18 and spread 0. No gate-level run has been made on L2's
-       netlists yet.
+       latency 18 and spread 0, and on its synthesized and final netlists in
+       the sign-off's ``gatesim``.
    * - D2
      - Spare flops created after global placement are on no clock net, so
        the tree builder never reaches them and sign-off sees unclocked
@@ -261,12 +261,16 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        apart from the function's cells and left out of the comparison with
        the estimate.
      - the spare script's own report at placement, which stops the flow if a
-       row point lies more than 20 um from a cluster (first placement: 32
-       clusters, 288 spare cells and 32 ties, farthest row point 18.9 um, and
-       32 spare flops in the chains). Not yet run on L2, which has not been
-       routed: the sign-off's clocks and structure checks on L2's layout, the
-       scan shift through every chain with the spare flops in it, and the
-       idle power check.
+       row point lies more than 20 um from a cluster (frozen outline: 32
+       clusters, 288 spare cells and 32 ties, farthest row point 18.4 um);
+       the sign-off's ``clocks`` and ``structure`` checks on L2's routed
+       layout; the scan shift check through all nine chains with the 32
+       spare flops in them, which also fails if a spare flop is left out of
+       the chains; the idle power check at 889 ps; and the floorplan check,
+       which holds every row point within 20 um of a cluster. The sign-off's
+       ``equiv`` check cannot pair the spare flops, which synthesis never
+       saw, and stays open with the final netlist's own equivalence proof
+       standing in (signoff/pending).
    * - D3
      - At about 124 um of core height, SE at the bottom (46.8 um), PE above it
        (21.6 um) and BS at the top (46.8 um), with 1.08 um halos, leave about
@@ -277,11 +281,11 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        stands at mid-height just west of them in R0 with its pins toward the
        lane sums. The gap between BS and SE takes the result pins, the output
        registers, decision and rank.
-     - L2's floorplan and first placement (core 166.266 x 127.980 um, 34 um
-       between BS and SE, result pins within 6 um of the gap's middle), and
-       its congestion map and worst paths by class in L2's run record, which
-       is being written. The comparison with a second macro arrangement is not
-       recorded yet.
+     - the floorplan check on L2 (``make l2-check-floorplan``), which holds
+       PE west of BS and SE and the 33 result pins between SE's top and BS's
+       bottom against the frozen outline and fails when PE or a result pin
+       is moved; L2's placements with their congestion maps and worst paths
+       by class, against a second arrangement, in L2's run record.
    * - D4
      - The plan said that the lane-proportional units hold three quarters of
        the release's cells and then gave 62% for L2, without saying that those
@@ -294,4 +298,4 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        kept, because window and control and lane sums and accumulators do
        not halve.
      - the count by unit beside release 1.1's, from ``make unit-count`` and
-       ``make l2-unit-count``, in L2's run record, which is being written
+       ``make l2-unit-count``, in L2's run record

@@ -9,7 +9,8 @@ resets and one supply pair. The ports, the registers and the behaviour of
 each reset are specified in the ABRAXAS-AQ interface guide. These notes give
 what you need to place, connect and time the block in a chip.
 
-These notes describe release 1.2. It holds release 1.1, which is release 1.0
+These notes describe release 1.2 and L2 of release 1.3, in preparation.
+Release 1.2 holds release 1.1, which is release 1.0
 with ECO 1, and the 1.25 GHz grade of release 1.1. The ECO adds the
 OFFSET_LIMIT register and leaves the ports, the pins, the outline and the
 placement of release 1.0 as they were, so a chip built around release 1.0
@@ -121,6 +122,55 @@ Over every register and SRAM clock pin, ``make check-own-g1250`` gave 192.4 to
 Sign-off measured 14 ps of skew among the registers on port paths and a
 largest clock slew of 30.2 ps. The reset lengths in ``clk`` cycles are
 unchanged, so ``rst_n`` needs 16 cycles, 12.8 ns at 800 ps.
+
+L2, the two-lane derivative
+---------------------------
+
+L2 (``abraxas_aq_l2``) is new in release 1.3, which is in preparation. It is
+release 1.1's function at two samples a cycle, and it is not a drop-in for
+release 1.1: ``in_data`` is 32 bits wide, a row is 512 beats, and the die is
+170.532 x 132.300 um. The other ports, the registers, the clocks and the port
+budgets are release 1.1's, and the pins keep their edges: luma, ``clk`` and
+``rst_n`` on the west edge at mid-height, results on the east edge between BS
+and SE, AHB-Lite and scan on the south edge. Its views are written by ``make
+handoff GRADE=l2`` into ``build/l2/handoff/`` and checked as under Checks of
+the views; the file names are the release's, and the block inside them is
+``abraxas_aq_l2``. Its models read back within 0.99 ps of the routed block on
+every port group. Sign-off's static drop is 1.20% on ``VDD`` and 1.11% on
+``VSS``, and its power at full rate 65.4 mW, of which the SRAMs take
+51.2 mW (estimate).
+
+L2 carries spare cells for metal-only ECOs. They are not part of the
+function and are counted apart from it. Each of the 32 clusters
+``spare_00`` to ``spare_31`` stands on one row and holds these cells, placed
+fixed and, but for the flop, dont_touch:
+
+================== ======================== ===========================================
+Instance           Cell                     Connections
+================== ======================== ===========================================
+``spare_NN_tie``   ``TIELOx1_ASAP7_75t_L``  drives ``spare_NN_low``
+``spare_NN_inv``   ``INVx2_ASAP7_75t_L``    inputs on ``spare_NN_low``, output open
+``spare_NN_buf``   ``BUFx2_ASAP7_75t_L``    inputs on ``spare_NN_low``, output open
+``spare_NN_nand2`` ``NAND2x1_ASAP7_75t_L``  inputs on ``spare_NN_low``, output open
+``spare_NN_nor2``  ``NOR2x1_ASAP7_75t_L``   inputs on ``spare_NN_low``, output open
+``spare_NN_aoi21`` ``AOI21x1_ASAP7_75t_L``  inputs on ``spare_NN_low``, output open
+``spare_NN_oai21`` ``OAI21x1_ASAP7_75t_L``  inputs on ``spare_NN_low``, output open
+``spare_NN_xor2``  ``XOR2x1_ASAP7_75t_L``   inputs on ``spare_NN_low``, output open
+``spare_NN_mux2``  ``AO22x1_ASAP7_75t_L``   a two-input mux with the select and its
+                                            inverse on its AND gates; inputs on
+                                            ``spare_NN_low``, output open
+``spare_NN_flop``  ``SDFHx1_ASAP7_75t_L``   ``D`` on ``spare_NN_low``, ``SE`` on
+                                            ``scan_en``, ``CLK`` on the nearest gated
+                                            leaf of the core clock, ``SI`` and ``QN``
+                                            in a scan chain
+================== ======================== ===========================================
+
+Every point of every row lies within 20 um of a cluster. A spare flop keeps
+its chain position when it is used: take its ``QN`` for the new logic and
+leave the chain as it is, or reconnect ``SI`` and the next flop's ``SI`` if it
+must leave the chain. Its clock is gated by the enable of the leaf that it
+shares, so a spare flop that needs another enable must be moved to another
+leaf in metal.
 
 Hand-off views
 --------------

@@ -17,10 +17,10 @@ column of three does not fit its height (see L2, the two-lane derivative).
 
 The RTL of release 1.1 and of the 1.25 GHz grade is frozen. After freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
-outline stays as stated under Floorplan. L2's RTL is not frozen yet, and its
-outline is fixed at its own RTL freeze.
+outline stays as stated under Floorplan. L2's RTL and outline are frozen too
+(see Outline and floorplan of L2).
 
-This document describes release 1.3, which holds release 1.1, its 1.25 GHz
+This document describes release 1.3, in preparation, which holds release 1.1, its 1.25 GHz
 grade as laid out again in release 1.2.1, and L2. Release 1.1 is release 1.0
 with ECO 1. ECO 1 adds the register OFFSET_LIMIT, whose two signed fields
 limit the QP offset of every result. With their defaults every result is
@@ -855,23 +855,27 @@ at most half as often as in release 1.1.
 Outline and floorplan of L2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-L2's outline is not frozen. It is fixed at L2's RTL freeze, and its die area
-then joins L2's limits. Until then the floorplan script sizes the core at
-every run from the synthesized cells, with the growth of the scan swap, the
-nine macros and an estimate of the tap cells, at 54% starting utilization
-and 1.3:1, and rounds it up to the site and row grid. The core is inset
-2.16 um on every side (40 sites and 8 rows) for the pins. The current
-outline, from the first placement, is:
+L2's RTL and outline are frozen. The outline is a 1.3:1 rectangle at 54%
+starting utilization (cells, spare cells, taps and macros over the core) from
+L2's first placed area, 11,468.4 um2, on the site and row grid. The core is
+166.212 x 127.980 um and the die 170.532 x 132.300 um (22,561.4 um2), inset
+2.16 um on every side (40 sites and 8 rows) for the pins. The floorplan
+script takes the outline from ``FROZEN_CORE_SIZE`` in L2's flow settings and
+prints the utilization that the synthesized cells give in it, 54.0%, and the
+sign-off holds the die area as a goal. After freeze an L2 RTL change needs a
+reason from a report, a review or a failing test.
 
 =================================== ==============================
-Quantity                            First placement
+Quantity                            Frozen outline
 =================================== ==============================
 synthesized cells, with scan growth 3,571.9 um2 (348.4 um2 of it
                                     from the scan swap)
+placed cells, spares and taps       3,781.6 um2
 macros                              7,686.8 um2
-core                                166.266 x 127.980 um
-die                                 170.586 x 132.300 um
-utilization at detailed placement   54.1%
+core                                166.212 x 127.980 um
+die                                 170.532 x 132.300 um
+utilization                         53.3% at the floorplan, 54.0%
+                                    placed, 55.1% routed
 =================================== ==============================
 
 Before synthesis the core was estimated at about 161 x 124 um from about
@@ -904,40 +908,48 @@ south edge   AHB-Lite pins, register file and crossings at the middle, scan
 ============ ==============================================================
 
 The luma channel is sized for the front end's cells at the placement density
-of 0.62, with a minimum of 12 um, and gets a 3 um halo on either side. The
-front end's 460.4 um2 of cells ask for under 6 um, so the minimum governs and
-the channel is 18.04 um wide.
+of 0.62, with at least ``L2_CHANNEL_MIN`` (18 um) of rows, and gets a 3 um
+halo on either side, so it is 24.03 um wide. The front end's 460.4 um2 of
+cells would fit in under 6 um, but the window's fan-out to four directions
+needs routing more than area: with 12 um of rows the first global route put
+the hottest gcells of the die in the channel, up to 135% of M3's tracks,
+and 18 um brings them under 90% (runs/l2.rst).
 PE stands west of BS and SE, and not between them, because stacked there it
 would leave under 7 um of rows on the east edge for the result pins and the
-output registers. The macro script computes every place from the core, so the
-places below move with the outline.
+output registers. The macro script computes every place from the core, and
+the places in the frozen outline are:
 
 ======================== =============== =========== ===============
 Instance                 Macro           Orientation Lower left (um)
 ======================== =============== =========== ===============
 ``u_row_sram0.u_macro``  fakeram_256x64  MY          2.160, 22.992
 ``u_row_sram1.u_macro``  fakeram_256x64  MY          2.160, 67.152
-``u_row_sram2.u_macro``  fakeram_256x64  R0          36.916, 22.992
-``u_row_sram3.u_macro``  fakeram_256x64  R0          36.916, 67.152
-``u_half_sram0.u_macro`` fakeram_256x64  MY          53.636, 22.992
-``u_half_sram1.u_macro`` fakeram_256x64  MY          53.636, 67.152
-``u_pe_sram.u_macro``    fakeram7_128x64 R0          112.428, 55.392
-``u_bs_sram.u_macro``    fakeram7_64x256 R0          135.176, 83.328
-``u_se_sram.u_macro``    fakeram7_64x256 R0          135.176, 2.160
+``u_row_sram2.u_macro``  fakeram_256x64  R0          42.910, 22.992
+``u_row_sram3.u_macro``  fakeram_256x64  R0          42.910, 67.152
+``u_half_sram0.u_macro`` fakeram_256x64  MY          59.630, 22.992
+``u_half_sram1.u_macro`` fakeram_256x64  MY          59.630, 67.152
+``u_pe_sram.u_macro``    fakeram7_128x64 R0          112.374, 55.392
+``u_bs_sram.u_macro``    fakeram7_64x256 R0          135.122, 83.328
+``u_se_sram.u_macro``    fakeram7_64x256 R0          135.122, 2.160
 ======================== =============== =========== ===============
 
 ``in_*``, ``clk`` and ``rst_n`` enter the west edge on M6 within 12 um of its
-middle (54.15 to 78.15 um in the current die) and cross the west macro column
+middle (54.15 to 78.15 um) and cross the west macro column
 on M5 and M6, above the macros' M1 to M4 obstructions. ``out_*`` leave the east
 edge within 6 um of the middle of the gap between BS and SE (60.15 to
 72.15 um), so that no result crosses a macro. The AHB-Lite pins, ``hclk`` and
 ``hresetn`` lie on the south edge within 12% of the die width either side of
-its middle (64.82 to 105.76 um), and the scan pins on the south edge from 14%
-to 24% of the die width east of its middle (109.18 to 126.23 um).
+its middle (64.80 to 105.73 um), and the scan pins on the south edge from 14%
+to 24% of the die width east of its middle (109.14 to 126.19 um). The
+floorplan check (``make l2-check-floorplan``) holds the macro columns, PE's
+place west of BS and SE, the channel width and the result pins between SE's
+top and BS's bottom against the frozen outline.
 
-Before the outline is frozen, this arrangement is to be judged at placement
-and global route against a second one, with the row buffers in the corners of
-their columns, by overflow, the congestion map and the worst paths by class.
+This arrangement was judged at placement and global route against a second
+one, with the row buffers in the corners of their columns, by overflow, the
+congestion map and the worst paths by class, and kept: the second left more
+global-route overflow and 15 ps less setup slack after global routing
+(runs/l2.rst).
 
 Spare cells
 ~~~~~~~~~~~
@@ -967,9 +979,9 @@ of 20 um. A cluster is then added at the row point farthest from every
 cluster until each point of every row, the luma channel included, lies
 within 20 um of one, and the script stops with an error if that fails. A
 cluster takes free sites side by side on one row and is held there (FIRM),
-so that legalization does not move it. The first placement has 32 clusters
+so that legalization does not move it. The frozen outline has 32 clusters
 with 288 spare cells and 32 tie cells, and its farthest row point lies
-18.9 um from a cluster.
+18.4 um from a cluster.
 
 Every input of a spare gate is tied low and its outputs are left open. The
 gates and their tie nets are dont_touch, so timing repair leaves them alone.
@@ -979,7 +991,7 @@ below the root gate), so the tree builder balances it and it does not switch
 while its leaf is closed, which keeps idle power as it was. Its data input is
 tied low and its scan enable is on ``scan_en``, and the scan stitch puts it
 in a chain like any other flop, so the block keeps full scan and the shift
-check covers it. The first placement has eight ``clk`` chains of 565
+check covers it. The frozen outline has eight ``clk`` chains of 565
 or 566 flops and one ``hclk`` chain of 290, 4,811 flops in all, of which 32
 are spares.
 
@@ -1035,6 +1047,7 @@ hold three quarters of the release's cells, but only the filters and
 operands and the multipliers halve. Window and control keeps 86% of its cells
 and lane sums and accumulators 93%, because the gather and read registers in
 front of and behind each macro and the block-sum and energy adders do not
-halve, so L2 comes to 75% of release 1.1 in the flat netlist. The first
-placement holds 22,386 cells after repair and scan, without the 2,504 tap
-cells and the 320 spare and tie cells.
+halve, so L2 comes to 75% of release 1.1 in the flat netlist. In the frozen
+outline L2 holds 22,402 cells of the function after placement and 24,924
+routed, with the tree and the hold buffers, besides 2,504 tap cells and the
+320 spare and tie cells.

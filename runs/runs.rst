@@ -50,6 +50,10 @@ hold    the tree: SRAMs at one depth of the level
         hold repair without padding
 rel     three levels from a clean    release       +18.6   0     +2.5    25       0       13,053
 1.2.1   checkout                     sign-off
+l2      L2, first full pass, 12 um   full sign-off +28.8   0     +12.5   0        0       not kept
+first   luma channel                 of the level
+l2      L2 on its frozen outline,    full sign-off +20.8   0     +12.1   4        0       11,785
+        18 um luma channel           of the level
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -182,8 +186,16 @@ row and release 1.2's give that first figure; the global route after the
 repair, the last before detailed routing, left 15 edges. The row of ``g1250
 hold`` gives its last global route's figure, 25 edges (21 at its first).
 
+Runs ``l2 first`` and ``l2`` are L2, the two-lane derivative, judged by the
+level ``abraxas_aq_l2`` on its own outline (runs/l2.rst). Both ended
+``SIGNOFF`` with every check passed but ``equiv``, which cannot pair the
+spare scan flops and is listed in signoff/pending; ``l2 first`` also failed
+``record``, which had no row yet. Run ``l2`` is on the frozen outline, and its
+record is in runs/signoff.csv.
+
 Utilization on the specification's definition, cells, taps and macros over
-the 174.420 x 134.190 um core, from ``make utilization``:
+the 174.420 x 134.190 um core (L2: 166.212 x 127.980 um), from ``make
+utilization``:
 
 =============================== ============
 Layout                          Utilization
@@ -194,6 +206,8 @@ Release 1.1, routed             55.7%
 Grade 1250, floorplan           54.2%
 Grade 1250, routed              56.2%
 Grade 1250, routed, 1.2.1       55.8%
+L2, floorplan                   53.3%
+L2, routed                      55.1%
 =============================== ============
 
 The sign-off's ``utilisation_pct`` (62.6% to 62.8% in the runs above)

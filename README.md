@@ -8,7 +8,9 @@ of sixteen sub-block energies, and emits one 32-bit result per block (QP
 offset, class, grain floor, coherence) 18 core cycles after the beat that
 completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 or, as its faster grade, 1.25 GHz, with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
-400 MHz fabric clock.
+400 MHz fabric clock. Its two-lane derivative, L2 (`abraxas_aq_l2`), takes
+two samples a cycle for the encoder rated at 8K and 60 frames/s, and is being
+prepared for release 1.3 (see L2, the two-lane derivative).
 
 This is release 1.2.1 of the block. It holds release 1.1 at 1.125 GHz and the
 1.25 GHz grade of release 1.1 (5.0 Gsample/s). Release 1.2.1 is release 1.2
@@ -161,9 +163,91 @@ runs/signoff.csv and runs/release.rst: setup +25.4 ps SS, hold +9.0 ps FF,
 failed in the release run of release 1.2.1, the failure being the listed miss
 below, so `make signoff` exits 2.
 
+## L2, the two-lane derivative
+
+L2 is release 1.1's function at two samples a cycle (2.25 Gsample/s at
+1.125 GHz), with `in_data[31:0]` and 512 beats a row, laid out anew from
+synthesis on an outline of its own: die 170.532 x 132.300 um (core 166.212 x
+127.980 um), the same nine SRAM macros, and 32 clusters of spare cells for
+metal-only ECOs. Its sources are release 1.1's patched copy with L2's own
+patches in l2/, applied under `build/l2/src` by `make l2-source`, and every
+stage runs as the release's does with `GRADE=l2` into `build/l2/flow`. L2's
+RTL and outline are frozen. The specification (doc/plan.rst, section L2, the
+two-lane derivative), the interface guide, the review table (D1 to D4) and
+the integration notes describe it, and runs/l2.rst records its first
+synthesis, the floorplans judged, and its first full pass.
+
+![Routed L2](doc/l2_layout.png)
+
+The picture shows L2's routed block: the four row buffers as two facing
+columns on the west side with the 24 um luma channel between them, the half
+buffers back to back with the east column, BS and SE in the east corners with
+PE west of them and the results leaving the east edge between BS and SE. The
+placed block before the clock tree is in doc/l2_placement.png.
+
+L2 is judged as its own level, `abraxas_aq_l2`, with its locked limits and the
+frozen die area as a goal. Its figures come from `signoff run
+signoff/abraxas_aq_l2.toml --record` at commit `690f3c3` on the layout built
+there (runs/signoff.csv), which gave `SIGNOFF OPEN abraxas_aq_l2: 27 passed;
+open: equiv`, and from `make check-own-l2` on the same layout. Figures on
+paths through the SRAMs, power and drop rest on the SRAMs' typical-only views
+and are estimates.
+
+| Target (specification) | Limit | L2 | Run |
+|---|---|---|---|
+| Throughput | 2 samples a cycle | 2.0 (2.25 Gsample/s) | bench `test=workload` |
+| Latency | at most 24 cycles, constant | 18 in every run, spread 0 | all twelve bench runs, and the gate-level runs |
+| Setup, functional | met at SS with OCV | +20.8 ps SS, +201.5 ps TT, +261.5 ps FF | sign-off `slack` |
+| Hold, functional | met at SS and FF | +34.9 ps SS, +12.1 ps FF | sign-off `slack` |
+| Setup and hold, shift | met | setup +690.6 ps SS, hold +12.1 ps FF | sign-off `slack` |
+| Static IR drop | 2% per rail, SRAMs at 2.5 mW | 1.20% VDD, 1.11% VSS (estimate) | sign-off `ir` |
+| SLVT share of cells | at most 32% | 9.0% | `make check-own-l2` |
+| Idle to full-load standard-cell power | at most 15% | 2.5% quiet, 2.7% with a commit (estimate) | `make check-own-l2` |
+| Power at full rate | reported | 65.4 mW, SRAMs 51.2 mW (estimate) | sign-off `power` |
+| Placed cells | about 20,000 (estimate) | 21,108 synthesized; 22,402 placed and 24,924 routed, besides 2,504 taps and 320 spare and tie cells | sign-off `size`, runs/l2.rst |
+| Utilization | 54% at start | 53.3% at the floorplan, 54.0% placed, 55.1% routed | `make utilization` |
+| Outline | frozen at RTL freeze | die 22,561.4 um2 | sign-off `goals` |
+| Scan | every flop in a chain | 9 chains shift, 4,811 flops with the 32 spare flops | `make check-own-l2` |
+| Clock tree | | port skew 11.5 ps at SS, slew 30.0 ps at TT; clk insertion 186 to 274 ps | sign-off `clocks`, `make check-own-l2` |
+| Bench, coverage, mutants | pass | 12 of 12 runs, 98.3% lines and 98.2% branches, 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
+| Gate-level bench, rtl, equivalence | pass | `gatesim` and `rtl` pass; `equiv` open (below) | sign-off |
+| DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+
+L2 is 75% of release 1.1's synthesized cells, not the plan's 62%, because the
+gather and read registers in front of and behind each macro and the block-sum
+and energy adders do not halve (runs/l2.rst has the count by unit). Its power
+falls only from 73.3 mW to 65.4 mW, because the SRAMs' typical views charge
+them by the clock and not by the access, so the estimate counts them at the
+release's rate.
+
 ## Status
 
-Closed: the grade's second layout of release 1.2.1 (flow/g1250_cts.tcl and
+L2 (release 1.3, in preparation) is closed through its first full pass and
+its RTL and outline freeze: the specification, interface and review
+sections (D1 to D4), its RTL, testbench and model patches in l2/, its
+constraints by mode, flow settings, floorplan and spare cells, the count by
+unit, the floorplans judged at placement and global route with their
+congestion maps, the layout to GDS, the sign-off level with its record, its
+own checks, its floorplan check and its hand-off views with their read-back.
+Open for L2:
+- The sign-off's `equiv` check cannot pair L2's 32 spare scan flops, which
+  placement adds and synthesis never saw, and leaves 25 of them undecided
+  (signoff/pending, a `tool:` row). `make l2-final-equivalence` stands in: it
+  proves L2's final netlist, spares included, equal to L2's RTL with scan
+  held off, and `make l2-final-equivalence-test` shows it failing on a
+  netlist with one gate changed. So L2 is `SIGNOFF OPEN`, not signed off.
+- Three mutants survive in L2 as in release 1.0: two in the rank merge and
+  one in the front end's wake term (runs/l2.rst).
+- The frozen layout's clock tree repair added 1,254 hold buffers, against 814
+  in the trial one site wider, and its last global route left four gcell
+  edges over capacity, which detailed routing cleared.
+- L2's root-gate test of the idle check fails as it should, at 16.2%, so it is
+  not a miss on L2, but with little margin.
+- Release 1.3 itself (L2's hand-off as a release, its release run) is not
+  made yet.
+
+
+Closed before: the grade's second layout of release 1.2.1 (flow/g1250_cts.tcl and
 the grade's hold repair in tools/hold_repair.tcl), with its sign-off record,
 hand-off views, own checks and run record. Closed before: the 1.25 GHz grade of release 1.2, with its constraints, flow
 settings and pins beside the release's (constraints/abraxas_aq_g1250_*.sdc,
@@ -180,10 +264,11 @@ the hand-off views of release 1.1 with their read-back, and release 1.0 as
 before: its RTL, constraints, layout flow to GDS with scan, clock tree, grid
 and the timing ECO stage after routing, and its sign-off. CI (`make ci`) runs
 the bench, coverage and mutants of release 1.0 and 1.1, the grade's bench at
-800 ps, the flow through global
-placement, equivalence, the early sign-off and the floorplan check.
+800 ps, L2's bench and mutants, the flows of release 1.0 and L2 through global
+placement with their equivalence, the early sign-off and both floorplan
+checks.
 
-Open, with their reasons:
+Open for the releases, with their reasons:
 - The grade's hold buffers are not kept out of the west channel, after three
   attempts (runs/g1250.rst; signoff/pending, `g1250_west_channel_hold_buffers`).
   Release 1.2.1 feeds every SRAM from one depth of the tree and repairs hold
@@ -248,7 +333,7 @@ Open, with their reasons:
   (runs/ir_drop.rst).
 - The placed cell count is two thirds of the plan's estimate of 50,000. Four
   lanes are the most the specification allows, so nothing is added to reach
-  it. A two-lane build is not provided (design review, R6).
+  it. The two-lane build is L2 (above).
 
 ## Using the repository
 
@@ -260,10 +345,12 @@ project's sign-off. The test command is:
     make ci
 
 It runs the bench, coverage and mutants of release 1.0 and of the ECO level,
-and the grade's bench at 800 ps, through `signoff`, synthesis and the flow through global placement,
-equivalence of the placed netlist with the RTL, the early sign-off on the
-placed design and the floorplan check, and closes with a line `N passed, N
-failed`.
+the grade's bench at 800 ps and L2's bench and mutants through `signoff`;
+synthesis and the flow through global placement of release 1.0 and of L2,
+with the equivalence of each placed netlist with its RTL; the early sign-off
+on the release's placed design; the floorplan checks of both with their
+bad-input tests; and the unit count's test. It closes with a line `N passed,
+N failed`.
 
 Release 1.0 builds as before: `make place` runs its flow through detailed
 placement and `make route` to GDS through its timing ECO stage, from the
@@ -278,13 +365,21 @@ beside it:
 | `make eco1` | builds release 1.0's database first, then runs flow/eco1.tcl on it and the final views and GDS into `build/eco1/flow` |
 | `make g1250-source` | copies the sources to `build/g1250/src` and applies the patches in eco/ and then g1250/ |
 | `make g1250-synth`, `g1250-place`, `g1250-route` | the grade's stages at 800 ps, the release's stages with `GRADE=g1250`, into `build/g1250/flow` |
-| `make signoff` | builds all three, signs off release 1.0 (signoff/abraxas_aq.toml), the ECO level (signoff/abraxas_aq_eco1.toml) and the grade (signoff/abraxas_aq_g1250.toml), writes the hand-off views of release 1.1 and of the grade, and runs the project's own checks on both layouts |
+| `make signoff` | builds all four levels, signs off release 1.0 (signoff/abraxas_aq.toml), the ECO level (signoff/abraxas_aq_eco1.toml), the grade (signoff/abraxas_aq_g1250.toml) and L2 (signoff/abraxas_aq_l2.toml), writes the hand-off views of release 1.1, the grade and L2, runs the project's own checks on their layouts and proves L2's final netlist equal to its RTL |
 | `make slack-classes` | setup slack by path class: release 1.1 at 800 ps and the grade placed and routed |
 | `make g1250-pins` | writes flow/g1250_pins.tcl from release 1.1's final DEF |
 | `make handoff` | the hand-off views of release 1.1 (`HANDOFF_LAYOUT=release` for release 1.0's, `GRADE=g1250` for the grade's) |
 | `make check-own`, `make check-own-eco1`, `make check-own-g1250` | the project's own checks on the release's layout, the ECO's or the grade's |
 | `make utilization` | utilization at the floorplans and on the three routed layouts |
 | `make g1250-picture`, `make layout-picture`, `make eco1-picture` | the three pictures above |
+| `make l2-source` | copies the sources to `build/l2/src` and applies the patches in eco/ and then l2/ |
+| `make l2-synth`, `l2-place`, `l2-global-route`, `l2-route` | L2's stages, the release's stages with `GRADE=l2`, into `build/l2/flow` |
+| `make l2-unit-count`, `make unit-count` | cell count by unit of L2 and of release 1.1 |
+| `make l2-slack-classes`, `make l2-slack-classes-routed`, `make l2-congestion-map` | L2's setup slack by path class placed and routed, and its congestion map from the global route |
+| `make l2-check-floorplan`, `make check-own-l2` | L2's floorplan check and own checks, each with its bad-input tests |
+| `make l2-final-equivalence`, `make l2-final-equivalence-test` | L2's final netlist proved equal to its RTL, and the proof failing on a broken netlist |
+| `make handoff GRADE=l2` | L2's hand-off views in `build/l2/handoff/`, read back against the block |
+| `make l2-layout-picture`, `make l2-placement-picture` | L2's routed and placed pictures |
 
 `SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the three
 sign-off runs. Make `build/` a link to a folder outside the checkout if you
@@ -296,9 +391,10 @@ want builds kept across clones.
 | rtl/ | the RTL of release 1.0, one module per file |
 | eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints |
 | g1250/ | the grade's patch of the design file: the core clock at 800 ps, its flow settings and constraints |
+| l2/ | L2's patches to the RTL, model, testbench and design file |
 | model/, tb/ | reference model and testbench of release 1.0 |
 | sim/ | behavioural models of the SRAM macros and the clock gate cell |
-| constraints/ | SDC by mode, the release's and the grade's |
+| constraints/ | SDC by mode, the release's, the grade's and L2's |
 | flow/, tools/ | layout scripts, and the tool-specific layer |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run records |
