@@ -213,11 +213,19 @@ static drop                 1.20% VDD at a clock leaf buffer by PE,
 power at full rate          65.4 mW, SRAMs 51.2 mW, clock 5.6 mW (estimate)
 port skew                   11.5 ps on clk at SS (limit 44.5 ps)
 clock slew                  30.0 ps at TT (limit 60 ps)
-coverage                    98.3% of lines, 98.2% of branches
+coverage                    98.3% of lines, 98.2% of branches (100% with
+                            the exclusions below, at ``fa0c0c7``)
 mutants                     28 of 30 and 19 of 20
 cells                       21,096 (buffers and ties aside), die
                             22,561 um2 as frozen
 =========================== ===============================================
+
+The whole run was made again at commit ``fa0c0c7``, after the bench's last
+two tests and the coverage exclusions had landed, on the same layout. It
+compared the record (25 of 25) and printed ``SIGNOFF OPEN abraxas_aq_l2 (not
+signed off): 28 passed; open: equiv``, with coverage at 100% of 587 lines and
+265 branches once the five saturating arms are excluded, and the same three
+surviving mutants.
 
 ``equiv`` compares the final netlist with the synthesized one register by
 register, and L2's 32 spare scan flops, which placement adds, have no
@@ -255,9 +263,19 @@ the kinds release 1.0 left: ``u_back.u_rank.u_merge.middle[43]`` inverted and
 a compare-exchange swap stuck at 1 in the rank merge, where only the
 fourth-lowest code leaves the unit, and the front end's busy term
 ``beat_valid | position4_valid | position5_valid`` stuck at 0, which the
-32-cycle wake hold covers. Draws with other seeds found one real gap of the
-bench, a framing error arriving in the return of the previous error's
-handshake followed by a STATUS clear, and ``test=midrow`` now sweeps it.
+32-cycle wake hold covers. Draws with other seeds (``--seed 2`` to ``5``)
+found two real gaps of the bench, each closed by a better test: a framing
+error arriving in the return of the previous error's handshake and cleared
+before it is reported, which ``test=midrow`` now sweeps (release 1.1's bench
+misses it too), and block energies of 4 to 15, which no run produced, so
+that some exponent bits of the log2 unit went untested; ``test=saturation``
+now ends with a stripe of single-sample bumps and fails unless block
+energies reach exponents 1 to 4 (seed 5 went from 25 to 26 of 30). The other
+survivors of those draws change rank entries above the fourth, which never
+reach the floor (a bit-level model of the sort and merge found no floor
+change over 200,000 blocks, which is not a proof), the unreachable block-sum
+saturation, the same wake-term redundancy, or hold the root gate open, which
+changes only power.
 
 Own checks
 ----------

@@ -189,7 +189,10 @@ L2 is judged as its own level, `abraxas_aq_l2`, with its locked limits and the
 frozen die area as a goal. Its figures come from `signoff run
 signoff/abraxas_aq_l2.toml --record` at commit `690f3c3` on the layout built
 there (runs/signoff.csv), which gave `SIGNOFF OPEN abraxas_aq_l2: 27 passed;
-open: equiv`, and from `make check-own-l2` on the same layout. Figures on
+open: equiv`, and from `make check-own-l2` on the same layout. The whole run
+again at commit `fa0c0c7`, with the bench's last tests and the coverage
+exclusions, compared that record (25 of 25) and gave `SIGNOFF OPEN
+abraxas_aq_l2 (not signed off): 28 passed; open: equiv`. Figures on
 paths through the SRAMs, power and drop rest on the SRAMs' typical-only views
 and are estimates.
 
@@ -209,7 +212,7 @@ and are estimates.
 | Outline | frozen at RTL freeze | die 22,561.4 um2 | sign-off `goals` |
 | Scan | every flop in a chain | 9 chains shift, 4,811 flops with the 32 spare flops | `make check-own-l2` |
 | Clock tree | | port skew 11.5 ps at SS, slew 30.0 ps at TT; clk insertion 186 to 274 ps | sign-off `clocks`, `make check-own-l2` |
-| Bench, coverage, mutants | pass | 12 of 12 runs, 98.3% lines and 98.2% branches, 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
+| Bench, coverage, mutants | pass | 12 of 12 runs; 100% of lines and branches with the five unreachable saturation arms excluded (98.3% and 98.2% without); 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` at `fa0c0c7` |
 | Gate-level bench, rtl, equivalence | pass | `gatesim` and `rtl` pass; `equiv` open (below) | sign-off |
 | DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 
