@@ -309,8 +309,15 @@ Open
 
 - ``equiv`` on the spare flops, above (signoff/pending).
 - The three surviving mutants, above.
-- The frozen layout's tree repair added 1,254 hold buffers, against 814 in
-  the trial one site wider, and were not placed with the west channel's drop
-  in view. Where they lie was not analysed.
+- The frozen layout holds 1,688 hold buffers: 969 east of x 112 um, 435 in
+  the middle, 275 in the luma channel. Of the pins that they drive, 608 are
+  scan inputs (351 in the back end, 225 in the front end) and 519 are further
+  hold buffers of the same strings, against 98 SRAM inputs (SE, row buffer 2
+  and half buffer 0) and a few tens of data inputs. L2 uses the release's
+  hold repair, which pads every end to 15 ps, and the clk tree's 88.8 ps of
+  skew between leaves puts many neighbouring scan flops on leaves apart. The
+  grade's repair, which keeps 5 ps and pads no end that already meets it
+  (release 1.2.1), took the grade from 1,543 hold buffers to 347, and is the
+  change to try at L2's closure; it was not tried here.
 - The hand-off files of L2 keep the release's file names, with the block
   ``abraxas_aq_l2`` inside them.

@@ -241,13 +241,16 @@ Open for L2:
   netlist with one gate changed. So L2 is `SIGNOFF OPEN`, not signed off.
 - Three mutants survive in L2 as in release 1.0: two in the rank merge and
   one in the front end's wake term (runs/l2.rst).
-- The frozen layout's clock tree repair added 1,254 hold buffers, against 814
-  in the trial one site wider, and its last global route left four gcell
-  edges over capacity, which detailed routing cleared.
+- The frozen layout holds 1,688 hold buffers, most of them on scan-shift
+  paths, because L2 keeps the release's hold repair, which pads every end to
+  15 ps; the grade's repair without padding is the change to try at closure
+  (runs/l2.rst). Its last global route left four gcell edges over capacity,
+  which detailed routing cleared.
 - L2's root-gate test of the idle check fails as it should, at 16.2%, so it is
   not a miss on L2, but with little margin.
-- Release 1.3 itself (L2's hand-off as a release, its release run) is not
-  made yet.
+- L2's hand-off files keep the release's file names, with the block
+  `abraxas_aq_l2` inside them.
+- Release 1.3 itself (its release run) is not made yet.
 
 
 Closed before: the grade's second layout of release 1.2.1 (flow/g1250_cts.tcl and
