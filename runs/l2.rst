@@ -304,6 +304,27 @@ the release, fails the idle check on L2 as it should, at 16.2% against the
 l2-check-floorplan``) passes 94 items on L2's placement, and its test fails
 it with PE moved between BS and SE and with a result pin moved off the gap.
 
+Clean-checkout run
+------------------
+
+``make signoff THREADS=8`` ran on a clean clone of commit ``452ba77`` with an
+empty build folder, from 03:23 to 06:11 (2 h 48 min). It rebuilt release
+1.0, release 1.1, the grade and L2 from synthesis, and each final DEF is byte
+for byte the one of the working build. It then printed::
+
+    SIGNOFF PASS abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN abraxas_aq_l2 (not signed off): 28 passed; open: equiv; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with each record compared. The hand-offs of release 1.1 and of the grade read
+back within 2.80 ps and 1.33 ps, ``make check-own-eco1`` and ``make
+check-own-g1250`` each gave 15 passed and 1 failed (the listed root-gate
+miss), ``make check-own-l2`` 17 passed and 0 failed with L2's hand-off
+within 0.99 ps, and L2's final netlist was proved equal to its RTL with the
+broken copy failing as it must. ``make signoff`` exits 2 because of the two
+listed misses.
+
 Open
 ----
 

@@ -192,7 +192,13 @@ there (runs/signoff.csv), which gave `SIGNOFF OPEN abraxas_aq_l2: 27 passed;
 open: equiv`, and from `make check-own-l2` on the same layout. The whole run
 again at commit `fa0c0c7`, with the bench's last tests and the coverage
 exclusions, compared that record (25 of 25) and gave `SIGNOFF OPEN
-abraxas_aq_l2 (not signed off): 28 passed; open: equiv`. Figures on
+abraxas_aq_l2 (not signed off): 28 passed; open: equiv`. A clean clone of
+`452ba77` with an empty build folder ran `make signoff THREADS=8`: it rebuilt
+all four layouts byte for byte, printed `SIGNOFF PASS` for `abraxas_aq` (29
+passed), `abraxas_aq_eco1` and `abraxas_aq_g1250` (30 passed each) and the
+same `SIGNOFF OPEN` for `abraxas_aq_l2` (28 passed), each with its record
+compared, and passed every own check but the listed root-gate miss of
+release 1.1 and the grade (runs/l2.rst, Clean-checkout run). Figures on
 paths through the SRAMs, power and drop rest on the SRAMs' typical-only views
 and are estimates.
 
