@@ -85,3 +85,10 @@ max = 0
 figure = "latency_spread_across_runs"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at L2's RTL freeze: a 1.3:1 rectangle at 54% starting utilization
+# (die 170.532 x 132.300 um)
+[[goal]]
+figure = "die_area_um2"
+min = 22561.3
+max = 22561.5

@@ -116,9 +116,3 @@ what = "constant_output"
 names = ["hrdata[30]", "hrdata[31]"]
 reason = "no register field holds these read data bits, so they always read 0"
 
-# Outline frozen at L2's RTL freeze: core 166.212 x 127.980 um at 1.3:1 and 54% of the first placed area,
-# die 170.532 x 132.300 um
-[[goal]]
-figure = "die_area_um2"
-min = 22561.3
-max = 22561.5
