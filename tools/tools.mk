@@ -23,7 +23,8 @@ define run_synthesis
 	@mkdir -p $(SYNTH_DIR) $(RESULTS_DIR) $(LOG_DIR)
 	SYNTH_TOP=$(DESIGN_TOP) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNCTIONAL_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|FLOW-042|PROOF-001" $(SYNTH_DIR)/synth.log || true
-	cp $(SYNTH_DIR)/$(DESIGN_TOP).v $(RESULTS_DIR)/1_2_yosys.v
+	$(NETLIST_STAGE)
+	cp $(LAYOUT_NETLIST) $(RESULTS_DIR)/1_2_yosys.v
 	cp $(FUNCTIONAL_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) do-1_synth
 endef
@@ -33,7 +34,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
-	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(DESIGN_TOP).v \
+	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
@@ -43,6 +44,12 @@ define run_eco
 	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
 		|| (tail -20 $(LOG_DIR)/5_4_eco.log; exit 1)
 	@grep "^ECO:" $(LOG_DIR)/5_4_eco.log
+endef
+
+# L2's spare plan from a placed layout $(1) into $(2), every row within $(3) um of a cluster, logged to $(4)
+define write_spare_plan
+	ODB=$(1) PLAN=$(2) L2_SPARE_REACH=$(3) $(LAYOUT_TOOL) -exit -no_init scripts/l2_spare_plan.tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
+	@grep "^Spare plan:" $(4)
 endef
 
 # Views of a saved layout for the checks outside the flow
