@@ -58,6 +58,18 @@ endif
 FLOW_BUILD ?= build/flow
 FLOW_DIR := $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)
 SYNTH_DIR := $(FLOW_DIR)/synth
+
+# Netlist that the layout starts from: as synthesized, or for L2 with the spare cells of its plan added
+LAYOUT_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+NETLIST_STAGE :=
+NETLIST_STAGE_INPUTS :=
+ifeq ($(GRADE),l2)
+SPARE_PLAN := flow/l2_spare_plan.tsv
+LAYOUT_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP)_spares.v
+NETLIST_STAGE = python3 scripts/add_spares.py --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v --plan $(SPARE_PLAN) --top $(DESIGN_TOP) \
+	--output $(LAYOUT_NETLIST) > $(SYNTH_DIR)/spares.log || (cat $(SYNTH_DIR)/spares.log; exit 1)
+NETLIST_STAGE_INPUTS := $(SPARE_PLAN) scripts/add_spares.py
+endif
 RESULTS_DIR := $(FLOW_DIR)/results/asap7/$(DESIGN_TOP)/base
 REPORTS_DIR := $(FLOW_DIR)/reports/asap7/$(DESIGN_TOP)/base
 LOG_DIR := $(FLOW_DIR)/logs/asap7/$(DESIGN_TOP)/base
@@ -86,7 +98,7 @@ endef
 FORCE:
 
 # Synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(FUNCTIONAL_SDC) tools/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(FUNCTIONAL_SDC) tools/synth.tcl $(NETLIST_STAGE_INPUTS)
 $(STAMP_DIR)/synth.hash: FORCE
 	$(call update_hash,$(SYNTH_INPUTS))
 $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.hash
@@ -227,15 +239,17 @@ FLOORPLAN_CHECK_ARGS := --config flow/config.mk
 FLOORPLAN_CHECK_TEST := tests/check_floorplan_rotated_macro.sh
 endif
 
+PLACED_CHAINS = $(RESULTS_DIR)/scan_chains.txt
+
 .PHONY: check-floorplan
 check-floorplan: views
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS_DIR)/scan_chains.txt \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(PLACED_CHAINS) \
 		$(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7 $(if $(findstring 3_3_place_gp,$(PLACED_ODB)),--global-placement) \
 		2>&1 | tee $(VIEW_DIR)/check_floorplan.log
 
 .PHONY: check-floorplan-test
 check-floorplan-test: views
-	$(FLOORPLAN_CHECK_TEST) $(PLACED_DEF) $(RESULTS_DIR)/scan_chains.txt $(FLOW_HOME)/platforms/asap7
+	$(FLOORPLAN_CHECK_TEST) $(PLACED_DEF) $(PLACED_CHAINS) $(FLOW_HOME)/platforms/asap7
 
 .PHONY: check-flow-test
 check-flow-test:
@@ -662,3 +676,16 @@ l2-layout-picture: l2-route
 l2-congestion-picture: l2-congestion-map
 	cp $(CONGESTION_DIR)/congestion.png doc/l2_congestion.png
 	@echo "picture: doc/l2_congestion.png"
+
+# L2's spare plan, from a placed layout of L2 (SPARE_PLAN_ODB), committed with this target as its generator
+SPARE_PLAN_ODB ?= $(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/3_3_place_gp.odb
+.PHONY: l2-spare-plan
+l2-spare-plan:
+	@mkdir -p $(L2_BUILD)
+	$(call write_spare_plan,$(SPARE_PLAN_ODB),$(CURDIR)/flow/l2_spare_plan.tsv,20,$(L2_BUILD)/spare_plan.log)
+
+# The spare stage on a small netlist and bad plans, and the plan's placement on L2's floorplan at two reaches
+.PHONY: l2-spare-stage-test
+l2-spare-stage-test: l2-ci-flow
+	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/spare_stage_bad_input.sh $(L2_BUILD)/spare_stage_test \
+		$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_3_floorplan_tapcell.odb

@@ -23,6 +23,9 @@ export L2_CHANNEL_MIN = 18
 # Pins: luma on the west edge, results on the east edge between BS and SE, AHB-Lite and scan on the south edge
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/l2_pins.tcl
 
-# Placement: spare cells after the first global placement, every row within 20 um of a cluster, then scan stitching
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/l2_io.tcl
+# Spare cells: the netlist holds them from synthesis on; their flops join the scan swap, and their sites are fixed
+# after the taps, every row within 20 um of a cluster
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/l2_scan.tcl
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/l2_spares.tcl
+export L2_SPARE_PLAN = $(PROJECT_DIR)/flow/l2_spare_plan.tsv
 export L2_SPARE_REACH = 20

@@ -87,3 +87,18 @@ set margin_y [expr {8 * $row_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
 puts "Floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+# Keep the spare cells, whose outputs are open, through the floorplan's removal of dead logic and its tie repair
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match "spare_*" [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spares
+    }
+}
+foreach net [$block getNets] {
+    if {[string match "spare_*_low" [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+puts "Floorplan: $spares spare cells kept as they are"

@@ -7,7 +7,7 @@ design = "build/l2/src/design.json"
 layout = "build/l2/flow"
 
 [files]
-synth = "$layout/synth/abraxas_aq_l2.v"
+synth = "$layout/synth/abraxas_aq_l2_spares.v"
 def = "$layout/results/asap7/abraxas_aq_l2/base/6_final.def"
 gds = "$layout/results/asap7/abraxas_aq_l2/base/6_final.gds"
 
