@@ -47,7 +47,7 @@ RTL_FILES := $(L2_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildca
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_l2_func.sdc
 SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_l2_shift.sdc
 FLOW_CONFIG := $(CURDIR)/flow/l2.mk
-FLOW_CONFIG_FILES := flow/config.mk flow/l2.mk $(sort $(wildcard flow/l2_*.tcl))
+FLOW_CONFIG_FILES := flow/config.mk flow/l2.mk $(sort $(wildcard flow/l2_*.tcl)) flow/g1250_cts.tcl tools/hold_repair.tcl
 DUPLICATION_RECORD := runs/l2_duplication.csv
 FLOW_BUILD := $(L2_BUILD)/flow
 else ifneq ($(GRADE),release)
@@ -120,6 +120,7 @@ $(STAMP_DIR)/global_place.hash: $(STAMP_DIR)/floorplan.done FORCE
 	$(call update_hash,$(GLOBAL_PLACE_INPUTS))
 $(STAMP_DIR)/global_place.done: $(STAMP_DIR)/global_place.hash
 	@echo "global placement: running"
+	rm -f $(RESULTS_DIR)/scan_chains_placed.txt
 	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@touch $@
 
@@ -239,7 +240,8 @@ FLOORPLAN_CHECK_ARGS := --config flow/config.mk
 FLOORPLAN_CHECK_TEST := tests/check_floorplan_rotated_macro.sh
 endif
 
-PLACED_CHAINS = $(RESULTS_DIR)/scan_chains.txt
+# The chains as stitched at placement: L2's tree step orders them again and keeps this copy
+PLACED_CHAINS = $(firstword $(wildcard $(RESULTS_DIR)/scan_chains_placed.txt) $(RESULTS_DIR)/scan_chains.txt)
 
 .PHONY: check-floorplan
 check-floorplan: views

@@ -29,3 +29,17 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/l2_scan.tcl
 export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/l2_spares.tcl
 export L2_SPARE_PLAN = $(PROJECT_DIR)/flow/l2_spare_plan.tsv
 export L2_SPARE_REACH = 20
+
+# Clock tree: scan chains ordered on the built tree, so that a link into a flop clocked more than 3 ps later
+# than its predecessor costs as much as 5 um of wire for each further ps; then the grade's completion, with
+# every SRAM fed two buffers below the root gate
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/l2_cts.tcl
+export L2_SCAN_LATE_ALLOWANCE = 3
+export L2_SCAN_LATE_COST = 5
+export G1250_SRAM_CLOCK_DEPTH = 2
+
+# Hold: 5 ps kept in hand before routing and 3 ps in the ECO stage; the repair mends the ends under the margin
+# and pads no others, at the tree and at global route
+export HOLD_SLACK_MARGIN = 5
+export G1250_HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(G1250_HOLD_REPAIR_TCL)
