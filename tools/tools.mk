@@ -64,7 +64,7 @@ endef
 # One hand-off view of the routed layout: abstract, or the slow or fast timing model from the given constraints
 define write_handoff
 	ODB=$(HANDOFF_RESULTS_DIR)/6_final.odb SPEF=$(HANDOFF_RESULTS_DIR)/6_final.spef SDC=$(2) VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
-		$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/$(1).log 2>&1 || (tail -20 $(HANDOFF_LOG_DIR)/$(1).log; exit 1)
+		NAME=$(HANDOFF_NAME) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/$(1).log 2>&1 || (tail -20 $(HANDOFF_LOG_DIR)/$(1).log; exit 1)
 	@grep "^Hand-off:" $(HANDOFF_LOG_DIR)/$(1).log
 endef
 
@@ -78,7 +78,7 @@ endef
 # Port group slacks at one corner of the routed block (view block) or of the abstract and a timing model (view model)
 define time_handoff
 	@VIEW=$(1) CORNER=$(2) SDC=$(3) REPORT=$(4) ODB=$(HANDOFF_RESULTS_DIR)/6_final.odb SPEF=$(HANDOFF_RESULTS_DIR)/6_final.spef \
-		LEF=$(HANDOFF_DIR)/abraxas_aq.lef LIB=$(5) TOP=$(HANDOFF_READBACK_DIR)/abraxas_aq_top.v \
+		NAME=$(HANDOFF_NAME) LEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).lef LIB=$(5) TOP=$(HANDOFF_READBACK_DIR)/$(HANDOFF_NAME)_top.v \
 		$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/handoff_timing.tcl > $(4:.tsv=.log) 2>&1 || (tail -20 $(4:.tsv=.log); exit 1)
 	@echo "handoff timing: $(1) at $(2) with $(notdir $(3)) into $(notdir $(4))"
 endef
