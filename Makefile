@@ -394,7 +394,8 @@ eco1-picture: $(ECO1_STAMP_DIR)/layout.done
 		--lef $(ECO1_PICTURE_LEFS) --output doc/eco1_cells.png
 
 # Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's, GRADE=g1250 the grade's
-# and GRADE=l2 L2's, which the abstract check holds to L2's own pin regions and limits
+# and GRADE=l2 L2's, which carry L2's own name and which the abstract check holds to L2's own pin regions and limits
+HANDOFF_NAME := abraxas_aq
 HANDOFF_PINS := flow/pins.tcl
 HANDOFF_LIMITS := signoff/abraxas_aq.limits.toml
 ifeq ($(GRADE),g1250)
@@ -403,6 +404,7 @@ HANDOFF_BUILD ?= $(G1250_BUILD)/handoff
 else ifeq ($(GRADE),l2)
 HANDOFF_LAYOUT := l2
 HANDOFF_BUILD ?= $(L2_BUILD)/handoff
+HANDOFF_NAME := abraxas_aq_l2
 HANDOFF_PINS := flow/l2_pins.tcl
 HANDOFF_LIMITS := signoff/abraxas_aq_l2.limits.toml
 else
@@ -420,16 +422,16 @@ PYTHON_EXE ?= python3
 handoff: $(HANDOFF_STAMP)
 	@echo "handoff: views of $(HANDOFF_RESULTS_DIR)/6_final.odb into $(HANDOFF_DIR)"
 	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
-	cp $(HANDOFF_RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/abraxas_aq.gds
-	cp $(HANDOFF_RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/abraxas_aq.spef
+	cp $(HANDOFF_RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+	cp $(HANDOFF_RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(HANDOFF_NAME).spef
 	@echo "handoff: plain constraints of each mode at SS and FF, port delays resolved on the routed tree"
-	$(call write_handoff_sdc,SS,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc)
-	$(call write_handoff_sdc,FF,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc)
-	$(call write_handoff_sdc,SS,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ss.sdc)
-	$(call write_handoff_sdc,FF,$(SHIFT_SDC),$(HANDOFF_DIR)/abraxas_aq_shift_ff.sdc)
+	$(call write_handoff_sdc,SS,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ss.sdc)
+	$(call write_handoff_sdc,FF,$(FUNCTIONAL_SDC),$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ff.sdc)
+	$(call write_handoff_sdc,SS,$(SHIFT_SDC),$(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_ss.sdc)
+	$(call write_handoff_sdc,FF,$(SHIFT_SDC),$(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_ff.sdc)
 	@echo "handoff: port drivers left out of the timing models, which would count them into every arc"
-	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ss.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ss.sdc
-	grep -v "set_driving_cell" $(HANDOFF_DIR)/abraxas_aq_func_ff.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ff.sdc
+	grep -v "set_driving_cell" $(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ss.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ss.sdc
+	grep -v "set_driving_cell" $(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ff.sdc > $(HANDOFF_READBACK_DIR)/timing_model_ff.sdc
 	$(call write_handoff,abstract,)
 	$(call write_handoff,slow,$(HANDOFF_READBACK_DIR)/timing_model_ss.sdc)
 	$(call write_handoff,fast,$(HANDOFF_READBACK_DIR)/timing_model_ff.sdc)
@@ -438,25 +440,25 @@ handoff: $(HANDOFF_STAMP)
 # Abstract against the layout, then the views read back alone against the routed block, in one session a corner
 check-handoff:
 	@mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_READBACK_DIR)
-	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/abraxas_aq.lef --gds $(HANDOFF_DIR)/abraxas_aq.gds \
-		--pins $(HANDOFF_PINS) --limits $(HANDOFF_LIMITS) --lyt $(HANDOFF_LYT) | tee $(HANDOFF_LOG_DIR)/check_lef.log
+	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/$(HANDOFF_NAME).lef --gds $(HANDOFF_DIR)/$(HANDOFF_NAME).gds \
+		--name $(HANDOFF_NAME) --pins $(HANDOFF_PINS) --limits $(HANDOFF_LIMITS) --lyt $(HANDOFF_LYT) | tee $(HANDOFF_LOG_DIR)/check_lef.log
 	$(call time_handoff,block,SS,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ss.tsv)
-	$(call time_handoff,block,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/block_ss.tsv)
-	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/model_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ss.lib)
+	$(call time_handoff,block,SS,$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ss.sdc,$(HANDOFF_READBACK_DIR)/block_ss.tsv)
+	$(call time_handoff,model,SS,$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ss.sdc,$(HANDOFF_READBACK_DIR)/model_ss.tsv,$(HANDOFF_DIR)/$(HANDOFF_NAME)_ss.lib)
 	$(call time_handoff,block,FF,$(FUNCTIONAL_SDC),$(HANDOFF_READBACK_DIR)/signoff_form_ff.tsv)
-	$(call time_handoff,block,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/block_ff.tsv)
-	$(call time_handoff,model,FF,$(HANDOFF_DIR)/abraxas_aq_func_ff.sdc,$(HANDOFF_READBACK_DIR)/model_ff.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
+	$(call time_handoff,block,FF,$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ff.sdc,$(HANDOFF_READBACK_DIR)/block_ff.tsv)
+	$(call time_handoff,model,FF,$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ff.sdc,$(HANDOFF_READBACK_DIR)/model_ff.tsv,$(HANDOFF_DIR)/$(HANDOFF_NAME)_ff.lib)
 	python3 scripts/compare_handoff_timing.py --readback $(HANDOFF_READBACK_DIR) --corners ss ff --limit-ps 3 \
-		| tee $(HANDOFF_LOG_DIR)/compare_timing.log
+		--views $(HANDOFF_DIR) --name $(HANDOFF_NAME) | tee $(HANDOFF_LOG_DIR)/compare_timing.log
 
-# The abstract check on a copy with a pin on the wrong side and one on the wrong layer, and the timing
-# comparison on the fast model read against the slow block
+# The abstract check on a copy with a pin on the wrong side, one on the wrong layer and the macro under another
+# name, and the timing comparison on the fast model read against the slow block and filed under the slow name
 check-handoff-test:
 	@mkdir -p $(HANDOFF_READBACK_DIR)
-	tests/check_handoff_lef_bad_pin.sh $(HANDOFF_DIR)/abraxas_aq.lef $(HANDOFF_DIR)/abraxas_aq.gds $(HANDOFF_LYT) $(PYTHON_EXE) \
-		$(HANDOFF_PINS) $(HANDOFF_LIMITS)
-	$(call time_handoff,model,SS,$(HANDOFF_DIR)/abraxas_aq_func_ss.sdc,$(HANDOFF_READBACK_DIR)/wrong_corner_ss.tsv,$(HANDOFF_DIR)/abraxas_aq_ff.lib)
-	tests/handoff_timing_wrong_corner.sh $(HANDOFF_READBACK_DIR)
+	tests/check_handoff_lef_bad_pin.sh $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_LYT) $(PYTHON_EXE) \
+		$(HANDOFF_PINS) $(HANDOFF_LIMITS) $(HANDOFF_NAME)
+	$(call time_handoff,model,SS,$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_ss.sdc,$(HANDOFF_READBACK_DIR)/wrong_corner_ss.tsv,$(HANDOFF_DIR)/$(HANDOFF_NAME)_ff.lib)
+	tests/handoff_timing_wrong_corner.sh $(HANDOFF_READBACK_DIR) $(HANDOFF_DIR) $(HANDOFF_NAME)
 
 # Checks of the targets that sign-off does not measure
 include scripts/checks.mk

@@ -3,13 +3,19 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set view $::env(VIEW)
 set out $::env(HANDOFF_DIR)
+set name $::env(NAME)
 
-# Write the abstract and the routed netlist
+# Write the abstract and the routed netlist.
+# The abstract's macro takes the block's own name, so a layout of another top stops here.
 if {$view eq "abstract"} {
     read_db $::env(ODB)
-    write_abstract_lef -bloat_occupied_layers $out/abraxas_aq.lef
-    write_verilog $out/abraxas_aq.v
-    puts "Hand-off: $out/abraxas_aq.lef and $out/abraxas_aq.v"
+    set block_name [[ord::get_db_block] getName]
+    if {$block_name ne $name} {
+        error "the routed block is $block_name, and its views are to be named $name"
+    }
+    write_abstract_lef -bloat_occupied_layers $out/$name.lef
+    write_verilog $out/$name.v
+    puts "Hand-off: $out/$name.lef and $out/$name.v"
     exit
 }
 
@@ -29,6 +35,6 @@ read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
 # Write the timing model of this corner
-set name [dict get {slow ss fast ff} $view]
-write_timing_model -library_name abraxas_aq_$name $out/abraxas_aq_$name.lib
-puts "Hand-off: $out/abraxas_aq_$name.lib"
+set suffix [dict get {slow ss fast ff} $view]
+write_timing_model -library_name ${name}_$suffix -cell_name $name $out/${name}_$suffix.lib
+puts "Hand-off: $out/${name}_$suffix.lib"

@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--pins", required=True, type=Path, help="floorplan script with the pin regions")
     parser.add_argument("--limits", required=True, type=Path, help="locked limits with the routing layers")
     parser.add_argument("--lyt", required=True, type=Path, help="platform technology file with the GDS layer map")
+    parser.add_argument("--name", required=True, help="name of the block in the views, such as abraxas_aq_l2")
     args = parser.parse_args()
     for path in (args.lef, args.gds, args.pins, args.limits, args.lyt):
         if not path.exists():
@@ -161,9 +162,11 @@ def main():
     macro = read_lef(args.lef)
     width, height = macro["size"]
     pins = macro["pins"]
-    say(f"{args.lef.name}: {width / 1000:.3f} x {height / 1000:.3f} um, {len(pins)} pins, "
+    say(f"{args.lef.name}: macro {macro['name']}, {width / 1000:.3f} x {height / 1000:.3f} um, {len(pins)} pins, "
         f"obstructions on {' '.join(sorted(macro['obstructions']))}")
     problems = []
+    if macro["name"] != args.name:
+        problems.append(f"macro {macro['name']} in the abstract, not {args.name}")
 
     # Check each pin's layer and side
     signal_count = 0

@@ -2,6 +2,7 @@
 """Comparison of the hand-off views' port timing with the routed block's."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -34,6 +35,14 @@ def read(path):
     return slacks
 
 
+def library_names(path):
+    """Library name and cell names of a timing model."""
+    text = path.read_text()
+    library = re.search(r"^\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)", text, re.MULTILINE)
+    cells = re.findall(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", text, re.MULTILINE)
+    return (library.group(1) if library else None), cells
+
+
 def shown(value):
     return "none" if value is None else f"{value:+.2f}"
 
@@ -44,7 +53,26 @@ def main():
     parser.add_argument("--corners", required=True, nargs="+", help="corners to compare, such as ss ff")
     parser.add_argument("--model-prefix", default="model", help="file prefix of the views' reports")
     parser.add_argument("--limit-ps", required=True, type=float, help="largest difference between views and block")
+    parser.add_argument("--views", type=Path, help="hand-off folder whose timing models must carry the block's name")
+    parser.add_argument("--name", help="name of the block in the views, such as abraxas_aq_l2")
     args = parser.parse_args()
+    if (args.views is None) != (args.name is None):
+        fail("--views and --name go together")
+
+    # Check the library and cell name of each corner's model
+    misnamed = []
+    if args.views is not None:
+        for corner in args.corners:
+            path = args.views / f"{args.name}_{corner}.lib"
+            if not path.exists():
+                misnamed.append(f"no timing model {path}")
+                continue
+            library, cells = library_names(path)
+            say(f"{path.name}: library {library}, cells {' '.join(cells) or 'none'}")
+            if library != f"{args.name}_{corner}":
+                misnamed.append(f"{path.name}: library {library}, not {args.name}_{corner}")
+            if cells != [args.name]:
+                misnamed.append(f"{path.name}: cells {' '.join(cells) or 'none'}, not {args.name} alone")
 
     problems = []
     rows = []
@@ -78,13 +106,24 @@ def main():
         print(" ".join(text.ljust(width) for text, width in zip(cells, widths)).rstrip())
     print(rule)
 
-    worst = max((abs(row[6]) for row in rows if row[6] is not None), default=0.0)
-    for problem in problems:
+    # Report the worst difference of each corner
+    worst = {}
+    for corner, _, _, _, _, _, difference in rows:
+        if difference is not None:
+            worst[corner] = max(worst.get(corner, 0.0), abs(difference))
+    say("worst difference " + ", ".join(f"{corner} {value:.2f} ps" for corner, value in worst.items()))
+
+    for problem in misnamed + problems:
         say(f"FAIL: {problem}")
+    if misnamed:
+        say(f"{len(misnamed)} faults in the names of the timing models")
     if problems:
         say(f"{len(problems)} port groups differ by more than {args.limit_ps:g} ps")
+    if misnamed or problems:
         sys.exit(1)
-    say(f"PASS: {len(rows)} port group slacks, views within {worst:.2f} ps of the block (limit {args.limit_ps:g} ps)")
+    named = f", models named {args.name}" if args.name else ""
+    say(f"PASS: {len(rows)} port group slacks, views within {max(worst.values(), default=0.0):.2f} ps of the block "
+        f"(limit {args.limit_ps:g} ps){named}")
 
 
 if __name__ == "__main__":

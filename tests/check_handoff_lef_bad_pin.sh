@@ -1,5 +1,5 @@
 #!/bin/bash
-# Abstract check against a pin on the wrong side and a pin on the wrong layer
+# Abstract check against a pin on the wrong side, a pin on the wrong layer and a misnamed macro
 
 set -euo pipefail
 
@@ -9,6 +9,7 @@ lyt=$3
 python=${4:-python3}
 pins=${5:-flow/pins.tcl}
 limits=${6:-signoff/abraxas_aq.limits.toml}
+name=${7:-abraxas_aq}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
@@ -24,29 +25,33 @@ awk '/^  PIN in_sos$/ { inside = 1 }
      /^  END in_sos$/ { inside = 0 }
      { print }' "$lef" > "$work/lifted.lef"
 
+# Name the macro as another top would
+sed -E "s/^(MACRO|END) $name\$/\1 ${name}_other/" "$lef" > "$work/renamed.lef"
+
 passed=0
 failed=0
-for case in west:"signal pin out_valid on the west edge, not east" lifted:"signal pin in_sos on M8, above M7"; do
-    name=${case%%:*}
+for case in west:"signal pin out_valid on the west edge, not east" lifted:"signal pin in_sos on M8, above M7" \
+    renamed:"macro ${name}_other in the abstract, not $name"; do
+    copy=${case%%:*}
     expected=${case#*:}
-    if cmp -s "$lef" "$work/$name.lef"; then
-        echo "FAIL: could not make the $name copy of $lef"
+    if cmp -s "$lef" "$work/$copy.lef"; then
+        echo "FAIL: could not make the $copy copy of $lef"
         exit 1
     fi
-    echo "check_handoff_lef_bad_pin: $name copy, expecting: $expected"
+    echo "check_handoff_lef_bad_pin: $copy copy, expecting: $expected"
 
-    # Run the check and expect it to fail on the changed pin
+    # Run the check and expect it to fail on the change
     set +e
-    "$python" scripts/check_handoff_lef.py --lef "$work/$name.lef" --gds "$gds" --pins "$pins" \
-        --limits "$limits" --lyt "$lyt" > "$work/$name.log" 2>&1
+    "$python" scripts/check_handoff_lef.py --lef "$work/$copy.lef" --gds "$gds" --pins "$pins" \
+        --limits "$limits" --lyt "$lyt" --name "$name" > "$work/$copy.log" 2>&1
     status=$?
     set -e
-    grep "FAIL" "$work/$name.log" || true
-    if [ $status -ne 0 ] && grep -qF "FAIL: $expected" "$work/$name.log"; then
-        echo "check_handoff_lef_bad_pin: the check failed on the $name copy as it must (exit $status)"
+    grep "FAIL" "$work/$copy.log" || true
+    if [ $status -ne 0 ] && grep -qF "FAIL: $expected" "$work/$copy.log"; then
+        echo "check_handoff_lef_bad_pin: the check failed on the $copy copy as it must (exit $status)"
         passed=$((passed + 1))
     else
-        echo "FAIL: the abstract check passed the $name copy or missed its pin (exit $status)"
+        echo "FAIL: the abstract check passed the $copy copy or missed its fault (exit $status)"
         failed=$((failed + 1))
     fi
 done
