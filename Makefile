@@ -256,7 +256,7 @@ signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
 CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test \
-	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test
+	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test spare-table-test
 
 .PHONY: ci
 ci:
@@ -650,6 +650,18 @@ $(CONGESTION_DIR)/3_place.def: $(CONGESTION_RESULTS)/3_place.odb
 # The map of a small layout, and its failures on bad inputs
 congestion-map-test:
 	tests/congestion_map_bad_input.sh build/congestion_test
+
+# Tables of L2's spare clusters for the integration notes, committed with this target as their generator.
+# L2_SPARE_PLAN names another plan to tabulate.
+L2_SPARE_PLAN ?= flow/l2_spare_plan.tsv
+SPARE_CELL_LEF := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+.PHONY: l2-spare-table spare-table-test
+l2-spare-table:
+	python3 scripts/spare_table.py --plan $(L2_SPARE_PLAN) --spares flow/l2_spares.tcl --lef $(SPARE_CELL_LEF) --output doc/l2_spares.rst
+
+# The tables of a small plan, and their failures on bad plans
+spare-table-test:
+	tests/spare_table_bad_plan.sh $(SPARE_CELL_LEF) build/spare_table_test
 
 # Picture of L2's routed block, committed with this target as its generator
 .PHONY: l2-layout-picture
