@@ -127,50 +127,336 @@ L2, the two-lane derivative
 ---------------------------
 
 L2 (``abraxas_aq_l2``) is new in release 1.3, which is in preparation. It is
-release 1.1's function at two samples a cycle, and it is not a drop-in for
-release 1.1: ``in_data`` is 32 bits wide, a row is 512 beats, and the die is
-170.532 x 132.300 um. The other ports, the registers, the clocks and the port
-budgets are release 1.1's, and the pins keep their edges: luma, ``clk`` and
-``rst_n`` on the west edge at mid-height, results on the east edge between BS
-and SE, AHB-Lite and scan on the south edge. Its views are written by ``make
-handoff GRADE=l2`` into ``build/l2/handoff/`` and checked as under Checks of
-the views; the file names are the release's, and the block inside them is
-``abraxas_aq_l2``. Its models read back within 0.99 ps of the routed block on
-every port group. Sign-off's static drop is 1.20% on ``VDD`` and 1.11% on
-``VSS``, and its power at full rate 65.4 mW, of which the SRAMs take
-51.2 mW (estimate).
+release 1.1's function at two samples a cycle, 2.25 Gsample/s at 1.125 GHz,
+and it is not a drop-in for release 1.1. Its luma port is half as wide, its
+die is smaller and its pins lie elsewhere, so you place it from this section.
+The sections after it describe release 1.1, and they hold for L2 wherever
+this section does not say otherwise. L2's figures come from its first full
+pass, the layout on which its RTL and outline were frozen, and from its
+sign-off at commit ``690f3c3`` (run record L2, the two-lane derivative).
+
+Its views are written by ``make handoff GRADE=l2`` into
+``build/l2/handoff/`` under L2's own name, so that they can never stand in
+for release 1.1's in a library. They are checked as under Checks of the
+views, which also fails a LEF macro, a Liberty library or a Liberty cell
+that does not carry that name.
+
+============ ====================================== ===============================
+View         File                                   Name inside
+============ ====================================== ===============================
+Layout       ``abraxas_aq_l2.gds``                  top cell ``abraxas_aq_l2``
+Abstract     ``abraxas_aq_l2.lef``                  macro ``abraxas_aq_l2``
+Timing       ``abraxas_aq_l2_ss.lib``,              libraries ``abraxas_aq_l2_ss``
+             ``abraxas_aq_l2_ff.lib``               and ``abraxas_aq_l2_ff``, cell
+                                                    ``abraxas_aq_l2``
+Netlist      ``abraxas_aq_l2.v``                    module ``abraxas_aq_l2``
+Parasitics   ``abraxas_aq_l2.spef``                 design ``abraxas_aq_l2``
+Constraints  ``abraxas_aq_l2_func_ss.sdc``,
+             ``abraxas_aq_l2_func_ff.sdc``,
+             ``abraxas_aq_l2_shift_ss.sdc``,
+             ``abraxas_aq_l2_shift_ff.sdc``
+============ ====================================== ===============================
+
+Read alone with the abstract and its hand-off SDC, each model gives the
+routed block's worst port slack of every port group within 0.94 ps at SS
+and 0.99 ps at FF (``make handoff GRADE=l2`` on the frozen layout, against
+the limit of 3 ps).
+
+Ports
+~~~~~
+
+The ports differ from release 1.1's in the luma data alone. The other
+ports, the registers and their reset values, the commit, the resets, the
+result format and the result order are release 1.1's. The ABRAXAS-AQ
+interface guide, section L2, two lanes, gives the luma stream at two lanes
+in full.
+
+============================================ ============================ ============================
+Item                                         Release 1.1                  L2
+============================================ ============================ ============================
+top module                                   ``abraxas_aq``               ``abraxas_aq_l2``
+``in_data``                                  64 bits, four samples        32 bits, two samples, the
+                                                                          leftmost in ``in_data[15:0]``
+beats in a row of a stripe                   256                          512
+samples a ``clk`` cycle                      4                            2
+completing beat of block ``(b, c)``          ``4c+3`` of row ``16b+15``   ``8c+7`` of row ``16b+15``
+latency, completing beat to ``out_valid``    18 ``clk`` cycles, constant  18 ``clk`` cycles, constant
+shortest spacing of two results              4 ``clk`` cycles             8 ``clk`` cycles
+============================================ ============================ ============================
+
+The source of the luma stream must send 512 beats to a row, with ``in_sos``
+on beat 0 of row 0 of each stripe. Everything else that you must guarantee
+is as under What you must guarantee.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 170.532 x 132.300 um (22,561.4 um2), and the core is
+166.212 x 127.980 um, inset 2.16 um on every side. The die is a 1.3:1
+rectangle and is frozen with L2's RTL. Seen from above with the origin at
+the lower-left corner, the row buffers stand in two columns on the west
+side, BS and SE in the north-east and south-east corners and PE at
+mid-height west of them (ABRAXAS-AQ block specification, section Outline
+and floorplan of L2).
+
+Signal pins are on M6 on the west and east edges and on M5 on the south
+edge. Each M6 pin is 0.069 um deep and 0.032 um wide, and each M5 pin is
+0.024 um wide and 0.084 um deep. No pin lies on the north edge. The
+floorplan gives each group a region, and the pin placer sets the order
+inside it.
+
+====== ============================================ ===== ================== ==================
+Edge   Pins                                         Layer Region, um         Placed, um
+====== ============================================ ===== ================== ==================
+west   ``in_valid``, ``in_sos``, ``in_data[31:0]``, M6    y 54.150 to 78.150 y 54.160 to 73.232
+       ``clk``, ``rst_n`` (36)
+east   ``out_valid``, ``out_result[31:0]`` (33)     M6    y 60.150 to 72.150 y 60.176 to 64.272
+south  AHB-Lite ports, ``hclk``, ``hresetn`` (95)   M5    x 64.802 to        x 64.812 to
+                                                          105.730            105.708
+south  ``scan_en``, ``scan_mode``, ``scan_in``,     M5    x 109.140 to       x 109.164 to
+       ``scan_out`` (20)                                  126.194            126.156
+====== ============================================ ===== ================== ==================
+
+The result pins lie in the gap between SE's top and BS's bottom, so that no
+result crosses a macro. Each pin's centre, in order along its edge, is given
+below. The LEF holds the same shapes, and the abstract check compares them
+with the GDS.
+
+West edge, from south to north:
+
+=============== ====== =============== ====== =============== ====== =============== ======
+Pin             y, um  Pin             y, um  Pin             y, um  Pin             y, um
+=============== ====== =============== ====== =============== ====== =============== ======
+``clk``         54.160 ``in_data[14]`` 63.248 ``in_data[24]`` 65.680 ``in_data[6]``  68.112
+``in_data[7]``  59.024 ``in_data[16]`` 63.760 ``in_valid``    66.064 ``in_data[0]``  68.880
+``in_data[8]``  59.408 ``in_data[19]`` 64.400 ``rst_n``       66.192 ``in_data[4]``  69.008
+``in_data[10]`` 60.176 ``in_data[17]`` 64.528 ``in_data[22]`` 66.448 ``in_data[26]`` 70.544
+``in_data[11]`` 60.688 ``in_data[18]`` 64.656 ``in_data[25]`` 66.576 ``in_data[27]`` 71.184
+``in_data[9]``  61.200 ``in_data[20]`` 65.040 ``in_data[5]``  66.704 ``in_data[29]`` 71.696
+``in_data[12]`` 61.968 ``in_data[21]`` 65.168 ``in_data[3]``  66.960 ``in_data[30]`` 72.336
+``in_data[13]`` 62.096 ``in_data[23]`` 65.424 ``in_data[2]``  67.600 ``in_data[28]`` 73.104
+``in_data[15]`` 63.120 ``in_sos``      65.552 ``in_data[1]``  67.728 ``in_data[31]`` 73.232
+=============== ====== =============== ====== =============== ====== =============== ======
+
+East edge, from south to north:
+
+================== ====== ================== ====== ================== ====== ================= ======
+Pin                y, um  Pin                y, um  Pin                y, um  Pin               y, um
+================== ====== ================== ====== ================== ====== ================= ======
+``out_result[0]``  60.176 ``out_result[18]`` 61.328 ``out_result[26]`` 62.480 ``out_result[5]`` 63.632
+``out_result[10]`` 60.304 ``out_result[19]`` 61.456 ``out_result[27]`` 62.608 ``out_result[6]`` 63.760
+``out_result[11]`` 60.432 ``out_result[1]``  61.584 ``out_result[28]`` 62.736 ``out_result[7]`` 63.888
+``out_result[12]`` 60.560 ``out_result[20]`` 61.712 ``out_result[29]`` 62.864 ``out_result[8]`` 64.016
+``out_result[13]`` 60.688 ``out_result[21]`` 61.840 ``out_result[2]``  62.992 ``out_result[9]`` 64.144
+``out_result[14]`` 60.816 ``out_result[22]`` 61.968 ``out_result[30]`` 63.120 ``out_valid``     64.272
+``out_result[15]`` 60.944 ``out_result[23]`` 62.096 ``out_result[31]`` 63.248
+``out_result[16]`` 61.072 ``out_result[24]`` 62.224 ``out_result[3]``  63.376
+``out_result[17]`` 61.200 ``out_result[25]`` 62.352 ``out_result[4]``  63.504
+================== ====== ================== ====== ================== ====== ================= ======
+
+South edge, from west to east:
+
+============== ====== ============== ======= ============== ======= =============== =======
+Pin            x, um  Pin            x, um   Pin            x, um   Pin             x, um
+============== ====== ============== ======= ============== ======= =============== =======
+``hburst[0]``  64.812 ``hsel``       99.468  ``hwdata[28]`` 102.252 ``hrdata[16]``  105.036
+``hburst[1]``  64.908 ``hready``     99.564  ``hwdata[27]`` 102.348 ``hwdata[17]``  105.132
+``hburst[2]``  65.004 ``hreadyout``  99.660  ``hwdata[26]`` 102.444 ``hrdata[23]``  105.228
+``hprot[0]``   65.100 ``haddr[5]``   99.756  ``hwdata[25]`` 102.540 ``hrdata[22]``  105.324
+``hprot[1]``   65.196 ``haddr[4]``   99.852  ``hwdata[24]`` 102.636 ``hrdata[18]``  105.420
+``hprot[2]``   65.292 ``haddr[3]``   99.948  ``hrdata[13]`` 102.732 ``hrdata[21]``  105.516
+``hprot[3]``   65.388 ``haddr[2]``   100.044 ``hwdata[11]`` 102.828 ``hrdata[20]``  105.612
+``htrans[0]``  65.484 ``haddr[11]``  100.140 ``hwdata[23]`` 102.924 ``hrdata[19]``  105.708
+``hwdata[14]`` 65.580 ``haddr[6]``   100.236 ``hwdata[10]`` 103.020 ``scan_in[0]``  109.164
+``hwdata[15]`` 65.676 ``hwdata[8]``  100.332 ``hwdata[22]`` 103.116 ``scan_in[1]``  109.260
+``hwdata[30]`` 65.772 ``hwdata[1]``  100.428 ``hrdata[12]`` 103.212 ``scan_in[2]``  109.356
+``hwdata[31]`` 65.868 ``hresp``      100.524 ``hwdata[21]`` 103.308 ``scan_in[3]``  109.452
+``hrdata[31]`` 82.668 ``haddr[9]``   100.620 ``hrdata[9]``  103.404 ``scan_in[4]``  109.548
+``hrdata[30]`` 83.052 ``haddr[10]``  100.716 ``hrdata[6]``  103.500 ``scan_in[8]``  109.644
+``hclk``       98.028 ``haddr[8]``   100.812 ``hrdata[7]``  103.596 ``scan_out[0]`` 109.740
+``hsize[0]``   98.124 ``haddr[7]``   100.908 ``hrdata[29]`` 103.692 ``scan_out[1]`` 109.836
+``hsize[1]``   98.220 ``hrdata[14]`` 101.004 ``hrdata[28]`` 103.788 ``scan_out[2]`` 109.932
+``htrans[1]``  98.316 ``hrdata[15]`` 101.100 ``hwdata[20]`` 103.884 ``scan_out[3]`` 110.028
+``hwdata[0]``  98.412 ``hwdata[7]``  101.196 ``hwdata[16]`` 103.980 ``scan_out[8]`` 110.124
+``hwdata[2]``  98.508 ``hwdata[13]`` 101.292 ``hrdata[8]``  104.076 ``scan_mode``   110.220
+``hwdata[3]``  98.604 ``hwdata[12]`` 101.388 ``hrdata[10]`` 104.172 ``scan_en``     110.316
+``hwdata[4]``  98.700 ``hrdata[5]``  101.484 ``hrdata[11]`` 104.268 ``scan_out[4]`` 114.252
+``hwdata[5]``  98.796 ``hrdata[0]``  101.580 ``hwdata[19]`` 104.364 ``scan_in[5]``  118.476
+``hwdata[9]``  98.892 ``hrdata[4]``  101.676 ``hrdata[25]`` 104.460 ``scan_out[5]`` 121.068
+``hwrite``     98.988 ``hrdata[1]``  101.772 ``hwdata[18]`` 104.556 ``scan_out[6]`` 122.124
+``hresetn``    99.084 ``hrdata[2]``  101.868 ``hrdata[27]`` 104.652 ``scan_in[6]``  124.524
+``haddr[1]``   99.180 ``hrdata[3]``  101.964 ``hrdata[26]`` 104.748 ``scan_out[7]`` 126.060
+``haddr[0]``   99.276 ``hwdata[6]``  102.060 ``hrdata[24]`` 104.844 ``scan_in[7]``  126.156
+``hsize[2]``   99.372 ``hwdata[29]`` 102.156 ``hrdata[17]`` 104.940
+============== ====== ============== ======= ============== ======= =============== =======
+
+Layers and blockages
+~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 inside the block, with M1 for the cells'
+pins. The supply grid is release 1.1's: rails on M1 and M2, vertical
+straps on M9 joined to the rails by via stacks, and an M8 and M9 ring
+inside the die margin. M8 straps run across the six 256x64 macros and BS
+and SE only. The LEF gives the M9 straps as the supply pins, 24 shapes of
+``VDD`` and 25 of ``VSS``, 1.6 um wide at a pitch of 7.2 um, with a 0.4 um
+strap of each net in the ring along the west and east edges. Connect the
+chip grid to those straps.
+
+The abstract obstructs M1 to M9 over the whole die, so the chip can reach
+the block only on its pins and must route no wire across it. The GDS holds
+the nine SRAMs as empty ``fakeram`` cells, as in release 1.1, and the chip
+layout must provide their layouts.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+L2's clocks, uncertainties, modes and port budgets are release 1.1's, as
+given under Clocks and Port budgets: ``clk`` at 889 ps, ``hclk`` at
+2.5 ns, 400 ps for the luma inputs and 445 ps for the results. Only the
+clock arrivals on L2's own tree differ, so its hand-off SDCs hold these
+delays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 12 23 23
+
+   * - Ports
+     - Clock
+     - Budget, ps
+     - SS, ps (max, min)
+     - FF, ps (max, min)
+   * - ``in_valid``, ``in_sos``, ``in_data``
+     - clk
+     - 400 in
+     - 670.13, 223.68
+     - 558.74, 132.97
+   * - ``rst_n``, ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
+     - clk
+     - 444.5 in
+     - 714.63, 223.68
+     - 603.24, 132.97
+   * - ``out_valid``, ``out_result``
+     - clk
+     - 445 out
+     - 221.32, -270.13
+     - 312.03, -158.74
+   * - ``scan_out[7:0]``
+     - clk
+     - 444.5 out
+     - 220.82, -270.13
+     - 311.53, -158.74
+   * - AHB-Lite inputs, ``scan_in[8]``, ``scan_en``, ``scan_mode``
+     - hclk
+     - 1250 in
+     - 1355.57, 84.26
+     - 1310.14, 49.58
+   * - AHB-Lite outputs, ``scan_out[8]``
+     - hclk
+     - 1250 out
+     - 1165.74, -105.57
+     - 1200.42, -60.14
+
+The reference registers of those delays see ``clk`` at 223.7 to 270.1 ps
+at SS (mean 246.9 ps) and 133.0 to 158.7 ps at FF (mean 145.9 ps), and
+``hclk`` at 84.3 to 105.6 ps at SS (mean 94.9 ps) and 49.6 to 60.1 ps at FF
+(mean 54.9 ps). Over every register and SRAM clock pin, ``make
+check-own-l2`` gave 185.5 to 274.3 ps of ``clk`` insertion and 86.1 to
+103.7 ps of ``hclk`` insertion at SS. Sign-off measured 11.5 ps of skew
+among the registers on ``clk`` port paths at SS and a largest clock slew
+of 30.0 ps at TT.
+
+Scan
+~~~~
+
+L2 has release 1.1's nine chains, from ``scan_in[i]`` to ``scan_out[i]``,
+with eight ``clk`` chains, seven of 565 flops and one of 566, and an
+``hclk`` chain of 290, 4,811 flops in all. The 32 spare flops are in the
+``clk`` chains. As in release 1.1, a chain of odd length delivers its data
+inverted at ``scan_out``, and the netlist gives the order of each chain.
+Shift as under Scan.
+
+Power
+~~~~~
+
+At full rate, sign-off's power figure is 65.4 mW (first full pass, to be
+updated), of which the SRAMs take 51.2 mW (first full pass, to be updated)
+and the clock tree 5.6 mW (first full pass, to be updated). The kit's SRAM
+models are typical only and charge each macro by the clock rather than by
+the access, so the SRAM figure counts every macro at release 1.1's rate
+although L2 accesses it at most half as often. It is an estimate.
+
+Sign-off's static drop, with ideal supplies on the M9 pins and each SRAM
+taken as 2.5 mW, is 1.20% on ``VDD`` (first full pass, to be updated), at
+a clock leaf buffer by PE, and 1.11% on ``VSS`` (first full pass, to be
+updated), of the 2% allowed to the block. The drop of the level above,
+from the chip supply to the M9 straps, adds to these.
+
+Spare cells
+~~~~~~~~~~~
 
 L2 carries spare cells for metal-only ECOs. They are not part of the
-function and are counted apart from it. Each of the 32 clusters
-``spare_00`` to ``spare_31`` stands on one row and holds these cells, placed
-fixed and, but for the flop, dont_touch:
+function and are counted apart from it. There are 32 clusters, ``spare_00``
+to ``spare_31``, and every point of every row lies within 20 um of one.
+Each cluster holds one cell of each kind below on one row, all LVT and
+placed fixed. Every input of a spare gate is on the cluster's tie net
+``spare_NN_low`` and its output is open. The gates and the tie net are
+dont_touch, so timing repair leaves them alone. The flop's ``D`` is on
+``spare_NN_low``, its ``SE`` on ``scan_en`` and its ``SI`` and ``QN`` in a
+scan chain, and its ``CLK`` takes the gated clock of the leaf named in the
+table, so it does not switch while that leaf's gate is closed. The
+``mux2`` cell is an AO22, which serves as a two-input mux with the select
+on one AND gate and its inverse on the other, because the kit has no mux
+cell.
 
-================== ======================== ===========================================
-Instance           Cell                     Connections
-================== ======================== ===========================================
-``spare_NN_tie``   ``TIELOx1_ASAP7_75t_L``  drives ``spare_NN_low``
-``spare_NN_inv``   ``INVx2_ASAP7_75t_L``    inputs on ``spare_NN_low``, output open
-``spare_NN_buf``   ``BUFx2_ASAP7_75t_L``    inputs on ``spare_NN_low``, output open
-``spare_NN_nand2`` ``NAND2x1_ASAP7_75t_L``  inputs on ``spare_NN_low``, output open
-``spare_NN_nor2``  ``NOR2x1_ASAP7_75t_L``   inputs on ``spare_NN_low``, output open
-``spare_NN_aoi21`` ``AOI21x1_ASAP7_75t_L``  inputs on ``spare_NN_low``, output open
-``spare_NN_oai21`` ``OAI21x1_ASAP7_75t_L``  inputs on ``spare_NN_low``, output open
-``spare_NN_xor2``  ``XOR2x1_ASAP7_75t_L``   inputs on ``spare_NN_low``, output open
-``spare_NN_mux2``  ``AO22x1_ASAP7_75t_L``   a two-input mux with the select and its
-                                            inverse on its AND gates; inputs on
-                                            ``spare_NN_low``, output open
-``spare_NN_flop``  ``SDFHx1_ASAP7_75t_L``   ``D`` on ``spare_NN_low``, ``SE`` on
-                                            ``scan_en``, ``CLK`` on the nearest gated
-                                            leaf of the core clock, ``SI`` and ``QN``
-                                            in a scan chain
-================== ======================== ===========================================
+.. include:: l2_spares.rst
 
-Every point of every row lies within 20 um of a cluster. A spare flop keeps
-its chain position when it is used: take its ``QN`` for the new logic and
-leave the chain as it is, or reconnect ``SI`` and the next flop's ``SI`` if it
-must leave the chain. Its clock is gated by the enable of the leaf that it
-shares, so a spare flop that needs another enable must be moved to another
-leaf in metal.
+A metal-only ECO with the spares goes as follows.
+
+#. Start from the signed-off final layout, and keep a copy of its DEF
+   outside the build folder as the ECO's start.
+#. Keep the base layers and the placement. No cell is added, removed,
+   moved or resized, and the fill stays. Wires and vias may change on M1
+   to M7 and V1 to V6 only, and M8, M9, V7 and V8, which carry the supply
+   ring and straps, stay as they are. Leave the rails and the via stacks
+   of the supply grid on the lower layers untouched as well.
+#. Choose the cluster nearest to the logic that you change. For a new
+   register, choose a cluster whose clock leaf has the enable that the
+   register needs, because the spare flop is clocked only while that gate
+   is open. A flop that needs another enable must take its ``CLK`` from
+   another leaf in metal.
+#. Cut each input that the change uses off ``spare_NN_low`` and connect it
+   to its new net, and connect the output. An input that the new function
+   does not use stays on ``spare_NN_low``, or is joined to a used input
+   (a NAND2 with both inputs joined is an inverter). If you need a high
+   level, take it from the output of the cluster's spare inverter, whose
+   input stays on ``spare_NN_low``.
+#. Take a used flop's output from ``QN``, since the ASAP7 scan flop has
+   no true output, and leave ``SI``, ``SE`` and the ``QN`` connection to
+   the next flop's ``SI`` as they are, so that the chain keeps its length
+   and polarity.
+#. Leave every spare that the ECO does not use with its inputs on
+   ``spare_NN_low`` and its output open. A spare that a later ECO frees
+   gets every input back on its cluster's ``spare_NN_low`` and its output
+   cut off, so that no input floats.
+
+The function that the ECO makes must be in L2's RTL patches, and the ECO's
+netlist is checked against that RTL. After the ECO, run these checks on
+its layout:
+
+* ``make l2-final-equivalence``, which proves the final netlist, spares
+  included, equal to L2's RTL with scan held off.
+* ``signoff run signoff/abraxas_aq_l2.toml`` with a ``[frozen]`` table
+  whose ``start`` is the DEF that you kept, whose ``keep`` holds
+  ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
+  ``base_layers``, and whose ``layers`` holds ``M8``, ``M9``, ``V7`` and
+  ``V8``. It then fails any moved, removed or changed cell and any change
+  to those layers. Of its figures, ``cells_added``, ``cells_removed``,
+  ``cells_resized`` and ``cells_moved`` must be 0, and ``nets_rerouted``
+  counts the nets that the ECO touched. Its ``equiv`` check compares the
+  final netlist with ``files.synth``, which must then be a synthesis of
+  the changed RTL.
+* ``make check-own-l2``, which writes and reads back the hand-off views
+  and shifts every chain, spare flops included.
 
 Hand-off views
 --------------
@@ -523,12 +809,16 @@ Checks of the views
 on any fault below. ``make check-handoff-test`` shows each check failing on a
 bad input.
 
-* The abstract check compares the LEF with the GDS. Each signal pin must lie
-  on the edge that the floorplan gives its port and on M1 to M7, each supply
-  pin on M8 or M9, the pin shapes and labels of both files must be equal, and
-  every metal that the GDS uses must be obstructed. Its test moves
-  ``out_valid`` to the west edge and lifts ``in_sos`` to M8.
+* The abstract check compares the LEF with the GDS. The LEF's macro must
+  carry the views' name, each signal pin must lie on the edge that the
+  floorplan gives its port and on M1 to M7, each supply pin on M8 or M9, the
+  pin shapes and labels of both files must be equal, and every metal that
+  the GDS uses must be obstructed. Its test moves ``out_valid`` to the west
+  edge, lifts ``in_sos`` to M8 and renames the macro.
 * The timing check reads the abstract and each model alone with the hand-off
   SDC of its corner, and compares the worst setup and hold slack of each port
   group with the routed block's at the same corner. A difference of more than
-  3 ps fails. Its test reads the FF model against the SS block.
+  3 ps fails, and so does a model whose library is not named after the views
+  and its corner or whose one cell is not named after the views. Its test
+  reads the FF model against the SS block, and files the FF model under the
+  SS model's name.

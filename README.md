@@ -254,8 +254,6 @@ Open for L2:
   which detailed routing cleared.
 - L2's root-gate test of the idle check fails as it should, at 16.2%, so it is
   not a miss on L2, but with little margin.
-- L2's hand-off files keep the release's file names, with the block
-  `abraxas_aq_l2` inside them.
 - Release 1.3 itself (its release run) is not made yet.
 
 
@@ -390,7 +388,8 @@ beside it:
 | `make l2-slack-classes`, `make l2-slack-classes-routed`, `make l2-congestion-map` | L2's setup slack by path class placed and routed, and its congestion map from the global route |
 | `make l2-check-floorplan`, `make check-own-l2` | L2's floorplan check and own checks, each with its bad-input tests |
 | `make l2-final-equivalence`, `make l2-final-equivalence-test` | L2's final netlist proved equal to its RTL, and the proof failing on a broken netlist |
-| `make handoff GRADE=l2` | L2's hand-off views in `build/l2/handoff/`, read back against the block |
+| `make handoff GRADE=l2` | L2's hand-off views, named `abraxas_aq_l2`, in `build/l2/handoff/`, read back against the block |
+| `make l2-spare-table`, `make spare-table-test` | the table of L2's spare clusters in doc/l2_spares.rst from the spare plan, and its test on bad plans |
 | `make l2-layout-picture`, `make l2-placement-picture` | L2's routed and placed pictures |
 
 `SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the three
