@@ -673,7 +673,7 @@ L2_SPARE_PLAN ?= flow/l2_spare_plan.tsv
 SPARE_CELL_LEF := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
 .PHONY: l2-spare-table spare-table-test
 l2-spare-table:
-	python3 scripts/spare_table.py --plan $(L2_SPARE_PLAN) --spares flow/l2_spares.tcl --lef $(SPARE_CELL_LEF) --output doc/l2_spares.rst
+	python3 scripts/spare_table.py --plan $(L2_SPARE_PLAN) --spares scripts/l2_spare_plan.tcl --lef $(SPARE_CELL_LEF) --output doc/l2_spares.rst
 
 # The tables of a small plan, and their failures on bad plans
 spare-table-test:

@@ -13,7 +13,7 @@ failed=0
 expect() {
     local name=$1 status=$2 pattern=$3 plan=$4
     echo "spare_table_bad_plan: $name"
-    python3 scripts/spare_table.py --plan "$plan" --spares flow/l2_spares.tcl --lef "$lef" \
+    python3 scripts/spare_table.py --plan "$plan" --spares scripts/l2_spare_plan.tcl --lef "$lef" \
         --output "$work/$name.rst" > "$work/$name.log" 2>&1
     local actual=$?
     sed 's/^/  /' "$work/$name.log"
@@ -32,7 +32,7 @@ expect bad 1 "spare table: 4 faults in " tests/cases/spare_plan_bad.tsv
 expect missing 1 "FAIL: no file " "$work/missing.tsv"
 
 # Check the small plan's table: clusters in order, and the flop 3.294 um from the tie
-if [ -s "$work/small.rst" ] && grep -qE '^``spare_00`` +12\.852 +15\.120 +N +16\.146 ' "$work/small.rst" \
+if [ -s "$work/small.rst" ] && grep -qE '^``spare_00`` +12\.852 +15\.120 +R0 +16\.146 ' "$work/small.rst" \
     && [ "$(grep -c '^``spare_0' "$work/small.rst")" -eq 2 ] && head -1 "$work/small.rst" | grep -q "generated"; then
     echo "spare_table_bad_plan: small table holds both clusters in order with the flop's place"
     passed=$((passed + 1))
