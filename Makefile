@@ -272,7 +272,7 @@ signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
 CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test \
-	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test spare-table-test
+	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test
 
 .PHONY: ci
 ci:
@@ -705,3 +705,11 @@ l2-spare-plan:
 l2-spare-stage-test: l2-ci-flow
 	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/spare_stage_bad_input.sh $(L2_BUILD)/spare_stage_test \
 		$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_3_floorplan_tapcell.odb
+
+# Census of L2's hold buffers by region and by the pins they drive (HOLD_BUFFERS_ODB names another layout)
+HOLD_BUFFERS_ODB ?= $(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb
+.PHONY: l2-hold-buffers
+l2-hold-buffers:
+	@mkdir -p $(L2_BUILD)
+	ODB=$(HOLD_BUFFERS_ODB) $(LAYOUT_SCRIPT) scripts/hold_buffers.tcl > $(L2_BUILD)/hold_buffers.txt 2>&1 || (tail -20 $(L2_BUILD)/hold_buffers.txt; exit 1)
+	@grep -A30 "^Hold buffers:" $(L2_BUILD)/hold_buffers.txt
