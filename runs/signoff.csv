@@ -77,17 +77,17 @@ abraxas_aq_l2,bench_latency_spread_cycles,0
 abraxas_aq_l2,bench_load_end_ns,43757.7
 abraxas_aq_l2,bench_load_start_ns,970.988
 abraxas_aq_l2,bench_samples_per_cycle,2
-abraxas_aq_l2,cell_area_um2,4025.58
+abraxas_aq_l2,cell_area_um2,3900.69
 abraxas_aq_l2,core_area_um2,21271.8
 abraxas_aq_l2,die_area_um2,22561.4
 abraxas_aq_l2,excepted_endpoints,508
 abraxas_aq_l2,exceptions,12
-abraxas_aq_l2,hold_slack_ns,0.012082
+abraxas_aq_l2,hold_slack_ns,0.004334
 abraxas_aq_l2,latency_spread_across_runs,0
 abraxas_aq_l2,max_delays_ns,0.889
 abraxas_aq_l2,period_ns,0.889
-abraxas_aq_l2,power_mw,65.4281
-abraxas_aq_l2,setup_slack_ns,0.02081
-abraxas_aq_l2,synth_cells,21108
+abraxas_aq_l2,power_mw,65.2278
+abraxas_aq_l2,setup_slack_ns,0.021512
+abraxas_aq_l2,synth_cells,21428
 abraxas_aq_l2,timed_endpoints,22712
-abraxas_aq_l2,wire_length_um,166824
+abraxas_aq_l2,wire_length_um,159431
