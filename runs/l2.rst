@@ -6,8 +6,9 @@ L2 is release 1.1's function at two samples a cycle, built from release
 design file) and laid out anew from synthesis with ``GRADE=l2`` in
 ``build/l2/flow``. This record covers L2's first synthesis, its floorplan
 and spare cells, the placement and global route of the macro arrangements
-that were judged, and the first full pass to GDS and sign-off, after which
-L2's RTL and outline were frozen. The RTL is that of commit ``5940bf2``
+that were judged, the first full pass to GDS and sign-off, after which L2's
+RTL and outline were frozen, and the closure of that layout to ``SIGNOFF
+PASS``. The RTL is that of commit ``5940bf2``
 (``f94335f`` with its port lists aligned; both synthesize to the same
 netlist), built at 8 threads.
 
@@ -325,20 +326,195 @@ within 0.99 ps, and L2's final netlist was proved equal to its RTL with the
 broken copy failing as it must. ``make signoff`` exits 2 because of the two
 listed misses.
 
+Closure
+-------
+
+After the first full pass L2 was closed on its frozen RTL and outline by
+changes to the flow and its settings alone. The layout was built again from
+synthesis at commit ``8aa92f0`` (``make l2-route THREADS=8``; a trial build
+of the same files gave the same final DEF byte for byte) and signed off
+whole there::
+
+    PASS  equiv        6 of 6 items passed, 560 s
+    PASS  slack        36 of 36 items passed, 166 s
+    PASS  ir           2 of 2 items passed, 1174 s
+    PASS  gatesim      24 of 24 items passed, 1411 s
+    PASS  mutants      2 of 2 items passed, 1493 s
+    SIGNOFF PASS abraxas_aq_l2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote L2's new row to runs/signoff.csv, which replaces the first
+full pass's.
+
+========================== ============================== ==============================
+Item                       First full pass                Closed layout
+========================== ============================== ==============================
+``equiv``                  open, 25 spare flops undecided pass, 6 of 6 items
+setup, functional          +20.8 ps SS, +201.5 TT,        +21.5 ps SS, +251.8 TT,
+                           +261.5 FF                      +308.4 FF
+hold, functional           +34.9 ps SS, +12.1 FF          +14.3 ps SS, +4.3 FF
+setup, shift               +690.6 ps SS                   +693.1 ps SS
+hold buffers               1,688                          248
+global route, last         4 edges over capacity          0 edges over capacity
+static drop (estimate)     1.20% VDD, 1.11% VSS           1.00% VDD, 1.06% VSS
+power (estimate)           65.4 mW, SRAMs 51.2 mW         65.2 mW, SRAMs 51.2 mW
+wire                       166.8 mm                       159.4 mm
+cells of the function      22,402 placed, 24,924 routed   22,418 placed, 23,369 routed
+port skew, clock slew      11.5 ps, 30.0 ps               20.9 ps, 29.9 ps
+========================== ============================== ==============================
+
+Equivalence with the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause: the spare clusters entered after the first global placement, so the
+netlist that sign-off reads as synthesized had no partner for the 32 spare
+flops, and ``equiv`` left 25 of them undecided. Fix: the spares are now part
+of the reference netlist. ``make l2-spare-plan`` (scripts/l2_spare_plan.tcl)
+derived flow/l2_spare_plan.tsv from the first full pass's global placement:
+each cluster's site, found as before on the floorplan's free rows, and the
+clock gate of the gated leaf nearest to it. A netlist stage after synthesis
+(scripts/add_spares.py) adds the 32 clusters to the synthesized netlist, each
+flop unscanned on its planned leaf, and writes
+``build/l2/flow/synth/abraxas_aq_l2_spares.v``, which the layout starts from
+and ``files.synth`` names. The floorplan keeps the spares through its removal
+of dead logic and its tie repair, the scan swap takes the spare flops with
+the others, and the sites are fixed after the taps::
+
+    add_spares: 320 cells written to .../synth/abraxas_aq_l2_spares.v
+    Floorplan: 320 spare cells kept as they are
+    Scan: swapped 4811 flops
+    Spares: 32 clusters placed from the plan, farthest row point 18.4 um from a cluster
+
+``equiv`` then passed, and the ``tool:`` row came out of signoff/pending.
+``make l2-final-equivalence`` stays as the project's own proof of the final
+netlist against L2's RTL. ``make l2-spare-stage-test`` adds a cluster to a
+small netlist, refuses a plan that names a missing clock gate and a netlist
+that already holds spares, and places the plan on L2's floorplan within
+20 um and, failing as it must, within 10 um. The spare cells are still
+counted apart (``synth_cells`` is 21,428, the function's 21,108 and 320
+spare and tie cells), every spare flop shifts in its chain, the idle check
+reads 2.4% quiet and 2.6% with a commit, and the duplication record is empty.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Cause: L2 took release 1.0's repair, which pads every hold end to 15 ps, and
+kept the scan chains in their placement order, so a link often went from a
+flop on an early leaf to one on a late leaf of a tree with 88.8 ps of skew.
+Strings of hold buffers then filled the scan-shift paths, and 99 of them
+delayed the inputs of SE, row buffer 2 and half buffer 0, whose clocks were
+taken one level above the leaf nearest each macro. Fix: L2 now completes its tree as the grade does
+(flow/g1250_cts.tcl through flow/l2_cts.tcl): every SRAM is fed two buffers
+below the root gate, and the repair keeps 5 ps and pads no end that meets it,
+at the tree and at global route, with 3 ps in the ECO stage. Before that
+repair, flow/l2_scan_order.tcl orders each chain again on the built tree. It
+keeps each chain's flops and its first and last flop, and takes as the next
+flop the nearest one, charging 5 um of wire for each ps by which its clock
+is more than 3 ps later::
+
+    Scan order: all chains, links into a later clock 231 -> 51, wire 15638 -> 8133 um
+
+The census is ``make l2-hold-buffers`` (scripts/hold_buffers.tcl) on each
+final layout. The luma channel ends at the east row-buffer column (x 42.9 um)
+and the back end starts at PE (x 112.4 um).
+
+============================== =============== =============
+Hold buffers                   First full pass Closed layout
+============================== =============== =============
+all                            1,688           248
+luma channel                   278             150
+middle                         439             74
+back end                       971             24
+driving scan inputs            624             124
+driving further hold buffers   518             77
+driving other cell inputs      362             0
+driving SRAM inputs            99              3
+driving data inputs            83              44
+============================== =============== =============
+
+248 hold buffers among 23,369 routed cells of the function are 1.1%, the
+grade's share (347 of 33,194).
+The 150 in the luma channel serve, as in the grade, the capture registers,
+whose data inputs need delay at FF under the 0 ps minimum input budget, and
+the scan links among them. Hold at FF is +4.3 ps with the 8 ps hold
+uncertainty inside, on a scan-shift link from a lag product register into a
+cross product register, against +12.1 ps at the first pass; setup at SS rose
+to +21.5 ps.
+
+Global route before detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause: the first full pass's global route ended with four edges over
+capacity (three on M6, one on M4) at x 124.8 to 125.4 um and y 21.7 to
+26.8 um, 10 um west of SE's write-data face. Every net on them belonged to
+the rank merge, which is pulled toward SE's 256 write-data pins, and the
+rows there held 405 hold buffers (x 116 to 132 um, y 20 to 34 um: 177.5 of
+224 um2 of cells). Fix: the hold repair above. The same window of the closed
+layout holds no hold buffer and 144.7 um2 of cells, and the global route
+ends with no edge over capacity::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          2601946        280884           10.80%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (123.1, 19.4) (125.4, 21.7) um: 76% of what detailed routing can fill
+
+The router's tightest area there was 82% of what detailed routing can fill at
+the first pass. In the congestion map (doc/l2_congestion.png), the gcells
+over 100% of their worst layer fell from 265 to 235, and in the logic west of
+SE from 63 to 44 (west of BS 23 and 22). The columns of gcells along BS's and
+SE's pin faces stay over 100% in the map, which counts their pin-access boxes
+where the router does not. A partial blockage of 50% over the 10 um of rows
+in front of both faces was also tried on the closed flow, built at 4
+threads against the closed layout's 8: it took the map's
+hot gcells west of SE to 19 and west of BS to 4, but setup after global route
+from +17.8 to +9.9 ps and the flow's hold after the ECO stage from +4.7 to
++3.4 ps, and it had to be lifted before detailed placement, which the
+placement check would otherwise fail on the taps beneath it. It was not
+adopted. A trial of the first pass's flow at another placement seed also
+routed clean, so the four edges of the first pass were a marginal draw on
+top of the crowding.
+
+Setup after routing by path class, in the flow's extraction (``make
+l2-slack-classes-routed``)::
+
+    class                                           worst  <1  +0  +20  +40  +60  +80  levels  span um
+    operand bundle into the first multiplier stage  16.3   0   1   19   29   26   20   18      17
+    other logic into u_back.u_block_accumulator     24.1   0   .   5    10   4    34   22      17
+    other logic into u_back.u_decision              24.9   0   .   3    3    16   49   20      26
+    multiplier stages and lane sums                 29.2   0   .   6    17   13   20   25      22
+    other logic into u_front.u_full_operands        31.1   0   .   7    65   27   .    20      27
+    other logic into u_back.u_rank                  32.1   0   .   11   47   75   9    23      22
+    other SRAM inputs                               32.1   0   .   3    72   128  60   22      61
+    other logic into u_back.u_result                32.4   0   .   6    .    .    .    15      40
+    other logic into u_front.u_bundle               41.2   0   .   .    2    16   18   17      26
+    other logic into u_back.u_energy_accumulator    44.6   0   .   .    2    .    1    20      21
+    rank merge into SE write data                   69.0   0   .   .    .    105  95   19      62
+
+The rank merge into SE, which bound the first pass at 12.1 ps, gained 57 ps
+once its rows were free of hold buffers, and the operand bundle into the
+first multiplier stage binds L2 as it binds release 1.0.
+
+Own checks on the closed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-own-l2``: 17 passed, 0 failed. Idle power 2.4% quiet and 2.6%
+with a commit (estimate), SLVT 12.8% (3,039 cells), ``clk`` insertion 182.2
+to 287.0 ps over every register and SRAM pin and ``hclk`` 84.7 to 102.7 ps,
+scan shift of all nine chains (565 flops in seven, 566 and 290) with the 32
+spare flops, known control outputs after both resets, an empty duplication
+record, and L2's hand-off views, named ``abraxas_aq_l2``, within 1.12 ps of
+the block on 28 port groups. The root-gate test fails the idle check as it
+should, at 16.4%. Utilization is 53.5% at the floorplan, the spares now
+counted there, and 54.8% routed (``make utilization GRADE=l2``).
+
 Open
 ----
 
-- ``equiv`` on the spare flops, above (signoff/pending).
 - The three surviving mutants, above.
-- The frozen layout holds 1,688 hold buffers: 969 east of x 112 um, 435 in
-  the middle, 275 in the luma channel. Of the pins that they drive, 608 are
-  scan inputs (351 in the back end, 225 in the front end) and 519 are further
-  hold buffers of the same strings, against 98 SRAM inputs (SE, row buffer 2
-  and half buffer 0) and a few tens of data inputs. L2 uses the release's
-  hold repair, which pads every end to 15 ps, and the clk tree's 88.8 ps of
-  skew between leaves puts many neighbouring scan flops on leaves apart. The
-  grade's repair, which keeps 5 ps and pads no end that already meets it
-  (release 1.2.1), took the grade from 1,543 hold buffers to 347, and is the
-  change to try at L2's closure; it was not tried here.
-- The hand-off files of L2 keep the release's file names, with the block
-  ``abraxas_aq_l2`` inside them.
+- Hold at FF is +4.3 ps, thinner than the first pass's +12.1 ps, because the
+  repair now keeps 5 ps before routing instead of padding every end to
+  15 ps. It is met with the 8 ps hold uncertainty inside.
+- The congestion map still shows hot gcells in the logic west of SE (44) and
+  the pin columns along BS's and SE's faces, although the router reports no
+  edge over capacity.
+- The spare plan was derived from the first full pass's placement, so each
+  spare flop's leaf is the one nearest to its cluster on that placement; on
+  the closed layout the leaf's gate may stand farther away.
