@@ -8,7 +8,8 @@ shows. Findings R1 to R8 come from the first review and R9 to R11 from the
 second. Findings E1 to E3 concern ECO 1, which adds the OFFSET_LIMIT register
 in release 1.1, and its placement on the final layout of release 1.0.
 Findings G1 to G5 concern the 1.25 GHz grade of release 1.2, and findings
-D1 to D4 concern L2, the two-lane derivative of release 1.3. All fixes are
+D1 to D6 concern L2, the two-lane derivative of release 1.3. D5 and D6 come
+from L2's first full layout pass rather than from a review. All fixes are
 part of the ABRAXAS-AQ block specification and the ABRAXAS-AQ interface
 guide, and each finding has a bench run or check that covers it. A bench run is named by its test, such as ``test=commit``.
 
@@ -254,23 +255,30 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        About 200 spare cells counted with the function's would also be set
        against the cell estimate as logic.
      - high
-     - Each spare flop's clock pin joins the nearest gated leaf of the core
-       clock before the tree is built, its data input is tied low, and the
-       scan stitch puts it in a chain. Spare gates have their inputs tied low
-       and their outputs open, and they are dont_touch. Spares are counted
-       apart from the function's cells and left out of the comparison with
-       the estimate.
-     - the spare script's own report at placement, which stops the flow if a
-       row point lies more than 20 um from a cluster (frozen outline: 32
+     - A netlist stage after synthesis adds the spare clusters to the
+       synthesized netlist from a plan written from the first full pass's
+       placement. Each spare flop's clock pin is on the gated clock of its
+       planned leaf and its data input is tied low, the scan swap and the
+       scan stitch take it like any other flop, and each cluster's site is
+       fixed after the taps. Spare gates have their inputs tied low and their
+       outputs open, and they are dont_touch. Sign-off reads that netlist as
+       the synthesized one, so ``equiv`` pairs every spare flop. Spares are
+       counted apart from the function's cells and left out of the comparison
+       with the estimate.
+     - ``make l2-spare-stage-test`` in CI, which adds a cluster to a small
+       netlist, refuses a plan that names a missing clock gate and a netlist
+       that already holds spares, and places the plan on L2's floorplan within
+       20 um, failing as it must at 10 um; the spare placement's own report
+       after the taps, which stops the flow if a row point lies more than
+       20 um from a cluster or a cluster overlaps a tap or a macro (32
        clusters, 288 spare cells and 32 ties, farthest row point 18.4 um);
-       the sign-off's ``clocks`` and ``structure`` checks on L2's routed
-       layout; the scan shift check through all nine chains with the 32
-       spare flops in them, which also fails if a spare flop is left out of
-       the chains; the idle power check at 889 ps; and the floorplan check,
-       which holds every row point within 20 um of a cluster. The sign-off's
-       ``equiv`` check cannot pair the spare flops, which synthesis never
-       saw, and stays open with the final netlist's own equivalence proof
-       standing in (signoff/pending).
+       the sign-off's ``equiv`` check, which passes all six items on the
+       closed layout with the spare flops among its 4,812 registers, and its
+       ``clocks`` and ``structure`` checks; the scan shift check through all
+       nine chains with the 32 spare flops in them, which also fails if a
+       spare flop is left out of the chains; the idle power check at 889 ps;
+       and the floorplan check, which holds every row point within 20 um of a
+       cluster.
    * - D3
      - At about 124 um of core height, SE at the bottom (46.8 um), PE above it
        (21.6 um) and BS at the top (46.8 um), with 1.08 um halos, leave about
@@ -299,3 +307,43 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        not halve.
      - the count by unit beside release 1.1's, from ``make unit-count`` and
        ``make l2-unit-count``, in L2's run record
+   * - D5
+     - L2 repairs hold as release 1.0 does, padding every hold end to 15 ps,
+       and keeps each scan chain in its placement order, so neighbours in a
+       chain often sit on clock leaves tens of ps apart. The first full pass
+       has 1,688 hold buffers, 971 of them in the back end, and they drive
+       624 scan inputs, 518 further hold buffers and 99 SRAM inputs.
+     - medium
+     - L2 takes the 1.25 GHz grade's tree completion and hold repair: every
+       SRAM is clocked two buffers below the root gate, and repair keeps 5 ps
+       in hand and mends only the ends under it, at the tree and at global
+       route, with 3 ps in the ECO stage. Before that repair each chain is
+       ordered again on the built tree, with its end flops kept and a cost of
+       5 um of wire for each ps of later clock beyond 3 ps, which takes the
+       links into a later clock from 231 to 51. The closed layout has 248
+       hold buffers, 217 from the tree step and 31 from global route.
+     - ``make l2-hold-buffers``, which counts a layout's hold buffers by
+       region and by the pins they drive (closed layout: 124 on scan inputs,
+       77 on further hold buffers, 44 on data inputs, 3 on SRAM inputs); the
+       sign-off's slack check, hold +4.3 ps at FF with the 8 ps uncertainty
+       inside and setup +21.5 ps at SS; and the scan shift check through all
+       nine chains in their new order
+   * - D6
+     - The first full pass's last global route leaves 4 gcell edges over
+       capacity (3 on M6, 1 on M4) at x 124.8 to 125.4 um and y 21.7 to
+       26.8 um, 10 um west of SE's write-data face. 405 hold buffers stand in
+       x 116 to 132 um and y 20 to 34 um, with 177.5 of that window's 224 um2
+       taken by cells.
+     - medium
+     - The hold repair of D5 removes the cause. The window holds no hold
+       buffer and 144.7 um2 of cells, the last global route leaves no edge
+       over capacity, and the router's tightest area falls from 82% to 76%.
+       A partial placement blockage of 50% over the 10 um in front of BS's and
+       SE's faces was tried on top and not adopted: it took 7.9 ps of setup
+       after global route and 1.3 ps of hold after the ECO stage, and it had
+       to be lifted before detailed placement.
+     - the router's final congestion report, which must show 0 edges over
+       capacity, and ``make l2-congestion-map``, which counts 235 gcells over
+       100% (265 before), 44 of them west of SE (63) and 22 west of BS (23);
+       the pin columns along BS's and SE's faces stay over 100% in the map,
+       which counts pin access that the router does not

@@ -131,9 +131,10 @@ release 1.1's function at two samples a cycle, 2.25 Gsample/s at 1.125 GHz,
 and it is not a drop-in for release 1.1. Its luma port is half as wide, its
 die is smaller and its pins lie elsewhere, so you place it from this section.
 The sections after it describe release 1.1, and they hold for L2 wherever
-this section does not say otherwise. L2's figures come from its first full
-pass, the layout on which its RTL and outline were frozen, and from its
-sign-off at commit ``690f3c3`` (run record L2, the two-lane derivative).
+this section does not say otherwise. L2's RTL and outline were frozen on its
+first full pass. The figures here are those of its closed layout and of that
+layout's sign-off, recorded at commit ``8aa92f0`` (run record L2, the two-lane
+derivative).
 
 Its views are written by ``make handoff GRADE=l2`` into
 ``build/l2/handoff/`` under L2's own name, so that they can never stand in
@@ -158,8 +159,8 @@ Constraints  ``abraxas_aq_l2_func_ss.sdc``,
 ============ ====================================== ===============================
 
 Read alone with the abstract and its hand-off SDC, each model gives the
-routed block's worst port slack of every port group within 0.94 ps at SS
-and 0.99 ps at FF (``make handoff GRADE=l2`` on the frozen layout, against
+routed block's worst port slack of every port group within 1.12 ps at SS
+and 0.79 ps at FF (``make handoff GRADE=l2`` on the closed layout, against
 the limit of 3 ps).
 
 Ports
@@ -208,7 +209,7 @@ inside it.
 ====== ============================================ ===== ================== ==================
 Edge   Pins                                         Layer Region, um         Placed, um
 ====== ============================================ ===== ================== ==================
-west   ``in_valid``, ``in_sos``, ``in_data[31:0]``, M6    y 54.150 to 78.150 y 54.160 to 73.232
+west   ``in_valid``, ``in_sos``, ``in_data[31:0]``, M6    y 54.150 to 78.150 y 54.160 to 73.616
        ``clk``, ``rst_n`` (36)
 east   ``out_valid``, ``out_result[31:0]`` (33)     M6    y 60.150 to 72.150 y 60.176 to 64.272
 south  AHB-Lite ports, ``hclk``, ``hresetn`` (95)   M5    x 64.802 to        x 64.812 to
@@ -224,19 +225,19 @@ with the GDS.
 
 West edge, from south to north:
 
-=============== ====== =============== ====== =============== ====== =============== ======
-Pin             y, um  Pin             y, um  Pin             y, um  Pin             y, um
-=============== ====== =============== ====== =============== ====== =============== ======
-``clk``         54.160 ``in_data[14]`` 63.248 ``in_data[24]`` 65.680 ``in_data[6]``  68.112
-``in_data[7]``  59.024 ``in_data[16]`` 63.760 ``in_valid``    66.064 ``in_data[0]``  68.880
-``in_data[8]``  59.408 ``in_data[19]`` 64.400 ``rst_n``       66.192 ``in_data[4]``  69.008
-``in_data[10]`` 60.176 ``in_data[17]`` 64.528 ``in_data[22]`` 66.448 ``in_data[26]`` 70.544
-``in_data[11]`` 60.688 ``in_data[18]`` 64.656 ``in_data[25]`` 66.576 ``in_data[27]`` 71.184
-``in_data[9]``  61.200 ``in_data[20]`` 65.040 ``in_data[5]``  66.704 ``in_data[29]`` 71.696
-``in_data[12]`` 61.968 ``in_data[21]`` 65.168 ``in_data[3]``  66.960 ``in_data[30]`` 72.336
-``in_data[13]`` 62.096 ``in_data[23]`` 65.424 ``in_data[2]``  67.600 ``in_data[28]`` 73.104
-``in_data[15]`` 63.120 ``in_sos``      65.552 ``in_data[1]``  67.728 ``in_data[31]`` 73.232
-=============== ====== =============== ====== =============== ====== =============== ======
+============== ====== =============== ====== =============== ====== =============== ======
+Pin            y, um  Pin             y, um  Pin             y, um  Pin             y, um
+============== ====== =============== ====== =============== ====== =============== ======
+``clk``        54.160 ``in_data[2]``  60.304 ``in_data[25]`` 64.528 ``in_data[29]`` 68.112
+``rst_n``      54.288 ``in_data[14]`` 62.352 ``in_data[24]`` 64.784 ``in_data[27]`` 68.240
+``in_data[3]`` 57.616 ``in_data[15]`` 62.736 ``in_data[16]`` 64.912 ``in_data[7]``  69.136
+``in_data[4]`` 57.872 ``in_valid``    63.120 ``in_data[17]`` 65.168 ``in_data[10]`` 69.264
+``in_data[0]`` 58.768 ``in_data[20]`` 63.376 ``in_data[23]`` 65.296 ``in_data[12]`` 70.160
+``in_data[1]`` 59.280 ``in_data[21]`` 63.632 ``in_data[31]`` 66.320 ``in_data[11]`` 70.928
+``in_sos``     59.792 ``in_data[18]`` 64.016 ``in_data[30]`` 66.576 ``in_data[13]`` 71.952
+``in_data[6]`` 59.920 ``in_data[19]`` 64.144 ``in_data[28]`` 67.600 ``in_data[8]``  72.848
+``in_data[5]`` 60.176 ``in_data[22]`` 64.400 ``in_data[26]`` 67.728 ``in_data[9]``  73.616
+============== ====== =============== ====== =============== ====== =============== ======
 
 East edge, from south to north:
 
@@ -259,35 +260,35 @@ South edge, from west to east:
 ============== ====== ============== ======= ============== ======= =============== =======
 Pin            x, um  Pin            x, um   Pin            x, um   Pin             x, um
 ============== ====== ============== ======= ============== ======= =============== =======
-``hburst[0]``  64.812 ``hsel``       99.468  ``hwdata[28]`` 102.252 ``hrdata[16]``  105.036
-``hburst[1]``  64.908 ``hready``     99.564  ``hwdata[27]`` 102.348 ``hwdata[17]``  105.132
-``hburst[2]``  65.004 ``hreadyout``  99.660  ``hwdata[26]`` 102.444 ``hrdata[23]``  105.228
-``hprot[0]``   65.100 ``haddr[5]``   99.756  ``hwdata[25]`` 102.540 ``hrdata[22]``  105.324
-``hprot[1]``   65.196 ``haddr[4]``   99.852  ``hwdata[24]`` 102.636 ``hrdata[18]``  105.420
-``hprot[2]``   65.292 ``haddr[3]``   99.948  ``hrdata[13]`` 102.732 ``hrdata[21]``  105.516
-``hprot[3]``   65.388 ``haddr[2]``   100.044 ``hwdata[11]`` 102.828 ``hrdata[20]``  105.612
-``htrans[0]``  65.484 ``haddr[11]``  100.140 ``hwdata[23]`` 102.924 ``hrdata[19]``  105.708
-``hwdata[14]`` 65.580 ``haddr[6]``   100.236 ``hwdata[10]`` 103.020 ``scan_in[0]``  109.164
-``hwdata[15]`` 65.676 ``hwdata[8]``  100.332 ``hwdata[22]`` 103.116 ``scan_in[1]``  109.260
-``hwdata[30]`` 65.772 ``hwdata[1]``  100.428 ``hrdata[12]`` 103.212 ``scan_in[2]``  109.356
-``hwdata[31]`` 65.868 ``hresp``      100.524 ``hwdata[21]`` 103.308 ``scan_in[3]``  109.452
-``hrdata[31]`` 82.668 ``haddr[9]``   100.620 ``hrdata[9]``  103.404 ``scan_in[4]``  109.548
-``hrdata[30]`` 83.052 ``haddr[10]``  100.716 ``hrdata[6]``  103.500 ``scan_in[8]``  109.644
-``hclk``       98.028 ``haddr[8]``   100.812 ``hrdata[7]``  103.596 ``scan_out[0]`` 109.740
-``hsize[0]``   98.124 ``haddr[7]``   100.908 ``hrdata[29]`` 103.692 ``scan_out[1]`` 109.836
-``hsize[1]``   98.220 ``hrdata[14]`` 101.004 ``hrdata[28]`` 103.788 ``scan_out[2]`` 109.932
-``htrans[1]``  98.316 ``hrdata[15]`` 101.100 ``hwdata[20]`` 103.884 ``scan_out[3]`` 110.028
-``hwdata[0]``  98.412 ``hwdata[7]``  101.196 ``hwdata[16]`` 103.980 ``scan_out[8]`` 110.124
-``hwdata[2]``  98.508 ``hwdata[13]`` 101.292 ``hrdata[8]``  104.076 ``scan_mode``   110.220
-``hwdata[3]``  98.604 ``hwdata[12]`` 101.388 ``hrdata[10]`` 104.172 ``scan_en``     110.316
-``hwdata[4]``  98.700 ``hrdata[5]``  101.484 ``hrdata[11]`` 104.268 ``scan_out[4]`` 114.252
-``hwdata[5]``  98.796 ``hrdata[0]``  101.580 ``hwdata[19]`` 104.364 ``scan_in[5]``  118.476
-``hwdata[9]``  98.892 ``hrdata[4]``  101.676 ``hrdata[25]`` 104.460 ``scan_out[5]`` 121.068
-``hwrite``     98.988 ``hrdata[1]``  101.772 ``hwdata[18]`` 104.556 ``scan_out[6]`` 122.124
-``hresetn``    99.084 ``hrdata[2]``  101.868 ``hrdata[27]`` 104.652 ``scan_in[6]``  124.524
-``haddr[1]``   99.180 ``hrdata[3]``  101.964 ``hrdata[26]`` 104.748 ``scan_out[7]`` 126.060
-``haddr[0]``   99.276 ``hwdata[6]``  102.060 ``hrdata[24]`` 104.844 ``scan_in[7]``  126.156
-``hsize[2]``   99.372 ``hwdata[29]`` 102.156 ``hrdata[17]`` 104.940
+``hburst[0]``  64.812 ``haddr[11]``  99.276  ``hwdata[6]``  102.060 ``hwdata[22]``  105.036
+``hburst[1]``  64.908 ``hresp``      99.372  ``hrdata[12]`` 102.156 ``hwdata[23]``  105.132
+``hburst[2]``  65.004 ``haddr[5]``   99.468  ``hwdata[8]``  102.252 ``hrdata[23]``  105.228
+``hprot[0]``   65.100 ``haddr[6]``   99.564  ``hwdata[11]`` 102.348 ``hrdata[18]``  105.324
+``hprot[1]``   65.196 ``hwdata[1]``  99.660  ``hwdata[10]`` 102.444 ``hrdata[22]``  105.420
+``hprot[2]``   65.292 ``hwdata[0]``  99.756  ``hwdata[27]`` 102.732 ``hrdata[21]``  105.516
+``hprot[3]``   65.388 ``haddr[2]``   99.852  ``hrdata[6]``  102.828 ``hrdata[20]``  105.612
+``htrans[0]``  65.484 ``haddr[10]``  99.948  ``hrdata[7]``  102.924 ``hrdata[19]``  105.708
+``hwdata[14]`` 65.580 ``haddr[9]``   100.044 ``hrdata[9]``  103.020 ``scan_in[0]``  109.164
+``hwdata[15]`` 65.676 ``hwdata[2]``  100.140 ``hwdata[25]`` 103.116 ``scan_in[1]``  109.260
+``hwdata[30]`` 65.772 ``haddr[8]``   100.236 ``hrdata[29]`` 103.212 ``scan_in[2]``  109.356
+``hwdata[31]`` 65.868 ``haddr[7]``   100.332 ``hrdata[28]`` 103.308 ``scan_in[3]``  109.452
+``hrdata[31]`` 82.956 ``hrdata[14]`` 100.428 ``hwdata[26]`` 103.404 ``scan_in[4]``  109.548
+``hrdata[30]`` 83.244 ``hrdata[15]`` 100.524 ``hrdata[11]`` 103.500 ``scan_in[8]``  109.644
+``hclk``       97.452 ``hreadyout``  100.620 ``hrdata[8]``  103.596 ``scan_out[0]`` 109.740
+``hwrite``     97.932 ``hwdata[13]`` 100.716 ``hwdata[24]`` 103.692 ``scan_out[1]`` 109.836
+``hsize[1]``   98.028 ``hrdata[0]``  100.812 ``hrdata[10]`` 103.788 ``scan_out[2]`` 109.932
+``hsize[0]``   98.124 ``hrdata[5]``  100.908 ``hwdata[16]`` 103.884 ``scan_out[3]`` 110.028
+``haddr[1]``   98.220 ``hwdata[12]`` 101.004 ``hwdata[18]`` 103.980 ``scan_out[8]`` 110.124
+``haddr[0]``   98.316 ``hrdata[1]``  101.100 ``hwdata[19]`` 104.076 ``scan_mode``   110.220
+``hsize[2]``   98.412 ``hrdata[2]``  101.196 ``hrdata[24]`` 104.172 ``scan_en``     110.316
+``htrans[1]``  98.508 ``hrdata[3]``  101.292 ``hrdata[27]`` 104.268 ``scan_out[4]`` 114.348
+``hready``     98.604 ``hrdata[4]``  101.388 ``hrdata[17]`` 104.364 ``scan_in[5]``  116.652
+``hsel``       98.700 ``hwdata[9]``  101.484 ``hrdata[16]`` 104.460 ``scan_out[5]`` 120.588
+``hwdata[5]``  98.796 ``hresetn``    101.580 ``hrdata[25]`` 104.556 ``scan_out[6]`` 122.124
+``hwdata[3]``  98.892 ``hwdata[28]`` 101.676 ``hrdata[26]`` 104.652 ``scan_in[6]``  123.372
+``hwdata[4]``  98.988 ``hwdata[29]`` 101.772 ``hwdata[17]`` 104.748 ``scan_out[7]`` 126.060
+``haddr[4]``   99.084 ``hwdata[7]``  101.868 ``hwdata[20]`` 104.844 ``scan_in[7]``  126.156
+``haddr[3]``   99.180 ``hrdata[13]`` 101.964 ``hwdata[21]`` 104.940
 ============== ====== ============== ======= ============== ======= =============== =======
 
 Layers and blockages
@@ -313,8 +314,8 @@ Clocks and port budgets
 L2's clocks, uncertainties, modes and port budgets are release 1.1's, as
 given under Clocks and Port budgets: ``clk`` at 889 ps, ``hclk`` at
 2.5 ns, 400 ps for the luma inputs and 445 ps for the results. Only the
-clock arrivals on L2's own tree differ, so its hand-off SDCs hold these
-delays:
+clock arrivals on L2's own tree differ, so its functional-mode hand-off
+SDCs hold these delays:
 
 .. list-table::
    :header-rows: 1
@@ -328,42 +329,42 @@ delays:
    * - ``in_valid``, ``in_sos``, ``in_data``
      - clk
      - 400 in
-     - 670.13, 223.68
-     - 558.74, 132.97
+     - 676.95, 230.87
+     - 565.47, 139.05
    * - ``rst_n``, ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
      - clk
      - 444.5 in
-     - 714.63, 223.68
-     - 603.24, 132.97
+     - 721.45, 230.87
+     - 609.97, 139.05
    * - ``out_valid``, ``out_result``
      - clk
      - 445 out
-     - 221.32, -270.13
-     - 312.03, -158.74
+     - 214.13, -276.95
+     - 305.95, -165.47
    * - ``scan_out[7:0]``
      - clk
      - 444.5 out
-     - 220.82, -270.13
-     - 311.53, -158.74
+     - 213.63, -276.95
+     - 305.45, -165.47
    * - AHB-Lite inputs, ``scan_in[8]``, ``scan_en``, ``scan_mode``
      - hclk
      - 1250 in
-     - 1355.57, 84.26
-     - 1310.14, 49.58
+     - 1354.75, 84.01
+     - 1309.72, 49.15
    * - AHB-Lite outputs, ``scan_out[8]``
      - hclk
      - 1250 out
-     - 1165.74, -105.57
-     - 1200.42, -60.14
+     - 1165.99, -104.75
+     - 1200.85, -59.72
 
-The reference registers of those delays see ``clk`` at 223.7 to 270.1 ps
-at SS (mean 246.9 ps) and 133.0 to 158.7 ps at FF (mean 145.9 ps), and
-``hclk`` at 84.3 to 105.6 ps at SS (mean 94.9 ps) and 49.6 to 60.1 ps at FF
-(mean 54.9 ps). Over every register and SRAM clock pin, ``make
-check-own-l2`` gave 185.5 to 274.3 ps of ``clk`` insertion and 86.1 to
-103.7 ps of ``hclk`` insertion at SS. Sign-off measured 11.5 ps of skew
-among the registers on ``clk`` port paths at SS and a largest clock slew
-of 30.0 ps at TT.
+The reference registers of those delays see ``clk`` at 230.9 to 277.0 ps
+at SS (mean 253.9 ps) and 139.0 to 165.5 ps at FF (mean 152.3 ps), and
+``hclk`` at 84.0 to 104.7 ps at SS (mean 94.4 ps) and 49.2 to 59.7 ps at FF
+(mean 54.4 ps). Over every register and SRAM clock pin, ``make
+check-own-l2`` gave 182.2 to 287.0 ps of ``clk`` insertion and 84.7 to
+102.7 ps of ``hclk`` insertion at SS. Sign-off measured at most 20.9 ps of
+skew among the registers on ``clk`` port paths, at FF (19.6 ps at SS), and
+a largest clock slew of 29.9 ps at TT.
 
 Scan
 ~~~~
@@ -378,17 +379,15 @@ Shift as under Scan.
 Power
 ~~~~~
 
-At full rate, sign-off's power figure is 65.4 mW (first full pass, to be
-updated), of which the SRAMs take 51.2 mW (first full pass, to be updated)
-and the clock tree 5.6 mW (first full pass, to be updated). The kit's SRAM
+At full rate, sign-off's power figure is 65.2 mW, of which the SRAMs take
+51.2 mW and the clock tree 5.5 mW. The kit's SRAM
 models are typical only and charge each macro by the clock rather than by
 the access, so the SRAM figure counts every macro at release 1.1's rate
 although L2 accesses it at most half as often. It is an estimate.
 
 Sign-off's static drop, with ideal supplies on the M9 pins and each SRAM
-taken as 2.5 mW, is 1.20% on ``VDD`` (first full pass, to be updated), at
-a clock leaf buffer by PE, and 1.11% on ``VSS`` (first full pass, to be
-updated), of the 2% allowed to the block. The drop of the level above,
+taken as 2.5 mW, is 1.00% on ``VDD``, at row buffer 3, and 1.06% on ``VSS``,
+at row buffer 1, of the 2% allowed to the block. The drop of the level above,
 from the chip supply to the M9 straps, adds to these.
 
 Spare cells
@@ -397,16 +396,18 @@ Spare cells
 L2 carries spare cells for metal-only ECOs. They are not part of the
 function and are counted apart from it. There are 32 clusters, ``spare_00``
 to ``spare_31``, and every point of every row lies within 20 um of one.
-Each cluster holds one cell of each kind below on one row, all LVT and
-placed fixed. Every input of a spare gate is on the cluster's tie net
+Each cluster holds one cell of each kind below on one row, all LVT and held
+at the site that L2's spare plan gives it. The cells are in the netlist from
+synthesis on, so the netlist of the views and the synthesized netlist both
+hold them. Every input of a spare gate is on the cluster's tie net
 ``spare_NN_low`` and its output is open. The gates and the tie net are
 dont_touch, so timing repair leaves them alone. The flop's ``D`` is on
 ``spare_NN_low``, its ``SE`` on ``scan_en`` and its ``SI`` and ``QN`` in a
-scan chain, and its ``CLK`` takes the gated clock of the leaf named in the
-table, so it does not switch while that leaf's gate is closed. The
-``mux2`` cell is an AO22, which serves as a two-input mux with the select
-on one AND gate and its inverse on the other, because the kit has no mux
-cell.
+scan chain, and its ``CLK`` is on the gated clock of the leaf that the plan
+names in the table, so it does not switch while that leaf's gate is
+closed. The ``mux2`` cell is an AO22, which serves as a two-input mux with
+the select on one AND gate and its inverse on the other, because the kit
+has no mux cell.
 
 .. include:: l2_spares.rst
 

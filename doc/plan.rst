@@ -861,9 +861,10 @@ L2's first placed area, 11,468.4 um2, on the site and row grid. The core is
 166.212 x 127.980 um and the die 170.532 x 132.300 um (22,561.4 um2), inset
 2.16 um on every side (40 sites and 8 rows) for the pins. The floorplan
 script takes the outline from ``FROZEN_CORE_SIZE`` in L2's flow settings and
-prints the utilization that the synthesized cells give in it, 54.0%, and the
-sign-off holds the die area as a goal. After freeze an L2 RTL change needs a
-reason from a report, a review or a failing test.
+prints the utilization that the synthesized cells give in it, 54.2% with the
+spare cells in the netlist, and the sign-off holds the die area as a goal.
+After freeze an L2 RTL change needs a reason from a report, a review or a
+failing test.
 
 =================================== ==============================
 Quantity                            Frozen outline
@@ -874,8 +875,8 @@ placed cells, spares and taps       3,781.6 um2
 macros                              7,686.8 um2
 core                                166.212 x 127.980 um
 die                                 170.532 x 132.300 um
-utilization                         53.3% at the floorplan, 54.0%
-                                    placed, 55.1% routed
+utilization, closed layout          53.5% at the floorplan, 54.8%
+                                    routed
 =================================== ==============================
 
 Before synthesis the core was estimated at about 161 x 124 um from about
@@ -955,8 +956,8 @@ Spare cells
 ~~~~~~~~~~~
 
 L2 is the first layout of this block made for production from the start, so
-it carries spare cells for metal-only ECOs. They are laid after the first
-global placement, in clusters of one cell of each kind below, all LVT.
+it carries spare cells for metal-only ECOs. They stand in clusters of one
+cell of each kind below, all LVT.
 
 =================== ==========================================================
 Function            Cell
@@ -970,33 +971,74 @@ OAI21               ``OAI21x1_ASAP7_75t_L``
 XOR2                ``XOR2x1_ASAP7_75t_L``
 two-input mux       ``AO22x1_ASAP7_75t_L``, with the select and its inverse on
                     its two AND gates, since the kit has no mux cell
-scan flop           ``SDFHx1_ASAP7_75t_L``
+flop                ``DFFHQNx1_ASAP7_75t_L`` in the netlist, swapped to
+                    ``SDFHx1_ASAP7_75t_L`` with every other flop
 tie low             ``TIELOx1_ASAP7_75t_L``, which ties the cluster's inputs
 =================== ==========================================================
 
-Clusters are first laid on a grid with a pitch of 26 um, 1.3 times the reach
-of 20 um. A cluster is then added at the row point farthest from every
-cluster until each point of every row, the luma channel included, lies
-within 20 um of one, and the script stops with an error if that fails. A
-cluster takes free sites side by side on one row and is held there (FIRM),
-so that legalization does not move it. The frozen outline has 32 clusters
-with 288 spare cells and 32 tie cells, and its farthest row point lies
-18.4 um from a cluster.
+A spare plan gives each cluster's site and the clock gate whose gated leaf
+its flop takes. ``make l2-spare-plan`` writes it from the global placement of
+L2's first full pass, and it is committed with the flow. Clusters are first
+set on a grid with a pitch of 26 um, 1.3 times the reach of 20 um. A cluster
+is then added at the row point farthest from every cluster until each point
+of every row, the luma channel included, lies within 20 um of one. A cluster
+takes free sites side by side on one row. Its flop takes the nearest gated
+leaf of the core clock in that placement (the output of a clock gate below
+the root gate), and the plan also names the unit that holds most of that
+leaf's registers. The plan has 32 clusters with 288 spare cells and 32 tie
+cells, and its farthest row point lies 18.4 um from a cluster.
 
-Every input of a spare gate is tied low and its outputs are left open. The
-gates and their tie nets are dont_touch, so timing repair leaves them alone.
-The spare flop is not dont_touch. Before the clock tree is built, its clock
-pin joins the nearest gated leaf of the core clock (the output of a clock gate
-below the root gate), so the tree builder balances it and it does not switch
-while its leaf is closed, which keeps idle power as it was. Its data input is
-tied low and its scan enable is on ``scan_en``, and the scan stitch puts it
-in a chain like any other flop, so the block keeps full scan and the shift
-check covers it. The frozen outline has eight ``clk`` chains of 565
-or 566 flops and one ``hclk`` chain of 290, 4,811 flops in all, of which 32
-are spares.
+A netlist stage after synthesis adds the clusters to the synthesized netlist.
+Every input of a spare gate is tied low by the cluster's tie cell, and every
+output is left open. The flop enters without scan, with its data input tied
+low and its clock pin on the gated clock of its planned leaf, so the tree
+builder balances it and it does not switch while its leaf is closed, which
+keeps idle power as it was. The stage stops on a plan that names a clock
+gate missing from the netlist and on a netlist that already holds spare
+cells. The layout starts from the netlist that this stage writes, and
+sign-off reads it as the synthesized netlist, so the equivalence check pairs
+every spare flop with its own in the reference.
+
+The floorplan keeps the spare cells and their tie nets dont_touch through its
+removal of dead logic and its tie repair. The scan swap then frees the flops
+and swaps them to scan flops like every other flop, while the gates and the
+tie nets stay dont_touch, so timing repair leaves them alone. After the taps
+are inserted, each cluster is placed at its planned site and held there
+(FIRM), so that legalization does not move it. The flow stops if a row point
+lies more than 20 um from a cluster or if a cluster overlaps a tap or a
+macro. The scan stitch after global placement puts each spare flop in a
+chain like any other flop, with its scan enable on ``scan_en``, so the block
+keeps full scan and the shift check covers it. L2 has eight ``clk`` chains,
+seven of 565 flops and one of 566, and one ``hclk`` chain of 290, 4,811
+flops in all, of which 32 are spares. Until L2's closure the clusters were
+laid after the first global placement, where the equivalence check could
+not pair their flops with the synthesized netlist.
 
 Spare cells and their ties are counted apart from the function's cells and
 are left out when the cell count is set against the estimate.
+
+Clock tree and hold of L2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L2 completes its clock tree and repairs hold as the 1.25 GHz grade does (see
+Clock tree and hold of the grade). Every SRAM's own clock buffer is fed two
+buffers below the root gate, and hold repair keeps 5 ps in hand before
+routing and mends only the ends under that margin, once at the tree and once
+at global route. The timing ECO stage after routing keeps 3 ps, as in the
+release.
+
+Before that repair, each scan chain is ordered again on the built tree,
+because a shift link into a flop that the tree clocks later than its
+predecessor needs hold delay. A chain keeps its flops and its first and last
+flop, so its links to the scan ports stay. From the first flop, the next
+flop is the one of lowest cost, which is its wire distance plus 5 um for
+every picosecond by which its clock arrives later than the current flop's
+beyond an allowance of 3 ps (``L2_SCAN_LATE_COST`` and
+``L2_SCAN_LATE_ALLOWANCE``). The placement's order is kept beside the new one
+for the floorplan check. On the closed layout this took the links into a
+later clock from 231 to 51 and the chains' wire from 15.6 to 8.1 mm, and
+``make l2-hold-buffers`` counts 248 hold buffers against the first full
+pass's 1,688.
 
 Threshold voltages and power grid of L2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1047,7 +1089,8 @@ hold three quarters of the release's cells, but only the filters and
 operands and the multipliers halve. Window and control keeps 86% of its cells
 and lane sums and accumulators 93%, because the gather and read registers in
 front of and behind each macro and the block-sum and energy adders do not
-halve, so L2 comes to 75% of release 1.1 in the flat netlist. In the frozen
-outline L2 holds 22,402 cells of the function after placement and 24,924
-routed, with the tree and the hold buffers, besides 2,504 tap cells and the
-320 spare and tie cells.
+halve, so L2 comes to 75% of release 1.1 in the flat netlist. On the
+closed layout L2 holds 22,418 cells of the function after placement and
+23,369 routed, with the tree and the hold buffers, besides 2,504 tap cells
+and the 320 spare and tie cells. The spare stage adds those 320 cells to the
+flat netlist, so sign-off counts 21,428 synthesized cells.
