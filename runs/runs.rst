@@ -54,6 +54,9 @@ l2      L2, first full pass, 12 um   full sign-off +28.8   0     +12.5   0      
 first   luma channel                 of the level
 l2      L2 on its frozen outline,    full sign-off +20.8   0     +12.1   4        0       11,785
         18 um luma channel           of the level
+l2      spares in the netlist,       full sign-off +21.5   0     +4.3    0        0       11,660
+closed  grade's hold repair, scan    of the level
+        order on the built tree
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -190,8 +193,14 @@ Runs ``l2 first`` and ``l2`` are L2, the two-lane derivative, judged by the
 level ``abraxas_aq_l2`` on its own outline (runs/l2.rst). Both ended
 ``SIGNOFF`` with every check passed but ``equiv``, which cannot pair the
 spare scan flops and is listed in signoff/pending; ``l2 first`` also failed
-``record``, which had no row yet. Run ``l2`` is on the frozen outline, and its
-record is in runs/signoff.csv.
+``record``, which had no row yet. Run ``l2`` is on the frozen outline.
+
+Run ``l2 closed`` is L2's closed layout on the same outline: the spare cells
+enter in a netlist stage after synthesis, hold is repaired as the grade
+repairs it, and the scan chains are ordered on the built tree (L2's run
+record). Its sign-off at commit ``8aa92f0`` ended ``SIGNOFF PASS`` with 28
+checks passed, ``equiv`` among them, and its record replaced run ``l2``'s in
+runs/signoff.csv.
 
 Utilization on the specification's definition, cells, taps and macros over
 the 174.420 x 134.190 um core (L2: 166.212 x 127.980 um), from ``make
@@ -208,8 +217,11 @@ Grade 1250, routed              56.2%
 Grade 1250, routed, 1.2.1       55.8%
 L2, floorplan                   53.3%
 L2, routed                      55.1%
+L2 closed, floorplan            53.5%
+L2 closed, routed               54.8%
 =============================== ============
 
 The sign-off's ``utilisation_pct`` (62.6% to 62.8% in the runs above)
 divides by its ``core_area_um2`` of 20,753 um2, which counts the rows alone,
-and is not the specification's figure.
+and is not the specification's figure. On L2 the sign-off's core area is the
+whole core, so its 54.8% on the closed layout is the specification's figure.
