@@ -454,8 +454,12 @@ its layout:
   to those layers. Of its figures, ``cells_added``, ``cells_removed``,
   ``cells_resized`` and ``cells_moved`` must be 0, and ``nets_rerouted``
   counts the nets that the ECO touched. Its ``equiv`` check compares the
-  final netlist with ``files.synth``, which must then be a synthesis of
-  the changed RTL.
+  final netlist with ``files.synth`` register by register, so
+  ``files.synth`` must then be a synthesis of the changed RTL passed
+  through L2's spare stage with the same plan. A spare flop that the ECO
+  puts to use must then pair with the new register of that synthesis.
+  Neither this check nor a metal-only ECO has been tried on L2 in this
+  release.
 * ``make check-own-l2``, which writes and reads back the hand-off views
   and shifts every chain, spare flops included.
 
