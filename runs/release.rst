@@ -420,3 +420,82 @@ grade's within 1.33 ps of its own, on every port group at SS and FF::
 1 failed. The failure in both is the listed miss, the idle check's test with
 the root gate held open (13.2% and 13.1% of load, under the 15% limit), so
 ``make signoff`` exits 2, as the run printed: ``release run exit 2``.
+
+Release 1.3
+===========
+
+Release 1.3 is commit ``8cb70ea``, tagged ``v1.3``. It holds release 1.1,
+the 1.25 GHz grade as released in 1.2.1, and L2 after its closure
+(runs/l2.rst). It was cloned into an empty folder, with ``build/`` a link to
+an empty folder and the lock folder beside it, and built there with::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+The run started at 07:19 and ended at 09:47 (2 h 28 min) on 8 threads, with
+the project's CI on another clone of ``8cb70ea`` beside it for its first
+16 minutes. The four layouts were built in 23 minutes, and the final DEFs
+of release 1.0, release 1.1, the grade and L2 are byte-equal to those of the
+working build, whose sign-offs wrote ``runs/signoff.csv`` (L2's at
+``8aa92f0``, on the layout that ``8cb70ea`` builds).
+
+Sign-off
+--------
+
+Each level printed its verdict with the report's ``release`` field true and
+``record`` 25 of 25 against ``runs/signoff.csv``::
+
+    SIGNOFF PASS abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+L2's run, with its notes left out::
+
+    signoff 1.6d: abraxas_aq_l2 (block, asap7); logs in build/signoff/abraxas_aq_l2
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  slack        36 of 36 items passed, 128 s
+    PASS  bench        16 of 16 items passed, 368 s
+    PASS  rtl          7 of 7 items passed, 491 s
+    PASS  ir           2 of 2 items passed, 621 s
+    PASS  drc          3 of 3 items passed, 1036 s
+    PASS  gatesim      24 of 24 items passed, 1074 s
+    PASS  mutants      2 of 2 items passed, 1125 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=65.228 period_ns=0.889 setup_slack_ns=0.021512 hold_slack_ns=0.004334 ...
+    SIGNOFF PASS abraxas_aq_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+============= ============= ============= ============= =============
+Level         Setup, SS     Hold, FF      Power         Record
+============= ============= ============= ============= =============
+release 1.0   +25.4 ps      +9.0 ps       73.3 mW       25 of 25
+release 1.1   +25.3 ps      +9.3 ps       73.3 mW       25 of 25
+grade         +18.6 ps      +2.5 ps       82.1 mW       25 of 25
+L2            +21.5 ps      +4.3 ps       65.2 mW       25 of 25
+============= ============= ============= ============= =============
+
+Power and the paths through the SRAMs are estimates, since the SRAM views
+are typical only.
+
+Hand-off and own checks
+-----------------------
+
+Release 1.1's views read back within 2.80 ps of its routed block, the
+grade's within 1.33 ps and L2's, named ``abraxas_aq_l2``, within 1.12 ps, on
+every port group at SS and FF::
+
+    handoff timing: PASS: 28 port group slacks, views within 1.12 ps of the block (limit 3 ps), models named abraxas_aq_l2
+
+``make check-own-eco1`` and ``make check-own-g1250`` each gave 15 passed and
+1 failed. The failure in both is the listed miss, the idle check's test with
+the root gate held open (13.2% and 13.1% of load, under the 15% limit).
+``make check-own-l2`` gave 17 passed and 0 failed, its root-gate test
+failing the idle check as it must. L2's final netlist was proved equal to
+its RTL (EQUIVALENT, exit 0), and the copy with one XOR turned XNOR was not
+(NOT-EQUIVALENT). Because of the two listed misses, ``make signoff`` ended
+with an error, as in releases 1.1 to 1.2.1.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``8cb70ea`` with an empty ``HOME`` passed
+18 of 18 steps in 939 s.

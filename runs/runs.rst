@@ -57,6 +57,8 @@ l2      L2 on its frozen outline,    full sign-off +20.8   0     +12.1   4      
 l2      spares in the netlist,       full sign-off +21.5   0     +4.3    0        0       11,660
 closed  grade's hold repair, scan    of the level
         order on the built tree
+rel 1.3 four levels from a clean     release       +21.5   0     +4.3    0        0       11,660
+        checkout (L2's figures)      sign-off
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the

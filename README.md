@@ -9,39 +9,47 @@ offset, class, grain floor, coherence) 18 core cycles after the beat that
 completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 or, as its faster grade, 1.25 GHz, with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock. Its two-lane derivative, L2 (`abraxas_aq_l2`), takes
-two samples a cycle for the encoder rated at 8K and 60 frames/s, and is being
-prepared for release 1.3 (see L2, the two-lane derivative).
+two samples a cycle for the encoder rated at 8K and 60 frames/s (see L2, the
+two-lane derivative).
 
-This is release 1.2.1 of the block. It holds release 1.1 at 1.125 GHz and the
-1.25 GHz grade of release 1.1 (5.0 Gsample/s). Release 1.2.1 is release 1.2
-with the grade laid out again from its clock tree on, to take hold buffers
-off the west channel; release 1.0 and 1.1 and the grade's synthesis and
-placement are unchanged. Release 1.1 is release 1.0
-with ECO 1, which adds the OFFSET_LIMIT register at 0x020, so that rate
-control can bound the QP offset to `min(max(offset, OFFSET_MIN),
-OFFSET_MAX)`; with its reset value every result is release 1.0's. ECO 1 was
-made as a functional ECO on release 1.0's signed-off routed database. The
-grade is release 1.1's function bit for bit and cycle for cycle, laid out
-again from synthesis at an 800 ps core clock on release 1.1's die, pins and
-pin order, so a chip that places release 1.1 takes the grade unchanged.
-Release 1.0 and 1.1 still build exactly beside it.
+This is release 1.3 of the block. It holds three designs, each signed off
+as a level of its own: release 1.1 at 1.125 GHz (`abraxas_aq_eco1`), the
+1.25 GHz grade of release 1.1 as released in 1.2.1 (`abraxas_aq_g1250`,
+5.0 Gsample/s), and L2, new in this release (`abraxas_aq_l2`). Release 1.0
+(`abraxas_aq`), release 1.1 and the grade are exactly as released: their RTL,
+patches, scripts and settings are unchanged, and their layouts rebuild byte
+for byte. Release 1.1 is release 1.0 with ECO 1, which adds the OFFSET_LIMIT
+register at 0x020, so that rate control can bound the QP offset to
+`min(max(offset, OFFSET_MIN), OFFSET_MAX)`; with its reset value every result
+is release 1.0's. ECO 1 was made as a functional ECO on release 1.0's
+signed-off routed database. The grade is release 1.1's function bit for bit
+and cycle for cycle, laid out again from synthesis at an 800 ps core clock on
+release 1.1's die, pins and pin order, so a chip that places release 1.1
+takes the grade unchanged. L2 is release 1.1's function at two samples a
+cycle, laid out from synthesis on an outline of its own.
 
-Release 1.2.1 is commit `cc307b3` (tag `v1.2.1`). The grade's figures below
-come from the sign-off recorded at that commit on the layout built at
-`dc86c97`, and release 1.1's from commit `5b186da` (tag `v1.1` is
-`d622794`). Release 1.2 (commit `893bfee`, tag `v1.2`) carried the grade's
-first layout, whose figures stay in runs/g1250.rst and runs/release.rst.
-The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of `cc307b3` with an empty build folder, rebuilt all three layouts byte for
-byte and printed `SIGNOFF PASS` for `abraxas_aq` (29 passed),
-`abraxas_aq_eco1` (30 passed) and `abraxas_aq_g1250` (30 passed), each with
-the release bars and its record compared (runs/release.rst).The commits after `cc307b3` change only the README, the
-run records and the documents. The
-hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
-plain SDC of each mode) are written by `make handoff` for release 1.1 into
-`build/handoff/` and by `make handoff GRADE=g1250` for the grade into
-`build/g1250/handoff/`, and doc/integration.rst tells you how to place,
-connect and time the block in a chip and what changed in releases 1.1 and 1.2.
+Release 1.3 is commit `8cb70ea` (tag `v1.3`). Each level's figures come from its own
+sign-off record in runs/signoff.csv: L2's from `signoff run
+signoff/abraxas_aq_l2.toml --record` at commit `8aa92f0` on the layout built
+there (recorded in `19341cf`), the grade's from commit `cc307b3` (tag
+`v1.2.1`), release 1.1's from commit `5b186da` (tag `v1.1` is `d622794`) and
+release 1.0's from its release (tag `v1.0`, commit `1249521`). The release
+run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
+`8cb70ea` with an empty build folder, rebuilt all four layouts byte for byte
+and printed `SIGNOFF PASS` for `abraxas_aq` (29 passed), `abraxas_aq_eco1`
+(30 passed), `abraxas_aq_g1250` (30 passed) and `abraxas_aq_l2` (29 passed),
+each with the release bars and its record compared; the hand-offs read back
+within 2.80 ps (release 1.1), 1.33 ps (grade) and 1.12 ps (L2), and every own
+check passed but the listed root-gate miss of release 1.1 and the grade
+(runs/release.rst). CI passed 18 of 18 steps on a clean checkout of `8cb70ea`
+in 16 minutes. The commits
+after `8cb70ea` change only the README, the run records and the documents.
+The hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF
+and plain SDC of each mode) are written by `make handoff` for release 1.1
+into `build/handoff/`, by `make handoff GRADE=g1250` for the grade into
+`build/g1250/handoff/`, and by `make handoff GRADE=l2` for L2, under L2's own
+name `abraxas_aq_l2`, into `build/l2/handoff/`. doc/integration.rst tells you
+how to place, connect and time each of them in a chip.
 
 ![Routed ABRAXAS-AQ, 1.25 GHz grade](doc/g1250_layout.png)
 
@@ -59,7 +67,8 @@ added to release 1.0.
 
 ## Targets and results
 
-All three levels give **SIGNOFF PASS**. The grade, `abraxas_aq_g1250`, is
+All four levels give **SIGNOFF PASS**. L2's targets and results are under
+L2, the two-lane derivative. The grade, `abraxas_aq_g1250`, is
 judged with its own locked limits (the core clock at 800 ps, the luma and
 result budgets of release 1.1, each SRAM at 2.8 mW for static drop, latency
 18), against release 1.1's final layout as its frozen start for ports, pins,
@@ -160,7 +169,7 @@ runs/signoff.csv and runs/release.rst: setup +25.4 ps SS, hold +9.0 ps FF,
 73.3 mW, 33,112 placed cells, 28,100 synthesized.
 
 `make check-own-eco1` and `make check-own-g1250` each gave 15 passed and 1
-failed in the release run of release 1.2.1, the failure being the listed miss
+failed in the release runs of release 1.2.1 and 1.3, the failure being the listed miss
 below, so `make signoff` exits 2.
 
 ## L2, the two-lane derivative
@@ -171,11 +180,15 @@ synthesis on an outline of its own: die 170.532 x 132.300 um (core 166.212 x
 127.980 um), the same nine SRAM macros, and 32 clusters of spare cells for
 metal-only ECOs. Its sources are release 1.1's patched copy with L2's own
 patches in l2/, applied under `build/l2/src` by `make l2-source`, and every
-stage runs as the release's does with `GRADE=l2` into `build/l2/flow`. L2's
-RTL and outline are frozen. The specification (doc/plan.rst, section L2, the
-two-lane derivative), the interface guide, the review table (D1 to D4) and
-the integration notes describe it, and runs/l2.rst records its first
-synthesis, the floorplans judged, and its first full pass.
+stage runs as the release's does with `GRADE=l2` into `build/l2/flow`. The
+spare cells enter in a netlist stage after synthesis, from the committed
+plan flow/l2_spare_plan.tsv, and their sites are fixed at the floorplan. The
+clock tree is completed as the grade's is, with the scan chains ordered on
+the built tree. L2's RTL and outline are frozen. The specification
+(doc/plan.rst, section L2, the two-lane derivative), the interface guide, the
+review table (D1 and on) and the integration notes describe it, and
+runs/l2.rst records its first synthesis, the floorplans judged, its first
+full pass and its closure.
 
 ![Routed L2](doc/l2_layout.png)
 
@@ -183,81 +196,85 @@ The picture shows L2's routed block: the four row buffers as two facing
 columns on the west side with the 24 um luma channel between them, the half
 buffers back to back with the east column, BS and SE in the east corners with
 PE west of them and the results leaving the east edge between BS and SE. The
-placed block before the clock tree is in doc/l2_placement.png.
+placed block of the first full pass is in doc/l2_placement.png, and the
+congestion map of the closed layout's global route in doc/l2_congestion.png.
 
-L2 is judged as its own level, `abraxas_aq_l2`, with its locked limits and the
-frozen die area as a goal. Its figures come from `signoff run
-signoff/abraxas_aq_l2.toml --record` at commit `690f3c3` on the layout built
-there (runs/signoff.csv), which gave `SIGNOFF OPEN abraxas_aq_l2: 27 passed;
-open: equiv`, and from `make check-own-l2` on the same layout. The whole run
-again at commit `fa0c0c7`, with the bench's last tests and the coverage
-exclusions, compared that record (25 of 25) and gave `SIGNOFF OPEN
-abraxas_aq_l2 (not signed off): 28 passed; open: equiv`. A clean clone of
-`452ba77` with an empty build folder ran `make signoff THREADS=8`: it rebuilt
-all four layouts byte for byte, printed `SIGNOFF PASS` for `abraxas_aq` (29
-passed), `abraxas_aq_eco1` and `abraxas_aq_g1250` (30 passed each) and the
-same `SIGNOFF OPEN` for `abraxas_aq_l2` (28 passed), each with its record
-compared, and passed every own check but the listed root-gate miss of
-release 1.1 and the grade (runs/l2.rst, Clean-checkout run). Figures on
-paths through the SRAMs, power and drop rest on the SRAMs' typical-only views
-and are estimates.
+L2 is judged as its own level, `abraxas_aq_l2`, with its locked limits, which
+hold the frozen die area. Its figures come from `signoff run
+signoff/abraxas_aq_l2.toml --record` at commit `8aa92f0` on the layout built
+there, which printed `SIGNOFF PASS abraxas_aq_l2: 28 passed`, and from `make
+check-own-l2` on the same layout (17 passed, 0 failed), unless a row names
+another run. Figures on paths through the SRAMs, power and drop rest on the
+SRAMs' typical-only views and are estimates.
 
 | Target (specification) | Limit | L2 | Run |
 |---|---|---|---|
 | Throughput | 2 samples a cycle | 2.0 (2.25 Gsample/s) | bench `test=workload` |
 | Latency | at most 24 cycles, constant | 18 in every run, spread 0 | all twelve bench runs, and the gate-level runs |
-| Setup, functional | met at SS with OCV | +20.8 ps SS, +201.5 ps TT, +261.5 ps FF | sign-off `slack` |
-| Hold, functional | met at SS and FF | +34.9 ps SS, +12.1 ps FF | sign-off `slack` |
-| Setup and hold, shift | met | setup +690.6 ps SS, hold +12.1 ps FF | sign-off `slack` |
-| Static IR drop | 2% per rail, SRAMs at 2.5 mW | 1.20% VDD, 1.11% VSS (estimate) | sign-off `ir` |
-| SLVT share of cells | at most 32% | 9.0% | `make check-own-l2` |
-| Idle to full-load standard-cell power | at most 15% | 2.5% quiet, 2.7% with a commit (estimate) | `make check-own-l2` |
-| Power at full rate | reported | 65.4 mW, SRAMs 51.2 mW (estimate) | sign-off `power` |
-| Placed cells | about 20,000 (estimate) | 21,108 synthesized; 22,402 placed and 24,924 routed, besides 2,504 taps and 320 spare and tie cells | sign-off `size`, runs/l2.rst |
-| Utilization | 54% at start | 53.3% at the floorplan, 54.0% placed, 55.1% routed | `make utilization` |
+| Setup, functional | met at SS with OCV | +21.5 ps SS, +251.8 ps TT, +308.4 ps FF | sign-off `slack` |
+| Hold, functional | met at SS and FF | +14.3 ps SS, +4.3 ps FF, with the 8 ps hold uncertainty | sign-off `slack` |
+| Setup and hold, shift | met | setup +693.1 ps SS, hold +4.3 ps FF | sign-off `slack` |
+| Static IR drop | 2% per rail, SRAMs at 2.5 mW | 1.00% VDD, 1.06% VSS (estimate) | sign-off `ir` |
+| SLVT share of cells | at most 32% | 12.8% (3,039 cells) | `make check-own-l2` |
+| Idle to full-load standard-cell power | at most 15% | 2.4% quiet, 2.6% with a commit (estimate) | `make check-own-l2` |
+| Power at full rate | reported | 65.2 mW, SRAMs 51.2 mW, clock 5.5 mW (estimate) | sign-off `power` |
+| Placed cells | about 20,000 (estimate) | 21,108 synthesized; 22,418 placed and 23,369 routed, besides 2,504 taps and 320 spare and tie cells | sign-off `size`, runs/l2.rst |
+| Hold buffers | | 248 (1,688 in the first full pass) | `make l2-hold-buffers` |
+| Global route | no overflow before detailed routing | 0 edges over capacity | the router's final report, `make l2-congestion-map` |
+| Utilization | 54% at start | 53.5% at the floorplan, 54.8% routed | `make utilization GRADE=l2` |
 | Outline | frozen at RTL freeze | die 22,561.4 um2 | sign-off `goals` |
 | Scan | every flop in a chain | 9 chains shift, 4,811 flops with the 32 spare flops | `make check-own-l2` |
-| Clock tree | | port skew 11.5 ps at SS, slew 30.0 ps at TT; clk insertion 186 to 274 ps | sign-off `clocks`, `make check-own-l2` |
-| Bench, coverage, mutants | pass | 12 of 12 runs; 100% of lines and branches with the five unreachable saturation arms excluded (98.3% and 98.2% without); 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` at `fa0c0c7` |
-| Gate-level bench, rtl, equivalence | pass | `gatesim` and `rtl` pass; `equiv` open (below) | sign-off |
+| Clock tree | | port skew 20.9 ps, skew 38.2 ps, slew 29.9 ps; clk insertion 182 to 287 ps over every register and SRAM pin | sign-off `clocks`, `make check-own-l2` |
+| Bench, coverage, mutants | pass | 12 of 12 runs; 100% of 587 lines and 265 branches with the five unreachable saturation arms excluded (98.3% and 98.2% without, at `fa0c0c7`); 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
+| Gate-level bench, rtl, equivalence | pass | all pass; `equiv` pairs every register, the 32 spare flops included | sign-off `gatesim`, `rtl`, `equiv` |
 | DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Hand-off views | read back alone | named `abraxas_aq_l2`, every port group within 1.12 ps of the routed block | `make check-own-l2` |
 
 L2 is 75% of release 1.1's synthesized cells, not the plan's 62%, because the
 gather and read registers in front of and behind each macro and the block-sum
 and energy adders do not halve (runs/l2.rst has the count by unit). Its power
-falls only from 73.3 mW to 65.4 mW, because the SRAMs' typical views charge
+falls only from 73.3 mW to 65.2 mW, because the SRAMs' typical views charge
 them by the clock and not by the access, so the estimate counts them at the
-release's rate.
+release's rate. Hold at FF is thinner than in the first full pass (+12.1 ps),
+because the repair now keeps 5 ps and pads no end that meets it, which took
+the hold buffers from 1,688 to 248 and cleared the four edges over capacity
+that the first pass's global route left in front of SE's write-data face.
 
 ## Status
 
-L2 (release 1.3, in preparation) is closed through its first full pass and
-its RTL and outline freeze: the specification, interface and review
-sections (D1 to D4), its RTL, testbench and model patches in l2/, its
-constraints by mode, flow settings, floorplan and spare cells, the count by
-unit, the floorplans judged at placement and global route with their
-congestion maps, the layout to GDS, the sign-off level with its record, its
-own checks, its floorplan check and its hand-off views with their read-back.
-Open for L2:
-- The sign-off's `equiv` check cannot pair L2's 32 spare scan flops, which
-  placement adds and synthesis never saw, and leaves 25 of them undecided
-  (signoff/pending, a `tool:` row). `make l2-final-equivalence` stands in: it
-  proves L2's final netlist, spares included, equal to L2's RTL with scan
-  held off, and `make l2-final-equivalence-test` shows it failing on a
-  netlist with one gate changed. So L2 is `SIGNOFF OPEN`, not signed off.
-- Three mutants survive in L2 as in release 1.0: two in the rank merge and
-  one in the front end's wake term (runs/l2.rst).
-- The frozen layout holds 1,688 hold buffers, most of them on scan-shift
-  paths, because L2 keeps the release's hold repair, which pads every end to
-  15 ps; the grade's repair without padding is the change to try at closure
-  (runs/l2.rst). Its last global route left four gcell edges over capacity,
-  which detailed routing cleared.
-- L2's root-gate test of the idle check fails as it should, at 16.2%, so it is
-  not a miss on L2, but with little margin.
-- Release 1.3 itself (its release run) is not made yet.
+Release 1.3 is closed: all four levels give `SIGNOFF PASS` with their
+records, and the items below that stay open are listed with their reasons.
 
+L2, closed in release 1.3: the specification, interface and review sections,
+its RTL, testbench and model patches in l2/, its constraints by mode, flow
+settings, floorplan and spare cells, the count by unit, the floorplans judged
+at placement and global route with their congestion maps, and the closure of
+its frozen layout. The spare cells are in the netlist from a netlist stage
+after synthesis, so sign-off's `equiv` pairs every spare flop and passes (the
+`tool:` row of the first full pass is gone); the tree is completed and hold
+repaired as in the grade, with the scan chains ordered on the built tree,
+which took the hold buffers from 1,688 to 248; global route ends with no edge
+over capacity before detailed routing; sign-off passes with its record, the
+own checks pass on the same layout, and the hand-off views carry L2's own
+name and read back within 1.12 ps. Open for L2:
+- Three mutants survive, as in release 1.0: two in the rank merge and one in
+  the front end's wake term (runs/l2.rst).
+- Hold at FF is +4.3 ps with the 8 ps hold uncertainty inside, against
+  +12.1 ps in the first full pass, because the repair no longer pads ends that
+  meet its 5 ps margin.
+- The congestion map still shows gcells over 100% in the logic west of SE
+  (44, 63 in the first full pass) and along BS's and SE's pin faces, although
+  the router reports no edge over capacity. A partial placement blockage in
+  front of both faces lowered them further but cost 8 ps of setup after
+  global route, and was not adopted (runs/l2.rst).
+- The spare plan takes each spare flop's clock leaf from the first full
+  pass's placement, so on the closed layout a flop's gate may stand farther
+  from its cluster than the nearest one.
+- L2's root-gate test of the idle check fails as it should, at 16.4%, so it
+  is not a miss on L2, but with little margin.
 
-Closed before: the grade's second layout of release 1.2.1 (flow/g1250_cts.tcl and
+The grade and release 1.1, as released in 1.2.1 and unchanged in 1.3.
+Closed: the grade's second layout of release 1.2.1 (flow/g1250_cts.tcl and
 the grade's hold repair in tools/hold_repair.tcl), with its sign-off record,
 hand-off views, own checks and run record. Closed before: the 1.25 GHz grade of release 1.2, with its constraints, flow
 settings and pins beside the release's (constraints/abraxas_aq_g1250_*.sdc,
@@ -275,10 +292,10 @@ before: its RTL, constraints, layout flow to GDS with scan, clock tree, grid
 and the timing ECO stage after routing, and its sign-off. CI (`make ci`) runs
 the bench, coverage and mutants of release 1.0 and 1.1, the grade's bench at
 800 ps, L2's bench and mutants, the flows of release 1.0 and L2 through global
-placement with their equivalence, the early sign-off and both floorplan
-checks.
+placement with their equivalence, the early sign-off, both floorplan checks,
+and the tests of L2's spare stage and spare table.
 
-Open for the releases, with their reasons:
+Open for the grade, release 1.1 and release 1.0, with their reasons:
 - The grade's hold buffers are not kept out of the west channel, after three
   attempts (runs/g1250.rst; signoff/pending, `g1250_west_channel_hold_buffers`).
   Release 1.2.1 feeds every SRAM from one depth of the tree and repairs hold
@@ -359,7 +376,8 @@ the grade's bench at 800 ps and L2's bench and mutants through `signoff`;
 synthesis and the flow through global placement of release 1.0 and of L2,
 with the equivalence of each placed netlist with its RTL; the early sign-off
 on the release's placed design; the floorplan checks of both with their
-bad-input tests; and the unit count's test. It closes with a line `N passed,
+bad-input tests; the unit count's test; and the tests of L2's spare stage and
+spare table. It closes with a line `N passed,
 N failed`.
 
 Release 1.0 builds as before: `make place` runs its flow through detailed
@@ -389,16 +407,19 @@ beside it:
 | `make l2-check-floorplan`, `make check-own-l2` | L2's floorplan check and own checks, each with its bad-input tests |
 | `make l2-final-equivalence`, `make l2-final-equivalence-test` | L2's final netlist proved equal to its RTL, and the proof failing on a broken netlist |
 | `make handoff GRADE=l2` | L2's hand-off views, named `abraxas_aq_l2`, in `build/l2/handoff/`, read back against the block |
+| `make l2-spare-plan` | writes flow/l2_spare_plan.tsv, each spare cluster's site and clock leaf, from a placed layout of L2 (`SPARE_PLAN_ODB`) |
+| `make l2-spare-stage-test` | the spare netlist stage on a small netlist and bad plans, and the plan placed on L2's floorplan at 20 um and, failing, at 10 um |
+| `make l2-hold-buffers` | L2's hold buffers by region and by the pins they drive (`HOLD_BUFFERS_ODB` names another layout) |
 | `make l2-spare-table`, `make spare-table-test` | the table of L2's spare clusters in doc/l2_spares.rst from the spare plan, and its test on bad plans |
 | `make l2-layout-picture`, `make l2-placement-picture` | L2's routed and placed pictures |
 
-`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the three
+`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the four
 sign-off runs. Make `build/` a link to a folder outside the checkout if you
 want builds kept across clones.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.2.1 |
+| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.3 |
 | rtl/ | the RTL of release 1.0, one module per file |
 | eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints |
 | g1250/ | the grade's patch of the design file: the core clock at 800 ps, its flow settings and constraints |
