@@ -9,9 +9,9 @@ resets and one supply pair. The ports, the registers and the behaviour of
 each reset are specified in the ABRAXAS-AQ interface guide. These notes give
 what you need to place, connect and time the block in a chip.
 
-These notes describe release 1.2 and L2 of release 1.3, in preparation.
-Release 1.2 holds release 1.1, which is release 1.0
-with ECO 1, and the 1.25 GHz grade of release 1.1. The ECO adds the
+These notes describe release 1.3, which holds release 1.1, which is release
+1.0 with ECO 1, the 1.25 GHz grade of release 1.1 as laid out in release
+1.2.1, and L2. The ECO adds the
 OFFSET_LIMIT register and leaves the ports, the pins, the outline and the
 placement of release 1.0 as they were, so a chip built around release 1.0
 takes release 1.1 without a change to its floorplan or its wiring. The grade
@@ -126,7 +126,7 @@ unchanged, so ``rst_n`` needs 16 cycles, 12.8 ns at 800 ps.
 L2, the two-lane derivative
 ---------------------------
 
-L2 (``abraxas_aq_l2``) is new in release 1.3, which is in preparation. It is
+L2 (``abraxas_aq_l2``) is new in release 1.3. It is
 release 1.1's function at two samples a cycle, 2.25 Gsample/s at 1.125 GHz,
 and it is not a drop-in for release 1.1. Its luma port is half as wide, its
 die is smaller and its pins lie elsewhere, so you place it from this section.
@@ -476,7 +476,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: cc307b3 (release 1.2.1, tag v1.2.1: release 1.1 and the 1.25 GHz grade)
+    Commit: 8cb70ea (release 1.3, tag v1.3: release 1.1, the 1.25 GHz grade and L2)
 
 .. list-table::
    :header-rows: 1

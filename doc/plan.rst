@@ -20,7 +20,7 @@ RTL change needs a reason from a report, a review or a failing test, and the
 outline stays as stated under Floorplan. L2's RTL and outline are frozen too
 (see Outline and floorplan of L2).
 
-This document describes release 1.3, in preparation, which holds release 1.1, its 1.25 GHz
+This document describes release 1.3, which holds release 1.1, its 1.25 GHz
 grade as laid out again in release 1.2.1, and L2. Release 1.1 is release 1.0
 with ECO 1. ECO 1 adds the register OFFSET_LIMIT, whose two signed fields
 limit the QP offset of every result. With their defaults every result is
