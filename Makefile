@@ -33,6 +33,8 @@ G1250_BUILD ?= build/g1250
 G1250_SOURCE := $(G1250_BUILD)/src
 L2_BUILD ?= build/l2
 L2_SOURCE := $(L2_BUILD)/src
+L2ECO2_BUILD ?= build/l2eco2
+L2ECO2_SOURCE := $(L2ECO2_BUILD)/src
 ifeq ($(GRADE),g1250)
 RTL_FILES := $(G1250_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(G1250_SOURCE)/rtl/*.sv)))
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc
@@ -50,8 +52,17 @@ FLOW_CONFIG := $(CURDIR)/flow/l2.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/l2.mk $(sort $(wildcard flow/l2_*.tcl)) flow/g1250_cts.tcl tools/hold_repair.tcl
 DUPLICATION_RECORD := runs/l2_duplication.csv
 FLOW_BUILD := $(L2_BUILD)/flow
+else ifeq ($(GRADE),l2eco2)
+DESIGN_TOP := abraxas_aq_l2
+RTL_FILES := $(L2ECO2_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(L2ECO2_SOURCE)/rtl/*.sv)))
+FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_l2_func.sdc
+SHIFT_SDC := $(CURDIR)/constraints/abraxas_aq_l2_shift.sdc
+FLOW_CONFIG := $(CURDIR)/flow/l2.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/l2.mk $(sort $(wildcard flow/l2_*.tcl)) flow/g1250_cts.tcl tools/hold_repair.tcl
+DUPLICATION_RECORD := runs/l2_duplication.csv
+FLOW_BUILD := $(L2ECO2_BUILD)/flow
 else ifneq ($(GRADE),release)
-$(error GRADE is release, g1250 or l2, not $(GRADE))
+$(error GRADE is release, g1250, l2 or l2eco2, not $(GRADE))
 endif
 
 # Build folders
@@ -59,11 +70,11 @@ FLOW_BUILD ?= build/flow
 FLOW_DIR := $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)
 SYNTH_DIR := $(FLOW_DIR)/synth
 
-# Netlist that the layout starts from: as synthesized, or for L2 with the spare cells of its plan added
+# Netlist that the layout starts from: as synthesized, or for L2 and its ECO with the spare cells of L2's plan added
 LAYOUT_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 NETLIST_STAGE :=
 NETLIST_STAGE_INPUTS :=
-ifeq ($(GRADE),l2)
+ifneq ($(filter l2 l2eco2,$(GRADE)),)
 SPARE_PLAN := flow/l2_spare_plan.tsv
 LAYOUT_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP)_spares.v
 NETLIST_STAGE = python3 scripts/add_spares.py --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v --plan $(SPARE_PLAN) --top $(DESIGN_TOP) \
@@ -713,3 +724,28 @@ l2-hold-buffers:
 	@mkdir -p $(L2_BUILD)
 	ODB=$(HOLD_BUFFERS_ODB) $(LAYOUT_SCRIPT) scripts/hold_buffers.tcl > $(L2_BUILD)/hold_buffers.txt 2>&1 || (tail -20 $(L2_BUILD)/hold_buffers.txt; exit 1)
 	@grep -A30 "^Hold buffers:" $(L2_BUILD)/hold_buffers.txt
+
+# L2 with ECO 2 (release 1.4): a metal-only change of function on L2's signed-off layout. Its sources are L2's copy
+# with the patches in eco/eco2/ applied after eco/ and l2/; the changed RTL is synthesized and passed through L2's
+# spare stage with L2's plan, with GRADE=l2eco2.
+L2ECO2_STAMP_DIR := $(shell mkdir -p $(L2ECO2_BUILD)/stamps && cd $(L2ECO2_BUILD)/stamps && pwd -P)
+L2ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+L2ECO2_SOURCE_INPUTS := $(L2_SOURCE_INPUTS) $(L2ECO2_PATCHES)
+
+$(L2ECO2_STAMP_DIR)/source.hash: FORCE
+	$(call update_eco1_hash,$(L2ECO2_SOURCE_INPUTS))
+$(L2ECO2_STAMP_DIR)/source.done: $(L2ECO2_STAMP_DIR)/source.hash
+	@echo "l2eco2 source: L2's copy with $(words $(L2ECO2_PATCHES)) ECO 2 patches in $(L2ECO2_SOURCE)"
+	rm -rf $(L2ECO2_SOURCE) && mkdir -p $(L2ECO2_SOURCE)
+	cp -r rtl model tb design.json $(L2ECO2_SOURCE)/
+	@for patch in $(ECO1_PATCHES) $(L2_PATCHES) $(L2ECO2_PATCHES); do \
+		echo "l2eco2 source: $$patch"; \
+		patch -p1 -s -E -d $(L2ECO2_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -E -i 's#"(rtl|model|tb)/#"$(L2ECO2_SOURCE)/\1/#; s#"tb"#"$(L2ECO2_SOURCE)/tb"#' $(L2ECO2_SOURCE)/design.json
+	@touch $@
+
+.PHONY: l2eco2-source l2eco2-synth
+l2eco2-source: $(L2ECO2_STAMP_DIR)/source.done
+l2eco2-synth: l2eco2-source
+	$(MAKE) --no-print-directory GRADE=l2eco2 synth
