@@ -171,3 +171,19 @@ define run_unit_count
 	SYNTH_TOP=$(1) SYNTH_THREADS=$(UNIT_COUNT_THREADS) $(SYNTH_TOOL) $(UNIT_COUNT_SCRIPT) $(2) $(FUNCTIONAL_SDC) $(3) > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001|SV-014|FLOW-085|FLOW-086" $(2)/synth.log || true
 endef
+
+# ECO 2 on L2's final database $(1), in the work folder $(2): the patch, its nets routed alone in a scratch session,
+# the routed nets spliced into the patched DEF, and the database $(3) of that DEF
+define run_l2eco2
+	@mkdir -p $(2)
+	ECO2_START=$(1) ECO2_DEF=$(2)/patched.def ECO2_NETS=$(2)/patch_nets.txt \
+		$(LAYOUT_TOOL) -exit -no_init flow/eco2.tcl > $(2)/patch.log 2>&1 || (tail -20 $(2)/patch.log; exit 1)
+	@grep "^ECO2:" $(2)/patch.log
+	ECO2_LEFS="$(ECO2_LEFS)" ECO2_DEF=$(2)/patched.def ECO2_NETS=$(2)/patch_nets.txt ECO2_DRC=$(2)/route_drc.rpt \
+		ECO2_ROUTED_DEF=$(2)/routed.def ECO2_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit -no_init flow/eco2_route.tcl > $(2)/route.log 2>&1 || (tail -20 $(2)/route.log; exit 1)
+	@grep "^ECO2 route:" $(2)/route.log
+	python3 scripts/splice_def_nets.py --into $(2)/patched.def --routed $(2)/routed.def --nets $(2)/patch_nets.txt --output $(2)/spliced.def
+	ECO2_LEFS="$(ECO2_LEFS)" ECO2_DEF=$(2)/spliced.def ECO2_ODB=$(3) \
+		$(LAYOUT_TOOL) -exit -no_init flow/eco2_database.tcl > $(2)/database.log 2>&1 || (tail -20 $(2)/database.log; exit 1)
+endef
