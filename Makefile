@@ -749,3 +749,32 @@ $(L2ECO2_STAMP_DIR)/source.done: $(L2ECO2_STAMP_DIR)/source.hash
 l2eco2-source: $(L2ECO2_STAMP_DIR)/source.done
 l2eco2-synth: l2eco2-source
 	$(MAKE) --no-print-directory GRADE=l2eco2 synth
+
+# ECO 2's layout, with GRADE=l2eco2: the patch in flow/eco2.tcl on L2's final database, the patch's nets routed
+# alone while every other net is held as fixed special wiring, and those nets spliced into the patched DEF, which
+# then takes the flow's final views and GDS as L2's layout did. L2 builds first, exactly as its own stages make it.
+L2_FINAL_DIR := $(abspath $(L2_BUILD))/flow/results/asap7/abraxas_aq_l2/base
+ECO2_WORK_DIR = $(FLOW_DIR)/eco2
+ECO2_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(ASAP7_LEF_DIR)/$(macro).lef)
+ECO2_SIGNAL_LAYERS := M2-M7
+ECO2_LAYOUT_INPUTS := $(abspath $(L2_BUILD))/flow/stamps/route.hash flow/eco2.tcl flow/eco2_route.tcl \
+	flow/eco2_database.tcl scripts/splice_def_nets.py $(FLOW_CONFIG_FILES) flow/final.tcl
+$(STAMP_DIR)/eco2_layout.hash: FORCE
+	$(call update_hash,$(ECO2_LAYOUT_INPUTS))
+$(STAMP_DIR)/eco2_layout.done: $(STAMP_DIR)/eco2_layout.hash
+	@echo "eco2 layout: running on $(L2_FINAL_DIR)/6_final.odb"
+	rm -rf $(ECO2_WORK_DIR) $(LOG_DIR) $(REPORTS_DIR) $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_* $(RESULTS_DIR)/scan_chains*.txt
+	@mkdir -p $(ECO2_WORK_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_l2eco2,$(L2_FINAL_DIR)/6_final.odb,$(ECO2_WORK_DIR),$(RESULTS_DIR)/5_route.odb)
+	cp $(L2_FINAL_DIR)/5_route.sdc $(RESULTS_DIR)/5_route.sdc
+	cp $(L2_FINAL_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
+	@echo "eco2 layout: final views"
+	$(LAYOUT_MAKE) do-finish do-gds
+	@touch $@
+
+.PHONY: eco2-layout l2eco2-layout l2eco2
+eco2-layout: $(STAMP_DIR)/eco2_layout.done
+l2eco2-layout: l2-route l2eco2-source
+	$(MAKE) --no-print-directory GRADE=l2eco2 eco2-layout
+l2eco2: l2eco2-layout l2eco2-synth
