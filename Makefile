@@ -773,6 +773,12 @@ $(STAMP_DIR)/eco2_layout.done: $(STAMP_DIR)/eco2_layout.hash
 	$(LAYOUT_MAKE) do-finish do-gds
 	@touch $@
 
+# ECO 2's patch on L2's placed layout, and its refusal of a missing spare, a spare in use and a pin on another net
+.PHONY: eco2-patch-test
+eco2-patch-test: l2-ci-flow
+	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/eco2_bad_patch.sh $(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/3_3_place_gp.odb \
+		$(L2ECO2_BUILD)/patch_test
+
 .PHONY: eco2-layout l2eco2-layout l2eco2
 eco2-layout: $(STAMP_DIR)/eco2_layout.done
 l2eco2-layout: l2-route l2eco2-source
