@@ -773,6 +773,35 @@ $(STAMP_DIR)/eco2_layout.done: $(STAMP_DIR)/eco2_layout.hash
 	$(LAYOUT_MAKE) do-finish do-gds
 	@touch $@
 
+# Picture of ECO 2's nets and spare on the routed block, whole and near the patch, committed with this target as its generator
+.PHONY: l2eco2-picture
+l2eco2-picture: l2eco2-layout
+	python3 scripts/eco2_picture.py --def $(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.def \
+		--lef $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(ASAP7_LEF_DIR)/$(macro).lef) \
+		--nets $$(cat $(L2ECO2_BUILD)/flow/eco2/patch_nets.txt) \
+		--cells $$(sed -n "s/^ECO2: spare \([^ ]*\) .*/\1/p" $(L2ECO2_BUILD)/flow/eco2/patch.log) --output doc/l2_eco2_layout.png
+
+# Slack at the D pins of the decision unit's stage-17 registers, setup at SS and hold at FF in the functional mode,
+# on L2's and ECO 2's layouts with the parasitics of each level's last sign-off run
+REGISTER_SLACK_PATTERNS := u_back.u_decision.class_held* u_back.u_decision.base_held*
+L2_SIGNOFF_OUT ?= build/signoff/abraxas_aq_l2
+L2ECO2_SIGNOFF_OUT ?= build/signoff/abraxas_aq_l2_eco2
+.PHONY: l2eco2-register-slack
+l2eco2-register-slack:
+	@for level in l2:$(L2_BUILD):$(L2_SIGNOFF_OUT) l2eco2:$(L2ECO2_BUILD):$(L2ECO2_SIGNOFF_OUT); do \
+		IFS=: read -r label build signoff_out <<< "$$level"; \
+		for corner in SS FF; do \
+			if [ $$corner = SS ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
+			LIBS="$$libs" ODB=$$build/flow/results/asap7/abraxas_aq_l2/base/6_final.odb \
+				SPEF=$$signoff_out/parasitics/$$corner.spef SDC=constraints/abraxas_aq_l2_func.sdc \
+				REGISTERS="$(REGISTER_SLACK_PATTERNS)" LABEL="$$label $$corner" \
+				$(LAYOUT_SCRIPT) scripts/register_slack.tcl > $(L2ECO2_BUILD)/register_slack_$${label}_$$corner.log 2>&1 \
+				|| { tail -5 $(L2ECO2_BUILD)/register_slack_$${label}_$$corner.log; exit 1; }; \
+			grep "^register slack:" $(L2ECO2_BUILD)/register_slack_$${label}_$$corner.log; \
+		done; \
+	done
+
 # ECO 2's patch on L2's placed layout, and its refusal of a missing spare, a spare in use and a pin on another net
 .PHONY: eco2-patch-test
 eco2-patch-test: l2-ci-flow
