@@ -802,6 +802,11 @@ l2eco2-register-slack:
 		done; \
 	done
 
+# Setup slack by path class of ECO 2's routed layout at the slow corner, with its extraction, beside L2's
+.PHONY: l2eco2-slack-classes-routed
+l2eco2-slack-classes-routed: l2eco2-layout
+	$(call slack_classes,$(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb,$(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.spef,l2eco2_routed,$(CURDIR)/constraints/abraxas_aq_l2_func.sdc,$(L2ECO2_BUILD)/classes)
+
 # ECO 2's patch on L2's placed layout, and its refusal of a missing spare, a spare in use and a pin on another net
 .PHONY: eco2-patch-test
 eco2-patch-test: l2-ci-flow

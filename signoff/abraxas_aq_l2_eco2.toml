@@ -20,7 +20,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["M8", "M9", "V7", "V8"]
 reason = "a metal-only ECO: cells, fill, pins, the clock tree and the supply's straps on M8 and M9 stay as L2 left them"
 
-# Metal-only targets: no cell added, removed, resized or moved, and no net rerouted beyond the patch's own
+# Metal-only targets: no cell added, removed, resized or moved, and no net rerouted beyond the patch's own four
+# (its output net, the two compare nets that it reads and the tie net of the spare's cluster)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 99
+max = 4
 
 [[mode]]
 name = "func"
