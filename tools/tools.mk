@@ -187,3 +187,14 @@ define run_l2eco2
 	ECO2_LEFS="$(ECO2_LEFS)" ECO2_DEF=$(2)/spliced.def ECO2_ODB=$(3) \
 		$(LAYOUT_TOOL) -exit -no_init flow/eco2_database.tcl > $(2)/database.log 2>&1 || (tail -20 $(2)/database.log; exit 1)
 endef
+
+# Netlist $(3) of ECO 2's patch script $(2) on L2's final database $(1), without routing, for gate-level runs
+define write_eco2_netlist
+	@mkdir -p $(dir $(3))
+	ECO2_START=$(1) ECO2_DEF=$(3:.v=_patched.def) ECO2_NETS=$(3:.v=_nets.txt) \
+		$(LAYOUT_TOOL) -exit -no_init $(2) > $(3:.v=_patch.log) 2>&1 || (tail -20 $(3:.v=_patch.log); exit 1)
+	@grep "^ECO2:" $(3:.v=_patch.log)
+	ECO2_LEFS="$(ECO2_LEFS)" ECO2_DEF=$(3:.v=_patched.def) ECO2_ODB=$(3:.v=.odb) \
+		$(LAYOUT_TOOL) -exit -no_init flow/eco2_database.tcl > $(3:.v=_database.log) 2>&1 || (tail -20 $(3:.v=_database.log); exit 1)
+	$(call write_views,$(3:.v=.odb),$(3:.v=.def),$(3))
+endef
