@@ -807,6 +807,22 @@ l2eco2-register-slack:
 l2eco2-slack-classes-routed: l2eco2-layout
 	$(call slack_classes,$(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb,$(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.spef,l2eco2_routed,$(CURDIR)/constraints/abraxas_aq_l2_func.sdc,$(L2ECO2_BUILD)/classes)
 
+# Gate-level runs of ECO 2's bench cases on the ECO's final netlist, which must pass, and on the netlist of a patch
+# whose FLOOR_HI input is moved to the neighbouring floor compare _11602_ (F below FLOOR_LO), which must fail
+ECO2_BENCH_TESTS ?= texture
+L2ECO2_WRONG_DIR := $(L2ECO2_BUILD)/wrong_input
+.PHONY: l2eco2-wrong-input-test
+l2eco2-wrong-input-test: l2eco2-layout $(CELL_MODELS)
+	@mkdir -p $(L2ECO2_WRONG_DIR)
+	sed 's/^\(    spare_10_mux2 B[12] spare_10_low \)_11511_/\1_11602_/' flow/eco2.tcl > $(L2ECO2_WRONG_DIR)/eco2_wrong_input.tcl
+	@test "$$(grep -c '^    spare_10_mux2 B[12] spare_10_low _11602_' $(L2ECO2_WRONG_DIR)/eco2_wrong_input.tcl)" = 2 \
+		|| (echo "l2eco2-wrong-input-test: the patch's FLOOR_HI input was not moved"; exit 1)
+	$(call write_eco2_netlist,$(L2_FINAL_DIR)/6_final.odb,$(L2ECO2_WRONG_DIR)/eco2_wrong_input.tcl,$(abspath $(L2ECO2_WRONG_DIR))/wrong_input.v)
+	SIMULATE="$(SIMULATE)" python3 scripts/gate_bench.py --netlist $(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.v \
+		--cells $(CELL_MODELS) --source $(L2ECO2_SOURCE) --tests $(ECO2_BENCH_TESTS) --expect pass --work $(L2ECO2_WRONG_DIR)/eco
+	SIMULATE="$(SIMULATE)" python3 scripts/gate_bench.py --netlist $(L2ECO2_WRONG_DIR)/wrong_input.v \
+		--cells $(CELL_MODELS) --source $(L2ECO2_SOURCE) --tests $(ECO2_BENCH_TESTS) --expect fail --work $(L2ECO2_WRONG_DIR)/wrong
+
 # ECO 2's patch on L2's placed layout, and its refusal of a missing spare, a spare in use and a pin on another net
 .PHONY: eco2-patch-test
 eco2-patch-test: l2-ci-flow
