@@ -146,3 +146,14 @@ what = "constant_output"
 names = ["hrdata[30]", "hrdata[31]"]
 reason = "no register field holds these read data bits, so they always read 0"
 
+
+# ECO 2's rule planted wrong in the bench's copy of the sources
+[[fault]]
+patch = "tests/faults/l2eco2_flat_dropped.patch"
+build = "make l2eco2-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/l2eco2_acorr_inclusive.patch"
+build = "make l2eco2-source"
+fails = "bench"
