@@ -749,3 +749,11 @@ $(L2ECO2_STAMP_DIR)/source.done: $(L2ECO2_STAMP_DIR)/source.hash
 l2eco2-source: $(L2ECO2_STAMP_DIR)/source.done
 l2eco2-synth: l2eco2-source
 	$(MAKE) --no-print-directory GRADE=l2eco2 synth
+
+# ECO 2's bench, mutants and planted faults on the patched copy
+L2ECO2_SIGNOFF_CONFIG := signoff/abraxas_aq_l2_eco2.toml
+L2ECO2_SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-ci-l2eco2
+signoff-ci-l2eco2: l2eco2-source
+	signoff run $(L2ECO2_SIGNOFF_CONFIG) --only lock,design,bench,mutants,faults -j $(L2ECO2_SIGNOFF_JOBS) --out build/signoff-ci-l2eco2
