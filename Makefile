@@ -749,3 +749,21 @@ $(L2ECO2_STAMP_DIR)/source.done: $(L2ECO2_STAMP_DIR)/source.hash
 l2eco2-source: $(L2ECO2_STAMP_DIR)/source.done
 l2eco2-synth: l2eco2-source
 	$(MAKE) --no-print-directory GRADE=l2eco2 synth
+
+# GDS of L2 with ECO 2 against L2's, layer by layer. A metal-only change may differ on M1 to M7 and V1 to V6 alone.
+L2_FINAL_GDS := $(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.gds
+L2ECO2_RESULTS_DIR := $(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base
+GDS_COMPARE_THREADS ?= 4
+GDS_COMPARE_ARGS = --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	--threads $(GDS_COMPARE_THREADS)
+.PHONY: l2eco2-gds-compare gds-compare-test
+l2eco2-gds-compare: $(L2ECO2_STAMP_DIR)/layout.done
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(L2_FINAL_GDS) $(L2ECO2_RESULTS_DIR)/6_final.gds --top abraxas_aq_l2 $(GDS_COMPARE_ARGS) \
+		| tee $(L2ECO2_BUILD)/gds_compare.txt
+
+# The comparison on a small block of kit cells and its changed copies. GDS_COMPARE_TEST_GDS and GDS_COMPARE_TEST_TOP
+# name a layout to change instead, such as L2's.
+GDS_COMPARE_TEST_GDS ?=
+GDS_COMPARE_TEST_TOP ?=
+gds-compare-test:
+	tests/gds_layer_diff_bad_input.sh build/gds_compare_test $(PYTHON_EXE) $(GDS_COMPARE_TEST_GDS) $(GDS_COMPARE_TEST_TOP)
