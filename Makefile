@@ -421,7 +421,8 @@ eco1-picture: $(ECO1_STAMP_DIR)/layout.done
 		--lef $(ECO1_PICTURE_LEFS) --output doc/eco1_cells.png
 
 # Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's, GRADE=g1250 the grade's
-# and GRADE=l2 L2's, which carry L2's own name and which the abstract check holds to L2's own pin regions and limits
+# and GRADE=l2 L2's, which carry L2's own name and which the abstract check holds to L2's own pin regions and limits.
+# GRADE=l2eco2 writes those of L2 with ECO 2 under L2's name, and its abstract must equal L2's.
 HANDOFF_NAME := abraxas_aq
 HANDOFF_PINS := flow/pins.tcl
 HANDOFF_LIMITS := signoff/abraxas_aq.limits.toml
@@ -434,12 +435,20 @@ HANDOFF_BUILD ?= $(L2_BUILD)/handoff
 HANDOFF_NAME := abraxas_aq_l2
 HANDOFF_PINS := flow/l2_pins.tcl
 HANDOFF_LIMITS := signoff/abraxas_aq_l2.limits.toml
+else ifeq ($(GRADE),l2eco2)
+HANDOFF_LAYOUT := l2eco2
+HANDOFF_BUILD ?= $(L2ECO2_BUILD)/handoff
+HANDOFF_NAME := abraxas_aq_l2
+HANDOFF_PINS := flow/l2_pins.tcl
+HANDOFF_LIMITS := signoff/abraxas_aq_l2.limits.toml
+HANDOFF_LEF_REFERENCE := $(L2_BUILD)/handoff/abraxas_aq_l2.lef
 else
 HANDOFF_LAYOUT ?= eco1
 HANDOFF_BUILD ?= build/handoff
 endif
 HANDOFF_RESULTS_DIR := $(if $(filter eco1,$(HANDOFF_LAYOUT)),$(ECO1_RESULTS_DIR),$(RESULTS_DIR))
-HANDOFF_STAMP := $(if $(filter eco1,$(HANDOFF_LAYOUT)),$(ECO1_STAMP_DIR)/layout.done,$(STAMP_DIR)/route.done)
+# The ECO 2 section below adds the stamp of that ECO's layout
+HANDOFF_STAMP := $(if $(filter eco1,$(HANDOFF_LAYOUT)),$(ECO1_STAMP_DIR)/layout.done,$(if $(filter l2eco2,$(HANDOFF_LAYOUT)),,$(STAMP_DIR)/route.done))
 HANDOFF_DIR := $(shell mkdir -p $(HANDOFF_BUILD) && cd $(HANDOFF_BUILD) && pwd -P)
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
 HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
@@ -462,6 +471,7 @@ handoff: $(HANDOFF_STAMP)
 	$(call write_handoff,abstract,)
 	$(call write_handoff,slow,$(HANDOFF_READBACK_DIR)/timing_model_ss.sdc)
 	$(call write_handoff,fast,$(HANDOFF_READBACK_DIR)/timing_model_ff.sdc)
+	$(if $(HANDOFF_LEF_REFERENCE),@$(MAKE) --no-print-directory check-handoff-lef-equal)
 	@$(MAKE) --no-print-directory check-handoff
 
 # Abstract against the layout, then the views read back alone against the routed block, in one session a corner
@@ -767,3 +777,18 @@ GDS_COMPARE_TEST_GDS ?=
 GDS_COMPARE_TEST_TOP ?=
 gds-compare-test:
 	tests/gds_layer_diff_bad_input.sh build/gds_compare_test $(PYTHON_EXE) $(GDS_COMPARE_TEST_GDS) $(GDS_COMPARE_TEST_TOP)
+
+# Hand-off views of L2 with ECO 2 after its layout, and their abstract against L2's, which a metal-only change keeps
+ifeq ($(GRADE),l2eco2)
+handoff: $(L2ECO2_STAMP_DIR)/layout.done
+endif
+.PHONY: check-handoff-lef-equal check-handoff-lef-equal-test
+check-handoff-lef-equal:
+	@test -n "$(HANDOFF_LEF_REFERENCE)" || (echo "compare lef: FAIL: GRADE=$(GRADE) names no abstract to equal"; exit 1)
+	@mkdir -p $(HANDOFF_LOG_DIR)
+	python3 scripts/compare_lef.py --reference $(HANDOFF_LEF_REFERENCE) --lef $(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
+		| tee $(HANDOFF_LOG_DIR)/compare_lef.log
+
+# The comparison on copies of L2's abstract, or of a small one where L2's is missing
+check-handoff-lef-equal-test:
+	tests/compare_lef_moved_pin.sh $(HANDOFF_DIR)/tests/compare_lef $(wildcard $(HANDOFF_LEF_REFERENCE))
