@@ -792,3 +792,18 @@ check-handoff-lef-equal:
 # The comparison on copies of L2's abstract, or of a small one where L2's is missing
 check-handoff-lef-equal-test:
 	tests/compare_lef_moved_pin.sh $(HANDOFF_DIR)/tests/compare_lef $(wildcard $(HANDOFF_LEF_REFERENCE))
+
+# L2's own checks on the layout of L2 with ECO 2, with the ECO's bench copy, after its hand-off views. The ECO's
+# results hold the final stage alone, so the duplication that it keeps and the placed stage of the clock tree test are L2's.
+L2_RESULTS_DIR := $(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base
+.PHONY: check-own-l2-eco2
+check-own-l2-eco2: $(L2ECO2_STAMP_DIR)/layout.done l2eco2-source
+	$(MAKE) --no-print-directory handoff GRADE=l2eco2 || echo "check-own-l2-eco2: the hand-off views or their check failed"
+	$(MAKE) --no-print-directory check-own GRADE=l2eco2 CHECKS_DIR=$(L2ECO2_BUILD)/checks \
+		IDLE_POWER_ARGS="--source $(L2ECO2_SOURCE) --period-ns 0.889 --sdc $(CURDIR)/constraints/abraxas_aq_l2_func.sdc" \
+		RESET_X_ARGS="--design $(L2ECO2_SOURCE)/design.json --period-ns 0.889 --lanes 2" \
+		RESET_X_TEST_ARGS="--design $(L2ECO2_SOURCE)/design.json --period-ns 0.889 --lanes 2" RESET_X_TEST_RTL=$(L2ECO2_SOURCE)/rtl \
+		SCAN_SHIFT_ARGS="--lanes 2" \
+		DUPLICATION_LOG=$(L2_BUILD)/flow/logs/asap7/abraxas_aq_l2/base/3_5_place_dp.log \
+		DUPLICATION_FLOW_RECORD=$(L2_BUILD)/flow/reports/asap7/abraxas_aq_l2/base/duplication.csv \
+		CLOCK_TREE_TEST_ODB=$(L2_RESULTS_DIR)/3_place.odb

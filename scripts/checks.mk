@@ -20,10 +20,18 @@ LATEST_NETLIST = $(VIEWS_DIR)/$(basename $(notdir $(LATEST_ODB))).v
 spef_of = $(if $(findstring 6_final,$(1)),$(wildcard $(RESULTS_DIR)/6_final.spef))
 
 CHECK_TARGETS := check-idle-power check-vt-share check-clock-tree check-scan-shift check-reset-x check-duplication check-handoff
+# L2 with ECO 2 keeps L2's abstract
+ifeq ($(GRADE),l2eco2)
+CHECK_TARGETS += check-handoff-lef-equal
+endif
 CHECK_TESTS := $(addsuffix -test,$(CHECK_TARGETS)) check-idle-power-limit-test check-idle-power-root-gate-test
-# Spare flops, which only L2 carries, and the scan shift check on one stitched into no chain
-ifeq ($(GRADE),l2)
+# Spare flops, which only L2 and its ECO carry, and the scan shift check on one stitched into no chain
+ifneq ($(filter l2 l2eco2,$(GRADE)),)
 CHECK_TESTS += check-scan-shift-spare-test
+endif
+# Utilization of L2 with ECO 2 beside L2's
+ifeq ($(GRADE),l2eco2)
+CHECK_TARGETS += utilization
 endif
 
 # Netlist of a layout and models of the kit's cells
@@ -128,15 +136,21 @@ check-duplication:
 check-duplication-test:
 	@tests/duplication_missing_slack.sh $(CHECKS_DIR)/tests/duplication
 
-# Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases, the grade and L2
+# Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases, the grade and L2,
+# or with GRADE=l2eco2 on L2's floorplan and routed layout and the ECO's
+UTILIZATION_LAYOUTS = "release 1.0 at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" "release 1.0 routed=$(RESULTS_DIR)/6_final.odb" \
+	"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb" \
+	"grade 1250 at the floorplan=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/2_floorplan.odb" \
+	"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb" \
+	"L2 at the floorplan=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_floorplan.odb" \
+	"L2 routed=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb"
+ifeq ($(GRADE),l2eco2)
+UTILIZATION_LAYOUTS = "L2 at the floorplan=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_floorplan.odb" \
+	"L2 routed=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb" "L2 with ECO 2 routed=$(RESULTS_DIR)/6_final.odb"
+endif
 .PHONY: utilization
 utilization:
-	@set -e; for entry in "release 1.0 at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" "release 1.0 routed=$(RESULTS_DIR)/6_final.odb" \
-		"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb" \
-		"grade 1250 at the floorplan=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/2_floorplan.odb" \
-		"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb" \
-		"L2 at the floorplan=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_floorplan.odb" \
-		"L2 routed=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb"; do \
+	@set -e; for entry in $(UTILIZATION_LAYOUTS); do \
 		LABEL="$${entry%%=*}" ODB="$${entry#*=}" $(LAYOUT_SCRIPT) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
 			|| { tail -3 $(CHECKS_DIR)/utilization.log; exit 1; }; \
 		grep "^utilization" $(CHECKS_DIR)/utilization.log; \
