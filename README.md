@@ -412,6 +412,9 @@ beside it:
 | `make l2-hold-buffers` | L2's hold buffers by region and by the pins they drive (`HOLD_BUFFERS_ODB` names another layout) |
 | `make l2-spare-table`, `make spare-table-test` | the table of L2's spare clusters in doc/l2_spares.rst from the spare plan, and its test on bad plans |
 | `make l2-layout-picture`, `make l2-placement-picture` | L2's routed and placed pictures |
+| `make l2eco2-gds-compare` | the GDS of L2 with ECO 2 against L2's, layer by layer, into `build/l2eco2/gds_compare.txt`, failing on any change outside M1 to M7 and V1 to V6 |
+| `make gds-compare-test` | the GDS comparison on a small block of kit cells and its changed copies (`GDS_COMPARE_TEST_GDS` and `GDS_COMPARE_TEST_TOP` name a layout to change instead) |
+| `make handoff GRADE=l2eco2`, `make check-own-l2-eco2` | the hand-off views of L2 with ECO 2, named `abraxas_aq_l2`, in `build/l2eco2/handoff/`, read back and with their abstract held equal to L2's, and L2's own checks on the ECO's layout |
 
 `SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the four
 sign-off runs. Make `build/` a link to a folder outside the checkout if you
