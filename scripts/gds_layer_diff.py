@@ -90,6 +90,7 @@ def read_gds(path, top_name):
 
 def labels_of(layout, top, index):
     """Count of every text under the top cell on one layer, flattened, by (string, x, y) in database units."""
+    # Skip a layer that no cell holds a text on, since the walk through every placement costs seconds a layer
     if not any(not cell.shapes(index).is_empty() and any(True for _ in cell.shapes(index).each(db.Shapes.STexts))
                for cell in layout.each_cell()):
         return Counter()
