@@ -647,3 +647,42 @@ in the stream and whether the root clock gate was closed. A driver written
 for release 1.1 runs on L2 unchanged, since the registers and the commit are
 the same. A receiver that counts results from the stripe start still counts
 64 to a block row.
+
+L2 with ECO 2
+-------------
+
+This section is new in release 1.4. ECO 2 changes one rule of L2's decision
+and nothing else at the ports. Under the release's rule a block with
+``K < COH_TH`` and ``Q < ACORR_TH`` is graded grain whenever its floor is at
+or above ``FLOOR_LO``. With ECO 2 it is graded grain only while its floor is
+also below ``FLOOR_HI``, and from ``FLOOR_HI`` on it is busy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Class
+     - Release 1.1 and L2
+     - L2 with ECO 2
+   * - 0, flat
+     - ``F < FLOOR_LO``
+     - ``F < FLOOR_LO``
+   * - 1, grain
+     - otherwise, if ``K < COH_TH`` and ``Q < ACORR_TH``
+     - otherwise, if ``F < FLOOR_HI``, ``K < COH_TH`` and ``Q < ACORR_TH``
+   * - 2, texture
+     - otherwise, if ``F < FLOOR_HI``
+     - otherwise, if ``F < FLOOR_HI``
+   * - 3, busy
+     - otherwise
+     - otherwise
+
+A block that moves from grain to busy carries class 3 in ``out_result[25:24]``
+and the busy offset, which is ``QP_BUSY`` raised with the floor and then held
+within OFFSET_LIMIT. Its floor and coherence fields are unchanged. Where you
+set ``FLOOR_HI`` at or below ``FLOOR_LO``, every block below ``FLOOR_LO`` is
+still flat. The ports, the register map and reset values, the commit, the
+latency of 18 ``clk`` cycles, the throughput and the result format are L2's,
+so a driver written for L2 runs unchanged. No register setting restores the
+release's grading of noise-like detail on busy areas, because the rule has no
+switch.

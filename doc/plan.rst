@@ -1094,3 +1094,71 @@ closed layout L2 holds 22,418 cells of the function after placement and
 23,369 routed, with the tree and the hold buffers, besides 2,504 tap cells
 and the 320 spare and tie cells. The spare stage adds those 320 cells to the
 flat netlist, so sign-off counts 21,428 synthesized cells.
+
+L2 with ECO 2
+-------------
+
+ECO 2 is new in release 1.4. It changes L2's class rule so that a block whose
+floor is at or above ``FLOOR_HI`` is busy, whatever its coherence and
+autocorrelation. Under the release's rule such a block with ``K < COH_TH``
+and ``Q < ACORR_TH`` is grain and takes ``QP_GRAIN``, so noise-like detail on a
+busy area draws the low offset meant for grain on flat areas. The change is
+made as a metal-only ECO on L2's signed-off layout with its spare cells.
+Release 1.1 and the 1.25 GHz grade keep the release's rule.
+
+The tests are made in this order:
+
+===== ======= ===================================== =====================================
+Class Name    Release 1.1 and L2                    L2 with ECO 2
+===== ======= ===================================== =====================================
+0     flat    ``F < FLOOR_LO``                      ``F < FLOOR_LO``
+1     grain   ``K < COH_TH`` and ``Q < ACORR_TH``   ``F < FLOOR_HI``, ``K < COH_TH`` and
+                                                    ``Q < ACORR_TH``
+2     texture ``F < FLOOR_HI``                      ``F < FLOOR_HI``
+3     busy    otherwise                             otherwise
+===== ======= ===================================== =====================================
+
+A block moved from grain to busy takes ``QP_BUSY`` raised with the floor and
+then limited by OFFSET_LIMIT, as every busy block does. No other result
+changes. Flat is still tested first, so a block below ``FLOOR_LO`` stays flat
+where ``FLOOR_HI`` is at or below ``FLOOR_LO``. ``K`` and ``Q`` decide between
+grain and texture only for ``FLOOR_LO <= F < FLOOR_HI``. The registers, their
+map and reset values, the ports, the latency of 18 cycles, the throughput and
+the result format are L2's.
+
+In the decision unit the change reaches only the next state of class bit 1
+and of the base offset at stage 17. Written with L2's next-state bits ``c1``
+and ``c0``, class bit 1 becomes ``c1 | (c0 & F >= FLOOR_HI)``, and the base
+offset takes ``QP_BUSY`` under the same select. The raise at stage 18 follows
+class bit 1 as before.
+
+ECO 2's RTL, model, testbench and design changes are patches in
+``eco/eco2/``, which apply after those of ``eco/`` and ``l2/``, and
+``make l2eco2-source`` builds the patched copy. L2's twelve runs pass on it
+with the new rule in the model. The run ``test=grain_floor`` follows
+``test=texture`` in the twelfth run, because the bench list holds twelve runs
+at most. It picks a block that is grain at the default thresholds and sends
+the same stripe with six sets built from that block's ``F``, ``K`` and ``Q``:
+
+====== ================================================================ =======
+Stripe Set                                                              Class
+====== ================================================================ =======
+1      ``FLOOR_LO = F``, ``FLOOR_HI = F + 1``, ``COH_TH = K + 1``,      grain
+       ``ACORR_TH = Q + 1``
+2      ``FLOOR_HI = F``, ``COH_TH = K + 1``, ``ACORR_TH = Q + 1``       busy
+3      ``FLOOR_HI = F + 1``, ``COH_TH = K``, ``ACORR_TH = Q + 1``       texture
+4      ``FLOOR_HI = F + 1``, ``COH_TH = K + 1``, ``ACORR_TH = Q``       texture
+5      ``FLOOR_HI <= F < FLOOR_LO``                                     flat
+6      as stripe 2, with ``OFFSET_MAX`` below the block's busy offset   busy
+====== ================================================================ =======
+
+``FLOOR_LO`` lies at or below ``F`` in every stripe but the fifth, and the four
+bases differ, so that each change of class also shows in the offset. The
+result checker counts, under the one set that a stripe was graded with, the
+blocks that the new rule moves from grain to busy, those of them that
+OFFSET_LIMIT holds, grain at ``F = FLOOR_HI - 1``, busy at ``F = FLOOR_HI``
+with ``K`` and ``Q`` below, ``K`` at ``COH_TH`` and at ``COH_TH - 1`` and ``Q``
+at ``ACORR_TH`` and at ``ACORR_TH - 1`` (each with ``F = FLOOR_HI - 1``, not
+below ``FLOOR_LO``), and flat blocks between crossed floors. Every run prints
+these counts, and ``test=grain_floor`` fails unless its own stripes reach each
+of them.
