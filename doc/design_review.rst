@@ -9,7 +9,9 @@ second. Findings E1 to E3 concern ECO 1, which adds the OFFSET_LIMIT register
 in release 1.1, and its placement on the final layout of release 1.0.
 Findings G1 to G5 concern the 1.25 GHz grade of release 1.2, and findings
 D1 to D6 concern L2, the two-lane derivative of release 1.3. D5 and D6 come
-from L2's first full layout pass rather than from a review. All fixes are
+from L2's first full layout pass rather than from a review. Findings M1 to
+M4 concern ECO 2 of release 1.4, a metal-only change of L2's class rule on
+its signed-off layout. All fixes are
 part of the ABRAXAS-AQ block specification and the ABRAXAS-AQ interface
 guide, and each finding has a bench run or check that covers it. A bench run is named by its test, such as ``test=commit``.
 
@@ -347,3 +349,77 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        100% (265 before), 44 of them west of SE (63) and 22 west of BS (23);
        the pin columns along BS's and SE's faces stay over 100% in the map,
        which counts pin access that the router does not
+   * - M1
+     - The patch's nets are unrouted and routed again in the 28 um band
+       between BS and SE, which also holds rank, log2, decision, the
+       ``out_*`` registers and their clock leaves. The detailed router moves
+       neighbouring nets and clock trunks as well, whatever their wire type.
+       A leaf that arrives a few ps later, or a neighbour's data net made
+       shorter, takes a hold end at FF outside the patch past L2's +4.3 ps and
+       moves the port skew. The frozen ``clock_tree`` item compares cells,
+       places and sinks but not wires, and more mask layers must be remade.
+     - high
+     - Every net outside the patch keeps its wiring exactly, clock nets
+       included, and is held as fixed special wiring while the patch's nets
+       are routed, so the rerouted nets are the patch's own. Setup and hold
+       are judged by the sign-off's timing over every endpoint at SS and FF
+       in both modes, not by the flow's ECO timing. The kit has no antenna
+       rules, so no diode is needed.
+     - the sign-off of ``abraxas_aq_l2_eco2``, whose ``[frozen]`` table starts
+       from L2's final layout and keeps its cells, pins, clock tree and the
+       layers below the metal and on M8, M9, V7 and V8, and whose
+       ``nets_rerouted`` goal bounds the rerouted nets by the patch's; the
+       layer-by-layer comparison of its GDS with L2's
+       (``make l2eco2-gds-compare``), which must find no difference below the
+       metal
+   * - M2
+     - Six 2:1 selects for ``base_held[5:0]``, the select and its inverse, the
+       OR into ``class_held[1]`` and a buffer for the select's fanout come to
+       about ten gates, five of them selects. The five clusters between BS and
+       SE hold five AO22 and one gate of each other kind apiece, so a select
+       made of other gates takes two or three of them and little is left for
+       timing repair. The next clusters lie 20 um or more away, on stage-17
+       paths whose cells a metal-only change cannot resize.
+     - medium
+     - Before any edit the patch's gates are listed by kind against those
+       clusters, with L2's slack at the stage-17 D pins and the distance to
+       the next clusters. If the patch cannot be fitted with setup and hold
+       met, three different attempts are recorded and the shortfall stays
+       listed with its best figure. The change stays metal-only.
+     - the patch's derivation record in ECO 2's run record
+       (``runs/l2_eco2.rst``), and the sign-off's slack at the stage-17
+       registers (``class_held`` and ``base_held``) at SS and FF in both modes
+   * - M3
+     - At ``F = FLOOR_HI`` every block is busy, so ``K`` or ``Q`` at its
+       threshold there gives the same result as both below, and a patch input
+       taken from the wrong compare net passes. ``K`` and ``Q`` decide
+       ``class_held[1]`` only for ``FLOOR_LO <= F < FLOOR_HI``. With
+       ``FLOOR_HI`` equal to ``FLOOR_LO`` no floor lies between them, so a
+       patch that drops the flat term (``class_held[1] = c1 | F >= FLOOR_HI``)
+       passes too.
+     - medium
+     - The bench puts a block at ``F = FLOOR_HI - 1``, not below ``FLOOR_LO``,
+       with ``K`` and ``Q`` each at its threshold and one below, and sets
+       ``FLOOR_HI`` strictly below ``FLOOR_LO`` with blocks whose floor lies
+       between them. Every run counts the blocks that the rule moves from
+       grain to busy and the results at each bound.
+     - ``test=grain_floor``, which follows ``test=texture`` in the twelfth run
+       and fails unless its own stripes reach every case (with seed 14, 2
+       moved blocks, 1 of them held by OFFSET_MAX, each bound of ``F``,
+       ``K`` and ``Q`` once or twice, and 9 flat blocks between crossed
+       floors); the counts that every run prints (1,116 blocks moved over the
+       twelve runs); all twelve runs on the patched RTL and, in the
+       sign-off's ``gatesim``, on the ECO's synthesized and final netlists;
+       the mutants of the patched RTL; and the sign-off's two planted faults,
+       a rule without the flat term and grain up to ``Q = ACORR_TH``, each
+       caught by the twelfth run
+   * - M4
+     - The specification asks that any RTL or test change of an ECO be a
+       patch in ``eco/`` applied to a copy, and the plan put ECO 2's patches in
+       a folder of their own.
+     - low
+     - ECO 2's patches are in ``eco/eco2/`` and apply after those of ``eco/``
+       and ``l2/``. ECO 1's patches at the top of ``eco/`` stay as they are.
+     - the sign-off's ``lock`` check, which holds ``eco/`` and ``l2/`` as
+       released, and ``make l2eco2-source``, which builds ECO 2's copy from
+       ``eco/eco2/``
