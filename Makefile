@@ -283,7 +283,8 @@ signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
 CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test \
-	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test
+	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
+	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test
 
 .PHONY: ci
 ci:
@@ -295,14 +296,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of all four levels, then each hand-off, the own checks of release 1.1, the grade and L2, and the
-# equivalence of L2's final netlist, which stands in for the sign-off's on L2's spare flops
+# Sign-off of all five levels, then each hand-off, the own checks of release 1.1, the grade, L2 and L2 with ECO 2,
+# the equivalence of L2's final netlist, ECO 2's mask comparison with L2 and its gate-level runs on a wrong patch input
 .PHONY: signoff check-own-eco1
-signoff: route eco1 g1250 l2-route
+signoff: route eco1 g1250 l2-route l2eco2
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(G1250_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(L2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(L2ECO2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
@@ -311,6 +313,9 @@ signoff: route eco1 g1250 l2-route
 	$(MAKE) --no-print-directory check-own-l2 || status=1; \
 	$(MAKE) --no-print-directory l2-final-equivalence || status=1; \
 	$(MAKE) --no-print-directory l2-final-equivalence-test || status=1; \
+	$(MAKE) --no-print-directory check-own-l2-eco2 || status=1; \
+	$(MAKE) --no-print-directory l2eco2-gds-compare || status=1; \
+	$(MAKE) --no-print-directory l2eco2-wrong-input-test || status=1; \
 	exit $$status
 
 # The project's own checks on the ECO's layout, whose placement, duplication and placed stage are release 1.0's
@@ -891,6 +896,7 @@ check-handoff-lef-equal-test:
 L2_RESULTS_DIR := $(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base
 .PHONY: check-own-l2-eco2
 check-own-l2-eco2: l2eco2-layout l2eco2-source
+	@test -f $(L2_BUILD)/handoff/abraxas_aq_l2.lef || $(MAKE) --no-print-directory handoff GRADE=l2
 	$(MAKE) --no-print-directory handoff GRADE=l2eco2 || echo "check-own-l2-eco2: the hand-off views or their check failed"
 	$(MAKE) --no-print-directory check-own GRADE=l2eco2 CHECKS_DIR=$(L2ECO2_BUILD)/checks \
 		IDLE_POWER_ARGS="--source $(L2ECO2_SOURCE) --period-ns 0.889 --sdc $(CURDIR)/constraints/abraxas_aq_l2_func.sdc" \
