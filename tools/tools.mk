@@ -173,7 +173,8 @@ define run_unit_count
 endef
 
 # ECO 2 on L2's final database $(1), in the work folder $(2): the patch, its nets routed alone in a scratch session,
-# the routed nets spliced into the patched DEF, and the database $(3) of that DEF
+# the routed nets spliced into the patched DEF, and the database $(3) of that DEF. The DEF lists the supply pins
+# first, which L2's database made last, so the splice puts them last again and the abstract keeps L2's pin order.
 define run_l2eco2
 	@mkdir -p $(2)
 	ECO2_START=$(1) ECO2_DEF=$(2)/patched.def ECO2_NETS=$(2)/patch_nets.txt \
@@ -183,7 +184,8 @@ define run_l2eco2
 		ECO2_ROUTED_DEF=$(2)/routed.def ECO2_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit -no_init flow/eco2_route.tcl > $(2)/route.log 2>&1 || (tail -20 $(2)/route.log; exit 1)
 	@grep "^ECO2 route:" $(2)/route.log
-	python3 scripts/splice_def_nets.py --into $(2)/patched.def --routed $(2)/routed.def --nets $(2)/patch_nets.txt --output $(2)/spliced.def
+	python3 scripts/splice_def_nets.py --into $(2)/patched.def --routed $(2)/routed.def --nets $(2)/patch_nets.txt --output $(2)/spliced.def \
+		--supply-pins-last
 	ECO2_LEFS="$(ECO2_LEFS)" ECO2_DEF=$(2)/spliced.def ECO2_ODB=$(3) \
 		$(LAYOUT_TOOL) -exit -no_init flow/eco2_database.tcl > $(2)/database.log 2>&1 || (tail -20 $(2)/database.log; exit 1)
 endef
