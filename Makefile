@@ -788,7 +788,7 @@ $(STAMP_DIR)/eco2_layout.hash: FORCE
 $(STAMP_DIR)/eco2_layout.done: $(STAMP_DIR)/eco2_layout.hash
 	@echo "eco2 layout: running on $(L2_FINAL_DIR)/6_final.odb"
 	rm -rf $(ECO2_WORK_DIR) $(LOG_DIR) $(REPORTS_DIR) $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_* $(RESULTS_DIR)/scan_chains*.txt
-	@mkdir -p $(ECO2_WORK_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	@mkdir -p $(ECO2_WORK_DIR) $(LOG_DIR) $(REPORTS_DIR) $(RESULTS_DIR)
 	$(call run_l2eco2,$(L2_FINAL_DIR)/6_final.odb,$(ECO2_WORK_DIR),$(RESULTS_DIR)/5_route.odb)
 	cp $(L2_FINAL_DIR)/5_route.sdc $(RESULTS_DIR)/5_route.sdc
 	cp $(L2_FINAL_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt

@@ -41,12 +41,35 @@ def connections(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+def supply_pins_last(lines, path):
+    """Move the supply pins to the end of the PINS section, keeping the order of the others."""
+    start = next((index for index, line in enumerate(lines) if re.match(r"PINS \d+ ;", line)), None)
+    end = next((index for index, line in enumerate(lines) if line.startswith("END PINS")), None)
+    if start is None or end is None:
+        sys.exit(f"splice: error: {path} has no PINS section")
+    pins = []
+    for line in lines[start + 1:end]:
+        if re.match(r"\s*- ", line):
+            pins.append([])
+        elif not pins:
+            sys.exit(f"splice: error: unparsed line in the PINS section of {path}: {line.strip()}")
+        pins[-1].append(line)
+    supply = [pin for pin in pins if re.search(r"\+ USE (POWER|GROUND)", pin[0])]
+    if not supply:
+        sys.exit(f"splice: error: {path} has no supply pin")
+    others = [pin for pin in pins if pin not in supply]
+    print(f"splice: {len(supply)} supply pins put after {len(others)} others")
+    return lines[:start + 1] + [line for pin in others + supply for line in pin] + lines[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Put the routing of some nets from one DEF into another")
     parser.add_argument("--into", required=True, help="DEF whose nets receive the routing")
     parser.add_argument("--routed", required=True, help="DEF that holds the routed nets")
     parser.add_argument("--nets", required=True, help="file with the nets to take, one a line")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--supply-pins-last", action="store_true",
+                        help="put the supply pins at the end of the PINS section")
     args = parser.parse_args()
 
     names = [line.strip() for line in open(args.nets) if line.strip()]
@@ -75,6 +98,8 @@ def main():
 
     section = [line for name in into_order for line in into_entries[name]]
     output = into[:start + 1] + section + into[end:]
+    if args.supply_pins_last:
+        output = supply_pins_last(output, args.into)
     open(args.output, "w").write("\n".join(output))
     print(f"splice: {len(names)} nets routed into {args.output}")
 
