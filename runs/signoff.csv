@@ -91,3 +91,26 @@ abraxas_aq_l2,setup_slack_ns,0.021512
 abraxas_aq_l2,synth_cells,21428
 abraxas_aq_l2,timed_endpoints,22712
 abraxas_aq_l2,wire_length_um,159431
+abraxas_aq_l2_eco2,bench_idle_end_ns,27480.6
+abraxas_aq_l2_eco2,bench_idle_quiet_end_ns,17413.1
+abraxas_aq_l2_eco2,bench_idle_quiet_start_ns,14742.5
+abraxas_aq_l2_eco2,bench_idle_start_ns,24813.1
+abraxas_aq_l2_eco2,bench_latency_cycles,18
+abraxas_aq_l2_eco2,bench_latency_spread_cycles,0
+abraxas_aq_l2_eco2,bench_load_end_ns,43757.7
+abraxas_aq_l2_eco2,bench_load_start_ns,970.988
+abraxas_aq_l2_eco2,bench_samples_per_cycle,2
+abraxas_aq_l2_eco2,cell_area_um2,3900.69
+abraxas_aq_l2_eco2,core_area_um2,21271.8
+abraxas_aq_l2_eco2,die_area_um2,22561.4
+abraxas_aq_l2_eco2,excepted_endpoints,508
+abraxas_aq_l2_eco2,exceptions,12
+abraxas_aq_l2_eco2,hold_slack_ns,0.004334
+abraxas_aq_l2_eco2,latency_spread_across_runs,0
+abraxas_aq_l2_eco2,max_delays_ns,0.889
+abraxas_aq_l2_eco2,period_ns,0.889
+abraxas_aq_l2_eco2,power_mw,65.2278
+abraxas_aq_l2_eco2,setup_slack_ns,0.021512
+abraxas_aq_l2_eco2,synth_cells,21501
+abraxas_aq_l2_eco2,timed_endpoints,22712
+abraxas_aq_l2_eco2,wire_length_um,159451
