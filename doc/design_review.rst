@@ -386,9 +386,12 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        the next clusters. If the patch cannot be fitted with setup and hold
        met, three different attempts are recorded and the shortfall stays
        listed with its best figure. The change stays metal-only.
-     - the patch's derivation record in ECO 2's run record
-       (``runs/l2_eco2.rst``), and the sign-off's slack at the stage-17
-       registers (``class_held`` and ``base_held``) at SS and FF in both modes
+     - the derivation in the run record L2 with ECO 2, which lists the
+       patch's one gate and the expected ten against the clusters with their
+       distances and L2's slack at the stage-17 D pins, and the slack there
+       after the ECO (``make l2eco2-register-slack``: at least +56.3 ps of
+       setup at SS and +31.3 ps of hold at FF), with the sign-off's slack
+       over every endpoint at SS and FF in both modes
    * - M3
      - At ``F = FLOOR_HI`` every block is busy, so ``K`` or ``Q`` at its
        threshold there gives the same result as both below, and a patch input
@@ -410,6 +413,9 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        floors); the counts that every run prints (1,116 blocks moved over the
        twelve runs); all twelve runs on the patched RTL and, in the
        sign-off's ``gatesim``, on the ECO's synthesized and final netlists;
+       the twelfth run at gate level on a netlist whose ``FLOOR_HI`` input
+       is moved to the neighbouring ``FLOOR_LO`` compare, which fails
+       (``make l2eco2-wrong-input-test``);
        the mutants of the patched RTL; and the sign-off's two planted faults,
        a rule without the flat term and grain up to ``Q = ACORR_TH``, each
        caught by the twelfth run

@@ -9,9 +9,9 @@ resets and one supply pair. The ports, the registers and the behaviour of
 each reset are specified in the ABRAXAS-AQ interface guide. These notes give
 what you need to place, connect and time the block in a chip.
 
-These notes describe release 1.3, which holds release 1.1, which is release
+These notes describe release 1.4, which holds release 1.1, which is release
 1.0 with ECO 1, the 1.25 GHz grade of release 1.1 as laid out in release
-1.2.1, and L2. The ECO adds the
+1.2.1, L2, and L2 with ECO 2. The ECO adds the
 OFFSET_LIMIT register and leaves the ports, the pins, the outline and the
 placement of release 1.0 as they were, so a chip built around release 1.0
 takes release 1.1 without a change to its floorplan or its wiring. The grade
@@ -425,6 +425,9 @@ A metal-only ECO with the spares goes as follows.
    register needs, because the spare flop is clocked only while that gate
    is open. A flop that needs another enable must take its ``CLK`` from
    another leaf in metal.
+#. The spare gates and their tie nets are dont_touch, and the database
+   refuses to reconnect a dont_touch cell or net. Clear the flag on the
+   spare and its tie net for the edit, and set it again after.
 #. Cut each input that the change uses off ``spare_NN_low`` and connect it
    to its new net, and connect the output. An input that the new function
    does not use stays on ``spare_NN_low``, or is joined to a used input
@@ -439,29 +442,110 @@ A metal-only ECO with the spares goes as follows.
    ``spare_NN_low`` and its output open. A spare that a later ECO frees
    gets every input back on its cluster's ``spare_NN_low`` and its output
    cut off, so that no input floats.
+#. Remove the wiring of every net whose pins changed, the cluster's tie net
+   included whenever a spare input leaves it, and route those nets alone.
+   The detailed router otherwise moves neighbouring wires and clock trunks
+   whatever their wire type, so hold every other net as fixed special wiring
+   in a scratch session while the changed nets are routed, and put only
+   their routing back into the ECO's DEF. ECO 2 does this with
+   ``flow/eco2.tcl``, ``flow/eco2_route.tcl`` and
+   ``scripts/splice_def_nets.py``.
 
-The function that the ECO makes must be in L2's RTL patches, and the ECO's
-netlist is checked against that RTL. After the ECO, run these checks on
-its layout:
+The function that the ECO makes must be in patches of its own, applied after
+L2's, and the ECO's netlist is checked against a synthesis of that RTL. The
+ECO is then a level of its own, as ``abraxas_aq_l2_eco2`` is. Run these
+checks on its layout:
 
-* ``make l2-final-equivalence``, which proves the final netlist, spares
-  included, equal to L2's RTL with scan held off.
-* ``signoff run signoff/abraxas_aq_l2.toml`` with a ``[frozen]`` table
-  whose ``start`` is the DEF that you kept, whose ``keep`` holds
-  ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
-  ``base_layers``, and whose ``layers`` holds ``M8``, ``M9``, ``V7`` and
-  ``V8``. It then fails any moved, removed or changed cell and any change
-  to those layers. Of its figures, ``cells_added``, ``cells_removed``,
-  ``cells_resized`` and ``cells_moved`` must be 0, and ``nets_rerouted``
-  counts the nets that the ECO touched. Its ``equiv`` check compares the
-  final netlist with ``files.synth`` register by register, so
-  ``files.synth`` must then be a synthesis of the changed RTL passed
-  through L2's spare stage with the same plan. A spare flop that the ECO
-  puts to use must then pair with the new register of that synthesis.
-  Neither this check nor a metal-only ECO has been tried on L2 in this
-  release.
-* ``make check-own-l2``, which writes and reads back the hand-off views
-  and shifts every chain, spare flops included.
+* ``signoff run`` of the ECO's configuration, with a ``[frozen]`` table
+  whose ``start`` is L2's final DEF, whose ``keep`` holds ``ports``,
+  ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and
+  ``clock_tree``, and whose ``layers`` holds ``M8``, ``M9``, ``V7`` and
+  ``V8``. It then fails any moved, removed or changed cell, any change to
+  the tree and any change to those layers. Of its figures,
+  ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+  must be 0, and ``nets_rerouted`` counts the nets that the ECO touched.
+  Its ``equiv`` check compares the final netlist with ``files.synth``
+  register by register, so ``files.synth`` must be a synthesis of the
+  changed RTL passed through L2's spare stage with the same plan. A spare
+  flop that the ECO puts to use must then pair with the new register of
+  that synthesis. ``make l2-final-equivalence`` holds L2's own netlist to
+  L2's RTL and does not apply to the ECO's.
+* The ECO's own checks (``make check-own-l2-eco2`` for ECO 2), which write
+  and read back the hand-off views, require the abstract to equal L2's and
+  shift every chain, spare flops included.
+* The layer-by-layer comparison of the ECO's GDS with L2's
+  (``make l2eco2-gds-compare``), which lists the mask layers to remake and
+  fails on any change below M1 or on M8, M9, V7 or V8.
+
+L2 with ECO 2
+-------------
+
+L2 with ECO 2 is new in release 1.4. It is L2 with one change of function,
+made as a metal-only ECO on L2's signed-off layout with one of its spare
+cells: a block whose floor is at or above ``FLOOR_HI`` is graded busy,
+whatever its coherence and autocorrelation (see L2 with ECO 2 in the
+ABRAXAS-AQ interface guide). Only those blocks' results change. They carry
+class 3 and the busy offset, ``QP_BUSY`` raised with the floor and held
+within OFFSET_LIMIT, in place of class 1 and the grain offset. The ports,
+registers, reset values, latency, throughput and result format are L2's.
+The top is ``abraxas_aq_l2``, as L2's, so the chip team takes the ECO as a
+new revision of the same block.
+
+Nothing changes at the ports. The die, the pins, their layers, shapes and
+order, the blockages, the supply grid and the clock tree are L2's, and every
+cell is L2's, in the same place, size and Vt. The abstract that
+``make handoff GRADE=l2eco2`` writes into ``build/l2eco2/handoff/`` under
+L2's names equals L2's abstract byte for byte below its header comment, and
+the hand-off checks it so. Its timing models differ from L2's in 44 table
+entries at SS and 30 at FF, each by 0.01 ps, from the extraction of the
+patch's wires, and read back within 1.12 ps of the routed block, so the port
+budgets and the figures of L2's section hold.
+
+The ECO changes wires and vias on these layers, from the layer-by-layer
+comparison of its GDS with L2's (``make l2eco2-gds-compare``). Every other
+layer, among them every layer below M1 and M8, M9, V7 and V8, is unchanged,
+so these are the masks to remake:
+
+===== ===================
+Layer Area changed (um2)
+===== ===================
+M2    0.105
+V1    0.002
+V2    0.006
+M3    0.193
+V3    0.003
+M4    0.344
+V4    0.005
+M5    0.471
+===== ===================
+
+The spare that the ECO takes:
+
+========== ================= ================================================
+Cluster    Cell              New function
+========== ================= ================================================
+spare_10   ``spare_10_mux2`` OR of the not-grain compare (``A1``, ``A2``) and
+           (AO22x1)          the ``FLOOR_HI`` compare (``B1``, ``B2``), which
+                             drives the decision unit's grain terms in place
+                             of the not-grain compare
+========== ================= ================================================
+
+Every other spare is left as L2 left it, inputs on its tie net and output
+open: spare_10's inverter, buffer, NAND2, NOR2, AOI21, OAI21, XOR2 and flop,
+and all 31 other clusters, so 31 AO22, 32 of each other gate kind and all 32
+spare flops remain for later ECOs. The ECO's nets are ``eco2_not_grain``
+(new), ``_11560_``, ``_11511_`` and ``spare_10_low``, 44.6 um of wire in all.
+
+These checks were run on the ECO's layout: the sign-off of
+``abraxas_aq_l2_eco2`` with its frozen table and goals (no cell added,
+removed, resized or moved, 4 nets rerouted), the ECO's own checks
+(``make check-own-l2-eco2``: scan shift of all nine chains, four-state
+reset, idle power, SLVT share, clock tree, duplication record, utilization,
+the hand-off views read back and the abstract against L2's), the GDS
+comparison above, and the gate-level runs of the ECO's bench cases on its
+netlist and on a netlist with one patch input on a neighbouring compare,
+which fail as they must (``make l2eco2-wrong-input-test``). The figures are
+in the run record L2 with ECO 2.
 
 Hand-off views
 --------------
@@ -476,7 +560,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: 8cb70ea (release 1.3, tag v1.3: release 1.1, the 1.25 GHz grade and L2)
+    Commit: tag v1.4 (release 1.4: release 1.1, the 1.25 GHz grade, L2 and L2 with ECO 2)
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,9 @@ reset cannot stall the bus.
 The computation behind each result is given in the ABRAXAS-AQ block
 specification.
 
-This guide describes release 1.3, which holds release 1.1 at 1.125 GHz, its
-1.25 GHz grade and L2, a two-lane derivative. Release 1.1 is release 1.0
+This guide describes release 1.4, which holds release 1.1 at 1.125 GHz, its
+1.25 GHz grade, L2, a two-lane derivative, and L2 with ECO 2, which grades a
+block busy whenever its floor is at or above FLOOR_HI. Release 1.1 is release 1.0
 with one new register, OFFSET_LIMIT at 0x020. It limits the QP offset of
 every result, and with its reset value every result is the same as in
 release 1.0. The ports, the latency and the other registers are unchanged.

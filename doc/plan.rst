@@ -20,8 +20,8 @@ RTL change needs a reason from a report, a review or a failing test, and the
 outline stays as stated under Floorplan. L2's RTL and outline are frozen too
 (see Outline and floorplan of L2).
 
-This document describes release 1.3, which holds release 1.1, its 1.25 GHz
-grade as laid out again in release 1.2.1, and L2. Release 1.1 is release 1.0
+This document describes release 1.4, which holds release 1.1, its 1.25 GHz
+grade as laid out again in release 1.2.1, L2, and L2 with ECO 2. Release 1.1 is release 1.0
 with ECO 1. ECO 1 adds the register OFFSET_LIMIT, whose two signed fields
 limit the QP offset of every result. With their defaults every result is
 bit-equal to release 1.0's. The latency, the throughput and the ports are
@@ -1131,6 +1131,18 @@ and of the base offset at stage 17. Written with L2's next-state bits ``c1``
 and ``c0``, class bit 1 becomes ``c1 | (c0 & F >= FLOOR_HI)``, and the base
 offset takes ``QP_BUSY`` under the same select. The raise at stage 18 follows
 class bit 1 as before.
+
+Built from those terms the patch would need about ten gates. L2's layout
+needs one. Its decision unit computes both class bits and the offset select
+from three compare nets (``F < FLOOR_LO``, not grain, and ``F >= FLOOR_HI``),
+and the new rule is the old one with grain taken as grain below
+``FLOOR_HI``. The two loads of the not-grain compare therefore take its OR
+with the ``FLOOR_HI`` compare, and class and offset follow through the logic
+that is already there. The OR is the AO22 of spare cluster 10, with each pair
+of inputs on one net. The stage-17 registers stand west of SE, 12 um from
+that cluster and 47 to 99 um from the clusters between BS and SE that the
+plan had counted on. The derivation, the gates against the clusters and the
+slack at the stage-17 registers are in the run record L2 with ECO 2.
 
 ECO 2's RTL, model, testbench and design changes are patches in
 ``eco/eco2/``, which apply after those of ``eco/`` and ``l2/``, and

@@ -59,6 +59,9 @@ closed  grade's hold repair, scan    of the level
         order on the built tree
 rel 1.3 four levels from a clean     release       +21.5   0     +4.3    0        0       11,660
         checkout (L2's figures)      sign-off
+l2 eco2 ECO 2 on L2's final layout,  full sign-off +21.5   0     +4.3    not run  0       11,660
+        one spare AO22, 4 nets       of the level
+        routed alone
 ======= ============================ ============= ======= ===== ======= ======== ======= =======
 
 Run 1 failed ``equiv``, ``gatesim``, ``rtl``, ``power`` and ``ir`` through the
@@ -203,6 +206,12 @@ repairs it, and the scan chains are ordered on the built tree (L2's run
 record). Its sign-off at commit ``8aa92f0`` ended ``SIGNOFF PASS`` with 28
 checks passed, ``equiv`` among them, and its record replaced run ``l2``'s in
 runs/signoff.csv.
+
+Run ``l2 eco2`` is ECO 2, a metal-only change on run ``l2 closed``'s final
+layout: its global route covered only the patch's four nets, routed while
+every other net was held as fixed special wiring, so no overflow is given (the run record L2 with
+ECO 2). Its sign-off at commit ``ee40541`` ended ``SIGNOFF PASS`` with 30
+checks passed and wrote the level's first record in runs/signoff.csv.
 
 Utilization on the specification's definition, cells, taps and macros over
 the 174.420 x 134.190 um core (L2: 166.212 x 127.980 um), from ``make

@@ -10,15 +10,17 @@ completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 or, as its faster grade, 1.25 GHz, with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock. Its two-lane derivative, L2 (`abraxas_aq_l2`), takes
 two samples a cycle for the encoder rated at 8K and 60 frames/s (see L2, the
-two-lane derivative).
+two-lane derivative), and L2 with ECO 2 grades a block busy whenever its
+floor is at or above FLOOR_HI (see L2 with ECO 2).
 
-This is release 1.3 of the block. It holds three designs, each signed off
+This is release 1.4 of the block. It holds four designs, each signed off
 as a level of its own: release 1.1 at 1.125 GHz (`abraxas_aq_eco1`), the
 1.25 GHz grade of release 1.1 as released in 1.2.1 (`abraxas_aq_g1250`,
-5.0 Gsample/s), and L2, new in this release (`abraxas_aq_l2`). Release 1.0
-(`abraxas_aq`), release 1.1 and the grade are exactly as released: their RTL,
-patches, scripts and settings are unchanged, and their layouts rebuild byte
-for byte. Release 1.1 is release 1.0 with ECO 1, which adds the OFFSET_LIMIT
+5.0 Gsample/s), L2 as released in 1.3 (`abraxas_aq_l2`), and L2 with ECO 2,
+new in this release (`abraxas_aq_l2_eco2`, top `abraxas_aq_l2`). Release 1.0
+(`abraxas_aq`), release 1.1, the grade and L2 are exactly as released: their
+RTL, patches, scripts and settings are unchanged, and their layouts rebuild
+byte for byte. Release 1.1 is release 1.0 with ECO 1, which adds the OFFSET_LIMIT
 register at 0x020, so that rate control can bound the QP offset to
 `min(max(offset, OFFSET_MIN), OFFSET_MAX)`; with its reset value every result
 is release 1.0's. ECO 1 was made as a functional ECO on release 1.0's
@@ -26,29 +28,26 @@ signed-off routed database. The grade is release 1.1's function bit for bit
 and cycle for cycle, laid out again from synthesis at an 800 ps core clock on
 release 1.1's die, pins and pin order, so a chip that places release 1.1
 takes the grade unchanged. L2 is release 1.1's function at two samples a
-cycle, laid out from synthesis on an outline of its own.
+cycle, laid out from synthesis on an outline of its own. L2 with ECO 2 is
+L2 with a change of its class rule, made as a metal-only ECO on L2's
+signed-off layout with one of its spare cells.
 
-Release 1.3 is commit `8cb70ea` (tag `v1.3`). Each level's figures come from its own
-sign-off record in runs/signoff.csv: L2's from `signoff run
-signoff/abraxas_aq_l2.toml --record` at commit `8aa92f0` on the layout built
-there (recorded in `19341cf`), the grade's from commit `cc307b3` (tag
-`v1.2.1`), release 1.1's from commit `5b186da` (tag `v1.1` is `d622794`) and
-release 1.0's from its release (tag `v1.0`, commit `1249521`). The release
-run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
-`8cb70ea` with an empty build folder, rebuilt all four layouts byte for byte
-and printed `SIGNOFF PASS` for `abraxas_aq` (29 passed), `abraxas_aq_eco1`
-(30 passed), `abraxas_aq_g1250` (30 passed) and `abraxas_aq_l2` (29 passed),
-each with the release bars and its record compared; the hand-offs read back
-within 2.80 ps (release 1.1), 1.33 ps (grade) and 1.12 ps (L2), and every own
-check passed but the listed root-gate miss of release 1.1 and the grade
-(runs/release.rst). CI passed 18 of 18 steps on a clean checkout of `8cb70ea`
-in 16 minutes. The commits
-after `8cb70ea` change only the README, the run records and the documents.
+Release 1.4 is tagged `v1.4`. Each level's figures come
+from its own sign-off record in runs/signoff.csv: those of L2 with ECO 2 from
+`signoff run signoff/abraxas_aq_l2_eco2.toml --record` at commit `ee40541`
+(recorded in `fe0dc23`), on the ECO's layout, whose DEF is the same at every
+commit from `61ce26a` on; L2's from commit `8aa92f0` (recorded in
+`19341cf`); the grade's from commit `cc307b3` (tag `v1.2.1`); release 1.1's
+from commit `5b186da` (tag `v1.1` is `d622794`); and release 1.0's from its
+release (tag `v1.0`, commit `1249521`). The release run of release 1.4 goes
+into runs/release.rst.
 The hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF
 and plain SDC of each mode) are written by `make handoff` for release 1.1
 into `build/handoff/`, by `make handoff GRADE=g1250` for the grade into
-`build/g1250/handoff/`, and by `make handoff GRADE=l2` for L2, under L2's own
-name `abraxas_aq_l2`, into `build/l2/handoff/`. doc/integration.rst tells you
+`build/g1250/handoff/`, by `make handoff GRADE=l2` for L2, under L2's own
+name `abraxas_aq_l2`, into `build/l2/handoff/`, and by `make handoff
+GRADE=l2eco2` for L2 with ECO 2, under the same name, into
+`build/l2eco2/handoff/`. doc/integration.rst tells you
 how to place, connect and time each of them in a chip.
 
 ![Routed ABRAXAS-AQ, 1.25 GHz grade](doc/g1250_layout.png)
@@ -67,8 +66,8 @@ added to release 1.0.
 
 ## Targets and results
 
-All four levels give **SIGNOFF PASS**. L2's targets and results are under
-L2, the two-lane derivative. The grade, `abraxas_aq_g1250`, is
+All five levels give **SIGNOFF PASS**. L2's targets and results are under
+L2, the two-lane derivative, and those of L2 with ECO 2 under L2 with ECO 2. The grade, `abraxas_aq_g1250`, is
 judged with its own locked limits (the core clock at 800 ps, the luma and
 result budgets of release 1.1, each SRAM at 2.8 mW for static drop, latency
 18), against release 1.1's final layout as its frozen start for ports, pins,
@@ -240,10 +239,106 @@ because the repair now keeps 5 ps and pads no end that meets it, which took
 the hold buffers from 1,688 to 248 and cleared the four edges over capacity
 that the first pass's global route left in front of SE's write-data face.
 
+## L2 with ECO 2
+
+L2 with ECO 2 is L2 with one change of function, for the 8K60 encoder that L2
+serves: a block whose floor is at or above FLOOR_HI is graded busy, whatever
+its coherence and autocorrelation, where L2 grades such a block grain when
+K < COH_TH and Q < ACORR_TH. The rules, tested in order, are 0 flat if
+F < FLOOR_LO, 1 grain if F < FLOOR_HI and K < COH_TH and Q < ACORR_TH, 2
+texture if F < FLOOR_HI, and 3 busy otherwise. A block moved from grain to
+busy takes QP_BUSY raised with the floor, then OFFSET_LIMIT. Ports,
+registers, latency, throughput and result format are L2's, and the top is
+`abraxas_aq_l2`. Release 1.1 and the grade keep the release's rule.
+
+The change is a metal-only ECO on L2's signed-off layout, the first use of
+its spare cells. Its RTL, model, testbench and design patches are in
+eco/eco2/, applied after eco/ and l2/ by `make l2eco2-source`. The patch
+was derived from L2's routed netlist: the decision unit builds every class
+bit and the offset select from three compare nets, so driving the two loads
+of the not-grain compare with its OR with the FLOOR_HI compare gives the new
+rule through the logic that is already there. That OR is spare_10's AO22
+with each pair of inputs on one net, 12 um from its loads, where the plan
+had expected about ten gates from the clusters between BS and SE, 47 to 99
+um away (runs/l2_eco2.rst). flow/eco2.tcl holds the patch as seven
+connections and refuses a spare that is missing or in use; the four nets
+whose pins change are routed alone while every other net is held as fixed
+special wiring, and their routing is spliced into L2's DEF, so no other net
+moves. No cell is added, removed, moved, resized or swapped, and the GDS
+differs from L2's on M2 to M5 and V1 to V4 only.
+
+![L2 with ECO 2: the patch's nets on the block and near the patch](doc/l2_eco2_layout.png)
+
+The picture shows L2's routed block with ECO 2's four nets, and beside it
+the region around the patch: the tie net `spare_10_low` in red, the
+not-grain compare `_11560_` in blue, the FLOOR_HI compare `_11511_` in
+green and the new net `eco2_not_grain` in orange, with the spare AO22
+outlined in black and the other spare clusters in light orange.
+
+L2 with ECO 2 is judged as its own level, `abraxas_aq_l2_eco2`, with L2's
+locked limits unchanged and a frozen table whose start is L2's final layout.
+Its figures come from `signoff run signoff/abraxas_aq_l2_eco2.toml --record`
+at commit `ee40541`, which printed `SIGNOFF PASS abraxas_aq_l2_eco2: 30
+passed`, and from `make check-own-l2-eco2` at commit `fe0dc23` on the same layout (20
+passed, 0 failed), unless a
+row names another run. Figures on paths through the SRAMs, power and drop
+rest on the SRAMs' typical-only views and are estimates.
+
+| Target (specification) | Limit | L2 with ECO 2 | Run |
+|---|---|---|---|
+| Function | the new class rule | 12 of 12 runs with `test=grain_floor` reaching each side of each condition; 1,116 blocks moved from grain to busy | sign-off `bench` |
+| Metal-only | no cell added, removed, resized or moved | 0, 0, 0, 0; ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V7 and V8 unchanged | sign-off `frozen`, `goals` |
+| Rerouted nets | the patch's own | 4 of 4 (`eco2_not_grain`, `_11560_`, `_11511_`, `spare_10_low`) | sign-off `goals` |
+| Masks changed | M1 to M7, V1 to V6 | M2, M3, M4, M5, V1, V2, V3, V4 | `make l2eco2-gds-compare` |
+| Spares used | | 1 of 256 spare gates (spare_10's AO22) | flow/eco2.tcl |
+| Setup, functional | met at SS with OCV | +21.5 ps SS, as L2; +56.3 ps at the patched registers | sign-off `slack`, `make l2eco2-register-slack` |
+| Hold, functional and shift | met at SS and FF | +14.3 ps SS, +4.3 ps FF with the 8 ps hold uncertainty, as L2; +31.3 ps at the patched registers | sign-off `slack` |
+| Latency, throughput | at most 24, constant; 2 samples a cycle | 18 in every run, spread 0; 2.0 | sign-off `bench`, `goals` |
+| Equivalence, gate level | pass | `equiv` pairs all 4,812 registers with the changed RTL's synthesis through L2's spare stage; `gatesim` 24 of 24 | sign-off `equiv`, `gatesim`, `rtl` |
+| Wrong patch input | fails the bench | the FLOOR_HI input moved to the FLOOR_LO compare fails the twelfth run at gate level | `make l2eco2-wrong-input-test` |
+| Faults, mutants | caught | 2 of 2 planted faults; 28 of 30 and 19 of 20 mutants | sign-off `faults`, `mutants` |
+| Static IR drop, power | 2% per rail | 1.06% (estimate), 65.2 mW (estimate), as L2 | sign-off `ir`, `power` |
+| DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Own checks | pass | 20 of 20: 9 chains shift with the 32 spare flops, four-state reset, idle 2.4% quiet and 2.6% with a commit (estimate), SLVT 12.8%, clock tree, empty duplication record, utilization 54.8% routed | `make check-own-l2-eco2` |
+| Hand-off views | read back alone, abstract as L2's | named `abraxas_aq_l2`, every port group within 1.12 ps of the routed block; LEF equal to L2's byte for byte below its header | `make check-own-l2-eco2` |
+
 ## Status
 
-Release 1.3 is closed: all four levels give `SIGNOFF PASS` with their
+Release 1.4 is closed: all five levels give `SIGNOFF PASS` with their
 records, and the items below that stay open are listed with their reasons.
+
+L2 with ECO 2, closed in release 1.4: the new rule in the specification,
+interface guide and review table (M1 to M4), its RTL, model, testbench and
+design patches in eco/eco2/ with the run `test=grain_floor` and its counted
+cases, two planted faults and the mutants of the patched RTL; the patch's
+derivation from L2's routed netlist and the changed RTL's synthesis through
+L2's spare stage, with the gates listed against the clusters and the slack at
+the stage-17 registers (runs/l2_eco2.rst); the metal-only patch script with
+its test on a bad patch; the patch's nets routed alone with every other net
+held; the sign-off with its frozen table and goals, recorded; the own checks
+and hand-off views on the ECO's layout with the abstract held equal to L2's;
+the layer-by-layer GDS comparison with its test; the gate-level runs on a
+wrong patch input; the integration notes (doc/integration.rst, L2 with ECO 2)
+and the picture. Open for L2 with ECO 2:
+- The bounds of `test=grain_floor` (F at FLOOR_HI - 1, K and Q at and one
+  below their thresholds) are each reached on the one block that the run
+  chooses, once or twice.
+- The result carries F and K but not Q, so the bench checks Q at its
+  threshold only through the class that the model gives.
+- OFFSET_LIMIT is shown bounding a moved block from above (OFFSET_MAX)
+  only.
+- None of the sign-off's drawn mutants falls in the changed class logic.
+  Eleven changes made there by hand were each caught by `test=grain_floor`,
+  outside the sign-off (runs/l2_eco2.rst).
+- The patch puts the FLOOR_HI compare in front of the grain path's gates into
+  the offset select, so `base_held` keeps +56.3 ps of setup at SS where L2
+  had +144.3 ps. The AO22 that serves as the OR loads each compare net with
+  two pins.
+- The ECO's database is read from its spliced DEF, which holds no global
+  connection rules, so the final report's `global_connect` warns that none
+  are set (ODB-0378); every supply pin is already connected in the DEF.
+- The timing views differ from L2's in 74 table entries by 0.01 ps, from the
+  extraction of the patch's wires beside their neighbours.
 
 L2, closed in release 1.3: the specification, interface and review sections,
 its RTL, testbench and model patches in l2/, its constraints by mode, flow
@@ -291,9 +386,10 @@ the hand-off views of release 1.1 with their read-back, and release 1.0 as
 before: its RTL, constraints, layout flow to GDS with scan, clock tree, grid
 and the timing ECO stage after routing, and its sign-off. CI (`make ci`) runs
 the bench, coverage and mutants of release 1.0 and 1.1, the grade's bench at
-800 ps, L2's bench and mutants, the flows of release 1.0 and L2 through global
-placement with their equivalence, the early sign-off, both floorplan checks,
-and the tests of L2's spare stage and spare table.
+800 ps, L2's bench and mutants, ECO 2's bench, mutants and faults, the flows
+of release 1.0 and L2 through global placement with their equivalence, the
+early sign-off, both floorplan checks, the tests of L2's spare stage and
+spare table, and ECO 2's patch, GDS and abstract comparison tests.
 
 Open for the grade, release 1.1 and release 1.0, with their reasons:
 - The grade's hold buffers are not kept out of the west channel, after three
@@ -372,13 +468,14 @@ project's sign-off. The test command is:
     make ci
 
 It runs the bench, coverage and mutants of release 1.0 and of the ECO level,
-the grade's bench at 800 ps and L2's bench and mutants through `signoff`;
-synthesis and the flow through global placement of release 1.0 and of L2,
-with the equivalence of each placed netlist with its RTL; the early sign-off
-on the release's placed design; the floorplan checks of both with their
-bad-input tests; the unit count's test; and the tests of L2's spare stage and
-spare table. It closes with a line `N passed,
-N failed`.
+the grade's bench at 800 ps, L2's bench and mutants, and ECO 2's lock,
+bench, mutants and planted faults through `signoff`; synthesis and the flow
+through global placement of release 1.0 and of L2, with the equivalence of
+each placed netlist with its RTL; the early sign-off on the release's placed
+design; the floorplan checks of both with their bad-input tests; the unit
+count's test; the tests of L2's spare stage and spare table; and ECO 2's
+patch script test on L2's placed layout and the tests of the GDS and
+abstract comparisons. It closes with a line `N passed, N failed`.
 
 Release 1.0 builds as before: `make place` runs its flow through detailed
 placement and `make route` to GDS through its timing ECO stage, from the
@@ -393,7 +490,7 @@ beside it:
 | `make eco1` | builds release 1.0's database first, then runs flow/eco1.tcl on it and the final views and GDS into `build/eco1/flow` |
 | `make g1250-source` | copies the sources to `build/g1250/src` and applies the patches in eco/ and then g1250/ |
 | `make g1250-synth`, `g1250-place`, `g1250-route` | the grade's stages at 800 ps, the release's stages with `GRADE=g1250`, into `build/g1250/flow` |
-| `make signoff` | builds all four levels, signs off release 1.0 (signoff/abraxas_aq.toml), the ECO level (signoff/abraxas_aq_eco1.toml), the grade (signoff/abraxas_aq_g1250.toml) and L2 (signoff/abraxas_aq_l2.toml), writes the hand-off views of release 1.1, the grade and L2, runs the project's own checks on their layouts and proves L2's final netlist equal to its RTL |
+| `make signoff` | builds all five levels, signs off release 1.0 (signoff/abraxas_aq.toml), the ECO level (signoff/abraxas_aq_eco1.toml), the grade (signoff/abraxas_aq_g1250.toml), L2 (signoff/abraxas_aq_l2.toml) and L2 with ECO 2 (signoff/abraxas_aq_l2_eco2.toml), writes the hand-off views of release 1.1, the grade, L2 and L2 with ECO 2, runs the project's own checks on their layouts, proves L2's final netlist equal to its RTL, compares ECO 2's GDS with L2's and runs its wrong-input gate test |
 | `make slack-classes` | setup slack by path class: release 1.1 at 800 ps and the grade placed and routed |
 | `make g1250-pins` | writes flow/g1250_pins.tcl from release 1.1's final DEF |
 | `make handoff` | the hand-off views of release 1.1 (`HANDOFF_LAYOUT=release` for release 1.0's, `GRADE=g1250` for the grade's) |
@@ -414,17 +511,23 @@ beside it:
 | `make l2-layout-picture`, `make l2-placement-picture` | L2's routed and placed pictures |
 | `make l2eco2-gds-compare` | the GDS of L2 with ECO 2 against L2's, layer by layer, into `build/l2eco2/gds_compare.txt`, failing on any change outside M1 to M7 and V1 to V6 |
 | `make gds-compare-test` | the GDS comparison on a small block of kit cells and its changed copies (`GDS_COMPARE_TEST_GDS` and `GDS_COMPARE_TEST_TOP` name a layout to change instead) |
+| `make l2eco2-source`, `make l2eco2-synth` | copies the sources to `build/l2eco2/src` with the patches in eco/, l2/ and then eco/eco2/, and synthesizes the changed RTL through L2's spare stage |
+| `make l2eco2-layout` | builds L2's layout first, then runs flow/eco2.tcl on its final database, routes the patch's nets alone and writes the final views and GDS into `build/l2eco2/flow` |
+| `make eco2-patch-test` | the patch script on L2's placed layout, refusing a missing spare, a spare in use and a pin on another net |
+| `make l2eco2-wrong-input-test` | the twelfth bench run at gate level on the ECO's netlist and on a patch with its FLOOR_HI input on the FLOOR_LO compare, which must fail |
+| `make l2eco2-register-slack`, `make l2eco2-slack-classes-routed` | slack at the stage-17 registers of L2 and ECO 2, and the ECO's setup by path class |
+| `make l2eco2-picture`, `make signoff-ci-l2eco2` | the picture above, and the ECO's lock, bench, mutants and faults as CI runs them |
 | `make handoff GRADE=l2eco2`, `make check-own-l2-eco2` | the hand-off views of L2 with ECO 2, named `abraxas_aq_l2`, in `build/l2eco2/handoff/`, read back and with their abstract held equal to L2's, and L2's own checks on the ECO's layout |
 
-`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the four
+`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the five
 sign-off runs. Make `build/` a link to a folder outside the checkout if you
 want builds kept across clones.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.3 |
+| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.4 |
 | rtl/ | the RTL of release 1.0, one module per file |
-| eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints |
+| eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints; eco/eco2/ holds ECO 2's patches, applied after l2/ |
 | g1250/ | the grade's patch of the design file: the core clock at 800 ps, its flow settings and constraints |
 | l2/ | L2's patches to the RTL, model, testbench and design file |
 | model/, tb/ | reference model and testbench of release 1.0 |
