@@ -560,7 +560,7 @@ repository.
 
 All views of one hand-off come from one commit:
 
-    Commit: tag v1.4 (release 1.4: release 1.1, the 1.25 GHz grade, L2 and L2 with ECO 2)
+    Commit: 0afe544 (release 1.4, tag v1.4: release 1.1, the 1.25 GHz grade, L2 and L2 with ECO 2)
 
 .. list-table::
    :header-rows: 1

@@ -52,8 +52,8 @@ FLOOR_HI compare and each term dropped, were each caught by
 ``make l2eco2-wrong-input-test`` runs the twelfth run at gate level on the
 ECO's final netlist, where it passes, and on the netlist of a patch whose
 ``B1`` and ``B2`` inputs are moved from the FLOOR_HI compare ``_11511_`` to
-the neighbouring FLOOR_LO compare ``_11602_``, whose gate stands 1.5 um
-away. That netlist fails::
+the neighbouring FLOOR_LO compare ``_11602_``, whose gate stands under
+2 um away. That netlist fails::
 
     gate bench: texture on wrong_input.v
       BENCH FAIL 36125604 ns: stripe 3 block (0,2): expected 7f68f614 (offset 31 class 3 floor 68f coh 614) ...

@@ -499,3 +499,95 @@ CI
 
 ``.ci/run`` on a clean clone of ``8cb70ea`` with an empty ``HOME`` passed
 18 of 18 steps in 939 s.
+
+Release 1.4
+===========
+
+Release 1.4 is commit ``0afe544``, tagged ``v1.4``. It holds release 1.1,
+the 1.25 GHz grade as released in 1.2.1, L2 as released in 1.3, and L2 with
+ECO 2 (runs/l2_eco2.rst). It was cloned into an empty folder, with
+``build/`` a link to an empty folder and the lock folder beside it, and
+built there with::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+The run started at 17:06 and ended at 20:57 (3 h 51 min) on 8 threads, with
+the project's CI on another clone of ``v1.4`` beside it for its first 23
+minutes. The five layouts were built in about 25 minutes, and the final DEFs
+of release 1.0, release 1.1, the grade, L2 and L2 with ECO 2 are byte-equal
+to those of the working build, whose sign-offs wrote ``runs/signoff.csv``
+(ECO 2's at ``ee40541``, on the layout that ``0afe544`` builds).
+
+Sign-off
+--------
+
+Each level printed its verdict with the report's ``release`` field true and
+its record compared against ``runs/signoff.csv``::
+
+    SIGNOFF PASS abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS abraxas_aq_l2_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+L2 with ECO 2's run, with its notes left out::
+
+    signoff 1.6d: abraxas_aq_l2_eco2 (block, asap7); logs in build/signoff/abraxas_aq_l2_eco2
+    PASS  frozen       11 of 11 items passed, 153 s
+    PASS  slack        36 of 36 items passed, 190 s
+    PASS  equiv        6 of 6 items passed, 267 s
+    PASS  bench        16 of 16 items passed, 769 s
+    PASS  drc          3 of 3 items passed, 1563 s
+    PASS  gatesim      24 of 24 items passed, 1621 s
+    PASS  mutants      2 of 2 items passed, 1660 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 207 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=65.228 period_ns=0.889 setup_slack_ns=0.021512 hold_slack_ns=0.004334 ...
+    SIGNOFF PASS abraxas_aq_l2_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The ECO's level passes 31 checks: its recording run passed 30 and wrote the
+record rather than comparing it, and it is the only level with planted
+faults, so ``faults`` is not applicable at the other four.
+
+============= ============= ============= ============= =============
+Level         Setup, SS     Hold, FF      Power         Record
+============= ============= ============= ============= =============
+release 1.0   +25.4 ps      +9.0 ps       73.3 mW       25 of 25
+release 1.1   +25.3 ps      +9.3 ps       73.3 mW       25 of 25
+grade         +18.6 ps      +2.5 ps       82.1 mW       25 of 25
+L2            +21.5 ps      +4.3 ps       65.2 mW       25 of 25
+L2 with ECO 2 +21.5 ps      +4.3 ps       65.2 mW       25 of 25
+============= ============= ============= ============= =============
+
+Power and the paths through the SRAMs are estimates, since the SRAM views
+are typical only.
+
+Hand-off and own checks
+-----------------------
+
+Release 1.1's views read back within 2.80 ps of its routed block, the
+grade's within 1.33 ps, L2's within 1.12 ps and those of L2 with ECO 2,
+also named ``abraxas_aq_l2``, within 1.12 ps, on every port group at SS and
+FF. The ECO's abstract equals L2's byte for byte below its header::
+
+    compare lef: PASS: abraxas_aq_l2.lef equals abraxas_aq_l2.lef byte for byte below the header comments
+
+``make check-own-eco1`` and ``make check-own-g1250`` each gave 15 passed and
+1 failed. The failure in both is the listed miss, the idle check's test with
+the root gate held open. ``make check-own-l2`` gave 17 passed and 0 failed
+and ``make check-own-l2-eco2`` 20 passed and 0 failed, their root-gate tests failing the
+idle check as they must. L2's final netlist was proved equal to its RTL
+(EQUIVALENT, exit 0), and the copy with one gate changed was not
+(NOT-EQUIVALENT). The ECO's GDS differs from L2's on M2 to M5 and V1 to V4
+only (``gds layer diff: PASS: changes on M2 V1 V2 M3 V3 M4 V4 M5 only``), and the twelfth bench run at gate level passed on the ECO's
+netlist and failed on the patch with its FLOOR_HI input on the FLOOR_LO
+compare. Because of the two listed misses, ``make signoff`` ended with an
+error, as in releases 1.1 to 1.3.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``v1.4`` (``0afe544``) with an empty
+``HOME`` passed 22 of 22 steps in 23 minutes, beside the release run, and
+22 of 22 in 22 minutes at ``fe0dc23``, whose code the tag holds unchanged.

@@ -32,15 +32,25 @@ cycle, laid out from synthesis on an outline of its own. L2 with ECO 2 is
 L2 with a change of its class rule, made as a metal-only ECO on L2's
 signed-off layout with one of its spare cells.
 
-Release 1.4 is tagged `v1.4`. Each level's figures come
+Release 1.4 is commit `0afe544` (tag `v1.4`). Each level's figures come
 from its own sign-off record in runs/signoff.csv: those of L2 with ECO 2 from
 `signoff run signoff/abraxas_aq_l2_eco2.toml --record` at commit `ee40541`
 (recorded in `fe0dc23`), on the ECO's layout, whose DEF is the same at every
 commit from `61ce26a` on; L2's from commit `8aa92f0` (recorded in
 `19341cf`); the grade's from commit `cc307b3` (tag `v1.2.1`); release 1.1's
 from commit `5b186da` (tag `v1.1` is `d622794`); and release 1.0's from its
-release (tag `v1.0`, commit `1249521`). The release run of release 1.4 goes
-into runs/release.rst.
+release (tag `v1.0`, commit `1249521`). The release run, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of `0afe544` with an
+empty build folder, rebuilt all five layouts byte for byte and printed
+`SIGNOFF PASS` for `abraxas_aq` (29 passed), `abraxas_aq_eco1` (30 passed),
+`abraxas_aq_g1250` (30 passed), `abraxas_aq_l2` (29 passed) and
+`abraxas_aq_l2_eco2` (31 passed), each with the release bars and its record
+compared; the hand-offs read back within 2.80 ps (release 1.1), 1.33 ps
+(grade), 1.12 ps (L2) and 1.12 ps (L2 with ECO 2, its abstract equal to
+L2's), and every own check passed but the listed root-gate miss of release
+1.1 and the grade (runs/release.rst). CI passed 22 of 22 steps on a clean
+checkout of `0afe544` in 23 minutes. The commits after `0afe544` change only
+the README, the run records and the documents.
 The hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF
 and plain SDC of each mode) are written by `make handoff` for release 1.1
 into `build/handoff/`, by `make handoff GRADE=g1250` for the grade into
