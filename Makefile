@@ -35,6 +35,11 @@ L2_BUILD ?= build/l2
 L2_SOURCE := $(L2_BUILD)/src
 L2ECO2_BUILD ?= build/l2eco2
 L2ECO2_SOURCE := $(L2ECO2_BUILD)/src
+LP_BUILD ?= build/lp
+LP_SOURCE := $(LP_BUILD)/src
+# Inputs of the clock tree and of the recovery after routing that only LP adds
+LP_CTS_FILES :=
+LP_RECOVERY := no
 ifeq ($(GRADE),g1250)
 RTL_FILES := $(G1250_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(G1250_SOURCE)/rtl/*.sv)))
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc
@@ -61,8 +66,16 @@ FLOW_CONFIG := $(CURDIR)/flow/l2.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/l2.mk $(sort $(wildcard flow/l2_*.tcl)) flow/g1250_cts.tcl tools/hold_repair.tcl
 DUPLICATION_RECORD := runs/l2_duplication.csv
 FLOW_BUILD := $(L2ECO2_BUILD)/flow
+else ifeq ($(GRADE),lp)
+RTL_FILES := $(LP_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(LP_SOURCE)/rtl/*.sv)))
+FLOW_CONFIG := $(CURDIR)/flow/lp.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/lp.mk flow/g1250_io.tcl flow/g1250_pins.tcl
+LP_CTS_FILES := flow/lp_cts_prepare.tcl flow/lp_cts.tcl tools/hold_repair.tcl
+LP_RECOVERY := yes
+DUPLICATION_RECORD := runs/lp_duplication.csv
+FLOW_BUILD := $(LP_BUILD)/flow
 else ifneq ($(GRADE),release)
-$(error GRADE is release, g1250, l2 or l2eco2, not $(GRADE))
+$(error GRADE is release, g1250, l2, l2eco2 or lp, not $(GRADE))
 endif
 
 # Build folders
@@ -146,7 +159,7 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash
 	@touch $@
 
 # Clock tree
-CTS_INPUTS := $(STAMP_DIR)/place.hash flow/cts_prepare.tcl flow/cts.tcl
+CTS_INPUTS := $(STAMP_DIR)/place.hash flow/cts_prepare.tcl flow/cts.tcl $(LP_CTS_FILES)
 $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.done FORCE
 	$(call update_hash,$(CTS_INPUTS))
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
@@ -165,18 +178,29 @@ $(STAMP_DIR)/detail_route.done: $(STAMP_DIR)/detail_route.hash
 	cp $(RESULTS_DIR)/5_route.odb $(ROUTER_ODB)
 	@touch $@
 
-# ECO on the router's database, which writes the 5_route.odb that the final views read
+# ECO on the router's database, which writes the 5_route.odb that the final views read; for LP it writes 5_eco.odb,
+# which the recovery stage takes
 ECO_INPUTS := $(STAMP_DIR)/detail_route.hash flow/eco.tcl
+ECO_ODB := $(RESULTS_DIR)/$(if $(filter yes,$(LP_RECOVERY)),5_eco.odb,5_route.odb)
 $(STAMP_DIR)/eco.hash: $(STAMP_DIR)/detail_route.done FORCE
 	$(call update_hash,$(ECO_INPUTS))
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash
 	@echo "eco: running"
-	$(call run_eco,$(ROUTER_ODB),$(RESULTS_DIR)/5_route.odb)
+	$(call run_eco,$(ROUTER_ODB),$(ECO_ODB))
+	@touch $@
+
+# LP's recovery after routing: Vt swaps of data cells where their paths keep margin, into 5_route.odb
+RECOVERY_INPUTS := $(STAMP_DIR)/eco.hash flow/lp_recovery.tcl
+$(STAMP_DIR)/recovery.hash: $(STAMP_DIR)/eco.done FORCE
+	$(call update_hash,$(RECOVERY_INPUTS))
+$(STAMP_DIR)/recovery.done: $(STAMP_DIR)/recovery.hash
+	@echo "recovery: running"
+	$(call run_recovery,$(ECO_ODB),$(RESULTS_DIR)/5_route.odb)
 	@touch $@
 
 # Fill, final views and GDS of the repaired layout
-ROUTE_INPUTS := $(STAMP_DIR)/eco.hash flow/final.tcl
-$(STAMP_DIR)/route.hash: $(STAMP_DIR)/eco.done FORCE
+ROUTE_INPUTS := $(if $(filter yes,$(LP_RECOVERY)),$(STAMP_DIR)/recovery.hash,$(STAMP_DIR)/eco.hash) flow/final.tcl
+$(STAMP_DIR)/route.hash: $(if $(filter yes,$(LP_RECOVERY)),$(STAMP_DIR)/recovery.done,$(STAMP_DIR)/eco.done) FORCE
 	$(call update_hash,$(ROUTE_INPUTS))
 $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 	@echo "final views: running"
@@ -188,7 +212,8 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 global-route: $(STAMP_DIR)/cts.done
 	$(LAYOUT_MAKE) do-5_1_grt
 
-.PHONY: synth floorplan ci-flow place cts eco route
+.PHONY: synth floorplan ci-flow place cts eco recovery route
+recovery: $(STAMP_DIR)/recovery.done
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
 ci-flow: $(STAMP_DIR)/global_place.done
@@ -906,3 +931,38 @@ check-own-l2-eco2: l2eco2-layout l2eco2-source
 		DUPLICATION_LOG=$(L2_BUILD)/flow/logs/asap7/abraxas_aq_l2/base/3_5_place_dp.log \
 		DUPLICATION_FLOW_RECORD=$(L2_BUILD)/flow/reports/asap7/abraxas_aq_l2/base/duplication.csv \
 		CLOCK_TREE_TEST_ODB=$(L2_RESULTS_DIR)/3_place.odb
+
+# LP (release 1.5): release 1.1's function at lower power, with a clock gate in front of BS, SE, PE and both half
+# buffers, laid out anew from synthesis at 889 ps on release 1.1's die, pins and pin order, with the macros at release
+# 1.1's places. Its sources are a copy of the release's RTL, model, testbench and bench list with ECO 1's patches in
+# eco/ and then LP's own in lp/; each stage runs as the release's does, with GRADE=lp.
+LP_STAMP_DIR := $(shell mkdir -p $(LP_BUILD)/stamps && cd $(LP_BUILD)/stamps && pwd -P)
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_SOURCE_INPUTS := $(ECO1_PATCHES) $(LP_PATCHES) $(RELEASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) design.json
+LP_SIGNOFF_CONFIG := signoff/abraxas_aq_lp.toml
+
+$(LP_STAMP_DIR)/source.hash: FORCE
+	$(call update_eco1_hash,$(LP_SOURCE_INPUTS))
+$(LP_STAMP_DIR)/source.done: $(LP_STAMP_DIR)/source.hash
+	@echo "lp source: $(words $(ECO1_PATCHES)) release 1.1 patches and $(words $(LP_PATCHES)) LP patches on a copy in $(LP_SOURCE)"
+	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	cp -r rtl model tb design.json $(LP_SOURCE)/
+	@for patch in $(ECO1_PATCHES) $(LP_PATCHES); do \
+		echo "lp source: $$patch"; \
+		patch -p1 -s -E -d $(LP_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -E -i 's#"(rtl|model|tb)/#"$(LP_SOURCE)/\1/#; s#"tb"#"$(LP_SOURCE)/tb"#' $(LP_SOURCE)/design.json
+	@touch $@
+
+LP_STAGES := lp-synth lp-floorplan lp-ci-flow lp-place lp-cts lp-global-route lp-eco lp-recovery lp-route lp-views lp-timing lp-equivalence \
+	lp-check-floorplan lp-check-floorplan-test
+.PHONY: lp-source lp $(LP_STAGES)
+lp-source: $(LP_STAMP_DIR)/source.done
+$(LP_STAGES): lp-source
+	$(MAKE) --no-print-directory GRADE=lp $(patsubst lp-%,%,$@)
+lp: lp-route
+
+# LP's bench at 889 ps and its mutants on its patched copy: release 1.1's bench and model judge it
+.PHONY: signoff-ci-lp
+signoff-ci-lp: lp-source
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci-lp

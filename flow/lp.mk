@@ -1,0 +1,17 @@
+# ABRAXAS-AQ flow settings of LP: release 1.0's settings and constraints at 889 ps, with release 1.1's pins,
+# the SRAM clock gates in the clock tree, the grade's hold repair and a recovery stage after routing
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Pins: the release's regions guide the first placement; before the pin placer, every signal pin is fixed on
+# release 1.1's layer and rectangle (flow/g1250_pins.tcl, generated from release 1.1's final DEF)
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/g1250_io.tcl
+
+# Clock tree: each SRAM gate's clock pin takes its macro pin's place (flow/lp_cts_prepare.tcl, flow/lp_cts.tcl)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lp_cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lp_cts.tcl
+
+# Hold kept 5 ps in hand before routing (the release keeps 15, and pads ends that already meet it); the ECO stage
+# mends what routing takes below 3 ps. Every hold buffer is power on the workload.
+export HOLD_SLACK_MARGIN = 5
+export LP_HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LP_HOLD_REPAIR_TCL)
