@@ -15,3 +15,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/lp_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export LP_HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LP_HOLD_REPAIR_TCL)
+
+# Recovery after routing: data cells one Vt up in rounds from the most slack down, keeping setup 10 ps above zero
+export RECOVERY_SETUP_MARGIN = 10
+export RECOVERY_THRESHOLDS = 150 100 60 40 25
