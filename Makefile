@@ -321,15 +321,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of all five levels, then each hand-off, the own checks of release 1.1, the grade, L2 and L2 with ECO 2,
-# the equivalence of L2's final netlist, ECO 2's mask comparison with L2 and its gate-level runs on a wrong patch input
-.PHONY: signoff check-own-eco1
-signoff: route eco1 g1250 l2-route l2eco2
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(G1250_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(L2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(L2ECO2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+# Sign-off of all six levels, then each hand-off, the own checks of release 1.1, the grade, L2, L2 with ECO 2 and LP,
+# the equivalence of L2's final netlist, ECO 2's mask comparison with L2 and its gate-level runs on a wrong patch input.
+# SIGNOFF_LEVELS_AT_ONCE levels are signed off side by side, each on THREADS jobs, with its output in build/signoff-logs.
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO1_SIGNOFF_CONFIG) $(G1250_SIGNOFF_CONFIG) $(L2_SIGNOFF_CONFIG) $(L2ECO2_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG)
+SIGNOFF_LEVELS_AT_ONCE ?= 1
+.PHONY: signoff signoff-levels check-own-eco1
+signoff: route eco1 g1250 l2-route l2eco2 lp
+	@$(MAKE) --no-print-directory signoff-levels
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
@@ -342,6 +341,13 @@ signoff: route eco1 g1250 l2-route l2eco2
 	$(MAKE) --no-print-directory l2eco2-gds-compare || status=1; \
 	$(MAKE) --no-print-directory l2eco2-wrong-input-test || status=1; \
 	exit $$status
+
+signoff-levels:
+	@mkdir -p build/signoff-logs
+	@printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_LEVELS_AT_ONCE) -I CONFIG sh -c \
+		'log=build/signoff-logs/$$(basename CONFIG .toml).log; echo "signoff: CONFIG started $$(date +%H:%M:%S)"; \
+		signoff run CONFIG -j $(THREADS) $(SIGNOFF_FLAGS) > $$log 2>&1; status=$$?; \
+		echo "signoff: CONFIG ended $$(date +%H:%M:%S): $$(tail -1 $$log)"; exit $$status'
 
 # The project's own checks on the ECO's layout, whose placement, duplication and placed stage are release 1.0's
 check-own-eco1: eco1
