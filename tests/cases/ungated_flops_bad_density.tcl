@@ -1,0 +1,3 @@
+set "::so::activity(u_clock_gate.u_cell.GCLK)" {2e+09 0.5}
+set "::so::activity(u_back.u_result.out_valid\$_DFF_P_.QN)" {often 0.5}
+set "::so::activity(u_back.u_result.out_result\[0\]\$_DFFE_PP_.QN)" {5e+07 0.5}
