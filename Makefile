@@ -966,3 +966,42 @@ lp: lp-route
 .PHONY: signoff-ci-lp
 signoff-ci-lp: lp-source
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci-lp
+
+# Release 1.1's power, the tables of LP's run record: by group and unit, each SRAM's accesses and clock edges over the
+# workload, the flops without a clock gate of their own, the hold buffers in and out of the west channel and the clock
+# arrival at each SRAM at SS and FF. They read release 1.1's final layout (RELEASE11_RESULTS) and its last sign-off run
+# (RELEASE11_SIGNOFF), whose name the tables carry (RELEASE11_RUN).
+RELEASE11_RESULTS ?= $(ECO1_RESULTS_DIR)
+RELEASE11_SIGNOFF ?= build/signoff/abraxas_aq_eco1
+RELEASE11_RUN ?= release 1.1 signed off at 0afe544
+LP_RELEASE11_DIR := $(LP_BUILD)/release11_power
+ASAP7_CELL_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(ASAP7_LEF_DIR)/$(macro).lef)
+LP_RELEASE11_INPUTS = --netlist $(RELEASE11_RESULTS)/6_final.v --lef $(ASAP7_CELL_LEFS) --instances $(RELEASE11_SIGNOFF)/power/instances.tsv
+
+.PHONY: lp-release11-power lp-release11-power-test
+lp-release11-power: eco1-source
+	@mkdir -p $(LP_RELEASE11_DIR)
+	python3 scripts/power_units.py $(LP_RELEASE11_INPUTS) --report $(RELEASE11_SIGNOFF)/report.json --run "$(RELEASE11_RUN)" \
+		--output $(LP_RELEASE11_DIR)/units.rst --cells $(LP_RELEASE11_DIR)/units.tsv
+	python3 scripts/ungated_flops.py $(LP_RELEASE11_INPUTS) --activity $(RELEASE11_SIGNOFF)/activity/activity.tcl --run "$(RELEASE11_RUN)" \
+		--output $(LP_RELEASE11_DIR)/ungated_flops.rst --registers $(LP_RELEASE11_DIR)/ungated_flops.tsv
+	SIMULATE="$(SIMULATE)" python3 scripts/sram_activity.py --source $(ECO1_SOURCE) --report $(RELEASE11_SIGNOFF)/report.json \
+		--instances $(RELEASE11_SIGNOFF)/power/instances.tsv --libs $(MACRO_LIBS) --run "$(RELEASE11_RUN)" \
+		--work $(LP_RELEASE11_DIR)/sram_activity --output $(LP_RELEASE11_DIR)/sram_activity.rst
+	HOLD_BUFFER_REGIONS=release ODB=$(RELEASE11_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) scripts/hold_buffers.tcl \
+		> $(LP_RELEASE11_DIR)/hold_buffers.txt 2>&1 || (tail -20 $(LP_RELEASE11_DIR)/hold_buffers.txt; exit 1)
+	@grep -A30 "^Hold buffers" $(LP_RELEASE11_DIR)/hold_buffers.txt
+	@for corner in SS FF; do \
+		CORNER=$$corner ODB=$(RELEASE11_RESULTS)/6_final.odb SPEF=$(RELEASE11_RESULTS)/6_final.spef SDC=$(RELEASE11_RESULTS)/6_final.sdc \
+			OUTPUT=$(LP_RELEASE11_DIR)/sram_clocks_$$corner.tsv $(LAYOUT_SCRIPT) scripts/sram_clock_arrival.tcl \
+			> $(LP_RELEASE11_DIR)/sram_clocks_$$corner.log 2>&1 || { tail -20 $(LP_RELEASE11_DIR)/sram_clocks_$$corner.log; exit 1; }; \
+		grep "^sram clock arrival:" $(LP_RELEASE11_DIR)/sram_clocks_$$corner.log; \
+	done
+	python3 scripts/arrival_table.py --arrivals $(LP_RELEASE11_DIR)/sram_clocks_SS.tsv $(LP_RELEASE11_DIR)/sram_clocks_FF.tsv \
+		--run "$(RELEASE11_RUN)" --output $(LP_RELEASE11_DIR)/sram_clocks.rst
+
+# The same scripts on small and broken inputs, each of which must stop with its own message
+lp-release11-power-test: eco1-source
+	SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/lp_release11_power_bad_input.sh $(LP_RELEASE11_DIR)/tests \
+		$(RELEASE11_RESULTS) $(RELEASE11_SIGNOFF) $(ECO1_SOURCE) "$(ASAP7_CELL_LEFS)" "$(MACRO_LIBS)"
