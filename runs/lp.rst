@@ -1,0 +1,304 @@
+LP
+==
+
+LP is release 1.1's function at no more than 66.0 mW on the sign-off's
+workload, 10% below release 1.1's 73.3 mW, with clock gates in front of BS,
+SE, PE and both half buffers. This record starts from release 1.1's own
+power, so that every later LP figure can be set beside the figure it
+replaces.
+
+Release 1.1's power
+-------------------
+
+Every figure in this section comes from release 1.1's final layout and from
+its sign-off in release 1.4's release run (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` at commit ``0afe544``, level ``abraxas_aq_eco1``),
+unless a paragraph names another run. ``make lp-release11-power`` writes the
+tables into ``build/lp/release11_power``. ``RELEASE11_RESULTS`` names the
+folder of the built layout and ``RELEASE11_SIGNOFF`` the sign-off's output
+folder, where these are not in your own build folder. ``make
+lp-release11-power-test`` runs each script on small and broken inputs, 17
+cases, and every broken one stops with its own message.
+
+Workload of the power figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's sign-off configuration sets no power window, so the sign-off
+takes the whole run named after the workload, ``+test=workload +seed=1`` at
+0.889 ns, on the final netlist. The run lasts 22,026.064 ns
+(``workload_ns``), and the energy over it is 1,614.75 nJ. The bench's load
+marks (515.820 to 21,909.605 ns) do not bound the power. The run carries two
+stripes of 48 rows, 24,576 beats in all, and the root gate passes 24,678 of
+the 24,776 clock edges at the port.
+
+By group
+~~~~~~~~
+
+The sign-off's groups, in mW:
+
+============= =====
+Group         mW
+============= =====
+internal      40.69
+switching     8.91
+leakage       1.21
+clock network 7.85
+sequential    7.54
+combinational 6.81
+macros        51.11
+total         73.31
+============= =====
+
+The macro group holds 28.61 mW from the macros' own views and 22.50 mW that
+the limits add (2.5 mW for each of the nine macros, for the static drop).
+The standard cells take 22.20 mW.
+
+By unit and kind
+~~~~~~~~~~~~~~~~
+
+``scripts/power_units.py`` takes each standard cell's power from the
+sign-off's instance list and finds its unit in the final netlist
+(``6_final.v``). Flops and tie cells carry the RTL hierarchy in their names
+and take the unit of that prefix (6,061 cells). A clock gate takes the unit
+of most of the flops that it clocks, and the buffers of the clock trees form
+a unit of their own. Every other cell takes the unit of the nearest path ends
+that it drives, walking back from the data and scan pins of the flops, the
+enables of the clock gates, the SRAM inputs and the output ports (25,476
+cells). A cell that drives several ends at one distance takes the most
+frequent unit. The SRAM inputs count for the unit that schedules the macro:
+row schedule, half schedule, energy accumulator (PE), block accumulator
+(BS) and rank (SE). Nine tie cells drive no load and stay unattributed, with
+no power. The cells in the clock network sum to the sign-off's clock group
+(7.851 mW), and the flops to its sequential group.
+
+The kinds are flops, clock buffers (every buffer or inverter of the trees of
+``clk`` and ``hclk``, the SRAMs' own clock buffers included), clock gates,
+hold buffers (``hold*``), repair buffers (``rebuffer*``, ``input*`` and
+``output*``) and logic. Power is in mW.
+
+==================================== ====== ===== ============= =========== ============ ============== ====== ======== ======
+Unit                                 Cells  Flops Clock buffers Clock gates Hold buffers Repair buffers Logic  Total mW Share
+==================================== ====== ===== ============= =========== ============ ============== ====== ======== ======
+capture                              564    0.28  0.00          0.04        0.09         0.03           0.01   0.44     2.0%
+stream position                      173    0.09  0.00          0.02        0.01         0.01           0.00   0.12     0.6%
+row schedule                         505    0.13  0.00          0.02        0.13         0.15           0.10   0.53     2.4%
+window                               1,645  1.01  0.00          0.13        0.05         0.11           0.40   1.70     7.7%
+decimator                            179    0.04  0.00          0.01        0.00         0.01           0.05   0.11     0.5%
+half schedule                        1,115  0.30  0.00          0.06        0.02         0.07           0.22   0.67     3.0%
+full-resolution filters and operands 2,749  0.96  0.00          0.12        0.01         0.11           0.82   2.04     9.2%
+operand bundle                       1,471  0.69  0.00          0.08        0.01         0.17           0.24   1.19     5.4%
+all of front                         8,401  3.49  0.00          0.49        0.32         0.67           1.85   6.81     30.7%
+multipliers                          9,250  2.64  0.00          0.41        0.06         0.26           2.30   5.67     25.5%
+lane sums                            1,593  0.43  0.00          0.06        0.00         0.02           0.37   0.88     4.0%
+energy accumulator                   566    0.12  0.00          0.02        0.01         0.02           0.06   0.24     1.1%
+block accumulator                    3,759  0.51  0.00          0.13        0.01         0.08           0.65   1.37     6.2%
+rank                                 4,231  0.10  0.00          0.07        0.02         0.01           0.06   0.25     1.1%
+decision                             2,191  0.01  0.00          0.03        0.00         0.00           0.01   0.06     0.3%
+result                               216    0.00  0.00          0.00        0.00         0.00           0.00   0.01     0.0%
+back control                         303    0.18  0.00          0.04        0.00         0.00           0.01   0.24     1.1%
+all of back                          22,109 3.99  0.00          0.76        0.10         0.40           3.47   8.72     39.3%
+fabric registers                     913    0.04  0.00          0.01        0.00         0.00           0.00   0.04     0.2%
+core configuration                   237    0.01  0.00          0.01        0.00         0.00           0.00   0.01     0.1%
+counters and error report            245    0.01  0.00          0.01        0.00         0.00           0.00   0.01     0.1%
+wake and reset                       40     0.01  0.00          0.00        0.00         0.00           0.00   0.01     0.1%
+scan                                 446    0.00  0.00          0.00        0.00         0.01           0.00   0.01     0.0%
+clock tree                           906    0.00  6.58          0.00        0.00         0.00           0.00   6.58     29.6%
+unattributed                         9      0.00  0.00          0.00        0.00         0.00           0.00   0.00     0.0%
+all of other                         2,787  0.06  6.58          0.02        0.00         0.01           0.00   6.67     30.0%
+standard cells                       33,306 7.54  6.58          1.27        0.42         1.08           5.32   22.20    100.0%
+cells of each kind                          6,009 904           856         2,420        1,786          21,331
+==================================== ====== ===== ============= =========== ============ ============== ====== ======== ======
+
+The half-resolution operands hold no register of their own, so their logic
+counts in the operand bundle that registers it. The clock tree unit holds the
+904 buffers and the root gate. Of the 856 clock gates, synthesis inferred
+853, ECO 1 added two (OFFSET_LIMIT's), and the root gate is instantiated.
+The scan unit is the scan-enable buffer tree, which is idle on the workload.
+
+The nine macros, in mW, with the limits' 2.5 mW added in the last column:
+
+============ =============== =========== ============ ========== ======= ================
+Macro        Cell            Internal mW Switching mW Leakage mW View mW With addition mW
+============ =============== =========== ============ ========== ======= ================
+u_bs_sram    fakeram7_64x256 3.028       0.077        0.129      3.234   5.734
+u_half_sram0 fakeram_256x64  3.021       0.031        0.129      3.181   5.681
+u_half_sram1 fakeram_256x64  3.021       0.014        0.129      3.164   5.664
+u_pe_sram    fakeram7_128x64 3.028       0.012        0.129      3.169   5.669
+u_row_sram0  fakeram_256x64  3.014       0.037        0.129      3.180   5.680
+u_row_sram1  fakeram_256x64  3.014       0.014        0.129      3.156   5.656
+u_row_sram2  fakeram_256x64  3.014       0.048        0.129      3.191   5.691
+u_row_sram3  fakeram_256x64  3.014       0.031        0.129      3.174   5.674
+u_se_sram    fakeram7_64x256 3.017       0.014        0.129      3.159   5.659
+all                          27.171      0.277        1.160      28.608  51.108
+============ =============== =========== ============ ========== ======= ================
+
+SRAM accesses and clock edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/sram_activity.py`` runs the workload on release 1.1's patched RTL
+(``build/eco1/src``) with release 1.1's bench in the simulator, under a
+harness that counts, at each macro's clock pin, the rising edges and the
+edges with ``ce`` high, split by ``we``. It counts over the same 0 to
+22,026.064 ns as the power, and checks that the run's load marks are the
+sign-off's. The run took 24,576 beats.
+
+============ =========== ====== ====== ======= ========== ================= =============== ====
+Macro        Clock edges Reads  Writes Unknown Idle edges Edges with access Accesses a beat Plan
+============ =========== ====== ====== ======= ========== ================= =============== ====
+u_row_sram0  24,678      18,432 6,144  2       102        99.6%             1.0000          1
+u_row_sram1  24,678      18,432 6,144  2       102        99.6%             1.0000          1
+u_row_sram2  24,678      18,432 6,144  2       102        99.6%             1.0000          1
+u_row_sram3  24,678      18,432 6,144  2       102        99.6%             1.0000          1
+u_half_sram0 24,678      6,144  3,072  3       15,462     37.3%             0.3750          3/8
+u_half_sram1 24,678      6,144  3,072  3       15,462     37.3%             0.3750          3/8
+u_pe_sram    24,678      12,288 9,216  3       3,174      87.1%             0.8750          7/8
+u_bs_sram    24,678      6,144  6,144  3       12,390     49.8%             0.5000          1/2
+u_se_sram    24,678      1,536  1,152  3       21,990     10.9%             0.1094          7/64
+============ =========== ====== ====== ======= ========== ================= =============== ====
+
+Every macro takes exactly the plan's share of the beats, so the plan's duty
+needs no correction. Every macro also sees 102 edges without a beat, while
+the root gate is open before the first beat and after the last result.
+``Unknown`` counts the edges before reset at which ``ce`` is still unknown in
+the four-state simulation. They are idle edges, and the table counts them so.
+The sign-off's own activity of the gate-level run agrees: ``ce_in`` is high
+for 37.2% of the time at the half buffers, 86.8% at PE, 49.6% at BS and
+10.8% at SE.
+
+Each fakeram view charges 1.345 pJ at every rising and every falling clock
+transition, whether ``ce_in`` is high or not, so an edge costs 2.690 pJ and
+a macro clocked at every gated edge takes 3.014 mW. A gate that passes only
+the edges with an access saves the idle edges' energy:
+
+============ =============== ======= ============ ================== ========== ========= =======
+Macro        Cell            Edge pJ Clock pin mW Listed internal mW Idle edges Saving mW Plan mW
+============ =============== ======= ============ ================== ========== ========= =======
+u_half_sram0 fakeram_256x64  2.690   3.014        3.021              15,462     1.89      1.90
+u_half_sram1 fakeram_256x64  2.690   3.014        3.021              15,462     1.89      1.90
+u_pe_sram    fakeram7_128x64 2.690   3.014        3.028              3,174      0.39      0.40
+u_bs_sram    fakeram7_64x256 2.690   3.014        3.028              12,390     1.51      1.50
+u_se_sram    fakeram7_64x256 2.690   3.014        3.017              21,990     2.69      2.70
+five gated                                                                      8.36      8.40
+============ =============== ======= ============ ================== ========== ========= =======
+
+The five gates therefore take 8.36 mW off release 1.1's 73.31 mW, to 64.95
+mW, 1.05 mW below the goal. Each added gate costs about 1.5 uW (the mean of
+release 1.1's 856 gates), and each gated macro's own clock buffer (20 to 21
+uW) toggles only at the passed edges. The margin is for what the new layout
+adds: more hold buffers, a longer tree or faster cells.
+
+Flops without a gate of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ungated_flops.py`` follows each flop's clock pin up the tree to
+the first clock gate. Of the 6,009 flops, 5,826 stand below a fine-grain
+gate, 92 are on the free-running branches of ``clk`` and ``hclk`` (capture,
+synchronizers, reset and wake registers, fabric registers) and 91 hang on the
+root gate's tree with no gate of their own, so they see every edge that the
+root gate passes. Their loads are the toggles of each flop's output per edge
+of the root gate's clock, from the sign-off's activity of the workload. The
+last column bounds what an ideal enable could save, taking each idle edge at
+1.365 uW a flop (the median of 35 of these flops whose output all but never
+toggles).
+
+================== ===== ========== ======= ======== ======== =============
+Unit               Flops Mean loads Highest Below 5% Flops mW Edge bound mW
+================== ===== ========== ======= ======== ======== =============
+stream position    10    0.0%       0.0%    10       0.014    0.014
+half schedule      8     12.5%      25.1%   4        0.013    0.010
+operand bundle     2     0.0%       0.0%    2        0.003    0.003
+energy accumulator 49    18.0%      99.6%   8        0.081    0.055
+block accumulator  1     49.8%      49.8%   0        0.003    0.001
+rank               1     12.4%      12.4%   0        0.002    0.001
+result             1     3.1%       3.1%    1        0.001    0.001
+back control       19    0.3%       3.1%    19       0.026    0.026
+all                91    11.6%      99.6%   44       0.143    0.110
+================== ===== ========== ======= ======== ======== =============
+
+The largest group is the energy accumulator's read hold registers
+(``held_high`` and ``held_low``, 48 bits), which load at 16% of the edges.
+The others are valid, start-mark and access bits, the half buffers' ``ce``
+and ``we`` registers and the read-last flags, which change rarely but must
+be sampled every cycle. All 91 flops take 0.143 mW, and no enable could save
+more than 0.110 mW, 0.15% of the total, before its own gate and logic. None
+is worth an explicit enable, as the plan expects.
+
+Hold buffers and the west channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_buffers.tcl`` with ``HOLD_BUFFER_REGIONS=release`` bounds the
+west channel by the macros of release 1.1's final layout. The row and half
+buffers stand in two columns: the west column (row buffers 0, 1 and 2,
+mirrored against the core edge) and the column of the half buffers and row
+buffer 3, whose pins face west into the channel. The channel runs from the
+west column's east edge to the other column's west edge (x from 18.880 to
+36.916 um), over the height of both columns (y from 4.080 to 134.400 um). A
+buffer counts where its centre lies. The standard-cell rows inside the
+channel run from x 21.9 to 33.9 um, because of the macros' halos, so the
+count by rows is the same.
+
+Of release 1.1's 2,420 hold buffers, 678 lie in the west channel and 1,742
+outside it. By the pins that each buffer drives, and by the end of the
+string that it starts:
+
+=================== ============ ============ ============ ============
+Load                Channel,     Outside,     Channel,     Outside,
+                    first pins   first pins   string end   string end
+=================== ============ ============ ============ ============
+scan input          187          728          232          793
+data input          83           61           184          63
+SRAM input          94           93           184          126
+other cell input    45           353          78           755
+another hold buffer 269          504
+other and scan      0            3            0            3
+no load                                       0            2
+=================== ============ ============ ============ ============
+
+In the channel, strings that end at SRAM inputs (184) or at flop data inputs
+(184) are together more than those that end at scan inputs (232).
+
+Clock arrival at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/sram_clock_arrival.tcl`` times release 1.1's routed layout with
+its own extraction (``6_final.spef``) and the flow's libraries of one corner
+a session, without derates, and reports the rising arrival at each macro's
+clock pin. The SRAM views are typical only at both corners. The constraints
+name the slow library for the ports' driving cells, so the script drops that
+library name and takes the same cell from the corner read.
+
+============ ===== ===== ========== ========== ====== ======================
+Macro        SS ps FF ps SS slew ps FF slew ps Stages Fed from
+============ ===== ===== ========== ========== ====== ======================
+u_bs_sram    230.1 133.5 27.9       15.8       6      clkbuf_leaf_43__06908_
+u_half_sram0 206.9 123.5 27.2       15.5       5      clkbuf_3_2__f__06908_
+u_half_sram1 209.2 125.9 27.2       15.6       5      clkbuf_3_2__f__06908_
+u_pe_sram    221.4 128.6 26.1       14.8       6      clkbuf_leaf_43__06908_
+u_row_sram0  194.7 114.7 27.7       16.3       5      clkbuf_3_1__f__06908_
+u_row_sram1  207.8 124.3 28.0       16.4       5      clkbuf_3_2__f__06908_
+u_row_sram2  270.9 161.4 29.1       16.9       7      clkbuf_leaf_49__06908_
+u_row_sram3  193.6 113.6 26.5       15.1       5      clkbuf_3_1__f__06908_
+u_se_sram    263.6 153.2 27.9       15.7       7      clkbuf_leaf_57__06908_
+============ ===== ===== ========== ========== ====== ======================
+
+Stages count the cells from the port, the port's tree buffer and the root
+gate included. The half buffers and row buffers 0, 1 and 3 take their own
+clock buffer from the second tree buffer below the root gate, while row
+buffer 2, BS, PE and SE take theirs from leaves, so the arrivals spread over
+77.3 ps at SS and 47.8 ps at FF. Over every sink of ``clk`` the arrivals span
+182.8 to 270.9 ps at SS and 108.2 to 162.0 ps at FF, and row buffer 2 is the
+latest sink at both corners. LP adds a gate in front of five of these pins,
+and their arrivals are to be set beside these.
+
+What this section leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The unit of a cell without a register name follows from its nearest loads.
+  A cell that feeds several units is counted once, in the unit nearest to it.
+- The flops' loads come from the sign-off's gate-level activity and not from
+  an RTL run of this project. The SRAM counts come from an RTL run, and the
+  two agree on every macro's duty.
+- The SRAM views are typical only, so the saving of each gate and the SRAM
+  arrivals at SS and FF are estimates.
+- The RTL run ends at 22,028.731 ns, three core cycles after the sign-off's
+  netlist run. The counts stop at the sign-off's 22,026.064 ns.
