@@ -307,19 +307,42 @@ signoff-ci-eco1: eco1-source
 signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
-CI_STEPS := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test \
-	unit-count-test signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
+# CI in three lanes side by side: the benches and mutants, release 1.0's flow and checks, and L2's flow and checks.
+# Each lane runs its steps in order into its own log; the logs are printed whole, lane by lane, once all have ended.
+CI_LANE_BENCH := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 signoff-ci-lp
+CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test
+CI_LANE_L2 := signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
 	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_RELEASE) $(CI_LANE_L2)
+CI_LOG_DIR := build/ci-logs
 
-.PHONY: ci
+.PHONY: ci ci-lane
 ci:
+	@rm -rf $(CI_LOG_DIR) && mkdir -p $(CI_LOG_DIR)
+	@echo "ci: $(words $(CI_STEPS)) steps in three lanes"
+	@$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_BENCH)" CI_LANE_LOG=$(CI_LOG_DIR)/bench & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_RELEASE)" CI_LANE_LOG=$(CI_LOG_DIR)/release & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_L2)" CI_LANE_LOG=$(CI_LOG_DIR)/l2 & \
+	wait
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	for lane in bench release l2; do \
+		cat $(CI_LOG_DIR)/$$lane.log; \
+		test -f $(CI_LOG_DIR)/$$lane.counts || { echo "ci: lane $$lane left no counts"; failed=$$((failed + 1)); continue; }; \
+		read lane_passed lane_failed < $(CI_LOG_DIR)/$$lane.counts; \
+		passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
+	grep -h "^ci: .* failed$$" $(CI_LOG_DIR)/*.log || true; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-lane:
+	@passed=0; failed=0; \
+	for step in $(CI_LANE); do \
+		echo "ci: $$step started $$(date +%H:%M:%S)"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done > $(CI_LANE_LOG).log 2>&1; \
+	echo "ci: lane of $(words $(CI_LANE)) steps ended $$(date +%H:%M:%S): $$passed passed, $$failed failed" | tee -a $(CI_LANE_LOG).log; \
+	echo "$$passed $$failed" > $(CI_LANE_LOG).counts
 
 # Sign-off of all six levels, then each hand-off, the own checks of release 1.1, the grade, L2, L2 with ECO 2 and LP,
 # the equivalence of L2's final netlist, ECO 2's mask comparison with L2 and its gate-level runs on a wrong patch input.
