@@ -1034,3 +1034,30 @@ lp-release11-power: eco1-source
 lp-release11-power-test: eco1-source
 	SIMULATE="$(SIMULATE)" LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/lp_release11_power_bad_input.sh $(LP_RELEASE11_DIR)/tests \
 		$(RELEASE11_RESULTS) $(RELEASE11_SIGNOFF) $(ECO1_SOURCE) "$(ASAP7_CELL_LEFS)" "$(MACRO_LIBS)"
+
+# LP's power by unit and kind, its flops without a gate of their own, its hold buffers in and out of the west channel
+# and its SRAM clock arrivals, from LP's final layout and its last sign-off run, beside release 1.1's tables
+LP_RESULTS_DIR := $(LP_BUILD)/flow/results/asap7/abraxas_aq/base
+LP_SIGNOFF_OUT ?= build/signoff/abraxas_aq_lp
+LP_RUN ?= LP's last sign-off run
+LP_POWER_DIR := $(LP_BUILD)/power
+LP_POWER_INPUTS = --netlist $(LP_RESULTS_DIR)/6_final.v --lef $(ASAP7_CELL_LEFS) --instances $(LP_SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: lp-power
+lp-power:
+	@mkdir -p $(LP_POWER_DIR)
+	python3 scripts/power_units.py $(LP_POWER_INPUTS) --report $(LP_SIGNOFF_OUT)/report.json --run "$(LP_RUN)" \
+		--output $(LP_POWER_DIR)/units.rst --cells $(LP_POWER_DIR)/units.tsv
+	python3 scripts/ungated_flops.py $(LP_POWER_INPUTS) --activity $(LP_SIGNOFF_OUT)/activity/activity.tcl --run "$(LP_RUN)" \
+		--output $(LP_POWER_DIR)/ungated_flops.rst --registers $(LP_POWER_DIR)/ungated_flops.tsv
+	HOLD_BUFFER_REGIONS=release ODB=$(LP_RESULTS_DIR)/6_final.odb $(LAYOUT_SCRIPT) scripts/hold_buffers.tcl \
+		> $(LP_POWER_DIR)/hold_buffers.txt 2>&1 || (tail -20 $(LP_POWER_DIR)/hold_buffers.txt; exit 1)
+	@grep -A30 "^Hold buffers" $(LP_POWER_DIR)/hold_buffers.txt
+	@for corner in SS FF; do \
+		CORNER=$$corner ODB=$(LP_RESULTS_DIR)/6_final.odb SPEF=$(LP_RESULTS_DIR)/6_final.spef SDC=$(LP_RESULTS_DIR)/6_final.sdc \
+			OUTPUT=$(LP_POWER_DIR)/sram_clocks_$$corner.tsv $(LAYOUT_SCRIPT) scripts/sram_clock_arrival.tcl \
+			> $(LP_POWER_DIR)/sram_clocks_$$corner.log 2>&1 || { tail -20 $(LP_POWER_DIR)/sram_clocks_$$corner.log; exit 1; }; \
+		grep "^sram clock arrival:" $(LP_POWER_DIR)/sram_clocks_$$corner.log; \
+	done
+	python3 scripts/arrival_table.py --arrivals $(LP_POWER_DIR)/sram_clocks_SS.tsv $(LP_POWER_DIR)/sram_clocks_FF.tsv \
+		--run "$(LP_RUN)" --output $(LP_POWER_DIR)/sram_clocks.rst
