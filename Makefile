@@ -310,7 +310,7 @@ signoff-ci-g1250: g1250-source
 # CI in three lanes side by side: the benches and mutants, release 1.0's flow and checks, and L2's flow and checks.
 # Each lane runs its steps in order into its own log; the logs are printed whole, lane by lane, once all have ended.
 CI_LANE_BENCH := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 signoff-ci-lp
-CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test
+CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test lp-picture-test
 CI_LANE_L2 := signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
 	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_RELEASE) $(CI_LANE_L2)
@@ -1061,3 +1061,17 @@ lp-power:
 	done
 	python3 scripts/arrival_table.py --arrivals $(LP_POWER_DIR)/sram_clocks_SS.tsv $(LP_POWER_DIR)/sram_clocks_FF.tsv \
 		--run "$(LP_RUN)" --output $(LP_POWER_DIR)/sram_clocks.rst
+
+# Picture of LP's routed block with the five SRAM clock gates, their gated clock, clock feed and enable wires, and the
+# hold buffers of the west channel, committed with this target as its generator. LP_PICTURE_DEF names another routed
+# DEF of LP to draw instead of the final layout, which is then not rebuilt.
+LP_PICTURE_DEF ?=
+.PHONY: lp-picture lp-picture-test
+lp-picture: $(if $(LP_PICTURE_DEF),,lp-route)
+	python3 scripts/lp_picture.py --def $(or $(LP_PICTURE_DEF),$(LP_RESULTS_DIR)/6_final.def) --lef $(ASAP7_CELL_LEFS) \
+		--output doc/lp_layout.png
+
+# The picture on a small layout, on LP's final DEF where it exists, and on broken copies, each of which must stop
+# with its own message
+lp-picture-test:
+	tests/lp_picture_bad_input.sh build/lp_picture_test $(wildcard $(or $(LP_PICTURE_DEF),$(LP_RESULTS_DIR)/6_final.def))
