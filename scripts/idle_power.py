@@ -76,7 +76,7 @@ def standard_cell_power(report):
     return power["Total"] - power["Macro"] - power["Pad"], power
 
 
-def judge(reports, limit_pct, summary, source):
+def judge(reports, limit_pct, summary, source, release11_pct=None):
     cells = {window: standard_cell_power(reports / f"{window}.power.rpt") for window in WINDOWS}
     load = cells["load"][0]
     if load <= 0.0:
@@ -90,6 +90,9 @@ def judge(reports, limit_pct, summary, source):
                      f"{1e3 * groups['Clock']:8.4f}{1e3 * groups['Macro']:18.4f}{ratio:8.1f}%")
         if window in IDLE_WINDOWS and ratio > limit_pct:
             failed.append(f"{window} window at {ratio:.1f}% of load")
+    if release11_pct:
+        lines.append("Idle windows of load beside release 1.1's: " + ", ".join(
+            f"{window} {100.0 * cells[window][0] / load:.1f}% against {figure:g}%" for window, figure in zip(IDLE_WINDOWS, release11_pct)))
     text = "\n".join([source, *lines])
     print(text, flush=True)
     summary.write_text(text + "\n")
@@ -111,6 +114,8 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--source", type=Path, default=ROOT, help="copy of the sources whose testbench and bench list run")
     parser.add_argument("--period-ns", type=float, help="core clock period of the bench runs, if not the bench's own")
+    parser.add_argument("--release11-pct", nargs=2, type=float, metavar=("QUIET", "COMMIT"),
+                        help="release 1.1's idle windows in percent of its load window, to print beside these")
     args = parser.parse_args()
     args.work = args.work.resolve()
     args.source = args.source.resolve()
@@ -172,7 +177,7 @@ def main():
     parasitics = f"parasitics from {args.spef.name}" if args.spef else "parasitics estimated from placement"
     source = (f"Netlist {args.netlist.name} of {args.odb.name}, bench runs {' and '.join(sorted(marks))}, typical corner (TT libraries),"
               f" {parasitics}. An estimate, since the SRAM views are typical only.")
-    judge(reports, args.limit_pct, args.work / "summary.txt", source)
+    judge(reports, args.limit_pct, args.work / "summary.txt", source, args.release11_pct)
 
 
 if __name__ == "__main__":
