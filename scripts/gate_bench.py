@@ -23,7 +23,7 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--cells", required=True, type=Path, help="Verilog models of the kit's cells")
     parser.add_argument("--source", required=True, type=Path, help="copy of the sources whose testbench and bench list run")
-    parser.add_argument("--tests", required=True, nargs="+", help="bench runs by their +test name")
+    parser.add_argument("--tests", required=True, nargs="+", help="bench runs by their +test name, or all for every run of the bench list")
     parser.add_argument("--expect", required=True, choices=("pass", "fail"))
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
@@ -38,6 +38,10 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
     sources = ["-f", "tb/abraxas_aq_tb.f", str(args.cells.resolve()),
                *sorted(str(path) for path in (ROOT / "sim/macros").glob("*.v")), str(args.netlist.resolve())]
+
+    # Take every run of the bench list for all
+    if args.tests == ["all"]:
+        args.tests = [word.split("=", 1)[1] for run in runs for word in run.split() if word.startswith("+test=")]
 
     # Run each named test with its bench list entry and read its verdict
     verdicts = {}
