@@ -310,7 +310,7 @@ signoff-ci-g1250: g1250-source
 # CI in three lanes side by side: the benches and mutants, release 1.0's flow and checks, and L2's flow and checks.
 # Each lane runs its steps in order into its own log; the logs are printed whole, lane by lane, once all have ended.
 CI_LANE_BENCH := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 signoff-ci-lp
-CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test lp-picture-test
+CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test lp-picture-test check-handoff-lef-pins-test
 CI_LANE_L2 := signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
 	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_RELEASE) $(CI_LANE_L2)
@@ -481,7 +481,8 @@ eco1-picture: $(ECO1_STAMP_DIR)/layout.done
 
 # Hand-off views of release 1.1, the ECO's layout; HANDOFF_LAYOUT=release writes release 1.0's, GRADE=g1250 the grade's
 # and GRADE=l2 L2's, which carry L2's own name and which the abstract check holds to L2's own pin regions and limits.
-# GRADE=l2eco2 writes those of L2 with ECO 2 under L2's name, and its abstract must equal L2's.
+# GRADE=l2eco2 writes those of L2 with ECO 2 under L2's name, and its abstract must equal L2's. GRADE=lp writes LP's under
+# release 1.1's name, and its abstract must equal release 1.1's in size and pins, while its obstructions may differ.
 HANDOFF_NAME := abraxas_aq
 HANDOFF_PINS := flow/pins.tcl
 HANDOFF_LIMITS := signoff/abraxas_aq.limits.toml
@@ -501,6 +502,12 @@ HANDOFF_NAME := abraxas_aq_l2
 HANDOFF_PINS := flow/l2_pins.tcl
 HANDOFF_LIMITS := signoff/abraxas_aq_l2.limits.toml
 HANDOFF_LEF_REFERENCE := $(L2_BUILD)/handoff/abraxas_aq_l2.lef
+else ifeq ($(GRADE),lp)
+HANDOFF_LAYOUT := lp
+HANDOFF_BUILD ?= $(LP_BUILD)/handoff
+HANDOFF_LIMITS := signoff/abraxas_aq_lp.limits.toml
+HANDOFF_LEF_REFERENCE := build/handoff/abraxas_aq.lef
+HANDOFF_LEF_COMPARE_ARGS := --pins
 else
 HANDOFF_LAYOUT ?= eco1
 HANDOFF_BUILD ?= build/handoff
@@ -938,12 +945,17 @@ endif
 check-handoff-lef-equal:
 	@test -n "$(HANDOFF_LEF_REFERENCE)" || (echo "compare lef: FAIL: GRADE=$(GRADE) names no abstract to equal"; exit 1)
 	@mkdir -p $(HANDOFF_LOG_DIR)
-	python3 scripts/compare_lef.py --reference $(HANDOFF_LEF_REFERENCE) --lef $(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
+	python3 scripts/compare_lef.py $(HANDOFF_LEF_COMPARE_ARGS) --reference $(HANDOFF_LEF_REFERENCE) --lef $(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
 		| tee $(HANDOFF_LOG_DIR)/compare_lef.log
 
 # The comparison on copies of L2's abstract, or of a small one where L2's is missing
 check-handoff-lef-equal-test:
 	tests/compare_lef_moved_pin.sh $(HANDOFF_DIR)/tests/compare_lef $(wildcard $(HANDOFF_LEF_REFERENCE))
+
+# The comparison of size and pins alone on copies of the abstract to equal, or of a small one where it is missing
+.PHONY: check-handoff-lef-pins-test
+check-handoff-lef-pins-test:
+	tests/compare_lef_pins_moved_pin.sh $(HANDOFF_DIR)/tests/compare_lef_pins $(wildcard $(HANDOFF_LEF_REFERENCE))
 
 # L2's own checks on the layout of L2 with ECO 2, with the ECO's bench copy, after its hand-off views. The ECO's
 # results hold the final stage alone, so the duplication that it keeps and the placed stage of the clock tree test are L2's.
@@ -1075,3 +1087,28 @@ lp-picture: $(if $(LP_PICTURE_DEF),,lp-route)
 # with its own message
 lp-picture-test:
 	tests/lp_picture_bad_input.sh build/lp_picture_test $(wildcard $(or $(LP_PICTURE_DEF),$(LP_RESULTS_DIR)/6_final.def))
+
+# LP's own checks on its layout, with its bench copy at 889 ps, after its hand-off views and release 1.1's abstract, which
+# LP's must equal in size and pins. Idle power is printed beside release 1.1's own figures. A failed hand-off is left to
+# check-own to count, so that every other check still runs.
+LP_CHECK_ARGS = GRADE=lp CHECKS_DIR=$(LP_BUILD)/checks \
+	IDLE_POWER_ARGS="--source $(LP_SOURCE) --period-ns 0.889 --release11-pct 1.9 2.0" \
+	RESET_X_ARGS="--design $(LP_SOURCE)/design.json --period-ns 0.889" \
+	RESET_X_TEST_ARGS="--design $(LP_SOURCE)/design.json --period-ns 0.889" RESET_X_TEST_RTL=$(LP_SOURCE)/rtl \
+	SRAM_GATE_ARGS="--source $(LP_SOURCE) --config $(LP_SIGNOFF_CONFIG) --period-ns 0.889"
+.PHONY: check-own-lp
+check-own-lp: lp-route
+	@test -f build/handoff/abraxas_aq.lef || $(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff GRADE=lp || echo "check-own-lp: the hand-off views or their check failed"
+	$(MAKE) --no-print-directory check-own $(LP_CHECK_ARGS)
+
+# Clock edges against accesses at LP's gated SRAMs over the sign-off's power run, and the check's failure with one gate held open
+.PHONY: lp-sram-gate-check lp-sram-gate-check-test
+lp-sram-gate-check lp-sram-gate-check-test: lp-route
+	$(MAKE) --no-print-directory $(LP_CHECK_ARGS) $(patsubst lp-sram-gate-check%,check-sram-gate%,$@)
+
+# The bench's twelve runs, each with its own seed, on LP's final netlist with the kit's cell models
+.PHONY: lp-gate-bench
+lp-gate-bench: lp-route $(CELL_MODELS)
+	SIMULATE="$(SIMULATE)" python3 scripts/gate_bench.py --netlist $(LP_RESULTS_DIR)/6_final.v \
+		--cells $(CELL_MODELS) --source $(LP_SOURCE) --tests all --expect pass --work $(LP_BUILD)/gate_bench

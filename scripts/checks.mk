@@ -33,6 +33,16 @@ endif
 ifeq ($(GRADE),l2eco2)
 CHECK_TARGETS += utilization
 endif
+# LP's SRAM gates, each pair an SRAM and the clock gate in front of it, and the checks that only LP takes: edges against
+# accesses at the gated SRAMs, its abstract's pins against release 1.1's, and utilization beside release 1.1's
+LP_SRAM_GATES := u_half_sram0.u_macro=u_half_clock_gate0.u_cell u_half_sram1.u_macro=u_half_clock_gate1.u_cell \
+	u_pe_sram.u_macro=u_pe_clock_gate.u_cell u_bs_sram.u_macro=u_bs_clock_gate.u_cell u_se_sram.u_macro=u_se_clock_gate.u_cell
+SRAM_GATES ?=
+ifeq ($(GRADE),lp)
+SRAM_GATES := $(LP_SRAM_GATES)
+CHECK_TARGETS += check-sram-gate check-handoff-lef-equal utilization
+CHECK_TESTS += check-sram-gate-test check-clock-tree-gates-test check-handoff-lef-pins-test
+endif
 
 # Netlist of a layout and models of the kit's cells
 $(VIEWS_DIR)/%.v: $(RESULTS_DIR)/%.odb
@@ -91,7 +101,7 @@ check-clock-tree:
 	@test -n "$(TREE_ODB)" || (echo "clock tree: clk and hclk insertion delay and skew N/A"; \
 		echo "clock tree: FAIL: no database with a clock tree in $(RESULTS_DIR)"; exit 1)
 	@echo "clock tree: $(TREE_ODB) at the slow corner"
-	@ODB=$(TREE_ODB) SPEF="$(call spef_of,$(TREE_ODB))" LIBS="$(SLOW_LIBS)" SDC=$(FUNCTIONAL_SDC) SET_RC_TCL=$(SET_RC_TCL) \
+	@ODB=$(TREE_ODB) SPEF="$(call spef_of,$(TREE_ODB))" LIBS="$(SLOW_LIBS)" SDC=$(FUNCTIONAL_SDC) SET_RC_TCL=$(SET_RC_TCL) SRAM_GATES="$(SRAM_GATES)" \
 		$(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1; status=$$?; \
 		grep "^clock tree" $(CHECKS_DIR)/clock_tree.log || tail -5 $(CHECKS_DIR)/clock_tree.log; exit $$status
 
@@ -99,6 +109,24 @@ check-clock-tree:
 CLOCK_TREE_TEST_ODB ?= $(RESULTS_DIR)/3_place.odb
 check-clock-tree-test:
 	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/clock_tree_no_tree.sh $(CLOCK_TREE_TEST_ODB) "$(SLOW_LIBS)" $(FUNCTIONAL_SDC) $(SET_RC_TCL) $(CHECKS_DIR)/tests/clock_tree
+
+# The SRAM pins behind their gates, with the two half buffers' gates swapped
+.PHONY: check-clock-tree-gates-test
+check-clock-tree-gates-test:
+	@test -n "$(TREE_ODB)" || (echo "clock tree: FAIL: no database with a clock tree in $(RESULTS_DIR)"; exit 1)
+	@LAYOUT_SCRIPT="$(LAYOUT_SCRIPT)" tests/clock_tree_swapped_gates.sh $(TREE_ODB) "$(call spef_of,$(TREE_ODB))" "$(SLOW_LIBS)" $(FUNCTIONAL_SDC) \
+		$(SET_RC_TCL) "$(SRAM_GATES)" $(CHECKS_DIR)/tests/clock_tree_gates
+
+# Clock edges against accesses at each gated SRAM over the sign-off's power run, and their failure with one gate held open.
+# SRAM_GATE_ARGS names the level's bench copy and sign-off configuration.
+.PHONY: check-sram-gate check-sram-gate-test
+SRAM_GATE_ARGS ?=
+check-sram-gate: latest-layout
+	@SIMULATE="$(SIMULATE)" python3 scripts/sram_gate_check.py $(SRAM_GATE_ARGS) --netlist $(LATEST_NETLIST) --cells $(CELL_MODELS) \
+		--work $(CHECKS_DIR)/sram_gate
+
+check-sram-gate-test: latest-layout
+	@SIMULATE="$(SIMULATE)" tests/sram_gate_open.sh $(LATEST_NETLIST) $(CELL_MODELS) $(CHECKS_DIR)/tests/sram_gate $(SRAM_GATE_ARGS)
 
 # Scan shift, and its failures with a flop left out of a chain list and with a spare flop stitched into no chain
 .PHONY: check-scan-shift check-scan-shift-test check-scan-shift-spare-test
@@ -137,13 +165,18 @@ check-duplication-test:
 	@tests/duplication_missing_slack.sh $(CHECKS_DIR)/tests/duplication
 
 # Utilization on the specification's definition, at the floorplan and on the routed layouts of both releases, the grade and L2,
-# or with GRADE=l2eco2 on L2's floorplan and routed layout and the ECO's
+# with GRADE=lp on release 1.1's routed layout and LP's floorplan and routed layout, or with GRADE=l2eco2 on L2's floorplan
+# and routed layout and the ECO's
 UTILIZATION_LAYOUTS = "release 1.0 at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" "release 1.0 routed=$(RESULTS_DIR)/6_final.odb" \
 	"release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb" \
 	"grade 1250 at the floorplan=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/2_floorplan.odb" \
 	"grade 1250 routed=$(G1250_BUILD)/flow/results/asap7/abraxas_aq/base/6_final.odb" \
 	"L2 at the floorplan=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_floorplan.odb" \
 	"L2 routed=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb"
+ifeq ($(GRADE),lp)
+UTILIZATION_LAYOUTS = "release 1.1 routed=$(ECO1_RESULTS_DIR)/6_final.odb" "LP at the floorplan=$(RESULTS_DIR)/2_floorplan.odb" \
+	"LP routed=$(RESULTS_DIR)/6_final.odb"
+endif
 ifeq ($(GRADE),l2eco2)
 UTILIZATION_LAYOUTS = "L2 at the floorplan=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/2_floorplan.odb" \
 	"L2 routed=$(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base/6_final.odb" "L2 with ECO 2 routed=$(RESULTS_DIR)/6_final.odb"

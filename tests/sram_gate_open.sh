@@ -5,11 +5,13 @@ set -uo pipefail
 
 netlist=$1
 cells=$2
-source=$3
-config=$4
-work=$5
-gate=${6:-u_se_clock_gate}
-macro=${7:-u_se_sram.u_macro}
+work=$3
+
+# Pass the arguments after the third to the check, in which the last --config counts
+shift 3
+check_args=("$@")
+gate=u_se_clock_gate
+macro=u_se_sram.u_macro
 rm -rf "$work"
 mkdir -p "$work"
 passed=0
@@ -42,11 +44,11 @@ expect() {
 }
 
 expect gate_open "^sram gate: FAIL: .*${macro//./\\.} [0-9]+ edges for [0-9]+ accesses" \
-    --netlist "$work/gate_open.v" --cells "$cells" --source "$source" --config "$config"
+    "${check_args[@]}" --netlist "$work/gate_open.v" --cells "$cells"
 expect missing_netlist "^sram gate: FAIL: no file .*/missing\.v$" \
-    --netlist "$work/missing.v" --cells "$cells" --source "$source" --config "$config"
+    "${check_args[@]}" --netlist "$work/missing.v" --cells "$cells"
 expect late_window "^sram gate: FAIL: the run printed no SRAM GATE WINDOW CLOSED line" \
-    --netlist "$netlist" --cells "$cells" --source "$source" --config tests/cases/sram_gate_late_window.toml
+    "${check_args[@]}" --config tests/cases/sram_gate_late_window.toml --netlist "$netlist" --cells "$cells"
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0
