@@ -529,6 +529,9 @@ beside it:
 | `make l2eco2-picture`, `make signoff-ci-l2eco2` | the picture above, and the ECO's lock, bench, mutants and faults as CI runs them |
 | `make handoff GRADE=l2eco2`, `make check-own-l2-eco2` | the hand-off views of L2 with ECO 2, named `abraxas_aq_l2`, in `build/l2eco2/handoff/`, read back and with their abstract held equal to L2's, and L2's own checks on the ECO's layout |
 | `make lp-release11-power`, `make lp-release11-power-test` | release 1.1's power by group, unit and kind, each SRAM's accesses and clock edges on the workload, the flops without a gate of their own, the hold buffers in the west channel and the SRAM clock arrival at SS and FF, for LP's run record (runs/lp.rst), and the scripts stopping on broken inputs (`RELEASE11_RESULTS` and `RELEASE11_SIGNOFF` name the layout and sign-off run to read) |
+| `make handoff GRADE=lp`, `make check-own-lp` | LP's hand-off views, named `abraxas_aq`, in `build/lp/handoff/`, read back and with their abstract held to release 1.1's size and pins, and the own checks on LP's layout at 889 ps, the SRAM gate check among them |
+| `make lp-sram-gate-check`, `make lp-sram-gate-check-test` | rising clock edges against accesses at each gated SRAM of LP's netlist over the sign-off's power run, and the check failing with one gate held open |
+| `make lp-gate-bench` | the bench's twelve runs, each with its seed, on LP's final netlist |
 
 `SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the five
 sign-off runs. Make `build/` a link to a folder outside the checkout if you
