@@ -76,6 +76,7 @@ module sram_gate_monitor;
   logic released = 1'b0;
   longint core_edges = 0;
 
+  // Count at every SRAM, the four ungated row buffers among them
   sram_edge_counter #(.NAME("u_row_sram0.u_macro")) row0 (
     .core_clk(bench.dut.clk), .macro_clk(bench.dut.\u_row_sram0.u_macro .clk), .ce(bench.dut.\u_row_sram0.u_macro .ce_in),
     .counting(counting), .released(released));
@@ -104,6 +105,7 @@ module sram_gate_monitor;
     .core_clk(bench.dut.clk), .macro_clk(bench.dut.\u_se_sram.u_macro .clk), .ce(bench.dut.\u_se_sram.u_macro .ce_in),
     .counting(counting), .released(released));
 
+  // Count the core clock's own edges
   always @(posedge bench.dut.clk) begin
     if (counting) begin
       core_edges++;
@@ -153,6 +155,7 @@ module sram_gate_monitor;
     end
   end
 
+  // Close a window that runs to the end of the run
   final begin
     if (to_end && counting) begin
       $display("SRAM GATE WINDOW CLOSED %0.3f", $realtime);
