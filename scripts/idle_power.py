@@ -92,7 +92,7 @@ def judge(reports, limit_pct, summary, source, release11_pct=None):
             failed.append(f"{window} window at {ratio:.1f}% of load")
     if release11_pct:
         lines.append("Idle windows of load beside release 1.1's: " + ", ".join(
-            f"{window} {100.0 * cells[window][0] / load:.1f}% against {figure:g}%" for window, figure in zip(IDLE_WINDOWS, release11_pct)))
+            f"{window} {100.0 * cells[window][0] / load:.1f}% against {figure:.1f}%" for window, figure in zip(IDLE_WINDOWS, release11_pct)))
     text = "\n".join([source, *lines])
     print(text, flush=True)
     summary.write_text(text + "\n")
