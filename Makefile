@@ -361,6 +361,7 @@ signoff: route eco1 g1250 l2-route l2eco2 lp
 	$(MAKE) --no-print-directory l2-final-equivalence || status=1; \
 	$(MAKE) --no-print-directory l2-final-equivalence-test || status=1; \
 	$(MAKE) --no-print-directory check-own-l2-eco2 || status=1; \
+	$(MAKE) --no-print-directory check-own-lp || status=1; \
 	$(MAKE) --no-print-directory l2eco2-gds-compare || status=1; \
 	$(MAKE) --no-print-directory l2eco2-wrong-input-test || status=1; \
 	exit $$status
