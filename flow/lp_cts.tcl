@@ -68,11 +68,11 @@ proc nearest_leaf {leaves x y} {
     list $best $best_distance
 }
 
-# Clock arrival at an SRAM pin, latest at SS and earliest at FF, in ps
+# Clock arrival at an SRAM pin, latest at SS and earliest at FF, and its slew at SS, in ps
 proc sram_arrival {pin_name} {
     estimate_parasitics -placement
     set pin [get_pins $pin_name]
-    list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+    list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin slew_max]
 }
 
 # Time the tree as built, with the SRAM sinks still aside
@@ -142,7 +142,7 @@ dict for {name sink} $::sram_clock_sinks {
             $name [$buffer getName] [$parent getName] [$best getName] [expr {double($best_distance) / $dbu}]]
         continue
     }
-    lassign [sram_arrival $name/clk] target_ss target_ff
+    lassign [sram_arrival $name/clk] target_ss target_ff target_slew
 
     # Put the gate in the buffer's place
     $clock_pin disconnect
@@ -152,32 +152,43 @@ dict for {name sink} $::sram_clock_sinks {
 
     # Size the gate and choose its feed, the buffer's or one level above it, so that the SRAM's clock arrives where
     # the buffer's would at SS and at FF
+    # A small gate fed high up can match the arrival with a slow edge, so only a slew within a quarter (or 5 ps) of
+    # the buffer's counts; where no size reaches it, the sharpest edge is taken.
     set feeds [list $parent]
     set parent_driver [net_driver $parent]
     if {$parent_driver ne "" && [string match "BUF*" [[[$parent_driver getInst] getMaster] getName]]} {
         lappend feeds [[[$parent_driver getInst] findITerm A] getNet]
     }
     set gate_clock [$gate findITerm CLK]
+    set slew_limit [expr {max(1.25 * $target_slew, $target_slew + 5)}]
     set best_fit ""
+    set sharpest ""
     foreach feed $feeds {
         $gate_clock connect $feed
         foreach size $gate_masters {
             $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-            lassign [sram_arrival $name/clk] arrival_ss arrival_ff
+            lassign [sram_arrival $name/clk] arrival_ss arrival_ff slew
             set error [expr {max(abs($arrival_ss - $target_ss), abs($arrival_ff - $target_ff))}]
-            if {$best_fit eq "" || $error < [lindex $best_fit 0]} {
-                set best_fit [list $error $feed $size $arrival_ss $arrival_ff]
+            set fit [list $error $feed $size $arrival_ss $arrival_ff $slew]
+            if {$slew <= $slew_limit && ($best_fit eq "" || $error < [lindex $best_fit 0])} {
+                set best_fit $fit
+            }
+            if {$sharpest eq "" || $slew < [lindex $sharpest 5]} {
+                set sharpest $fit
             }
         }
         $gate_clock disconnect
     }
-    lassign $best_fit error feed size arrival_ss arrival_ff
+    if {$best_fit eq ""} {
+        set best_fit $sharpest
+    }
+    lassign $best_fit error feed size arrival_ss arrival_ff slew
     $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
     $gate_clock connect $feed
     puts [format "Clock tree: %s through %s (%s) from %s, whose leaf %s has a pin %.1f um away;\
-        arrival SS %.1f ps (buffer %.1f), FF %.1f ps (buffer %.1f)" \
+        arrival SS %.1f ps (buffer %.1f), FF %.1f ps (buffer %.1f), slew SS %.1f ps (buffer %.1f)" \
         $name $gate_name $size [$feed getName] [$best getName] [expr {double($best_distance) / $dbu}] \
-        $arrival_ss $target_ss $arrival_ff $target_ff]
+        $arrival_ss $target_ss $arrival_ff $target_ff $slew $target_slew]
 }
 global_connect
 detailed_placement
