@@ -1113,3 +1113,10 @@ lp-sram-gate-check lp-sram-gate-check-test: lp-route
 lp-gate-bench: lp-route $(CELL_MODELS)
 	SIMULATE="$(SIMULATE)" python3 scripts/gate_bench.py --netlist $(LP_RESULTS_DIR)/6_final.v \
 		--cells $(CELL_MODELS) --source $(LP_SOURCE) --tests all --expect pass --work $(LP_BUILD)/gate_bench
+
+# Setup slack by path class at the slow corner: release 1.1's routed layout and LP's, each with its extraction
+LP_CLASSES_DIR := $(LP_BUILD)/classes
+.PHONY: lp-slack-classes
+lp-slack-classes:
+	$(call slack_classes,$(ECO1_RESULTS_DIR)/6_final.odb,$(ECO1_RESULTS_DIR)/6_final.spef,release11_routed,$(FUNCTIONAL_SDC),$(LP_CLASSES_DIR))
+	$(call slack_classes,$(LP_RESULTS_DIR)/6_final.odb,$(LP_RESULTS_DIR)/6_final.spef,lp_routed,$(FUNCTIONAL_SDC),$(LP_CLASSES_DIR))
