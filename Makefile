@@ -346,31 +346,57 @@ ci-lane:
 
 # Sign-off of all six levels, then each hand-off, the own checks of release 1.1, the grade, L2, L2 with ECO 2 and LP,
 # the equivalence of L2's final netlist, ECO 2's mask comparison with L2 and its gate-level runs on a wrong patch input.
-# SIGNOFF_LEVELS_AT_ONCE levels are signed off side by side, each on THREADS jobs, with its output in build/signoff-logs.
+# The layouts and the checks go in three lanes, which SIGNOFF_LANES=3 runs side by side. SIGNOFF_LEVELS_AT_ONCE levels
+# are signed off side by side, each on SIGNOFF_JOBS jobs. Every lane and level writes its own log in build/signoff-logs.
+# The layouts keep THREADS, since a layout repeats exactly only at the thread count that made it.
 SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO1_SIGNOFF_CONFIG) $(G1250_SIGNOFF_CONFIG) $(L2_SIGNOFF_CONFIG) $(L2ECO2_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG)
+SIGNOFF_LANES ?= 1
 SIGNOFF_LEVELS_AT_ONCE ?= 1
-.PHONY: signoff signoff-levels check-own-eco1
-signoff: route eco1 g1250 l2-route l2eco2 lp
-	@$(MAKE) --no-print-directory signoff-levels
-	@status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
-	$(MAKE) --no-print-directory handoff GRADE=g1250 || status=1; \
-	$(MAKE) --no-print-directory check-own-g1250 || status=1; \
-	$(MAKE) --no-print-directory check-own-l2 || status=1; \
-	$(MAKE) --no-print-directory l2-final-equivalence || status=1; \
-	$(MAKE) --no-print-directory l2-final-equivalence-test || status=1; \
-	$(MAKE) --no-print-directory check-own-l2-eco2 || status=1; \
-	$(MAKE) --no-print-directory check-own-lp || status=1; \
-	$(MAKE) --no-print-directory l2eco2-gds-compare || status=1; \
-	$(MAKE) --no-print-directory l2eco2-wrong-input-test || status=1; \
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LOG_DIR := build/signoff-logs
+SIGNOFF_LAYOUT_LANES := route,eco1 g1250,lp l2-route,l2eco2
+SIGNOFF_CHECK_LANES := handoff,check-own-eco1,check-own-lp \
+	handoff+GRADE=g1250,check-own-g1250,l2-final-equivalence,l2-final-equivalence-test \
+	check-own-l2,check-own-l2-eco2,l2eco2-gds-compare,l2eco2-wrong-input-test
+
+# Run lanes $(1) named $(2): steps apart by commas, words of a step joined by '+'. With $(3) = stop, a lane ends at
+# its first failed step; otherwise every step runs and the failures are counted.
+define run_lanes
+	@mkdir -p $(SIGNOFF_LOG_DIR); rm -f $(SIGNOFF_LOG_DIR)/$(2)_*.log; status=0; pids=""; lane=0; \
+	for steps in $(1); do \
+		lane=$$((lane + 1)); \
+		( failed=0; for step in $${steps//,/ }; do \
+			echo "$(2): $${step//+/ } started $$(date +%H:%M:%S)"; \
+			if ! $(MAKE) --no-print-directory $${step//+/ }; then \
+				echo "$(2): $${step//+/ } failed"; failed=1; \
+				if [ "$(3)" = stop ]; then exit 1; fi; \
+			fi; \
+		done; exit $$failed ) > $(SIGNOFF_LOG_DIR)/$(2)_$$lane.log 2>&1 & \
+		if [ $(SIGNOFF_LANES) -gt 1 ]; then pids="$$pids $$!"; else wait $$! || status=1; fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(SIGNOFF_LOG_DIR)/$(2)_*.log; do cat $$log; done; \
+	grep -h "^$(2): .*\(started\|failed\)" $(SIGNOFF_LOG_DIR)/$(2)_*.log; \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-layouts signoff-levels signoff-checks check-own-eco1
+signoff:
+	@$(MAKE) --no-print-directory signoff-layouts
+	@$(MAKE) --no-print-directory signoff-levels
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-layouts:
+	$(call run_lanes,$(SIGNOFF_LAYOUT_LANES),layouts,stop)
+
+signoff-checks:
+	$(call run_lanes,$(SIGNOFF_CHECK_LANES),checks,continue)
 
 signoff-levels:
 	@mkdir -p build/signoff-logs
 	@printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_LEVELS_AT_ONCE) -I CONFIG sh -c \
 		'log=build/signoff-logs/$$(basename CONFIG .toml).log; echo "signoff: CONFIG started $$(date +%H:%M:%S)"; \
-		signoff run CONFIG -j $(THREADS) $(SIGNOFF_FLAGS) > $$log 2>&1; status=$$?; \
+		signoff run CONFIG -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $$log 2>&1; status=$$?; \
 		echo "signoff: CONFIG ended $$(date +%H:%M:%S): $$(tail -1 $$log)"; exit $$status'
 
 # The project's own checks on the ECO's layout, whose placement, duplication and placed stage are release 1.0's
