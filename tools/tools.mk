@@ -207,3 +207,52 @@ define write_eco2_netlist
 		$(LAYOUT_TOOL) -exit -no_init flow/eco2_database.tcl > $(3:.v=_database.log) 2>&1 || (tail -20 $(3:.v=_database.log); exit 1)
 	$(call write_views,$(3:.v=.odb),$(3:.v=.def),$(3))
 endef
+
+# LP's RTL against release 1.1's: references of both RTL copies, a netlist of LP's RTL as the candidate, and a job
+# for each pair. $(1) release 1.1's RTL folder, $(2) LP's RTL folder, $(3) the work folder (no symbolic link)
+PROOF_THREADS ?= 4
+define lp_rtl_proof_inputs
+	@echo "rtl equivalence: references of $(1) and $(2) in $(3)"
+	@rm -rf $(3) && mkdir -p $(3)/inputs
+	@$(SYNTH_TOOL) ref --top $(DESIGN_TOP) --names slang --ignore-assertions $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+		-o $(3)/inputs/release.v --findings $(3)/release_findings.txt $(1)/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(1)/*.sv))) \
+		> $(3)/release_reference.log 2>&1 || (tail -20 $(3)/release_reference.log; exit 1)
+	@$(SYNTH_TOOL) ref --top $(DESIGN_TOP) --names slang --ignore-assertions $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+		-o $(3)/inputs/lp.v --findings $(3)/lp_findings.txt $(2)/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(2)/*.sv))) \
+		> $(3)/lp_reference.log 2>&1 || (tail -20 $(3)/lp_reference.log; exit 1)
+	@echo "rtl equivalence: gatesyn netlist of $(2) with every register kept"
+	@PROOF_THREADS=$(PROOF_THREADS) $(SYNTH_TOOL) tools/proof_synth.tcl $(3)/synth $(2)/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(2)/*.sv))) \
+		> $(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; exit 1)
+	@grep -E "FLOW-040|FLOW-050" $(3)/synth.log || true
+	@cp $(3)/synth/abraxas_aq.v $(3)/inputs/lp_netlist.v
+	@python3 scripts/gated_macro_copy.py --netlist $(3)/synth/abraxas_aq.v --output $(3)/inputs/lp_macro_clock.v
+	@python3 scripts/gated_macro_copy.py --netlist $(3)/synth/abraxas_aq.v --output $(3)/inputs/lp_enable_as_ce.v --ce-from-enable > /dev/null
+endef
+
+# One eqcheck job in $(1): golden $(2) against candidate $(3), named $(4); exit 0 alone passes
+define lp_rtl_proof
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/$(2).v', 'inputs/$(2).v.boxes']" \
+		"  - ['inputs/$(3).v', 'inputs/$(2).v.boxes']" \
+		"verilog_design1_top: '$(DESIGN_TOP)'" \
+		"verilog_design2_top: '$(DESIGN_TOP)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: reset" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'hclk']" \
+		"control_rule: off" \
+		"clock_gates: as_enables" \
+		"reset: {rst_n: 0, hresetn: 0}" \
+		"reset_cycles: 16" \
+		"hints: ['synth/stages']" \
+		"threads: $(PROOF_THREADS)" \
+		"budget_wall_s: $(PROOF_BUDGET_S)" \
+		"report_json: $(4).json" \
+		> $(1)/$(4).yaml
+	@echo "rtl equivalence: eqcheck $(4): $(2) against $(3)"
+	@cd $(1) && $(EQUIV_TOOL) --config $(4).yaml > $(4).log 2>&1; status=$$?; grep -E "Verdict" $(4).log | cut -c1-400; \
+		if [ $$status -ne 0 ]; then echo "rtl equivalence: $(4): exit $$status, not proved"; exit 1; fi
+	@echo "rtl equivalence: $(4): proved"
+endef
+PROOF_BUDGET_S ?= 900
