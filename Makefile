@@ -965,4 +965,28 @@ lp: lp-route
 # LP's bench at 889 ps and its mutants on its patched copy: release 1.1's bench and model judge it
 .PHONY: signoff-ci-lp
 signoff-ci-lp: lp-source
-	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci-lp
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-ci-lp
+
+# LP's RTL against release 1.1's, macros at their pins: outputs and every macro's ce_in, we_in, addr_in and wd_in from
+# reset, through a netlist of LP's RTL that is first proved equal to it. The second proof clocks the gated macros from
+# the core clock, since their clock pins differ by design; the enable proof gives each gated macro its gate's enable as ce_in.
+LP_PROOF_RTL ?= $(LP_SOURCE)/rtl
+LP_PROOF_DIR ?= $(shell mkdir -p $(LP_BUILD) && cd $(LP_BUILD) && pwd -P)/rtl_equiv
+.PHONY: lp-rtl-equivalence lp-rtl-enable-equivalence lp-rtl-equivalence-test
+lp-rtl-equivalence: lp-source eco1-source
+	$(call lp_rtl_proof_inputs,$(ECO1_SOURCE)/rtl,$(LP_PROOF_RTL),$(LP_PROOF_DIR))
+	$(call lp_rtl_proof,$(LP_PROOF_DIR),lp,lp_netlist,lp_rtl_netlist)
+	$(call lp_rtl_proof,$(LP_PROOF_DIR),release,lp_macro_clock,release_lp_netlist)
+
+lp-rtl-enable-equivalence: lp-source eco1-source
+	$(call lp_rtl_proof_inputs,$(ECO1_SOURCE)/rtl,$(LP_PROOF_RTL),$(LP_PROOF_DIR))
+	$(call lp_rtl_proof,$(LP_PROOF_DIR),release,lp_enable_as_ce,release_lp_enable)
+
+# The proofs on broken copies of LP's RTL: one BS address bit, and the PE gate's enable from the BS access
+lp-rtl-equivalence-test: lp-source eco1-source
+	tests/lp_rtl_equivalence_broken.sh $(LP_SOURCE)/rtl $(dir $(LP_PROOF_DIR))rtl_equiv_test "$(MAKE) --no-print-directory"
+
+# The gate enable assertion on a copy of LP's sources whose PE enable takes the wrong row
+.PHONY: lp-gate-enable-assertion-test
+lp-gate-enable-assertion-test: lp-source $(CELL_MODELS)
+	SIMULATE="$(SIMULATE)" CELL_MODELS=$(CELL_MODELS) tests/lp_gate_enable_wrong_access.sh $(LP_BUILD)/tests/gate_enable $(LP_SOURCE)
