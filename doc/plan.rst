@@ -1174,3 +1174,74 @@ at ``ACORR_TH`` and at ``ACORR_TH - 1`` (each with ``F = FLOOR_HI - 1``, not
 below ``FLOOR_LO``), and flat blocks between crossed floors. Every run prints
 these counts, and ``test=grain_floor`` fails unless its own stripes reach each
 of them.
+
+LP: release 1.1 at lower power
+------------------------------
+
+LP is release 1.1's function at lower power, bit for bit and cycle for cycle.
+It keeps release 1.1's ports, registers of the function, latency of 18,
+throughput of four samples a cycle, core clock, die, pins and pin order, so a
+chip that places release 1.1 takes LP unchanged. Every fakeram macro spends
+clock-edge energy at each edge, whether ``ce_in`` is high or not. LP therefore
+puts a clock gate of the kit in front of each macro that is idle on most
+edges, and the gate passes an edge only when the macro is accessed at it.
+
+The gates
+~~~~~~~~~
+
+Each gate is an ``aq_clock_gate``, the wrapper of ``ICGx1_ASAP7_75t_L`` that
+the root clock gate uses. Its clock is the gated core clock, its test enable
+is ``scan_mode``, and its output clocks one SRAM wrapper and nothing else. The
+four row buffers are accessed at every beat and stay on the core clock.
+
+==================== =========== ====================== ========= ==========
+Gate                 Macro       Enable register        Decoded   Access
+                                                        at stage  at stage
+==================== =========== ====================== ========= ==========
+u_half_clock_gate0   half 0      ``half_ce[0]``         3         4
+u_half_clock_gate1   half 1      ``half_ce[1]``         3         4
+u_pe_clock_gate      PE          ``pe_gate_enable``     9         10
+u_bs_clock_gate      BS          ``bs_gate_enable``     9         10
+u_se_clock_gate      SE          ``se_gate_enable``     14        15
+==================== =========== ====================== ========= ==========
+
+The gate latches its enable while the clock is low, so it passes edge ``t``
+exactly when the enable before edge ``t`` is 1. That enable must equal the
+``ce_in`` that the macro samples at edge ``t``. The half buffers' ``ce`` is
+already a register, and each half gate takes it directly. PE, BS and SE are
+accessed from tags at the accumulator and rank stages, whose ``ce`` is logic
+of those tags. Their accesses are known one stage earlier, so a register in
+the accumulator or rank unit loads the next cycle's access from the tags one
+stage before, with the same decode, and drives the gate. The macros' own
+``ce_in``, ``we_in``, addresses and write data are release 1.1's logic,
+unchanged. The enable registers reset with ``rst_core_n`` like the tags they
+follow, so each equals its macro's ``ce_in`` in every cycle after reset.
+
+The access schedule, the stages at which read data is registered and the
+stage table under Latency and throughput are unchanged. LP adds three
+registers to release 1.1's 6,009.
+
+Read data of a gated macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' simulation models return unknown read data after an edge without
+access, which shows any use of read data outside the cycle after a read. A
+gated macro sees no such edge and holds its last read instead, so the models
+no longer show that use. The RTL's assertions that read data is used only in
+the cycle after a read cover all five gated macros (PE, BS and SE in their
+accumulator and rank units, both half buffers in the half schedule).
+Assertions in the same units check that each new enable register equals its
+macro's ``ce`` in every cycle after reset.
+
+Verification
+~~~~~~~~~~~~
+
+Release 1.1's twelve bench runs and its model judge LP without change. The
+equivalence proof compares LP's RTL with release 1.1's from reset, with the
+macros as black boxes whose read data is a free input shared by both sides:
+every output port and every macro's ``ce_in``, ``we_in``, ``addr_in`` and
+``wd_in`` must be equal in every cycle. The macros' clock pins differ by
+design and are not compared. A gate enable held at 1 clocks its macro as
+release 1.1 does, so neither the bench nor the proof can see it. Only a
+gate-level count of each gated macro's clock edges against its accesses
+catches it.
