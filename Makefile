@@ -70,7 +70,7 @@ else ifeq ($(GRADE),lp)
 RTL_FILES := $(LP_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(LP_SOURCE)/rtl/*.sv)))
 FLOW_CONFIG := $(CURDIR)/flow/lp.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/lp.mk flow/g1250_io.tcl flow/g1250_pins.tcl
-LP_CTS_FILES := flow/lp_cts_prepare.tcl flow/lp_cts.tcl tools/hold_repair.tcl
+LP_CTS_FILES := flow/lp_cts_prepare.tcl flow/lp_cts.tcl flow/lp_sram_arrivals.tsv tools/hold_repair.tcl
 LP_RECOVERY := yes
 DUPLICATION_RECORD := runs/lp_duplication.csv
 FLOW_BUILD := $(LP_BUILD)/flow
@@ -1170,3 +1170,21 @@ lp-rtl-equivalence-test: lp-source eco1-source
 .PHONY: lp-gate-enable-assertion-test
 lp-gate-enable-assertion-test: lp-source $(CELL_MODELS)
 	SIMULATE="$(SIMULATE)" CELL_MODELS=$(CELL_MODELS) tests/lp_gate_enable_wrong_access.sh $(LP_BUILD)/tests/gate_enable $(LP_SOURCE)
+
+# Release 1.1's SRAM clock arrivals at SS and FF, without derates, from its routed layout and extraction, which LP's
+# tree scripts size and feed each SRAM gate to; committed with this target as its generator
+LP_SRAM_ARRIVALS := flow/lp_sram_arrivals.tsv
+.PHONY: lp-sram-arrivals
+lp-sram-arrivals: $(ECO1_STAMP_DIR)/layout.done
+	@mkdir -p $(LP_BUILD)/sram_arrivals
+	@for corner in SS FF; do \
+		CORNER=$$corner ODB=$(ECO1_RESULTS_DIR)/6_final.odb SPEF=$(ECO1_RESULTS_DIR)/6_final.spef SDC=$(ECO1_RESULTS_DIR)/6_final.sdc \
+			OUTPUT=$(LP_BUILD)/sram_arrivals/$$corner.tsv $(LAYOUT_SCRIPT) scripts/sram_clock_arrival.tcl \
+			> $(LP_BUILD)/sram_arrivals/$$corner.log 2>&1 || { tail -20 $(LP_BUILD)/sram_arrivals/$$corner.log; exit 1; }; \
+	done
+	@{ echo "# Release 1.1's SRAM clock arrivals in ps, without derates (make lp-sram-arrivals)"; \
+		echo -e "macro\tss_ps\tff_ps\tss_slew_ps"; \
+		join -t $$'\t' <(tail -n +2 $(LP_BUILD)/sram_arrivals/SS.tsv | cut -f1,3,4 | sort) <(tail -n +2 $(LP_BUILD)/sram_arrivals/FF.tsv | cut -f1,3 | sort) \
+			| awk -F'\t' -v OFS='\t' '{print $$1, $$2, $$4, $$3}'; } > $(LP_SRAM_ARRIVALS)
+	@test "$$(grep -c '_macro' $(LP_SRAM_ARRIVALS))" = 9 || (echo "lp-sram-arrivals: FAIL: not nine SRAMs in $(LP_SRAM_ARRIVALS)"; exit 1)
+	@cat $(LP_SRAM_ARRIVALS)

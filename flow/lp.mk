@@ -9,12 +9,16 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/g1250_io.tcl
 # Clock tree: each SRAM gate's clock pin takes its macro pin's place (flow/lp_cts_prepare.tcl, flow/lp_cts.tcl)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lp_cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/lp_cts.tcl
+# Release 1.1's SRAM clock arrivals, which each gate is sized and fed to meet (make lp-sram-arrivals)
+export LP_SRAM_ARRIVALS = $(PROJECT_DIR)/flow/lp_sram_arrivals.tsv
 
-# Hold kept 5 ps in hand before routing (the release keeps 15, and pads ends that already meet it); the ECO stage
-# mends what routing takes below 3 ps. Every hold buffer is power on the workload.
+# Hold kept 5 ps in hand before routing (the release keeps 15, and pads ends that already meet it), and again by the
+# ECO stage after routing (the release keeps 3), since sign-off reads hold at FF up to 2 ps below the ECO's figure.
+# Every hold buffer is power on the workload.
 export HOLD_SLACK_MARGIN = 5
 export LP_HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LP_HOLD_REPAIR_TCL)
+export ECO_HOLD_MARGIN = 5
 
 # Recovery after routing: data cells one Vt up in rounds from the most slack down, keeping setup 10 ps above zero
 export RECOVERY_SETUP_MARGIN = 10

@@ -76,8 +76,20 @@ proc sram_arrival {pin_name} {
 }
 
 # Time the tree as built, with the SRAM sinks still aside
+# The derates stay off until the constraints are read again, so that arrivals compare with release 1.1's table.
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
+unset_timing_derate
+
+# Read release 1.1's SRAM clock arrivals and edges
+set release_arrivals [dict create]
+set stream [open $::env(LP_SRAM_ARRIVALS)]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(u_\S+)\t([0-9.]+)\t([0-9.]+)\t([0-9.]+)$} $line -> macro_name arrival_ss arrival_ff slew_ss]} {
+        dict set release_arrivals $macro_name [list $arrival_ss $arrival_ff $slew_ss]
+    }
+}
+close $stream
 set ::sram_gates [dict create]
 dict for {name sink} $::sram_clock_sinks {
     lassign $sink gate_name root_name
@@ -88,7 +100,8 @@ dict for {name sink} $::sram_clock_sinks {
 
 # Hang each SRAM on the register tree
 # Each SRAM gets a cell of its own beside its clock pin, fed one level above the nearest leaf, as in the release.
-# An ungated SRAM gets a buffer of the leaf's size there; a gated SRAM's gate takes that buffer's place.
+# An ungated SRAM gets a buffer of the leaf's size there; a gated SRAM's gate takes that buffer's place and may be fed
+# higher up.
 set leaf_nets [dict create]
 set gate_masters {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx2p67DC ICGx4DC ICGx5p33DC ICGx6p67DC ICGx8DC}
 dict for {name sink} $::sram_clock_sinks {
@@ -117,50 +130,46 @@ dict for {name sink} $::sram_clock_sinks {
     set parent [[$leaf_buffer findITerm A] getNet]
 
     # Add the release's buffer beside the pin, on the face of the macro that holds it
-    # For a gated SRAM this buffer stands in only long enough to time the release's arrival at the pin.
-    set gated_net [$clock_pin getNet]
-    if {$gate_name ne ""} {
-        $clock_pin disconnect
-    }
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${wrapper}_clock_buffer"]
-    set clock_net [odb::dbNet_create $block "${wrapper}_clock"]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $clock_net
-    $clock_pin connect $clock_net
-    lassign [pin_center $clock_pin] pin_x pin_y
-    set macro_box [$macro getBBox]
-    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-        set buffer_x [expr {[$macro_box xMin] - 4 * $dbu}]
-    } else {
-        set buffer_x [expr {[$macro_box xMax] + 4 * $dbu}]
-    }
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
     if {$gate_name eq ""} {
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${wrapper}_clock_buffer"]
+        set clock_net [odb::dbNet_create $block "${wrapper}_clock"]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $clock_net
+        $clock_pin connect $clock_net
+        lassign [pin_center $clock_pin] pin_x pin_y
+        set macro_box [$macro getBBox]
+        if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+            set buffer_x [expr {[$macro_box xMin] - 4 * $dbu}]
+        } else {
+            set buffer_x [expr {[$macro_box xMax] + 4 * $dbu}]
+        }
+        $buffer setLocation $buffer_x $pin_y
+        $buffer setPlacementStatus PLACED
         puts [format "Clock tree: %s on %s from %s, whose leaf %s has a pin %.1f um away" \
             $name [$buffer getName] [$parent getName] [$best getName] [expr {double($best_distance) / $dbu}]]
         continue
     }
-    lassign [sram_arrival $name/clk] target_ss target_ff target_slew
+    if {![dict exists $release_arrivals $name]} {
+        utl::error FLW 952 "No release 1.1 arrival for $name in $::env(LP_SRAM_ARRIVALS)"
+    }
+    lassign [dict get $release_arrivals $name] target_ss target_ff target_slew
 
-    # Put the gate in the buffer's place
-    $clock_pin disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $clock_net
-    $clock_pin connect $gated_net
-
-    # Size the gate and choose its feed, the buffer's or one level above it, so that the SRAM's clock arrives where
-    # the buffer's would at SS and at FF
-    # A small gate fed high up can match the arrival with a slow edge, so only a slew within a quarter (or 5 ps) of
-    # the buffer's counts; where no size reaches it, the sharpest edge is taken.
+    # Size the gate and choose its feed, the release's feed point or up to three tree levels above it, so that the
+    # SRAM's clock arrives where release 1.1's did at SS and at FF
+    # A small gate fed high up can match the arrival with a slow edge, so only a slew within half (or 10 ps) of
+    # release 1.1's buffer's counts; the kit's largest gate gives about 34 ps at these pins against the buffer's 27.
+    # Where no size reaches it, the sharpest edge is taken.
     set feeds [list $parent]
-    set parent_driver [net_driver $parent]
-    if {$parent_driver ne "" && [string match "BUF*" [[[$parent_driver getInst] getMaster] getName]]} {
-        lappend feeds [[[$parent_driver getInst] findITerm A] getNet]
+    set feed $parent
+    for {set level 0} {$level < 3} {incr level} {
+        set feed_driver [net_driver $feed]
+        if {$feed_driver eq "" || ![string match "BUF*" [[[$feed_driver getInst] getMaster] getName]]} break
+        set feed [[[$feed_driver getInst] findITerm A] getNet]
+        lappend feeds $feed
     }
     set gate_clock [$gate findITerm CLK]
-    set slew_limit [expr {max(1.25 * $target_slew, $target_slew + 5)}]
+    set slew_limit [expr {max(1.5 * $target_slew, $target_slew + 10)}]
     set best_fit ""
     set sharpest ""
     foreach feed $feeds {
@@ -180,13 +189,14 @@ dict for {name sink} $::sram_clock_sinks {
         $gate_clock disconnect
     }
     if {$best_fit eq ""} {
+        puts "Clock tree: no size of $gate_name meets the slew limit of [format %.1f $slew_limit] ps, so the sharpest is taken"
         set best_fit $sharpest
     }
     lassign $best_fit error feed size arrival_ss arrival_ff slew
     $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
     $gate_clock connect $feed
     puts [format "Clock tree: %s through %s (%s) from %s, whose leaf %s has a pin %.1f um away;\
-        arrival SS %.1f ps (buffer %.1f), FF %.1f ps (buffer %.1f), slew SS %.1f ps (buffer %.1f)" \
+        arrival SS %.1f ps (release 1.1 %.1f), FF %.1f ps (%.1f), slew SS %.1f ps (%.1f), without derates" \
         $name $gate_name $size [$feed getName] [$best getName] [expr {double($best_distance) / $dbu}] \
         $arrival_ss $target_ss $arrival_ff $target_ff $slew $target_slew]
 }
