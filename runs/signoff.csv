@@ -123,17 +123,17 @@ abraxas_aq_lp,bench_latency_spread_cycles,0
 abraxas_aq_lp,bench_load_end_ns,21909.6
 abraxas_aq_lp,bench_load_start_ns,515.82
 abraxas_aq_lp,bench_samples_per_cycle,4
-abraxas_aq_lp,cell_area_um2,5222.07
+abraxas_aq_lp,cell_area_um2,5199.13
 abraxas_aq_lp,core_area_um2,20753.3
 abraxas_aq_lp,die_area_um2,24757.3
 abraxas_aq_lp,excepted_endpoints,508
 abraxas_aq_lp,exceptions,12
-abraxas_aq_lp,hold_slack_ns,0.001895
+abraxas_aq_lp,hold_slack_ns,0.003098
 abraxas_aq_lp,latency_spread_across_runs,0
 abraxas_aq_lp,max_delays_ns,0.889
 abraxas_aq_lp,period_ns,0.889
-abraxas_aq_lp,power_mw,64.6203
-abraxas_aq_lp,setup_slack_ns,0.014348
+abraxas_aq_lp,power_mw,64.63
+abraxas_aq_lp,setup_slack_ns,0.011657
 abraxas_aq_lp,synth_cells,28728
 abraxas_aq_lp,timed_endpoints,27928
-abraxas_aq_lp,wire_length_um,212502
+abraxas_aq_lp,wire_length_um,212134
