@@ -11,7 +11,9 @@ Findings G1 to G5 concern the 1.25 GHz grade of release 1.2, and findings
 D1 to D6 concern L2, the two-lane derivative of release 1.3. D5 and D6 come
 from L2's first full layout pass rather than from a review. Findings M1 to
 M4 concern ECO 2 of release 1.4, a metal-only change of L2's class rule on
-its signed-off layout. All fixes are
+its signed-off layout. Findings P1 to P5 concern LP of release 1.5, the
+power recovery of release 1.1 by clock gates in front of five SRAMs, and come
+from a review of its requirements and plan. All fixes are
 part of the ABRAXAS-AQ block specification and the ABRAXAS-AQ interface
 guide, and each finding has a bench run or check that covers it. A bench run is named by its test, such as ``test=commit``.
 
@@ -429,3 +431,86 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
      - the sign-off's ``lock`` check, which holds ``eco/`` and ``l2/`` as
        released, and ``make l2eco2-source``, which builds ECO 2's copy from
        ``eco/eco2/``
+   * - P1
+     - The tree scripts set every SRAM clock pin aside and hang it on a
+       register leaf once the tree is built. Behind a gate, the pin's net is
+       the gate's output, so the leaf search below it finds no register and
+       stops the flow; a walk from the root instead hangs the SRAM on a new
+       buffer around the gate, so the gate is bypassed and the power stays
+       near 73 mW. The half buffers' pins face the west channel, which the plan
+       keeps free of new clock cells.
+     - high
+     - In LP's tree scripts each gate's clock pin takes its SRAM pin's place:
+       it is set aside before the tree is built, the gate stands where the
+       release puts the SRAM's own clock buffer, 4 um off the macro face that
+       holds the pin, and it is fed one level above the nearest leaf as that
+       buffer is. The gate drives the SRAM pin alone, on a net of two pins.
+       The two half-buffer gates are the only clock cells that LP adds in the
+       west channel.
+     - the sign-off's ``equiv`` and ``power`` (64.6 mW) on LP's layout; the
+       SRAM gate check of ``make check-own-lp``, which counts each gated
+       SRAM's clock edges against its accesses over the power run at gate
+       level and fails on a copy with one gate held open; the clock tree check,
+       which fails where a gated SRAM is not behind its own gate or a gate
+       clocks more than its SRAM; and the hold buffers counted in and out of
+       the west channel (``make lp-power``: 239 against release 1.1's 678)
+   * - P2
+     - Synthesis already gives release 1.1 856 clock gates for 6,009 flops,
+       and every per-segment and per-block register loads under an enable,
+       so the 1 to 2 mW that the plan first expected from register gating
+       does not exist, and with the first SE estimate the goal had 0.1 mW to
+       spare.
+     - medium
+     - The budget rests on the SRAM gates, re-estimated at 8.4 mW. Register
+       enables are added only where the breakdown shows flops clocked at
+       every edge that load less often.
+     - the breakdown of release 1.1's power by group, unit and kind in the run
+       record LP (``make lp-release11-power``), which finds 91 flops on the
+       root gate's tree without a gate of their own, at most 0.110 mW to gain,
+       so no enable is added; and LP's own breakdown beside it
+       (``make lp-power``)
+   * - P3
+     - A gated SRAM's clock is not ``clk``, so equality at every SRAM input is
+       false by design. A black-boxed SRAM's held read data cannot be matched
+       after a cycle without access. A gate enable stuck at 1 clocks exactly
+       as release 1.1 does, so no bench run can fail and such a mutant
+       survives.
+     - medium
+     - LP's RTL is proved equal to release 1.1's at the ports and at each
+       SRAM's ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``, and each gate's
+       enable equal to its SRAM's ``ce_in`` after reset. The gate-level edge
+       and access count catches a gate held open.
+     - ``make lp-rtl-equivalence`` and ``make lp-rtl-enable-equivalence``,
+       each shown failing on a broken copy; the SRAM gate check and its test
+       with a gate held open; the RTL assertion that each gate's enable equals
+       its SRAM's access, shown failing on a copy with a wrong enable
+       (``make lp-gate-enable-assertion-test``); and the mutants of LP's RTL
+   * - P4
+     - Drive sizes of a cell do not share a footprint, so a cell downsized
+       after routing leaves its pins off their wires. A swap on a clock gate
+       or buffer moves skew at FF, where release 1.1 has +9.3 ps of hold
+       with the 8 ps uncertainty inside.
+     - medium
+     - After routing only same-footprint Vt swaps of data cells are made, in a
+       stage of their own (``flow/lp_recovery.tcl``). Registers, clock gates,
+       clock buffers and every cell on a clock net keep their Vt, any
+       downsizing is left to the repair before detailed routing, and the SRAM
+       gates are held ``dont_touch`` from the tree on.
+     - the sign-off's ``routing``, ``lvs``, ``slack`` and ``clocks`` on LP's
+       layout, and the recovery stage's own report, which stops the flow if
+       setup falls under 10 ps or hold under its floor
+   * - P5
+     - The release clocks each SRAM slightly early for its read paths and
+       input hold. A kit gate in place of a leaf connection is slower, so hold
+       at FF tightens on the SRAMs' write buses, and the half buffers' hold
+       buffers land in the west channel, where the static drop is worst.
+     - medium
+     - Each gate is sized and its feed chosen, among the buffer's feed and
+       the nets up to three levels above it, so that the SRAM's clock arrives
+       near release 1.1's arrival at SS and FF (within 23 ps and 15 ps on the
+       routed layout), with an edge no more than half slower than release
+       1.1's buffer's. Hold buffers are
+       counted in and out of the west channel, before and after.
+     - the sign-off's hold slack at FF; the clock tree check's insertion at
+       every SRAM pin; the arrivals of LP and release 1.1 side by side in the
+       run record LP; and the hold buffer count

@@ -9,15 +9,17 @@ resets and one supply pair. The ports, the registers and the behaviour of
 each reset are specified in the ABRAXAS-AQ interface guide. These notes give
 what you need to place, connect and time the block in a chip.
 
-These notes describe release 1.4, which holds release 1.1, which is release
+These notes describe release 1.5, which holds release 1.1, which is release
 1.0 with ECO 1, the 1.25 GHz grade of release 1.1 as laid out in release
-1.2.1, L2, and L2 with ECO 2. The ECO adds the
+1.2.1, L2, L2 with ECO 2, and LP, release 1.1 at lower power. The ECO adds the
 OFFSET_LIMIT register and leaves the ports, the pins, the outline and the
 placement of release 1.0 as they were, so a chip built around release 1.0
 takes release 1.1 without a change to its floorplan or its wiring. The grade
 is release 1.1 laid out again for an 800 ps core clock on the same outline,
 pins and pin order, so a chip built around release 1.1 takes the grade in the
-same way (see The 1.25 GHz grade). Unless a section says otherwise, the
+same way (see The 1.25 GHz grade), and so does LP, which gates five SRAM
+clocks for lower power (see LP, release 1.1 at lower power). Unless a section
+says otherwise, the
 figures below are those of release 1.1.
 
 Changes in release 1.1
@@ -122,6 +124,36 @@ Over every register and SRAM clock pin, ``make check-own-g1250`` gave 192.4 to
 Sign-off measured 14 ps of skew among the registers on port paths and a
 largest clock slew of 30.2 ps. The reset lengths in ``clk`` cycles are
 unchanged, so ``rst_n`` needs 16 cycles, 12.8 ns at 800 ps.
+
+LP, release 1.1 at lower power
+------------------------------
+
+LP is new in release 1.5. It is release 1.1 with a clock gate in front of
+BS, SE, PE and both half buffers, laid out again from synthesis at 889 ps on
+release 1.1's die, pins and pin order, with the macros at release 1.1's
+places. It is a drop-in for release 1.1: the top is ``abraxas_aq``, and the
+ports, registers, reset values, latency of 18 cycles, throughput and result
+format are release 1.1's, so you place it where release 1.1 stood and
+connect it the same way. The abstract that ``make handoff GRADE=lp`` writes
+into ``build/lp/handoff/`` under the name ``abraxas_aq`` has release 1.1's
+size, 178.740 x 138.510 um, and its 218 pins with the same names, order,
+layers and rectangles; the hand-off checks it so. Only the obstructions
+differ, since the cells are placed anew.
+
+What changes for the chip is the power, the timing models and the netlist:
+
+- Sign-off's power at full rate is 64.6 mW against release 1.1's 73.3 mW
+  (estimate, from the SRAMs' typical views), 14.4 pJ a sample against
+  16.3 pJ. Of it the SRAMs take 42.7 mW. Each SRAM is still counted at
+  2.5 mW for the static drop, which is 1.32% at worst against release 1.1's
+  1.16%, of the 2% allowed to the block.
+- The timing models, netlist, SPEF and GDS are LP's own, and read back
+  within 1.16 ps of the routed block at SS and FF. The port budgets and
+  hand-off SDC delays are release 1.1's constraints resolved on LP's tree.
+- The five SRAM gates are kit clock gates with their test enable on
+  ``scan_mode``, so in shift mode every SRAM is clocked as in release 1.1,
+  and the nine scan chains keep their ports. Each chain holds 715 or 716
+  flops (the hclk chain 290), since LP adds three registers.
 
 L2, the two-lane derivative
 ---------------------------

@@ -1221,6 +1221,27 @@ The access schedule, the stages at which read data is registered and the
 stage table under Latency and throughput are unchanged. LP adds three
 registers to release 1.1's 6,009.
 
+The RTL instantiates the gates at the smallest size. In the clock tree each
+gate takes the place of the buffer that release 1.1 gives its SRAM, beside the
+SRAM's clock pin, and the tree scripts size it (up to ``ICGx8DC``) and feed it
+from the tree so that the SRAM's clock arrives near release 1.1's arrival at
+SS and FF (``flow/lp_sram_arrivals.tsv``); on the routed layout every gated
+SRAM is within 23 ps of it at SS and 15 ps at FF. The gate's enable
+is timed against the gate's own clock, which arrives one gate delay before the
+SRAM's.
+
+Power budget
+~~~~~~~~~~~~
+
+Release 1.1 takes 73.3 mW on the sign-off's workload, of which the macros'
+views give 28.6 mW and the limits add 2.5 mW for each macro. Every macro edge
+costs 2.69 pJ, so a gate saves the idle edges of its macro: 1.89 mW at each
+half buffer (5/8 idle), 1.51 mW at BS (1/2), 2.69 mW at SE (57/64) and
+0.39 mW at PE (1/8), 8.36 mW in all. That leaves about 65.0 mW against the
+goal of 66.0 mW. The rest of the margin comes from the layout, with fewer
+hold buffers than release 1.1 and data cells moved to slower Vt after
+routing where their paths keep 10 ps.
+
 Read data of a gated macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -302,3 +302,287 @@ What this section leaves open
   arrivals at SS and FF are estimates.
 - The RTL run ends at 22,028.731 ns, three core cycles after the sign-off's
   netlist run. The counts stop at the sign-off's 22,026.064 ns.
+
+LP's RTL and its proof
+----------------------
+
+``lp/rtl.patch`` puts an ``aq_clock_gate`` in front of BS, SE, PE and both
+half buffers (doc/plan.rst, LP). The half gates take ``half_ce``, which is
+already a register. PE, BS and SE take new registers (``pe_gate_enable``,
+``bs_gate_enable``, ``se_gate_enable``) that load the next cycle's access
+from the tags one stage before the macro's, so every gate's enable comes from
+a register. LP has 6,012 registers, release 1.1's 6,009 and these three.
+
+``make lp-rtl-equivalence`` proves LP's RTL equal to release 1.1's from reset
+with the macros as black boxes, through a netlist of LP's RTL with every
+register kept: LP's RTL against that netlist, and release 1.1's RTL against a
+copy of it whose gated macros take the core clock, since the tool compares a
+macro's clock pin like its other inputs. Both end EQUIVALENT (exit 0), over 76
+outputs and 1,054 macro pins of the nine macros, with the read data shared.
+``make lp-rtl-equivalence-test`` shows both failing on a copy with one BS
+address bit changed and on one whose PE gate takes the BS access.
+
+``make lp-rtl-enable-equivalence`` asks that each gate's enable equal its
+macro's ``ce_in`` in every cycle after reset. It ends without an answer
+(exit 2) in every mode tried, because PE's, BS's and SE's enables are new
+registers with no partner in release 1.1, and it stays listed
+(signoff/pending, ``lp_rtl_enable_equivalence``). That equality rests on the
+RTL assertions ``a_pe_gate_enable``, ``a_bs_gate_enable`` and
+``a_se_gate_enable``, which hold in all twelve runs and fail 6,144 times on a
+copy whose PE enable takes the wrong row (``make
+lp-gate-enable-assertion-test``), and at gate level on the SRAM gate check
+below. The assertions that read data is used only in the cycle after a read
+cover all five gated macros.
+
+Release 1.1's bench and model pass all twelve runs on LP's RTL, with latency
+18 and spread 0. The mutants of LP's RTL catch 28 of 30 and 19 of 20, as in
+release 1.1; the three survivors are release 1.1's own (two in the rank
+merge, one in the front end's wake term). No drawn mutant holds a gate enable
+at 1. Copies with all five enables tied to 1 pass the workload, texture and
+idle runs, as expected, since such a gate clocks as release 1.1 does. Only
+the SRAM gate check catches that fault.
+
+LP's layout
+-----------
+
+LP is laid out from synthesis with ``GRADE=lp`` into ``build/lp``, at 889 ps
+with release 1.1's constraints, on release 1.1's die, with every signal pin
+fixed on release 1.1's layer and rectangle before the pin placer
+(``flow/g1250_pins.tcl``) and the nine macros at release 1.1's places on the
+same grid. The floorplan check passes as for release 1.1. Synthesis gives
+28,728 cells, and the routed block holds 32,135 standard cells.
+
+Clock tree at the gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/lp_cts_prepare.tcl`` sets each gate's clock pin aside where the
+release sets the SRAM's pin aside, and moves the gate 4 um off the macro face
+that holds the SRAM's clock pin, where the release puts the SRAM's own clock
+buffer. After the tree is built, ``flow/lp_cts.tcl`` hangs each ungated row
+buffer as the release does and, for each gate, tries every ``ICG`` size of
+the kit fed from the release's feed point (one level above the nearest leaf)
+and from up to three levels above it. It keeps the choice whose SRAM clock
+arrival is nearest release 1.1's (``flow/lp_sram_arrivals.tsv``, from ``make
+lp-sram-arrivals``) at SS and FF, among those whose edge at the SRAM pin is
+no more than half slower than release 1.1's, and holds the gate
+``dont_touch`` from then on. The tree's log, with placement's wire estimates
+and no derates:
+
+============ ============ ==================== ============ ============ ========
+SRAM         Gate         Fed from             SS ps (1.1)  FF ps (1.1)  Slew ps
+============ ============ ==================== ============ ============ ========
+BS           ICGx6p67DC   third tree level     226.3 (230.1) 128.2 (133.5) 39.8
+half 0       ICGx8DC      third tree level     221.7 (206.9) 125.4 (123.5) 34.5
+half 1       ICGx6p67DC   first tree level     203.0 (209.2) 119.3 (125.9) 40.5
+PE           ICGx8DC      third tree level     230.0 (221.4) 128.6 (128.6) 34.3
+SE           ICGx8DC      a leaf               277.9 (263.6) 151.8 (153.2) 34.3
+============ ============ ==================== ============ ============ ========
+
+The kit's largest gate gives about 34 ps of slew at these pins against the
+release buffer's 27 ps. Three attempts led here. Sized to match a buffer
+placed at the release's feed point, the gates matched it within 6 ps, but BS
+and the first half buffer took small gates fed from the top of the tree,
+with 82 and 91 ps of slew at the SRAM pin. With a slew bound of a quarter,
+no gate met it and every gate fell back to its sharpest edge, which left the
+second half buffer 62 ps later than release 1.1's, because LP's nearest leaf
+there hangs below another leaf. Sized to release 1.1's arrivals from up to
+three levels higher, with a bound of half, every gated SRAM arrives within
+15 ps of release 1.1's at SS and 7 ps at FF on placement's estimates, and
+within 23 ps and 15 ps on the routed layout (below).
+
+Repair, routing and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair after the tree uses the grade's hold repair, which mends only ends
+under its 5 ps margin, and LP's ECO stage keeps 5 ps after routing (the
+release keeps 15 ps before routing and pads ends that meet it, and 3 ps
+after). The tree's repair left +14.1 ps of setup and +5.1 ps of hold and added
+613 hold buffers. The last global route ends with 32 gcell edges over the
+adjusted capacity, all with free tracks, and detailed routing with no
+violation. The ECO stage added 18 hold buffers for 26 ends at FF under 5 ps.
+
+``flow/lp_recovery.tcl`` then moves data cells one Vt up, in rounds from the
+ends with the most slack down (150, 100, 60, 40 and 25 ps at the cell's
+output), and takes back a round's swaps on every path that falls under 10 ps
+of setup; a round that adds a slew or capacitance fault or takes hold under
+its floor is taken back whole. Registers, clock gates, clock buffers, cells on
+clock nets and cells held ``dont_touch`` keep their Vt, and no cell changes
+size, so no wire moves. On LP's layout it swapped 7,090 of the 11,094 cells
+that could move, and took back 295:
+
+============== ========== ========== ===== ===== ======
+Stage          Setup, SS  Hold, FF   SLVT  LVT   RVT
+============== ========== ========== ===== ===== ======
+after the ECO  +12.65 ps  +5.06 ps   3,719 9,848 18,568
+after recovery +10.01 ps  +5.00 ps   2,068 6,060 24,007
+============== ========== ========== ===== ===== ======
+
+These are the flow's own figures, from its extraction; the sign-off's follow.
+
+Sign-off
+--------
+
+``signoff run signoff/abraxas_aq_lp.toml --record`` at commit ``8287708``
+(recorded in ``2a5946f``), on the layout that this section describes::
+
+    signoff 1.6d: abraxas_aq_lp (block, asap7)
+    PASS  frozen       4 of 4 items passed, 294 s
+    PASS  slack        36 of 36 items passed, 394 s
+    PASS  equiv        6 of 6 items passed, 430 s
+    PASS  clocks       16 of 16 items passed, 926 s
+    PASS  bench        16 of 16 items passed, 1050 s
+    PASS  power        4 of 4 items passed, 1351 s
+    PASS  ir           2 of 2 items passed, 1645 s
+    PASS  drc          3 of 3 items passed, 1824 s
+    PASS  gatesim      24 of 24 items passed, 1827 s
+    PASS  mutants      2 of 2 items passed, 1947 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... power_mw=64.63 period_ns=0.889 setup_slack_ns=0.011657 hold_slack_ns=0.003098 ...
+    SIGNOFF PASS abraxas_aq_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen table starts from release 1.1's final layout and keeps its ports,
+pins, pin order and outline, and passes with no change. LP meets the goal of
+66.0 mW with 1.37 mW to spare. Power and drop rest on the SRAMs' typical
+views and are estimates. ``make lp-power`` writes LP's tables into
+``build/lp/power`` from the final layout and this run.
+
+Release 1.1 and LP
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures come from its sign-off in release 1.4's release run
+(commit ``0afe544``), LP's from the run above.
+
+=================================== ============ ============
+Figure                              Release 1.1  LP
+=================================== ============ ============
+power at full rate                  73.31 mW     64.63 mW
+internal                            40.69 mW     32.20 mW
+switching                           8.91 mW      8.74 mW
+leakage                             1.21 mW      1.19 mW
+clock network                       7.85 mW      7.97 mW
+sequential                          7.54 mW      7.42 mW
+combinational                       6.81 mW      6.54 mW
+macros (22.50 mW of it added)       51.11 mW     42.70 mW
+energy a sample (mW x 0.889 ns / 4) 16.3 pJ      14.4 pJ
+energy over the workload            1,614.75 nJ  1,423.54 nJ
+idle, quiet / with a commit         1.9% / 2.0%  1.9% / 2.0%
+SLVT share of cells                 13.4%        6.4%
+setup, SS                           +25.3 ps     +11.7 ps
+hold, FF                            +9.3 ps      +3.1 ps
+static drop                         1.16%        1.32%
+placed standard cells               33,306       32,135
+hold buffers (in the west channel)  2,420 (678)  692 (239)
+clock buffers                       904          969
+clock gates                         856          873
+=================================== ============ ============
+
+The macros' views give 20.21 mW in LP against 28.61 mW, 8.40 mW less, as
+the breakdown above estimated (8.36 mW). The gated macros' views, in mW:
+
+============ =========== ===== ======
+Macro        Release 1.1 LP    Saved
+============ =========== ===== ======
+half 0       3.181       1.283 1.898
+half 1       3.164       1.271 1.893
+PE           3.169       2.779 0.390
+BS           3.234       1.701 1.533
+SE           3.159       0.469 2.690
+============ =========== ===== ======
+
+The standard cells take 21.93 mW against 22.20 mW. The clock network grows
+by 0.12 mW: 65 more tree buffers, and 17 more clock gates, the five SRAM
+gates among them, which see every edge of the core clock. The hold buffers
+fall from 2,420 to 692 (0.42 to 0.12 mW), because the repair pads no end that
+meets its margin. The recovery moved 7,090 data cells to slower Vt, which
+took SLVT from 11.6% to 6.4% of the cells. Leakage hardly moves (1.19 mW
+against 1.21 mW), since at the typical corner the macros hold 1.16 mW of it.
+
+Setup by path class at SS (``make lp-slack-classes``, the flow's own timing of
+each routed layout with its extraction, without OCV): release 1.1's worst
+class is the rank merge into SE's write data (+15.5 ps) and its classes spread
+to +96 ps; LP's classes all begin between +10.0 and +20.6 ps, since the
+recovery spends every margin down to its 10 ps floor, except the energy
+accumulator, the decimator and the scan output (+59.5 to +79.6 ps). Hold at
+FF binds at SRAM inputs in both layouts: in LP at row buffer 2's write data
+(+3.1 ps), then the second half buffer's address (+3.4 ps). The 8 ps hold
+uncertainty is inside each figure.
+
+The SRAM clock arrivals of both routed layouts, with each one's extraction and
+no derates (``make lp-release11-power`` and ``make lp-power``):
+
+============ ============= ============= ============= =============
+SRAM         1.1 SS ps     LP SS ps      1.1 FF ps     LP FF ps
+============ ============= ============= ============= =============
+BS           230.1         216.9         133.5         129.0
+half 0       206.9         225.8         123.5         137.8
+half 1       209.2         186.7         125.9         116.3
+PE           221.4         213.7         128.6         126.7
+SE           263.6         256.8         153.2         149.1
+row 0        194.7         219.9         114.7         135.0
+row 1        207.8         225.9         124.3         139.5
+row 2        270.9         279.3         161.4         172.0
+row 3        193.6         220.1         113.6         135.1
+============ ============= ============= ============= =============
+
+LP's register tree reaches up to 24 ps later than release 1.1's at SS
+(``clk`` insertion 174.9 to 295.4 ps against 182.8 to 270.9 ps), and the
+ungated row buffers, hung as in the release, arrive 8 to 27 ps later. The gated SRAMs arrive
+within 23 ps of release 1.1's at SS and 15 ps at FF, the second half buffer
+earliest and the first latest.
+
+Own checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-own-lp`` on the same layout: 20 passed, 2 failed, the failures
+being the two listed bad-input misses below. The SRAM gate check counts, over
+the workload at gate level with the kit's cell models, each gated SRAM's clock
+edges against its accesses:
+
+============ ====== ========
+SRAM         Edges  Accesses
+============ ====== ========
+half 0       9,216  9,216
+half 1       9,216  9,216
+PE           21,504 21,504
+BS           12,288 12,288
+SE           2,688  2,688
+row 0 to 3   24,676 24,576 (ungated, reported)
+============ ====== ========
+
+With SE's gate held open in a copy of the netlist, it fails with 24,676
+edges for 2,688 accesses. All nine scan chains shift (715 or 716 flops a
+chain, 290 on ``hclk``), the four-state reset leaves the outputs known, the
+idle windows take 1.9% and 2.0% of load, SLVT is 6.4%, the clock tree check
+reports every SRAM pin's insertion and the gates it passes, the duplication
+record is empty, and utilization is 53.6% at the floorplan and 55.4% routed
+(release 1.1: 55.7%).
+
+``make handoff GRADE=lp`` writes LP's views under the name ``abraxas_aq``
+into ``build/lp/handoff``. Its abstract equals release 1.1's in size
+(178.740 x 138.510 um) and in all 218 pins, in the same order, with 267
+equal shapes; the comparison fails as it must on a moved pin, a pin on
+another layer, swapped pins and a wider macro (``make
+check-handoff-lef-pins-test``). The models read back within 1.16 ps of the
+routed block at SS and FF.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The enable proof (each gate's enable equal to its macro's ``ce_in`` after
+  reset) is not decided by the equivalence tool and rests on the RTL
+  assertions and the SRAM gate check (signoff/pending).
+- No drawn mutant holds a gate open. Such a fault passes the bench and the
+  proof and is caught only by the SRAM gate check.
+- The SLVT share check's bad-input test swaps every LVT cell to SLVT, which
+  on LP gives 25.3%, under the 32% limit, so the check is not seen to fail on
+  LP's layout (signoff/pending). The root-gate test of the idle check gives
+  12.2% and 12.3% on LP, under 15%, as on release 1.1.
+- Hold at FF is +3.1 ps and setup at SS +11.7 ps, against release 1.1's +9.3
+  and +25.3 ps: the repair keeps 5 ps of hold and the recovery spends setup
+  down to 10 ps for slower cells.
+- The kit's largest clock gate gives 34 to 40 ps of slew at the gated SRAM
+  pins against the release buffer's 27 ps.
+- LP's register tree reaches up to 24 ps later than release 1.1's, and the
+  row buffers, hung as in the release, arrive 8 to 27 ps later than there.
+- The gain of the recovery stage alone was not measured by the sign-off; the
+  leakage it saves is small at the typical corner.
