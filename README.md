@@ -10,15 +10,18 @@ completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 1.125 GHz
 or, as its faster grade, 1.25 GHz, with nine SRAM macros, four lanes and a 32-bit AHB-Lite register port on a
 400 MHz fabric clock. Its two-lane derivative, L2 (`abraxas_aq_l2`), takes
 two samples a cycle for the encoder rated at 8K and 60 frames/s (see L2, the
-two-lane derivative), and L2 with ECO 2 grades a block busy whenever its
-floor is at or above FLOOR_HI (see L2 with ECO 2).
+two-lane derivative), L2 with ECO 2 grades a block busy whenever its
+floor is at or above FLOOR_HI (see L2 with ECO 2), and LP is release 1.1 at
+lower power, with clock gates in front of five of its SRAMs (see LP).
 
-This is release 1.4 of the block. It holds four designs, each signed off
-as a level of its own: release 1.1 at 1.125 GHz (`abraxas_aq_eco1`), the
-1.25 GHz grade of release 1.1 as released in 1.2.1 (`abraxas_aq_g1250`,
-5.0 Gsample/s), L2 as released in 1.3 (`abraxas_aq_l2`), and L2 with ECO 2,
-new in this release (`abraxas_aq_l2_eco2`, top `abraxas_aq_l2`). Release 1.0
-(`abraxas_aq`), release 1.1, the grade and L2 are exactly as released: their
+This checkout prepares release 1.5 of the block, whose release run is still
+to come (see Status). It holds five designs, each signed off as a level of
+its own: release 1.1 at 1.125 GHz (`abraxas_aq_eco1`), the 1.25 GHz grade of
+release 1.1 as released in 1.2.1 (`abraxas_aq_g1250`, 5.0 Gsample/s), L2 as
+released in 1.3 (`abraxas_aq_l2`), L2 with ECO 2 as released in 1.4
+(`abraxas_aq_l2_eco2`, top `abraxas_aq_l2`), and LP, new in release 1.5
+(`abraxas_aq_lp`, top `abraxas_aq`). Release 1.0 (`abraxas_aq`), release
+1.1, the grade, L2 and L2 with ECO 2 are exactly as released in 1.4: their
 RTL, patches, scripts and settings are unchanged, and their layouts rebuild
 byte for byte. Release 1.1 is release 1.0 with ECO 1, which adds the OFFSET_LIMIT
 register at 0x020, so that rate control can bound the QP offset to
@@ -30,10 +33,17 @@ release 1.1's die, pins and pin order, so a chip that places release 1.1
 takes the grade unchanged. L2 is release 1.1's function at two samples a
 cycle, laid out from synthesis on an outline of its own. L2 with ECO 2 is
 L2 with a change of its class rule, made as a metal-only ECO on L2's
-signed-off layout with one of its spare cells.
+signed-off layout with one of its spare cells. LP is release 1.1's function
+bit for bit and cycle for cycle at 64.6 mW instead of 73.3 mW, laid out again
+from synthesis on release 1.1's die, pins and pin order, so a chip that
+places release 1.1 takes LP unchanged.
 
-Release 1.4 is commit `0afe544` (tag `v1.4`). Each level's figures come
-from its own sign-off record in runs/signoff.csv: those of L2 with ECO 2 from
+Release 1.4 is commit `0afe544` (tag `v1.4`). LP's figures come from
+`signoff run signoff/abraxas_aq_lp.toml --record` at commit `8287708`
+(recorded in `2a5946f`), which printed `SIGNOFF PASS abraxas_aq_lp: 29
+passed`, and from `make check-own-lp` on the same layout; the commits after
+`2a5946f` change only documents and run records. Every other level's figures
+come from its own sign-off record in runs/signoff.csv: those of L2 with ECO 2 from
 `signoff run signoff/abraxas_aq_l2_eco2.toml --record` at commit `ee40541`
 (recorded in `fe0dc23`), on the ECO's layout, whose DEF is the same at every
 commit from `61ce26a` on; L2's from commit `8aa92f0` (recorded in
@@ -57,7 +67,8 @@ into `build/handoff/`, by `make handoff GRADE=g1250` for the grade into
 `build/g1250/handoff/`, by `make handoff GRADE=l2` for L2, under L2's own
 name `abraxas_aq_l2`, into `build/l2/handoff/`, and by `make handoff
 GRADE=l2eco2` for L2 with ECO 2, under the same name, into
-`build/l2eco2/handoff/`. doc/integration.rst tells you
+`build/l2eco2/handoff/`, and by `make handoff GRADE=lp` for LP, under the
+name `abraxas_aq`, into `build/lp/handoff/`. doc/integration.rst tells you
 how to place, connect and time each of them in a chip.
 
 ![Routed ABRAXAS-AQ, 1.25 GHz grade](doc/g1250_layout.png)
@@ -312,10 +323,87 @@ rest on the SRAMs' typical-only views and are estimates.
 | Own checks | pass | 20 of 20: 9 chains shift with the 32 spare flops, four-state reset, idle 2.4% quiet and 2.6% with a commit (estimate), SLVT 12.8%, clock tree, empty duplication record, utilization 54.8% routed | `make check-own-l2-eco2` |
 | Hand-off views | read back alone, abstract as L2's | named `abraxas_aq_l2`, every port group within 1.12 ps of the routed block; LEF equal to L2's byte for byte below its header | `make check-own-l2-eco2` |
 
+## LP
+
+LP is release 1.1 with a clock gate of the kit in front of BS, SE, PE and
+both half buffers, each enabled by its SRAM's access of the cycle from a
+register. Every fakeram view charges 2.69 pJ at each clock edge whether the
+SRAM is accessed or not, and the half buffers, BS, SE and PE are idle at 5/8,
+1/2, 57/64 and 1/8 of the edges, so the gates stop 8.4 mW of idle edges. The
+row buffers are accessed at every beat and stay ungated. Ports, registers of
+the function, latency, throughput, clock, die, pins and pin order are release
+1.1's, and release 1.1's testbench and model judge LP unchanged. Its RTL patch
+is lp/rtl.patch, applied after eco/ by `make lp-source`, and its layout is
+built with `GRADE=lp` (flow/lp.mk): the gates take the place of the SRAMs'
+clock buffers in the tree, sized and fed to meet release 1.1's SRAM clock
+arrivals, the repair pads no hold end that meets its margin, and a stage
+after routing moves data cells to slower Vt where their paths keep 10 ps.
+
+![LP: the five SRAM clock gates and their nets](doc/lp_layout.png)
+
+The picture shows LP's routed block with each SRAM gate boxed in its own
+colour, with its gated clock, clock feed and enable wires, and the hold
+buffers in the west channel.
+
+LP is judged as its own level, `abraxas_aq_lp`, with release 1.1's limits
+and a goal of at most 66.0 mW, and a frozen table whose start is release
+1.1's final layout. Figures on paths through the SRAMs, power and drop rest
+on the SRAMs' typical-only views and are estimates (runs/lp.rst).
+
+| Target (specification) | Limit | LP (release 1.1) | Run |
+|---|---|---|---|
+| Power on the workload | at most 66.0 mW | 64.63 mW (73.31 mW), of which SRAMs 42.70 mW (51.11 mW) | sign-off `power`, `goals` |
+| Energy a sample | | 14.4 pJ (16.3 pJ) | from `power_mw` |
+| Function | release 1.1's, cycle for cycle | 12 of 12 runs of release 1.1's bench, at RTL and gate level; outputs and every SRAM input proved equal to release 1.1's RTL from reset | sign-off `bench`, `gatesim`; `make lp-rtl-equivalence` |
+| SRAM gates | an edge only at an access | edges equal accesses at all five gated SRAMs over the workload; fails with one gate held open | `make lp-sram-gate-check` |
+| Ports, pins, pin order, outline | release 1.1's | unchanged; abstract of equal size and pins | sign-off `frozen`, `make handoff GRADE=lp` |
+| Setup, functional | met at SS with OCV | +11.7 ps SS (+25.3 ps) | sign-off `slack` |
+| Hold | met at SS and FF | +3.1 ps FF (+9.3 ps), with the 8 ps hold uncertainty | sign-off `slack` |
+| Latency, throughput | at most 24, constant; 4 samples a cycle | 18 in every run, spread 0; 4.0 | sign-off `bench`, `goals` |
+| SLVT share | at most 32% | 6.4% (13.4%) | `make check-own-lp` |
+| Idle to full-load power | at most 15% | 1.9% quiet, 2.0% with a commit (1.9%, 2.0%) | `make check-own-lp` |
+| Static IR drop | 2% per rail | 1.32% (1.16%) | sign-off `ir` |
+| Hold buffers | | 692, 239 of them in the west channel (2,420 and 678) | `make lp-power` |
+| Bench, coverage, mutants | pass | 12 of 12; 28 of 30 and 19 of 20 mutants, as release 1.1 | sign-off `bench`, `coverage`, `mutants` |
+| DRC, LVS, routing | no marker | 0 judged markers, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Own checks | pass | 20 of 22, the two failures the listed bad-input misses | `make check-own-lp` |
+| Hand-off views | read back alone | named `abraxas_aq`, within 1.16 ps of the routed block | `make check-own-lp` |
+
 ## Status
 
-Release 1.4 is closed: all five levels give `SIGNOFF PASS` with their
-records, and the items below that stay open are listed with their reasons.
+Release 1.4 is closed: all five of its levels give `SIGNOFF PASS` with
+their records, and the items below that stay open are listed with their
+reasons.
+
+LP, closed: its locked limits and sign-off configuration; the breakdown of
+release 1.1's power by group, unit and kind, with each SRAM's accesses and
+clock edges, the flops without a gate of their own and the hold buffers in
+the west channel (runs/lp.rst); the RTL patch with its enable registers and
+assertions; the proof of LP's RTL against release 1.1's at the ports and
+every SRAM input, with its test on broken copies; the bench and mutants;
+the layout with the gates in the tree, sized to release 1.1's SRAM arrivals,
+and the recovery stage after routing; the sign-off (`SIGNOFF PASS
+abraxas_aq_lp`, 64.63 mW, recorded); the own checks with the SRAM gate check;
+the hand-off views with the abstract held to release 1.1's size and pins; the
+specification, integration notes and review table (P1 to P5), and the
+picture. `make signoff` now builds and signs off six levels. Open for LP and
+release 1.5:
+- Release 1.5's release run on a clean checkout (`make signoff THREADS=8
+  SIGNOFF_FLAGS=--release`, with `SIGNOFF_LANES=3` and
+  `SIGNOFF_LEVELS_AT_ONCE` to run lanes and levels side by side) has not
+  been run, so release 1.5 is not tagged yet.
+- The equivalence tool does not decide that each gate's enable equals its
+  SRAM's `ce_in` after reset (signoff/pending, `lp_rtl_enable_equivalence`);
+  that rests on the RTL assertions, the bench and the SRAM gate check.
+- No drawn mutant holds a gate open; such a fault is caught only by the SRAM
+  gate check.
+- The SLVT share check's bad-input test swaps LVT cells to SLVT, which on LP
+  gives 25.3%, under the limit, so the check is not seen to fail on LP's
+  layout (signoff/pending, `lp_vt_share_test`). The root-gate test of the
+  idle check gives 12.2% on LP, as listed for release 1.1.
+- Hold at FF is +3.1 ps and setup at SS +11.7 ps, thinner than release
+  1.1's, and the gated SRAM pins see 34 to 40 ps of clock slew against 27 ps
+  in release 1.1 (runs/lp.rst).
 
 L2 with ECO 2, closed in release 1.4: the new rule in the specification,
 interface guide and review table (M1 to M4), its RTL, model, testbench and
@@ -485,7 +573,10 @@ each placed netlist with its RTL; the early sign-off on the release's placed
 design; the floorplan checks of both with their bad-input tests; the unit
 count's test; the tests of L2's spare stage and spare table; and ECO 2's
 patch script test on L2's placed layout and the tests of the GDS and
-abstract comparisons. It closes with a line `N passed, N failed`.
+abstract comparisons; LP's lock, bench and mutants; and the tests of LP's
+picture and of the abstract's pin comparison. The steps run in three lanes
+side by side, each into its own log in `build/ci-logs`, printed whole at the
+end, which closes with a line `N passed, N failed`.
 
 Release 1.0 builds as before: `make place` runs its flow through detailed
 placement and `make route` to GDS through its timing ECO stage, from the
@@ -500,7 +591,7 @@ beside it:
 | `make eco1` | builds release 1.0's database first, then runs flow/eco1.tcl on it and the final views and GDS into `build/eco1/flow` |
 | `make g1250-source` | copies the sources to `build/g1250/src` and applies the patches in eco/ and then g1250/ |
 | `make g1250-synth`, `g1250-place`, `g1250-route` | the grade's stages at 800 ps, the release's stages with `GRADE=g1250`, into `build/g1250/flow` |
-| `make signoff` | builds all five levels, signs off release 1.0 (signoff/abraxas_aq.toml), the ECO level (signoff/abraxas_aq_eco1.toml), the grade (signoff/abraxas_aq_g1250.toml), L2 (signoff/abraxas_aq_l2.toml) and L2 with ECO 2 (signoff/abraxas_aq_l2_eco2.toml), writes the hand-off views of release 1.1, the grade, L2 and L2 with ECO 2, runs the project's own checks on their layouts, proves L2's final netlist equal to its RTL, compares ECO 2's GDS with L2's and runs its wrong-input gate test |
+| `make signoff` | builds all six levels, signs off LP (signoff/abraxas_aq_lp.toml) with release 1.0 (signoff/abraxas_aq.toml), the ECO level (signoff/abraxas_aq_eco1.toml), the grade (signoff/abraxas_aq_g1250.toml), L2 (signoff/abraxas_aq_l2.toml) and L2 with ECO 2 (signoff/abraxas_aq_l2_eco2.toml), writes the hand-off views of release 1.1, the grade, L2 and L2 with ECO 2, runs the project's own checks on their layouts, proves L2's final netlist equal to its RTL, compares ECO 2's GDS with L2's and runs its wrong-input gate test |
 | `make slack-classes` | setup slack by path class: release 1.1 at 800 ps and the grade placed and routed |
 | `make g1250-pins` | writes flow/g1250_pins.tcl from release 1.1's final DEF |
 | `make handoff` | the hand-off views of release 1.1 (`HANDOFF_LAYOUT=release` for release 1.0's, `GRADE=g1250` for the grade's) |
@@ -532,18 +623,25 @@ beside it:
 | `make handoff GRADE=lp`, `make check-own-lp` | LP's hand-off views, named `abraxas_aq`, in `build/lp/handoff/`, read back and with their abstract held to release 1.1's size and pins, and the own checks on LP's layout at 889 ps, the SRAM gate check among them |
 | `make lp-sram-gate-check`, `make lp-sram-gate-check-test` | rising clock edges against accesses at each gated SRAM of LP's netlist over the sign-off's power run, and the check failing with one gate held open |
 | `make lp-gate-bench` | the bench's twelve runs, each with its seed, on LP's final netlist |
+| `make lp-source`, `lp-synth`, `lp-place`, `lp-cts`, `lp-global-route`, `lp-recovery`, `lp` | LP's copy with the patches in eco/ and then lp/, and its stages with `GRADE=lp` into `build/lp/flow` |
+| `make signoff-ci-lp`, `make lp-rtl-equivalence`, `make lp-rtl-enable-equivalence`, `make lp-rtl-equivalence-test`, `make lp-gate-enable-assertion-test` | LP's lock, bench and mutants as CI runs them; its RTL proved against release 1.1's, the enable proof, the proofs on broken copies, and the gate enable assertion on a wrong enable |
+| `make lp-power`, `make lp-slack-classes`, `make lp-sram-arrivals`, `make lp-picture` | LP's power tables, hold buffers and SRAM arrivals; setup by path class of release 1.1 and LP; flow/lp_sram_arrivals.tsv from release 1.1's layout; doc/lp_layout.png |
+| `make lp-check-floorplan` | LP's floorplan check, as release 1.1's |
 
-`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the five
-sign-off runs. Make `build/` a link to a folder outside the checkout if you
+`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the six
+sign-off runs, `SIGNOFF_JOBS` sets each run's jobs, `SIGNOFF_LEVELS_AT_ONCE`
+how many run side by side, and `SIGNOFF_LANES=3` builds the layouts and runs
+the own checks in three lanes side by side. Make `build/` a link to a folder outside the checkout if you
 want builds kept across clones.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.4 |
+| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.5 |
 | rtl/ | the RTL of release 1.0, one module per file |
 | eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints; eco/eco2/ holds ECO 2's patches, applied after l2/ |
 | g1250/ | the grade's patch of the design file: the core clock at 800 ps, its flow settings and constraints |
 | l2/ | L2's patches to the RTL, model, testbench and design file |
+| lp/ | LP's patches to the RTL and design file |
 | model/, tb/ | reference model and testbench of release 1.0 |
 | sim/ | behavioural models of the SRAM macros and the clock gate cell |
 | constraints/ | SDC by mode, the release's, the grade's and L2's |
