@@ -42,7 +42,9 @@ Release 1.4 is commit `0afe544` (tag `v1.4`). LP's figures come from
 `signoff run signoff/abraxas_aq_lp.toml --record` at commit `8287708`
 (recorded in `2a5946f`), which printed `SIGNOFF PASS abraxas_aq_lp: 29
 passed`, and from `make check-own-lp` on the same layout; the commits after
-`2a5946f` change only documents and run records. Every other level's figures
+`2a5946f` change only documents and run records. CI, now in three lanes with
+LP's bench and mutants, passed 25 of 25 steps on a clean checkout of
+`dcc2842` in 14 minutes. Every other level's figures
 come from its own sign-off record in runs/signoff.csv: those of L2 with ECO 2 from
 `signoff run signoff/abraxas_aq_l2_eco2.toml --record` at commit `ee40541`
 (recorded in `fe0dc23`), on the ECO's layout, whose DEF is the same at every
