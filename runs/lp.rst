@@ -419,6 +419,10 @@ after recovery +10.01 ps  +5.00 ps   2,068 6,060 24,007
 
 These are the flow's own figures, from its extraction; the sign-off's follow.
 
+``make lp THREADS=8`` on a clean clone of ``dcc2842`` with an empty build
+folder rebuilt the layout in 20 minutes, and its final DEF and netlist are
+byte-equal to those of the signed-off build.
+
 Sign-off
 --------
 
