@@ -37,9 +37,8 @@ L2ECO2_BUILD ?= build/l2eco2
 L2ECO2_SOURCE := $(L2ECO2_BUILD)/src
 LP_BUILD ?= build/lp
 LP_SOURCE := $(LP_BUILD)/src
-# Inputs of the clock tree and of the recovery after routing that only LP adds
+# Inputs of the clock tree that only LP adds
 LP_CTS_FILES :=
-LP_RECOVERY := no
 ifeq ($(GRADE),g1250)
 RTL_FILES := $(G1250_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildcard $(G1250_SOURCE)/rtl/*.sv)))
 FUNCTIONAL_SDC := $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc
@@ -71,7 +70,6 @@ RTL_FILES := $(LP_SOURCE)/rtl/aq_pkg.sv $(filter-out %/aq_pkg.sv,$(sort $(wildca
 FLOW_CONFIG := $(CURDIR)/flow/lp.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/lp.mk flow/g1250_io.tcl flow/g1250_pins.tcl
 LP_CTS_FILES := flow/lp_cts_prepare.tcl flow/lp_cts.tcl flow/lp_sram_arrivals.tsv tools/hold_repair.tcl
-LP_RECOVERY := yes
 DUPLICATION_RECORD := runs/lp_duplication.csv
 FLOW_BUILD := $(LP_BUILD)/flow
 else ifneq ($(GRADE),release)
@@ -178,29 +176,18 @@ $(STAMP_DIR)/detail_route.done: $(STAMP_DIR)/detail_route.hash
 	cp $(RESULTS_DIR)/5_route.odb $(ROUTER_ODB)
 	@touch $@
 
-# ECO on the router's database, which writes the 5_route.odb that the final views read; for LP it writes 5_eco.odb,
-# which the recovery stage takes
+# ECO on the router's database, which writes the 5_route.odb that the final views read
 ECO_INPUTS := $(STAMP_DIR)/detail_route.hash flow/eco.tcl
-ECO_ODB := $(RESULTS_DIR)/$(if $(filter yes,$(LP_RECOVERY)),5_eco.odb,5_route.odb)
 $(STAMP_DIR)/eco.hash: $(STAMP_DIR)/detail_route.done FORCE
 	$(call update_hash,$(ECO_INPUTS))
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash
 	@echo "eco: running"
-	$(call run_eco,$(ROUTER_ODB),$(ECO_ODB))
-	@touch $@
-
-# LP's recovery after routing: Vt swaps of data cells where their paths keep margin, into 5_route.odb
-RECOVERY_INPUTS := $(STAMP_DIR)/eco.hash flow/lp_recovery.tcl
-$(STAMP_DIR)/recovery.hash: $(STAMP_DIR)/eco.done FORCE
-	$(call update_hash,$(RECOVERY_INPUTS))
-$(STAMP_DIR)/recovery.done: $(STAMP_DIR)/recovery.hash
-	@echo "recovery: running"
-	$(call run_recovery,$(ECO_ODB),$(RESULTS_DIR)/5_route.odb)
+	$(call run_eco,$(ROUTER_ODB),$(RESULTS_DIR)/5_route.odb)
 	@touch $@
 
 # Fill, final views and GDS of the repaired layout
-ROUTE_INPUTS := $(if $(filter yes,$(LP_RECOVERY)),$(STAMP_DIR)/recovery.hash,$(STAMP_DIR)/eco.hash) flow/final.tcl
-$(STAMP_DIR)/route.hash: $(if $(filter yes,$(LP_RECOVERY)),$(STAMP_DIR)/recovery.done,$(STAMP_DIR)/eco.done) FORCE
+ROUTE_INPUTS := $(STAMP_DIR)/eco.hash flow/final.tcl
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/eco.done FORCE
 	$(call update_hash,$(ROUTE_INPUTS))
 $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 	@echo "final views: running"
@@ -212,8 +199,7 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 global-route: $(STAMP_DIR)/cts.done
 	$(LAYOUT_MAKE) do-5_1_grt
 
-.PHONY: synth floorplan ci-flow place cts eco recovery route
-recovery: $(STAMP_DIR)/recovery.done
+.PHONY: synth floorplan ci-flow place cts eco route
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
 ci-flow: $(STAMP_DIR)/global_place.done
@@ -1022,7 +1008,7 @@ $(LP_STAMP_DIR)/source.done: $(LP_STAMP_DIR)/source.hash
 	sed -E -i 's#"(rtl|model|tb)/#"$(LP_SOURCE)/\1/#; s#"tb"#"$(LP_SOURCE)/tb"#' $(LP_SOURCE)/design.json
 	@touch $@
 
-LP_STAGES := lp-synth lp-floorplan lp-ci-flow lp-place lp-cts lp-global-route lp-eco lp-recovery lp-route lp-views lp-timing lp-equivalence \
+LP_STAGES := lp-synth lp-floorplan lp-ci-flow lp-place lp-cts lp-global-route lp-eco lp-route lp-views lp-timing lp-equivalence \
 	lp-check-floorplan lp-check-floorplan-test
 .PHONY: lp-source lp $(LP_STAGES)
 lp-source: $(LP_STAMP_DIR)/source.done
@@ -1146,6 +1132,34 @@ LP_CLASSES_DIR := $(LP_BUILD)/classes
 lp-slack-classes:
 	$(call slack_classes,$(ECO1_RESULTS_DIR)/6_final.odb,$(ECO1_RESULTS_DIR)/6_final.spef,release11_routed,$(FUNCTIONAL_SDC),$(LP_CLASSES_DIR))
 	$(call slack_classes,$(LP_RESULTS_DIR)/6_final.odb,$(LP_RESULTS_DIR)/6_final.spef,lp_routed,$(FUNCTIONAL_SDC),$(LP_CLASSES_DIR))
+
+# Power on a sign-off run's workload and the setup endpoints within 30 ps at SS, of one routed database (STAGE_ODB)
+# on a given extraction (STAGE_SPEF), so that two stages of one layout can be compared on the same wires
+STAGE_SPEF ?= $(RESULTS_DIR)/6_final.spef
+STAGE_ACTIVITY ?= $(LP_SIGNOFF_OUT)/activity/activity.tcl
+STAGE_OUT ?= $(FLOW_BUILD)/stage_power/$(basename $(notdir $(STAGE_ODB)))
+.PHONY: stage-power stage-compare
+stage-power:
+	@test -n "$(STAGE_ODB)" || (echo "stage-power: STAGE_ODB names no database"; exit 1)
+	@mkdir -p $(STAGE_OUT)
+	LIBS="$(TYPICAL_LIBS)" ODB=$(STAGE_ODB) SDC=$(FUNCTIONAL_SDC) SET_RC_TCL=$(SET_RC_TCL) SPEF=$(STAGE_SPEF) \
+		ACTIVITY=$(STAGE_ACTIVITY) $(LAYOUT_SCRIPT) scripts/stage_power.tcl > $(STAGE_OUT)/power.log 2>&1 \
+		|| (tail -5 $(STAGE_OUT)/power.log; exit 1)
+	@grep -E "^(Activity|Total) " $(STAGE_OUT)/power.log
+	LIBS="$(SLOW_LIBS)" ODB=$(STAGE_ODB) SDC=$(FUNCTIONAL_SDC) SET_RC_TCL=$(SET_RC_TCL) SPEF=$(STAGE_SPEF) SLACK_MAX_PS=30 \
+		OUTPUT=$(STAGE_OUT)/setup.tsv $(LAYOUT_SCRIPT) scripts/slack_classes.tcl > $(STAGE_OUT)/setup.log 2>&1 \
+		|| (tail -5 $(STAGE_OUT)/setup.log; exit 1)
+
+# Two stage-power folders side by side (STAGE_BEFORE, STAGE_AFTER), and the table's failure on a power report cut short
+stage-compare:
+	python3 scripts/stage_compare.py $(STAGE_BEFORE) $(STAGE_AFTER) --labels $(or $(STAGE_LABELS),before after) \
+		$(if $(STAGE_TABLE),--output $(STAGE_TABLE))
+	@rm -rf $(FLOW_BUILD)/stage_compare_test && mkdir -p $(FLOW_BUILD)/stage_compare_test
+	@grep -v "^Macro " $(STAGE_AFTER)/power.log > $(FLOW_BUILD)/stage_compare_test/power.log
+	@cp $(STAGE_AFTER)/setup.tsv $(FLOW_BUILD)/stage_compare_test/
+	@if python3 scripts/stage_compare.py $(STAGE_BEFORE) $(FLOW_BUILD)/stage_compare_test > /dev/null; then \
+		echo "stage-compare: FAIL, a power report without its macro row was read"; exit 1; \
+	else echo "stage-compare: a power report without its macro row is refused, as it must be"; fi
 
 # LP's RTL against release 1.1's, macros at their pins: outputs and every macro's ce_in, we_in, addr_in and wd_in from
 # reset, through a netlist of LP's RTL that is first proved equal to it. The second proof clocks the gated macros from

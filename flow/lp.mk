@@ -1,5 +1,5 @@
 # ABRAXAS-AQ flow settings of LP: release 1.0's settings and constraints at 889 ps, with release 1.1's pins,
-# the SRAM clock gates in the clock tree, the grade's hold repair and a recovery stage after routing
+# the SRAM clock gates in the clock tree and the grade's hold repair
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Pins: the release's regions guide the first placement; before the pin placer, every signal pin is fixed on
@@ -19,7 +19,3 @@ export HOLD_SLACK_MARGIN = 5
 export LP_HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LP_HOLD_REPAIR_TCL)
 export ECO_HOLD_MARGIN = 5
-
-# Recovery after routing: data cells one Vt up in rounds from the most slack down, keeping setup 10 ps above zero
-export RECOVERY_SETUP_MARGIN = 10
-export RECOVERY_THRESHOLDS = 150 100 60 40 25
