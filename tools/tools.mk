@@ -46,13 +46,6 @@ define run_eco
 	@grep "^ECO:" $(LOG_DIR)/5_4_eco.log
 endef
 
-# LP's recovery of a routed database in a session of the flow, from $(1) to $(2)
-define run_recovery
-	RECOVERY_INPUT=$(1) RECOVERY_OUTPUT=$(2) $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/lp_recovery.tcl RUN_LOG_NAME_STEM=5_5_recovery > /dev/null \
-		|| (tail -20 $(LOG_DIR)/5_5_recovery.log; exit 1)
-	@grep "^Recovery:" $(LOG_DIR)/5_5_recovery.log
-endef
-
 # L2's spare plan from a placed layout $(1) into $(2), every row within $(3) um of a cluster, logged to $(4)
 define write_spare_plan
 	ODB=$(1) PLAN=$(2) L2_SPARE_REACH=$(3) $(LAYOUT_TOOL) -exit -no_init scripts/l2_spare_plan.tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
