@@ -491,14 +491,14 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        or buffer moves skew at FF, where release 1.1 has +9.3 ps of hold
        with the 8 ps uncertainty inside.
      - medium
-     - After routing only same-footprint Vt swaps of data cells are made, in a
-       stage of their own (``flow/lp_recovery.tcl``). Registers, clock gates,
-       clock buffers and every cell on a clock net keep their Vt, any
-       downsizing is left to the repair before detailed routing, and the SRAM
-       gates are held ``dont_touch`` from the tree on.
+     - After routing only the ECO's hold buffers are added. No cell is
+       resized or swapped there, any downsizing is left to the repair before
+       detailed routing, and the SRAM gates are held ``dont_touch`` from the
+       tree on. A stage of Vt swaps after the ECO was tried and taken out,
+       since it saved 0.15 mW and left 980 more setup ends within 30 ps.
      - the sign-off's ``routing``, ``lvs``, ``slack`` and ``clocks`` on LP's
-       layout, and the recovery stage's own report, which stops the flow if
-       setup falls under 10 ps or hold under its floor
+       layout, and ``make stage-power`` with ``make stage-compare`` for a
+       stage's saving
    * - P5
      - The release clocks each SRAM slightly early for its read paths and
        input hold. A kit gate in place of a leaf connection is slower, so hold

@@ -1239,8 +1239,9 @@ costs 2.69 pJ, so a gate saves the idle edges of its macro: 1.89 mW at each
 half buffer (5/8 idle), 1.51 mW at BS (1/2), 2.69 mW at SE (57/64) and
 0.39 mW at PE (1/8), 8.36 mW in all. That leaves about 65.0 mW against the
 goal of 66.0 mW. The rest of the margin comes from the layout, with fewer
-hold buffers than release 1.1 and data cells moved to slower Vt after
-routing where their paths keep 10 ps.
+hold buffers than release 1.1. Moving data cells to slower Vt after routing
+was tried and saved only 0.15 mW, at the typical corner where the cells leak
+little, so the layout ends with the ECO stage.
 
 Read data of a gated macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

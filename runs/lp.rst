@@ -368,15 +368,15 @@ no more than half slower than release 1.1's, and holds the gate
 ``dont_touch`` from then on. The tree's log, with placement's wire estimates
 and no derates:
 
-============ ============ ==================== ============ ============ ========
-SRAM         Gate         Fed from             SS ps (1.1)  FF ps (1.1)  Slew ps
-============ ============ ==================== ============ ============ ========
-BS           ICGx6p67DC   third tree level     226.3 (230.1) 128.2 (133.5) 39.8
-half 0       ICGx8DC      third tree level     221.7 (206.9) 125.4 (123.5) 34.5
-half 1       ICGx6p67DC   first tree level     203.0 (209.2) 119.3 (125.9) 40.5
-PE           ICGx8DC      third tree level     230.0 (221.4) 128.6 (128.6) 34.3
-SE           ICGx8DC      a leaf               277.9 (263.6) 151.8 (153.2) 34.3
-============ ============ ==================== ============ ============ ========
+======  ==========  ================  =============  =============  =======
+SRAM    Gate        Fed from          SS ps (1.1)    FF ps (1.1)    Slew ps
+======  ==========  ================  =============  =============  =======
+BS      ICGx6p67DC  third tree level  226.3 (230.1)  128.2 (133.5)  39.8
+half 0  ICGx8DC     third tree level  221.7 (206.9)  125.4 (123.5)  34.5
+half 1  ICGx6p67DC  first tree level  203.0 (209.2)  119.3 (125.9)  40.5
+PE      ICGx8DC     third tree level  230.0 (221.4)  128.6 (128.6)  34.3
+SE      ICGx8DC     a leaf            277.9 (263.6)  151.8 (153.2)  34.3
+======  ==========  ================  =============  =============  =======
 
 The kit's largest gate gives about 34 ps of slew at these pins against the
 release buffer's 27 ps. Three attempts led here. Sized to match a buffer
@@ -390,8 +390,8 @@ three levels higher, with a bound of half, every gated SRAM arrives within
 15 ps of release 1.1's at SS and 7 ps at FF on placement's estimates, and
 within 23 ps and 15 ps on the routed layout (below).
 
-Repair, routing and recovery
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Repair and routing
+~~~~~~~~~~~~~~~~~~
 
 Repair after the tree uses the grade's hold repair, which mends only ends
 under its 5 ps margin, and LP's ECO stage keeps 5 ps after routing (the
@@ -399,56 +399,82 @@ release keeps 15 ps before routing and pads ends that meet it, and 3 ps
 after). The tree's repair left +14.1 ps of setup and +5.1 ps of hold and added
 613 hold buffers. The last global route ends with 32 gcell edges over the
 adjusted capacity, all with free tracks, and detailed routing with no
-violation. The ECO stage added 18 hold buffers for 26 ends at FF under 5 ps.
+violation. The ECO stage added 18 hold buffers for 26 ends at FF under 5 ps
+and leaves the layout at +12.65 ps of setup at SS and +5.06 ps of hold at FF
+on the flow's own extraction, with 3,719 SLVT, 9,848 LVT and 18,568 RVT
+cells.
 
-``flow/lp_recovery.tcl`` then moves data cells one Vt up, in rounds from the
-ends with the most slack down (150, 100, 60, 40 and 25 ps at the cell's
-output), and takes back a round's swaps on every path that falls under 10 ps
-of setup; a round that adds a slew or capacitance fault or takes hold under
-its floor is taken back whole. Registers, clock gates, clock buffers, cells on
-clock nets and cells held ``dont_touch`` keep their Vt, and no cell changes
-size, so no wire moves. On LP's layout it swapped 7,090 of the 11,094 cells
-that could move, and took back 295:
+The recovery stage, measured and removed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============== ========== ========== ===== ===== ======
-Stage          Setup, SS  Hold, FF   SLVT  LVT   RVT
-============== ========== ========== ===== ===== ======
-after the ECO  +12.65 ps  +5.06 ps   3,719 9,848 18,568
-after recovery +10.01 ps  +5.00 ps   2,068 6,060 24,007
-============== ========== ========== ===== ===== ======
+The layout signed off at ``8287708`` had one more stage after the ECO, which
+moved data cells one Vt up in rounds from the ends with the most slack down,
+and took back every swap that left a path under 10 ps of setup. It swapped
+7,090 cells (SLVT 11.6% to 6.4%) and brought every setup path class at SS but
+three to between +10.0 and +20.6 ps. Its saving was measured with ``make
+stage-power`` on the database before and after it, each read with the same
+final extraction and the same workload activity (that sign-off run's), and
+set side by side with ``make stage-compare``. The layout tool's power report
+at the typical corner, and the setup endpoints at SS:
 
-These are the flow's own figures, from its extraction; the sign-off's follow.
+===========================  ========  ========  ======
+Figure                       ECO       recovery  change
+===========================  ========  ========  ======
+internal power (mW)          32.303    32.196    -0.106
+switching power (mW)         9.010     8.974     -0.036
+leakage power (mW)           1.202     1.190     -0.012
+total power (mW)             42.515    42.361    -0.154
+combinational group (mW)     6.791     6.647     -0.144
+sequential group (mW)        7.468     7.457     -0.011
+clock and macro groups (mW)  28.256    28.256    0.000
+setup endpoints under 10 ps  0         0         0
+setup endpoints under 20 ps  4         595       +591
+setup endpoints under 30 ps  32        1,012     +980
+worst setup slack (ps)       12.6      10.0      -2.6
+===========================  ========  ========  ======
 
-``make lp THREADS=8`` on a clean clone of ``dcc2842`` with an empty build
-folder rebuilt the layout in 20 minutes, and its final DEF and netlist are
-byte-equal to those of the signed-off build.
+The report leaves out the specification's 2.5 mW a macro that the sign-off
+adds, and agrees with the sign-off's own lists to 0.23 mW. Its 127,309 pins
+take the workload's activity, except 220 clock pins of ``hclk`` gates that
+take their clock's, alike in both. The stage saved 0.154 mW, most of it
+internal power of the logic, since at the typical corner the standard cells
+leak 0.03 to 0.04 mW in all. For that it moved 980 more endpoints within 30 ps
+of a miss. It was taken out: LP's layout now ends with the ECO stage, as every
+other level does, and its routed database is byte-equal to the ECO's database
+of the earlier layout. The stage's script stays in the history at ``8287708``.
 
 Sign-off
 --------
 
-``signoff run signoff/abraxas_aq_lp.toml --record`` at commit ``8287708``
-(recorded in ``2a5946f``), on the layout that this section describes::
+``signoff run signoff/abraxas_aq_lp.toml --record -j 6`` at commit
+``8158071``, on the layout that this section describes, which ends with the
+ECO stage::
 
     signoff 1.6d: abraxas_aq_lp (block, asap7)
-    PASS  frozen       4 of 4 items passed, 294 s
-    PASS  slack        36 of 36 items passed, 394 s
-    PASS  equiv        6 of 6 items passed, 430 s
-    PASS  clocks       16 of 16 items passed, 926 s
-    PASS  bench        16 of 16 items passed, 1050 s
-    PASS  power        4 of 4 items passed, 1351 s
-    PASS  ir           2 of 2 items passed, 1645 s
-    PASS  drc          3 of 3 items passed, 1824 s
-    PASS  gatesim      24 of 24 items passed, 1827 s
-    PASS  mutants      2 of 2 items passed, 1947 s
+    PASS  frozen       4 of 4 items passed, 124 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  slack        36 of 36 items passed, 211 s
+    PASS  clocks       16 of 16 items passed, 661 s
+    PASS  bench        16 of 16 items passed, 932 s
+    PASS  power        4 of 4 items passed, 1375 s
+    PASS  ir           2 of 2 items passed, 1608 s
+    PASS  gatesim      24 of 24 items passed, 1835 s
+    PASS  drc          3 of 3 items passed, 1888 s
+    PASS  mutants      2 of 2 items passed, 1963 s
     PASS  goals        7 of 7 items passed, 0 s
-    figures: ... power_mw=64.63 period_ns=0.889 setup_slack_ns=0.011657 hold_slack_ns=0.003098 ...
+    figures: ... power_mw=64.783 period_ns=0.889 setup_slack_ns=0.017927 hold_slack_ns=0.003098 ...
     SIGNOFF PASS abraxas_aq_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen table starts from release 1.1's final layout and keeps its ports,
 pins, pin order and outline, and passes with no change. LP meets the goal of
-66.0 mW with 1.37 mW to spare. Power and drop rest on the SRAMs' typical
+66.0 mW with 1.22 mW to spare. Power and drop rest on the SRAMs' typical
 views and are estimates. ``make lp-power`` writes LP's tables into
 ``build/lp/power`` from the final layout and this run.
+
+The layout with the recovery stage was signed off at ``8287708`` (recorded in
+``2a5946f``) with the same 29 checks: 64.63 mW, setup +11.7 ps at SS and hold
++3.1 ps at FF. Taking the stage out cost 0.15 mW in the sign-off too, and gave
+back 6.3 ps of setup.
 
 Release 1.1 and LP
 ~~~~~~~~~~~~~~~~~~
@@ -456,29 +482,29 @@ Release 1.1 and LP
 Release 1.1's figures come from its sign-off in release 1.4's release run
 (commit ``0afe544``), LP's from the run above.
 
-=================================== ============ ============
-Figure                              Release 1.1  LP
-=================================== ============ ============
-power at full rate                  73.31 mW     64.63 mW
-internal                            40.69 mW     32.20 mW
-switching                           8.91 mW      8.74 mW
-leakage                             1.21 mW      1.19 mW
-clock network                       7.85 mW      7.97 mW
-sequential                          7.54 mW      7.42 mW
-combinational                       6.81 mW      6.54 mW
-macros (22.50 mW of it added)       51.11 mW     42.70 mW
-energy a sample (mW x 0.889 ns / 4) 16.3 pJ      14.4 pJ
-energy over the workload            1,614.75 nJ  1,423.54 nJ
-idle, quiet / with a commit         1.9% / 2.0%  1.9% / 2.0%
-SLVT share of cells                 13.4%        6.4%
-setup, SS                           +25.3 ps     +11.7 ps
-hold, FF                            +9.3 ps      +3.1 ps
-static drop                         1.16%        1.32%
-placed standard cells               33,306       32,135
-hold buffers (in the west channel)  2,420 (678)  692 (239)
-clock buffers                       904          969
-clock gates                         856          873
-=================================== ============ ============
+===================================  ===========  ===========
+Figure                               Release 1.1  LP
+===================================  ===========  ===========
+power at full rate                   73.31 mW     64.78 mW
+internal                             40.69 mW     32.30 mW
+switching                            8.91 mW      8.78 mW
+leakage                              1.21 mW      1.20 mW
+clock network                        7.85 mW      7.97 mW
+sequential                           7.54 mW      7.43 mW
+combinational                        6.81 mW      6.68 mW
+macros (22.50 mW of it added)        51.11 mW     42.70 mW
+energy a sample (mW x 0.889 ns / 4)  16.3 pJ      14.4 pJ
+energy over the workload             1,614.75 nJ  1,426.91 nJ
+idle, quiet / with a commit          1.9% / 2.0%  IDLE
+SLVT share of cells                  13.4%        11.6%
+setup, SS                            +25.3 ps     +17.9 ps
+hold, FF                             +9.3 ps      +3.1 ps
+static drop                          1.16%        1.32%
+placed standard cells                33,306       32,135
+hold buffers (in the west channel)   2,420 (678)  692 (239)
+clock buffers                        904          969
+clock gates                          856          873
+===================================  ===========  ===========
 
 The macros' views give 20.21 mW in LP against 28.61 mW, 8.40 mW less, as
 the breakdown above estimated (8.36 mW). The gated macros' views, in mW:

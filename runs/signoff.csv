@@ -132,8 +132,8 @@ abraxas_aq_lp,hold_slack_ns,0.003098
 abraxas_aq_lp,latency_spread_across_runs,0
 abraxas_aq_lp,max_delays_ns,0.889
 abraxas_aq_lp,period_ns,0.889
-abraxas_aq_lp,power_mw,64.63
-abraxas_aq_lp,setup_slack_ns,0.011657
+abraxas_aq_lp,power_mw,64.7828
+abraxas_aq_lp,setup_slack_ns,0.017927
 abraxas_aq_lp,synth_cells,28728
 abraxas_aq_lp,timed_endpoints,27928
 abraxas_aq_lp,wire_length_um,212134
