@@ -1171,6 +1171,33 @@ lp-rtl-equivalence-test: lp-source eco1-source
 lp-gate-enable-assertion-test: lp-source $(CELL_MODELS)
 	SIMULATE="$(SIMULATE)" CELL_MODELS=$(CELL_MODELS) tests/lp_gate_enable_wrong_access.sh $(LP_BUILD)/tests/gate_enable $(LP_SOURCE)
 
+# Each SRAM gate's enable against its macro's ce_in, proved on LP's RTL by PDR and by k-induction from the core reset on,
+# with every macro a black box and the kit's clock gate as the simulator's model. A third run then must find a trace to
+# an access of each gated macro after that reset, so that the proof is not vacuous. Each run has 30 minutes; an open,
+# timed-out or failed run stops the target.
+LP_GATE_PROOF_RTL ?= $(LP_SOURCE)/rtl
+LP_GATE_PROOF_DIR ?= $(shell mkdir -p $(LP_BUILD) && cd $(LP_BUILD) && pwd -P)/gate_enable_proof
+LP_GATE_REACH := half0_reach half1_reach pe_reach bs_reach se_reach
+.PHONY: lp-gate-enable-proof
+lp-gate-enable-proof: lp-source
+	rm -rf $(LP_GATE_PROOF_DIR) && mkdir -p $(LP_GATE_PROOF_DIR)
+	cp -r $(LP_GATE_PROOF_RTL) $(LP_GATE_PROOF_DIR)/rtl
+	cp formal/lp_gate_enable.sby formal/lp_gate_enable_check.sv formal/lp_gate_enable_reach.sv formal/lp_macro_stubs.sv \
+		sim/cells/ICGx1_ASAP7_75t_L.v $(LP_GATE_PROOF_DIR)/
+	cd $(LP_GATE_PROOF_DIR) && sby -f -j 2 lp_gate_enable.sby pdr induction > proof.log 2>&1; status=$$?; \
+		grep -E "summary: .*(returned|failed assertion|counterexample|successful)|DONE" $(LP_GATE_PROOF_DIR)/proof.log; \
+		if [ $$status -ne 0 ]; then echo "gate enable proof: FAIL: sby exit $$status, not proved"; exit 1; fi
+	@echo "gate enable proof: proved by PDR and by k-induction"
+	cd $(LP_GATE_PROOF_DIR) && sby -f lp_gate_enable.sby reach > reach.log 2>&1; status=$$?; \
+		grep -E "summary: .*returned|DONE" $(LP_GATE_PROOF_DIR)/reach.log; \
+		test $$status -eq 0 -o $$status -eq 2 || { echo "gate enable proof: FAIL: the access search ended with sby exit $$status"; exit 1; }
+	@for property in $(LP_GATE_REACH); do \
+		step=$$(grep -m 1 -oE "failed assertion .*u_gate_enable_reach.$$property .* steps? [0-9]+" $(LP_GATE_PROOF_DIR)/reach.log | grep -oE "[0-9]+$$"); \
+		test -n "$$step" || { echo "gate enable proof: FAIL: no trace reaches $$property, so its enable proof is vacuous"; exit 1; }; \
+		echo "gate enable proof: $$property at step $$step"; \
+	done
+	@echo "gate enable proof: every gated macro is accessed after the core reset"
+
 # Release 1.1's SRAM clock arrivals at SS and FF, without derates, from its routed layout and extraction, which LP's
 # tree scripts size and feed each SRAM gate to; committed with this target as its generator
 LP_SRAM_ARRIVALS := flow/lp_sram_arrivals.tsv
