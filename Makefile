@@ -1178,7 +1178,7 @@ lp-gate-enable-assertion-test: lp-source $(CELL_MODELS)
 LP_GATE_PROOF_RTL ?= $(LP_SOURCE)/rtl
 LP_GATE_PROOF_DIR ?= $(shell mkdir -p $(LP_BUILD) && cd $(LP_BUILD) && pwd -P)/gate_enable_proof
 LP_GATE_REACH := half0_reach half1_reach pe_reach bs_reach se_reach
-.PHONY: lp-gate-enable-proof
+.PHONY: lp-gate-enable-proof lp-gate-enable-proof-test
 lp-gate-enable-proof: lp-source
 	rm -rf $(LP_GATE_PROOF_DIR) && mkdir -p $(LP_GATE_PROOF_DIR)
 	cp -r $(LP_GATE_PROOF_RTL) $(LP_GATE_PROOF_DIR)/rtl
@@ -1197,6 +1197,10 @@ lp-gate-enable-proof: lp-source
 		echo "gate enable proof: $$property at step $$step"; \
 	done
 	@echo "gate enable proof: every gated macro is accessed after the core reset"
+
+# The proof on broken copies of LP's RTL: a PE enable from the wrong row, and a root gate held closed
+lp-gate-enable-proof-test: lp-source
+	tests/lp_gate_enable_proof_broken.sh $(LP_SOURCE)/rtl $(LP_BUILD)/tests/gate_enable_proof "$(MAKE) --no-print-directory"
 
 # Release 1.1's SRAM clock arrivals at SS and FF, without derates, from its routed layout and extraction, which LP's
 # tree scripts size and feed each SRAM gate to; committed with this target as its generator
