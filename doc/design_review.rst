@@ -484,7 +484,11 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        each shown failing on a broken copy; the SRAM gate check and its test
        with a gate held open; the RTL assertion that each gate's enable equals
        its SRAM's access, shown failing on a copy with a wrong enable
-       (``make lp-gate-enable-assertion-test``); and the mutants of LP's RTL
+       (``make lp-gate-enable-assertion-test``); the model checker's proof of
+       that equality for all five gates from the core reset on (``make
+       lp-gate-enable-proof``), shown failing on the same wrong enable and,
+       as vacuous, on a copy with the root gate held closed (``make
+       lp-gate-enable-proof-test``); and the mutants of LP's RTL
    * - P4
      - Drive sizes of a cell do not share a footprint, so a cell downsized
        after routing leaves its pins off their wires. A swap on a clock gate

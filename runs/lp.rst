@@ -323,16 +323,26 @@ outputs and 1,054 macro pins of the nine macros, with the read data shared.
 address bit changed and on one whose PE gate takes the BS access.
 
 ``make lp-rtl-enable-equivalence`` asks that each gate's enable equal its
-macro's ``ce_in`` in every cycle after reset. It ends without an answer
-(exit 2) in every mode tried, because PE's, BS's and SE's enables are new
-registers with no partner in release 1.1, and it stays listed
-(signoff/pending, ``lp_rtl_enable_equivalence``). That equality rests on the
-RTL assertions ``a_pe_gate_enable``, ``a_bs_gate_enable`` and
-``a_se_gate_enable``, which hold in all twelve runs and fail 6,144 times on a
-copy whose PE enable takes the wrong row (``make
-lp-gate-enable-assertion-test``), and at gate level on the SRAM gate check
-below. The assertions that read data is used only in the cycle after a read
-cover all five gated macros.
+macro's ``ce_in`` in every cycle after reset. The equivalence tool ends
+without an answer (exit 2) in every mode tried, because PE's, BS's and SE's
+enables are new registers with no partner in release 1.1. A model checker
+decides that equality instead. ``make lp-gate-enable-proof`` proves it for
+all five gates on LP's whole RTL, with the nine macros as black boxes whose
+read data is free and the kit's clock gate as the simulator's model. It holds
+from the first core clock edge that samples the core reset, with
+``scan_mode`` and ``scan_en`` held low, and ``clk`` and ``hclk`` run free of
+each other. PDR and k-induction both prove it, each in about 9 s, and the
+induction closes at two steps (one clock cycle) of the eight it is given. A
+third run finds a trace to an access of each gated macro after the core
+reset, so the proof is not vacuous. ``make lp-gate-enable-proof-test`` shows
+the proof failing on a copy whose PE enable takes the wrong row, with a
+counterexample at step 1,043 (about 520 cycles), and the access search
+failing on a copy whose root gate is held closed. The RTL assertions
+``a_pe_gate_enable``, ``a_bs_gate_enable`` and ``a_se_gate_enable`` hold in
+all twelve runs and fail 6,144 times on the same wrong PE enable (``make
+lp-gate-enable-assertion-test``), and the SRAM gate check below covers the
+gates at gate level. The assertions that read data is used only in the cycle
+after a read cover all five gated macros.
 
 Release 1.1's bench and model pass all twelve runs on LP's RTL, with latency
 18 and spread 0. The mutants of LP's RTL catch 28 of 30 and 19 of 20, as in
@@ -572,9 +582,9 @@ routed block at SS and FF.
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The enable proof (each gate's enable equal to its macro's ``ce_in`` after
-  reset) is not decided by the equivalence tool and rests on the RTL
-  assertions and the SRAM gate check (signoff/pending).
+- The equivalence tool leaves the enable proof (each gate's enable equal to
+  its macro's ``ce_in`` after reset) open. The model checker's proof stands in
+  for that step alone, on the RTL.
 - No drawn mutant holds a gate open. Such a fault passes the bench and the
   proof and is caught only by the SRAM gate check.
 - The SLVT share check's bad-input test swaps every LVT cell to SLVT, which
