@@ -293,10 +293,12 @@ signoff-ci-eco1: eco1-source
 signoff-ci-g1250: g1250-source
 	signoff run $(G1250_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-g1250
 
-# CI in three lanes side by side: the benches and mutants, release 1.0's flow and checks, and L2's flow and checks.
+# CI in three lanes side by side: the benches and mutants, release 1.0's flow and checks with LP's proof, and L2's flow
+# and checks.
 # Each lane runs its steps in order into its own log; the logs are printed whole, lane by lane, once all have ended.
 CI_LANE_BENCH := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 signoff-ci-lp
-CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test lp-picture-test check-handoff-lef-pins-test
+CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test lp-picture-test check-handoff-lef-pins-test \
+	lp-gate-enable-proof lp-gate-enable-proof-test
 CI_LANE_L2 := signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
 	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_RELEASE) $(CI_LANE_L2)
@@ -341,7 +343,7 @@ SIGNOFF_LEVELS_AT_ONCE ?= 1
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LOG_DIR := build/signoff-logs
 SIGNOFF_LAYOUT_LANES := route,eco1 g1250,lp l2-route,l2eco2
-SIGNOFF_CHECK_LANES := handoff,check-own-eco1,check-own-lp \
+SIGNOFF_CHECK_LANES := handoff,check-own-eco1,check-own-lp,lp-gate-enable-proof,lp-gate-enable-proof-test \
 	handoff+GRADE=g1250,check-own-g1250,l2-final-equivalence,l2-final-equivalence-test \
 	check-own-l2,check-own-l2-eco2,l2eco2-gds-compare,l2eco2-wrong-input-test
 
