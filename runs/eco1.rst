@@ -165,3 +165,108 @@ the output register takes the result one edge after that stage. It is not
 proved harmless. The clock-gate structure of OFFSET_LIMIT (its own enable)
 cannot be seen from the ports and is checked by equivalence with the patched
 synthesis, not by the bench.
+
+Status and open items
+---------------------
+
+Release 1.1 is signed off as the level ``abraxas_aq_eco1``, with release
+1.0's locked limits unchanged, release 1.0's final layout as its frozen start
+and the ECO's own goals. Its figures come from ``signoff run
+signoff/abraxas_aq_eco1.toml --record`` at ``5b186da`` and from ``make
+check-own-eco1`` on the same layout. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of ``d622794`` (tag ``v1.1``),
+rebuilt both layouts byte for byte and printed ``SIGNOFF PASS abraxas_aq: 29
+passed`` and ``SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable:
+antenna, rebuilt, levels, faults``, each with the release bars and its record
+compared. Releases 1.2.1, 1.3 and 1.4 hold release 1.1 unchanged.
+
+Closed: the specification, interface guide, review table and integration
+notes of release 1.1, the reference model and testbench with the OFFSET_LIMIT
+tests as patches in ``eco/``, the patched RTL and its synthesis, the
+functional ECO on release 1.0's routed database with its sign-off level, and
+the hand-off views of release 1.1 with their read-back. ``doc/layout.png``
+shows release 1.1's routed block and ``doc/eco1_cells.png`` the 194 cells
+that ECO 1 added to release 1.0, in red.
+
+Open, with the reasons:
+
+- ``make check-own-eco1`` ends with 15 passed and 1 failed. The failure is the
+  listed miss ``idle_power_root_gate_test`` of signoff/pending. With the root
+  gate held open in the netlist the idle ratio is 13.2%, under the 15% limit,
+  because the fine-grain gates still stop most of the tree, so the idle check
+  cannot tell a stuck root gate. The testbench checks the root gate itself.
+  The same test is the miss of ``make check-own`` on release 1.0, and ``make
+  signoff`` exits 2 because of it.
+- The hand-made fault that loads the stage-17 limit holds on every cycle
+  survives the bench and is not proved harmless (Not done above).
+- OFFSET_LIMIT's own clock enable cannot be seen from the ports. The bench
+  shows that writes land and that reads after a fabric reset give the reset
+  value, and equivalence with the patched synthesis covers the gate itself.
+- The bench accepts either outcome of a fabric reset in mid-commit, and
+  either set in the stripe right after a core reset, as the specification
+  allows. It does not require both outcomes to occur.
+- The ``offset_limit`` test runs in the ``ahb`` run after the AHB test
+  (``+test=ahb +next=offset_limit``), because the sign-off allows twelve
+  bench runs.
+- The idle power check runs release 1.0's testbench on the ECO netlist, whose
+  default limits give release 1.0's results.
+
+Release 1.0's own open items hold for release 1.1 as well:
+
+- Three mutants survive, two in the rank merge, where only the fourth-lowest
+  code leaves the unit, and one that drops stages 3 to 5 of the front end
+  from the wake condition, which the 32-cycle hold covers (Surviving
+  mutants).
+- The root gate trials judge the gate at the edges that they choose, not at
+  every edge, and a beat that completes no block is not tried (Surviving
+  mutants, Mutant 97).
+- The rtl check's proof leaves register cones, mostly multiplier partial
+  products and lane sums, and SRAM inputs undecided. These rest on its random
+  runs, as the check allows, and the equivalence step proves the same netlist
+  equal to the synthesized RTL (Closure of the listed weaknesses, Register
+  names and the rtl check).
+- The timing models describe the functional mode only. The shift mode is
+  handed off as SDC, to be timed on the netlist with its SPEF (Hand-off views
+  and their read-back, Not checked).
+- The last global route of release 1.0 leaves 51 gcell edges over the
+  adjusted capacity, 49 of them on M6 above the west macro columns and none
+  over the real track count. Detailed routing of both releases is clean
+  (Global routing across the west macro columns).
+- The DRC deck ran on 51 of the die's 252 windows, as the sign-off samples
+  it, and none of them covers PE, whose via stacks changed in release 1.0. A
+  clip around PE passed the platform's deck outside the sign-off (Static drop
+  at PE, Unchecked).
+- The placed cell count is two thirds of the plan's estimate of 50,000. Four
+  lanes are the most the specification allows, so nothing is added to reach
+  it (Cell count by unit).
+
+Commands of release 1.0 and ECO 1:
+
+=================================== ==========================================
+Command                             What it does
+=================================== ==========================================
+``make place``, ``make route``      release 1.0's flow from the locked RTL in
+                                    ``rtl/`` through detailed placement, or to
+                                    GDS through its timing ECO stage, into
+                                    ``build/flow``
+``make eco1-source``                copies ``rtl/``, ``model/``, ``tb/`` and
+                                    ``design.json`` to ``build/eco1/src`` and
+                                    applies the patches in ``eco/``
+``make eco1-synth``                 synthesizes the patched RTL, the reference
+                                    for the ECO's equivalence
+``make eco1-patch``                 synthesizes the patch logic of
+                                    ``eco/offset_limit_patch.sv`` alone
+``make eco1``                       builds release 1.0's database, runs
+                                    ``flow/eco1.tcl`` on it and writes the
+                                    final views and GDS into ``build/eco1/flow``
+``make handoff``                    release 1.1's hand-off views;
+                                    ``HANDOFF_LAYOUT=release`` writes release
+                                    1.0's
+``make check-own``,                 the project's own checks on release 1.0's
+``make check-own-eco1``             layout or on the ECO's
+``make utilization``                utilization at the floorplans and on the
+                                    routed layouts
+``make unit-count``                 cell count by unit of release 1.1
+``make layout-picture``,            ``doc/layout.png`` and
+``make eco1-picture``               ``doc/eco1_cells.png``
+=================================== ==========================================
