@@ -299,3 +299,76 @@ Not done
 - The project's own idle check still cannot tell a stuck root gate: with the
   root gate held open in the grade's netlist the idle windows read 13.0% of
   load in release 1.2 and 13.1% in release 1.2.1, under 15%.
+
+Status and open items
+---------------------
+
+The grade is signed off as the level ``abraxas_aq_g1250``, with its own
+locked limits (the core clock at 800 ps, the luma and result budgets of
+release 1.1, each SRAM at 2.8 mW for static drop, latency 18) and release
+1.1's final layout as its frozen start for ports, pins, pin order and
+outline. Its figures come from ``signoff run signoff/abraxas_aq_g1250.toml
+--record`` at ``cc307b3`` (tag ``v1.2.1``), which passed 29 checks, and from
+``make check-own-g1250`` on the same layout. Releases 1.3 and 1.4 hold the
+grade unchanged.
+
+``doc/g1250_layout.png`` shows the grade's routed block (die 178.740 x
+138.510 um). The row-buffer and half-buffer macros stand in two facing
+columns on the west side with the front end between them, BS and SE in the
+east corners with PE between them, and the multipliers and accumulators in
+the middle. The macros keep release 1.0's places, and the standard cells are
+placed anew.
+
+Closed in release 1.2.1: the grade's second layout (``flow/g1250_cts.tcl``
+and the grade's hold repair in ``tools/hold_repair.tcl``), with its sign-off
+record, hand-off views, own checks and this record. Closed in release 1.2:
+the grade's constraints, flow settings and pins beside the release's
+(``constraints/abraxas_aq_g1250_*.sdc``, ``flow/g1250*``), its design file
+patch in ``g1250/``, its layout from synthesis to GDS, its sign-off level,
+hand-off views with their read-back, own checks and utilization, the slack
+histogram of release 1.1 at 800 ps with the grade's timing by path class,
+and its sections in the specification, interface guide, review table (G1 to
+G5) and integration notes.
+
+Open, with the reasons:
+
+- The hold buffers are not kept out of the west channel after three
+  attempts. 224 of 347 lie there (release 1.2: 613 of 1,543), 170 of them on
+  the luma capture registers and 53 on scan-shift ends, and the target stands
+  in signoff/pending as ``g1250_west_channel_hold_buffers`` (Hold buffers and
+  the west channel). The static drop in the channel is 1.28% of the 2%.
+- Hold at FF is +2.5 ps at sign-off (release 1.2: +12.7 ps), with the 8 ps
+  hold uncertainty inside it. The repair keeps 5 ps before routing and the ECO
+  stage 3 ps after it.
+- The grade has no RTL change, so no stage moved, and the cycle-by-cycle
+  proof against release 1.1 and the faults planted in moved stages had
+  nothing to apply to. The twelve bench runs, the gate-level runs, ``rtl``
+  and ``equiv`` judge release 1.1's RTL as the grade builds it (Not done).
+- The idle check's root-gate test, the listed miss
+  ``idle_power_root_gate_test``, reads 13.1% in release 1.2.1 (13.0% in
+  release 1.2), under the 15% limit. ``make check-own-g1250`` therefore ends
+  with 15 passed and 1 failed, as in the release runs of 1.2.1, 1.3 and 1.4.
+  The testbench checks the root gate at 800 ps.
+
+Commands of the grade:
+
+=================================== ==========================================
+Command                             What it does
+=================================== ==========================================
+``make g1250-source``               copies the sources to ``build/g1250/src``
+                                    and applies the patches in ``eco/`` and
+                                    then ``g1250/``
+``make g1250-synth``,               the grade's stages at 800 ps, the
+``g1250-place``, ``g1250-route``    release's stages with ``GRADE=g1250``,
+                                    into ``build/g1250/flow``
+``make g1250-pins``                 writes ``flow/g1250_pins.tcl`` from
+                                    release 1.1's final DEF
+``make slack-classes``              setup slack by path class of release 1.1
+                                    at 800 ps and of the grade placed and
+                                    routed
+``make handoff GRADE=g1250``        the grade's hand-off views in
+                                    ``build/g1250/handoff/``
+``make check-own-g1250``            the project's own checks on the grade's
+                                    layout
+``make g1250-picture``              ``doc/g1250_layout.png``
+=================================== ==========================================
