@@ -518,3 +518,111 @@ Open
 - The spare plan was derived from the first full pass's placement, so each
   spare flop's leaf is the one nearest to its cluster on that placement; on
   the closed layout the leaf's gate may stand farther away.
+
+Summary
+-------
+
+L2 takes two samples a cycle (2.25 Gsample/s at 1.125 GHz) on
+``in_data[31:0]``, with 512 beats a row. Its die is 170.532 x 132.300 um
+(core 166.212 x 127.980 um), with the same nine SRAM macros and 32 clusters
+of spare cells for metal-only ECOs. The spare cells enter in a netlist stage
+after synthesis, from the committed plan ``flow/l2_spare_plan.tsv``, and
+their sites are fixed at the floorplan. The clock tree is completed as the
+grade's is, with the scan chains ordered on the built tree. L2's RTL and
+outline are frozen. The ABRAXAS-AQ block specification (section L2, the
+two-lane derivative), the interface guide, the review table (D1 and on) and
+the integration notes describe it.
+
+``doc/l2_layout.png`` shows L2's routed block. The four row buffers stand as
+two facing columns on the west side with the 24 um luma channel between
+them, the half buffers back to back with the east column, and BS and SE in
+the east corners with PE west of them. The results leave the east edge
+between BS and SE. The placed block of the first full pass is in
+``doc/l2_placement.png``, and the congestion map of the closed layout's
+global route in ``doc/l2_congestion.png``.
+
+L2 is signed off as its own level, ``abraxas_aq_l2``, whose locked limits
+hold the frozen die area. Its figures come from ``signoff run
+signoff/abraxas_aq_l2.toml --record`` at ``8aa92f0`` (recorded in
+``19341cf``), which printed ``SIGNOFF PASS abraxas_aq_l2: 28 passed``, and
+from ``make check-own-l2`` on the same layout (17 passed, 0 failed). Release
+1.3 (``8cb70ea``, tag ``v1.3``) released it, and release 1.4 holds it
+unchanged. Power at full rate is 65.2 mW on the closed layout against
+release 1.1's 73.3 mW, for the reason given under Sign-off above.
+
+Closed in release 1.3: the specification, interface and review sections,
+L2's RTL, testbench and model patches in ``l2/``, its constraints by mode,
+flow settings, floorplan and spare cells, the count by unit, the floorplans
+judged at placement and global route with their congestion maps, and the
+closure of its frozen layout. The spare flops are in the netlist from the
+stage after synthesis, so the sign-off's ``equiv`` pairs every one and the
+``tool:`` row of the first full pass is gone. The tree is completed and hold
+repaired as in the grade, which took the hold buffers from 1,688 to 248, and
+global route ends with no edge over capacity. The hand-off views carry L2's
+own name and read back within 1.12 ps.
+
+Open, with the reasons:
+
+- Three mutants survive, as in release 1.0: two in the rank merge and one in
+  the front end's wake term (Mutants).
+- Hold at FF is +4.3 ps with the 8 ps hold uncertainty inside, against
+  +12.1 ps in the first full pass, because the repair no longer pads ends
+  that meet its 5 ps margin (Hold buffers).
+- The congestion map still shows gcells over 100% in the logic west of SE
+  (44, against 63 in the first full pass) and along BS's and SE's pin faces,
+  although the router reports no edge over capacity. A partial placement
+  blockage in front of both faces lowered them further but cost 8 ps of
+  setup after global route, and was not adopted (Global route before
+  detailed routing).
+- The spare plan takes each spare flop's clock leaf from the first full
+  pass's placement, so on the closed layout a flop's gate may stand farther
+  from its cluster than the nearest one (Open).
+- L2's root-gate test of the idle check fails as it should, at 16.4%, so it
+  is not a miss on L2, but with little margin (Own checks on the closed
+  layout).
+
+Commands of L2:
+
+========================================= ====================================
+Command                                   What it does
+========================================= ====================================
+``make l2-source``                        copies the sources to
+                                          ``build/l2/src`` and applies the
+                                          patches in ``eco/`` and then ``l2/``
+``make l2-synth``, ``l2-place``,          L2's stages, the release's stages
+``l2-global-route``, ``l2-route``         with ``GRADE=l2``, into
+                                          ``build/l2/flow``
+``make l2-unit-count``                    cell count by unit of L2
+``make l2-slack-classes``,                setup slack by path class placed and
+``make l2-slack-classes-routed``          routed
+``make l2-congestion-map``                the congestion map from the global
+                                          route
+``make l2-check-floorplan``,              L2's floorplan check and own checks,
+``make check-own-l2``                     each with its bad-input tests
+``make l2-final-equivalence``,            L2's final netlist proved equal to
+``make l2-final-equivalence-test``        its RTL, and the proof failing on a
+                                          broken netlist
+``make handoff GRADE=l2``                 L2's hand-off views, named
+                                          ``abraxas_aq_l2``, in
+                                          ``build/l2/handoff/``, read back
+                                          against the block
+``make l2-spare-plan``                    writes ``flow/l2_spare_plan.tsv``,
+                                          each spare cluster's site and clock
+                                          leaf, from a placed layout of L2
+                                          (``SPARE_PLAN_ODB``)
+``make l2-spare-stage-test``              the spare netlist stage on a small
+                                          netlist and bad plans, and the plan
+                                          placed on L2's floorplan at 20 um
+                                          and, failing, at 10 um
+``make l2-hold-buffers``                  L2's hold buffers by region and by
+                                          the pins they drive
+                                          (``HOLD_BUFFERS_ODB`` names another
+                                          layout)
+``make l2-spare-table``,                  the table of L2's spare clusters in
+``make spare-table-test``                 ``doc/l2_spares.rst`` from the spare
+                                          plan, and its test on bad plans
+``make l2-layout-picture``,               L2's routed and placed pictures
+``make l2-placement-picture``
+``make utilization GRADE=l2``             utilization at the floorplan and
+                                          routed
+========================================= ====================================
