@@ -337,3 +337,93 @@ Open items
 * The GDS comparison allows changes on M1, so a change to a cell's own M1
   shapes alone would pass it; the sign-off's ``base_layers`` item holds the
   cells.
+
+Summary
+-------
+
+ECO 2 serves the 8K60 encoder that L2 serves. Its rules, tested in order,
+are 0 flat if ``F < FLOOR_LO``, 1 grain if ``F < FLOOR_HI`` and ``K <
+COH_TH`` and ``Q < ACORR_TH``, 2 texture if ``F < FLOOR_HI``, and 3 busy
+otherwise. A block moved from grain to busy takes QP_BUSY raised with the
+floor, then OFFSET_LIMIT. Ports, registers, latency, throughput and result
+format are L2's, and the top is ``abraxas_aq_l2``. Release 1.1 and the
+grade keep the release's rule. ``make l2eco2-source`` applies the RTL,
+model, testbench and design patches in ``eco/eco2/`` after ``eco/`` and
+``l2/``. No cell is added, removed, moved, resized or swapped, and the GDS
+differs from L2's on M2 to M5 and V1 to V4 only.
+
+L2 with ECO 2 is signed off as its own level, ``abraxas_aq_l2_eco2``, with
+L2's locked limits unchanged and a frozen table whose start is L2's final
+layout. The run at ``ee40541`` printed ``SIGNOFF PASS abraxas_aq_l2_eco2:
+30 passed``, and ``make check-own-l2-eco2`` at ``fe0dc23`` gave 20 passed
+and 0 failed. Release 1.4 (``0afe544``, tag ``v1.4``) released it.
+
+Closed in release 1.4: the new rule in the specification, interface guide
+and review table (M1 to M4), the patches in ``eco/eco2/`` with the run
+``test=grain_floor`` and its counted cases, two planted faults and the
+mutants of the patched RTL, the patch's derivation from L2's routed netlist
+and the changed RTL's synthesis through L2's spare stage, with the gates
+listed against the clusters and the slack at the stage-17 registers, the
+metal-only patch script with its test on a bad patch, the patch's nets routed
+alone with every other net held, the sign-off with its frozen table and
+goals, recorded, the own checks and hand-off views on the ECO's layout with
+the abstract held equal to L2's, the layer-by-layer GDS comparison with its
+test, the gate-level runs on a wrong patch input, the integration notes
+(section L2 with ECO 2) and the picture.
+
+The open items are listed above (Open items), and two more stand here:
+
+- Eleven changes made by hand in the changed class logic were each caught by
+  ``test=grain_floor``, outside the sign-off, since none of the sign-off's
+  drawn mutants falls there.
+- ``base_held`` keeps +56.3 ps of setup at SS where L2 had +144.3 ps, and
+  the timing views differ from L2's in 74 table entries by 0.01 ps (Own
+  checks and views).
+
+Commands of L2 with ECO 2:
+
+========================================= ====================================
+Command                                   What it does
+========================================= ====================================
+``make l2eco2-source``,                   copies the sources to
+``make l2eco2-synth``                     ``build/l2eco2/src`` with the
+                                          patches in ``eco/``, ``l2/`` and
+                                          then ``eco/eco2/``, and synthesizes
+                                          the changed RTL through L2's spare
+                                          stage
+``make l2eco2-layout``                    builds L2's layout first, then runs
+                                          ``flow/eco2.tcl`` on its final
+                                          database, routes the patch's nets
+                                          alone and writes the final views
+                                          and GDS into ``build/l2eco2/flow``
+``make eco2-patch-test``                  the patch script on L2's placed
+                                          layout, refusing a missing spare, a
+                                          spare in use and a pin on another
+                                          net
+``make l2eco2-gds-compare``               the GDS against L2's, layer by
+                                          layer, into
+                                          ``build/l2eco2/gds_compare.txt``,
+                                          failing on any change outside M1 to
+                                          M7 and V1 to V6
+``make gds-compare-test``                 the GDS comparison on a small block
+                                          of kit cells and its changed copies
+                                          (``GDS_COMPARE_TEST_GDS`` and
+                                          ``GDS_COMPARE_TEST_TOP`` name a
+                                          layout to change instead)
+``make l2eco2-wrong-input-test``          the twelfth bench run at gate level
+                                          on the ECO's netlist and on a patch
+                                          with its FLOOR_HI input on the
+                                          FLOOR_LO compare, which must fail
+``make l2eco2-register-slack``,           slack at the stage-17 registers of
+``make l2eco2-slack-classes-routed``      L2 and ECO 2, and the ECO's setup by
+                                          path class
+``make signoff-ci-l2eco2``                the ECO's lock, bench, mutants and
+                                          faults as CI runs them
+``make l2eco2-picture``                   ``doc/l2_eco2_layout.png``
+``make handoff GRADE=l2eco2``             the hand-off views, named
+                                          ``abraxas_aq_l2``, in
+                                          ``build/l2eco2/handoff/``, read back
+                                          and with their abstract held equal
+                                          to L2's
+``make check-own-l2-eco2``                L2's own checks on the ECO's layout
+========================================= ====================================
