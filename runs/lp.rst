@@ -590,3 +590,92 @@ What stays open
   row buffers, hung as in the release, arrive 8 to 27 ps later than there.
 - The gain of the recovery stage alone was not measured by the sign-off; the
   leakage it saves is small at the typical corner.
+
+Summary
+-------
+
+Every fakeram view charges 2.69 pJ at each clock edge whether the SRAM is
+accessed or not. The half buffers, BS, SE and PE are idle at 5/8, 1/2, 57/64
+and 1/8 of the edges, so their gates stop 8.4 mW of idle edges. The row
+buffers are accessed at every beat and stay ungated. Each gate is enabled by
+its SRAM's access of the cycle from a register. The ports, the registers of
+the function, latency, throughput, clock, die, pins and pin order are release
+1.1's, and release 1.1's testbench and model judge LP unchanged. ``make
+lp-source`` applies ``lp/rtl.patch`` after ``eco/``, and the layout is built
+with ``GRADE=lp`` (``flow/lp.mk``). The gates take the place of the SRAMs'
+clock buffers in the tree, sized and fed to meet release 1.1's SRAM clock
+arrivals, and the repair pads no hold end that meets its margin.
+
+``doc/lp_layout.png`` shows LP's routed block with each SRAM gate boxed in
+its own colour, with its gated clock, clock feed and enable wires, and the
+hold buffers in the west channel.
+
+LP is signed off as its own level, ``abraxas_aq_lp``, with release 1.1's
+limits, a goal of at most 66.0 mW and a frozen table whose start is release
+1.1's final layout. CI, in three lanes with LP's bench and mutants, passed 25
+of 25 steps on a clean checkout of ``dcc2842`` in 14 minutes.
+
+Closed for LP:
+
+- the locked limits and sign-off configuration
+- the breakdown of release 1.1's power (Release 1.1's power)
+- the RTL patch with its enable registers and assertions, and the proof of
+  LP's RTL against release 1.1's with its test on broken copies
+- the bench and mutants
+- the layout with the gates in the tree, sized to release 1.1's SRAM
+  arrivals, and the recovery stage after routing
+- the sign-off, recorded, and the own checks with the SRAM gate check
+- the hand-off views with the abstract held to release 1.1's size and pins
+- the specification, integration notes and review table (P1 to P5), and the
+  picture
+- ``make signoff``, which now builds and signs off six levels
+
+Release 1.5's release run on a clean checkout has not been run, so release
+1.5 is not tagged. It is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``,
+with ``SIGNOFF_LANES=3`` and ``SIGNOFF_LEVELS_AT_ONCE`` to run lanes and
+levels side by side. The other open items are listed under What stays open.
+
+============================================ =================================
+Command                                      What it does
+============================================ =================================
+``make lp-source``, ``lp-synth``,            LP's copy with the patches in
+``lp-place``, ``lp-cts``,                    ``eco/`` and then ``lp/``, and
+``lp-global-route``, ``lp``                  its stages with ``GRADE=lp``
+                                             into ``build/lp/flow``
+``make lp-check-floorplan``                  LP's floorplan check, as release
+                                             1.1's
+``make lp-release11-power``,                 release 1.1's power tables of
+``make lp-release11-power-test``             the first section, and the
+                                             scripts stopping on broken
+                                             inputs (``RELEASE11_RESULTS``
+                                             and ``RELEASE11_SIGNOFF`` name
+                                             the layout and sign-off run to
+                                             read)
+``make signoff-ci-lp``                       LP's lock, bench and mutants as
+                                             CI runs them
+``make lp-rtl-equivalence``,                 LP's RTL proved against release
+``make lp-rtl-enable-equivalence``,          1.1's, the enable proof, the
+``make lp-rtl-equivalence-test``             proofs on broken copies
+``make lp-gate-enable-assertion-test``       the gate enable assertion on a
+                                             wrong enable
+``make lp-sram-gate-check``,                 rising clock edges against
+``make lp-sram-gate-check-test``             accesses at each gated SRAM of
+                                             LP's netlist over the sign-off's
+                                             power run, and the check failing
+                                             with one gate held open
+``make lp-gate-bench``                       the bench's twelve runs, each
+                                             with its seed, on LP's final
+                                             netlist
+``make lp-power``, ``make lp-slack-classes`` LP's power tables, hold buffers
+                                             and SRAM arrivals, and setup by
+                                             path class of release 1.1 and LP
+``make lp-sram-arrivals``                    ``flow/lp_sram_arrivals.tsv``
+                                             from release 1.1's layout
+``make lp-picture``                          ``doc/lp_layout.png``
+``make handoff GRADE=lp``,                   the hand-off views, named
+``make check-own-lp``                        ``abraxas_aq``, in
+                                             ``build/lp/handoff/``, and the
+                                             own checks on LP's layout at
+                                             889 ps, the SRAM gate check
+                                             among them
+============================================ =================================
