@@ -184,7 +184,10 @@ Closed: the specification, interface guide, review table and integration
 notes of release 1.1, the reference model and testbench with the OFFSET_LIMIT
 tests as patches in ``eco/``, the patched RTL and its synthesis, the
 functional ECO on release 1.0's routed database with its sign-off level, and
-the hand-off views of release 1.1 with their read-back. ``doc/layout.png``
+the hand-off views of release 1.1 with their read-back. Release 1.0 stays
+closed as before, with its RTL, constraints, layout flow to GDS with scan,
+clock tree, grid and the timing ECO stage after routing, and its sign-off.
+``doc/layout.png``
 shows release 1.1's routed block and ``doc/eco1_cells.png`` the 194 cells
 that ECO 1 added to release 1.0, in red.
 
