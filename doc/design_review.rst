@@ -447,7 +447,7 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
        buffer is. The gate drives the SRAM pin alone, on a net of two pins.
        The two half-buffer gates are the only clock cells that LP adds in the
        west channel.
-     - the sign-off's ``equiv`` and ``power`` (64.6 mW) on LP's layout; the
+     - the sign-off's ``equiv`` and ``power`` (64.8 mW) on LP's layout; the
        SRAM gate check of ``make check-own-lp``, which counts each gated
        SRAM's clock edges against its accesses over the power run at gate
        level and fails on a copy with one gate held open; the clock tree check,

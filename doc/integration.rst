@@ -142,7 +142,7 @@ differ, since the cells are placed anew.
 
 What changes for the chip is the power, the timing models and the netlist:
 
-- Sign-off's power at full rate is 64.6 mW against release 1.1's 73.3 mW
+- Sign-off's power at full rate is 64.8 mW against release 1.1's 73.3 mW
   (estimate, from the SRAMs' typical views), 14.4 pJ a sample against
   16.3 pJ. Of it the SRAMs take 42.7 mW. Each SRAM is still counted at
   2.5 mW for the static drop, which is 1.32% at worst against release 1.1's

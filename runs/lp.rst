@@ -505,7 +505,7 @@ combinational                        6.81 mW      6.68 mW
 macros (22.50 mW of it added)        51.11 mW     42.70 mW
 energy a sample (mW x 0.889 ns / 4)  16.3 pJ      14.4 pJ
 energy over the workload             1,614.75 nJ  1,426.91 nJ
-idle, quiet / with a commit          1.9% / 2.0%  IDLE
+idle, quiet / with a commit          1.9% / 2.0%  2.0% / 2.1%
 SLVT share of cells                  13.4%        11.6%
 setup, SS                            +25.3 ps     +17.9 ps
 hold, FF                             +9.3 ps      +3.1 ps
@@ -529,20 +529,19 @@ BS           3.234       1.701 1.533
 SE           3.159       0.469 2.690
 ============ =========== ===== ======
 
-The standard cells take 21.93 mW against 22.20 mW. The clock network grows
+The standard cells take 22.08 mW against 22.20 mW. The clock network grows
 by 0.12 mW: 65 more tree buffers, and 17 more clock gates, the five SRAM
 gates among them, which see every edge of the core clock. The hold buffers
 fall from 2,420 to 692 (0.42 to 0.12 mW), because the repair pads no end that
-meets its margin. The recovery moved 7,090 data cells to slower Vt, which
-took SLVT from 11.6% to 6.4% of the cells. Leakage hardly moves (1.19 mW
-against 1.21 mW), since at the typical corner the macros hold 1.16 mW of it.
+meets its margin. Leakage hardly moves (1.20 mW against 1.21 mW), since at
+the typical corner the macros hold 1.16 mW of it.
 
 Setup by path class at SS (``make lp-slack-classes``, the flow's own timing of
 each routed layout with its extraction, without OCV): release 1.1's worst
 class is the rank merge into SE's write data (+15.5 ps) and its classes spread
-to +96 ps; LP's classes all begin between +10.0 and +20.6 ps, since the
-recovery spends every margin down to its 10 ps floor, except the energy
-accumulator, the decimator and the scan output (+59.5 to +79.6 ps). Hold at
+to +96 ps; LP's worst class is the multiplier stages and lane sums
+(+12.6 ps), and its other classes begin between +18.4 and +38.4 ps, with the
+SRAM read data at +56.3 ps. Hold at
 FF binds at SRAM inputs in both layouts: in LP at row buffer 2's write data
 (+3.1 ps), then the second half buffer's address (+3.4 ps). The 8 ps hold
 uncertainty is inside each figure.
@@ -573,8 +572,8 @@ earliest and the first latest.
 Own checks and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-own-lp`` on the same layout: 20 passed, 2 failed, the failures
-being the two listed bad-input misses below. The SRAM gate check counts, over
+``make check-own-lp`` on the same layout: 21 passed, 1 failed, the failure
+being the listed root-gate miss below. The SRAM gate check counts, over
 the workload at gate level with the kit's cell models, each gated SRAM's clock
 edges against its accesses:
 
@@ -592,7 +591,7 @@ row 0 to 3   24,676 24,576 (ungated, reported)
 With SE's gate held open in a copy of the netlist, it fails with 24,676
 edges for 2,688 accesses. All nine scan chains shift (715 or 716 flops a
 chain, 290 on ``hclk``), the four-state reset leaves the outputs known, the
-idle windows take 1.9% and 2.0% of load, SLVT is 6.4%, the clock tree check
+idle windows take 2.0% and 2.1% of load, SLVT is 11.6%, the clock tree check
 reports every SRAM pin's insertion and the gates it passes, the duplication
 record is empty, and utilization is 53.6% at the floorplan and 55.4% routed
 (release 1.1: 55.7%).
@@ -612,20 +611,20 @@ What stays open
   its macro's ``ce_in`` after reset) open. The model checker's proof stands in
   for that step alone, on the RTL.
 - No drawn mutant holds a gate open. Such a fault passes the bench and the
-  proof and is caught only by the SRAM gate check.
-- The SLVT share check's bad-input test swaps every LVT cell to SLVT, which
-  on LP gives 25.3%, under the 32% limit, so the check is not seen to fail on
-  LP's layout (signoff/pending). The root-gate test of the idle check gives
-  12.2% and 12.3% on LP, under 15%, as on release 1.1.
-- Hold at FF is +3.1 ps and setup at SS +11.7 ps, against release 1.1's +9.3
-  and +25.3 ps: the repair keeps 5 ps of hold and the recovery spends setup
-  down to 10 ps for slower cells.
+  equivalence proof, and is caught by the SRAM gate check. The gate enable
+  proof compares each gate's enable pin with its SRAM's access, so it should
+  fail on such a copy too, but it was not run on one.
+- The root-gate test of the idle check gives 12.3% in both windows on LP, under
+  15%, as on release 1.1, so the check is not seen to fail on LP's layout
+  (signoff/pending). The SLVT share check's bad-input test, which missed on
+  the layout with the recovery stage (25.3%), now gives 42.2% and sees the
+  check fail.
+- Hold at FF is +3.1 ps and setup at SS +17.9 ps, against release 1.1's +9.3
+  and +25.3 ps: the repair keeps 5 ps of hold and pads no end that meets it.
 - The kit's largest clock gate gives 34 to 40 ps of slew at the gated SRAM
   pins against the release buffer's 27 ps.
 - LP's register tree reaches up to 24 ps later than release 1.1's, and the
   row buffers, hung as in the release, arrive 8 to 27 ps later than there.
-- The gain of the recovery stage alone was not measured by the sign-off; the
-  leakage it saves is small at the typical corner.
 
 Summary
 -------
@@ -655,11 +654,13 @@ Closed for LP:
 
 - the locked limits and sign-off configuration
 - the breakdown of release 1.1's power (Release 1.1's power)
-- the RTL patch with its enable registers and assertions, and the proof of
-  LP's RTL against release 1.1's with its test on broken copies
+- the RTL patch with its enable registers and assertions, the proof of
+  LP's RTL against release 1.1's with its test on broken copies, and the
+  proof of each gate's enable by PDR and k-induction with its test
 - the bench and mutants
 - the layout with the gates in the tree, sized to release 1.1's SRAM
-  arrivals, and the recovery stage after routing
+  arrivals, ending with the ECO stage; the recovery stage after it measured
+  at 0.154 mW and taken out
 - the sign-off, recorded, and the own checks with the SRAM gate check
 - the hand-off views with the abstract held to release 1.1's size and pins
 - the specification, integration notes and review table (P1 to P5), and the
