@@ -665,12 +665,14 @@ Closed for LP:
 - the hand-off views with the abstract held to release 1.1's size and pins
 - the specification, integration notes and review table (P1 to P5), and the
   picture
-- ``make signoff``, which now builds and signs off six levels
+- ``make signoff``, which now builds and signs off six levels and runs the
+  gate enable proof with LP's own checks
 
-Release 1.5's release run on a clean checkout has not been run, so release
-1.5 is not tagged. It is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``,
-with ``SIGNOFF_LANES=3`` and ``SIGNOFF_LEVELS_AT_ONCE`` to run lanes and
-levels side by side. The other open items are listed under What stays open.
+LP was released in release 1.5 (``00577c1``, tag ``v1.5``), whose release run
+on a clean checkout rebuilt LP's layout byte for byte and printed ``SIGNOFF
+PASS abraxas_aq_lp`` with the release bars and its record compared (Release
+1.5 in the release record). The other open items are listed under What stays
+open.
 
 ============================================ =================================
 Command                                      What it does

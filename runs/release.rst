@@ -591,3 +591,115 @@ CI
 ``.ci/run`` on a clean clone of ``v1.4`` (``0afe544``) with an empty
 ``HOME`` passed 22 of 22 steps in 23 minutes, beside the release run, and
 22 of 22 in 22 minutes at ``fe0dc23``, whose code the tag holds unchanged.
+
+Release 1.5
+===========
+
+Release 1.5 is commit ``00577c1``, tagged ``v1.5``. It holds release 1.0,
+release 1.1, the 1.25 GHz grade, L2 and L2 with ECO 2 as released in 1.4,
+and LP (runs/lp.rst), laid out without the recovery stage that its first
+sign-off had. It was cloned into an empty folder, with ``build/`` a link to
+an empty folder and the lock folder beside it, and built there with::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_LANES=3 \
+        SIGNOFF_LAYOUT_LANES="route,eco1,l2-route,l2eco2 g1250,lp" \
+        SIGNOFF_LEVELS_AT_ONCE=3 SIGNOFF_JOBS=5
+
+The layouts ran in two lanes of 8 threads each, so that the machine's 15
+cores were not oversubscribed, the sign-offs three at a time with 5 jobs
+each, and the own checks in three lanes. The run started at 04:02 and ended
+at 06:54 (2 h 51 min). The six layouts took 8 minutes, and their final DEFs
+and netlists are byte-equal to those of the working build, whose sign-offs
+wrote ``runs/signoff.csv`` (LP's at ``8158071``). The GDS files differ only
+in their time stamps: the layer comparison of LP's pair found all 42 layers
+equal (``gds layer diff: PASS: no layer changed``).
+
+Sign-off
+--------
+
+Each level printed its verdict with the report's ``release`` field true and
+its record compared against ``runs/signoff.csv``:
+
+=============================== ======== ======== ========================================================================
+Level                           Started  Ended    Verdict
+=============================== ======== ======== ========================================================================
+release 1.0                     04:10    04:48    SIGNOFF PASS abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+release 1.1                     04:10    04:51    SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+grade                           04:10    04:49    SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+L2                              04:48    05:31    SIGNOFF PASS abraxas_aq_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+L2 with ECO 2                   04:49    05:39    SIGNOFF PASS abraxas_aq_l2_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+LP                              04:51    05:35    SIGNOFF PASS abraxas_aq_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+=============================== ======== ======== ========================================================================
+
+LP's run, with its notes and the groups that ended before ``slack`` left
+out::
+
+    signoff 1.6d: abraxas_aq_lp (block, asap7)
+    PASS  frozen       4 of 4 items passed, 263 s
+    PASS  equiv        6 of 6 items passed, 345 s
+    PASS  slack        36 of 36 items passed, 530 s
+    PASS  clocks       16 of 16 items passed, 1315 s
+    PASS  power        4 of 4 items passed, 1644 s
+    PASS  bench        16 of 16 items passed, 1758 s
+    PASS  ir           2 of 2 items passed, 1860 s
+    PASS  gatesim      24 of 24 items passed, 2422 s
+    PASS  drc          3 of 3 items passed, 2476 s
+    PASS  mutants      2 of 2 items passed, 2604 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=64.783 period_ns=0.889 setup_slack_ns=0.017927 hold_slack_ns=0.003098 ...
+    SIGNOFF PASS abraxas_aq_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+============= ============= ============= ============= =============
+Level         Setup, SS     Hold, FF      Power         Record
+============= ============= ============= ============= =============
+release 1.0   +25.4 ps      +9.0 ps       73.3 mW       25 of 25
+release 1.1   +25.3 ps      +9.3 ps       73.3 mW       25 of 25
+grade         +18.6 ps      +2.5 ps       82.1 mW       25 of 25
+L2            +21.5 ps      +4.3 ps       65.2 mW       25 of 25
+L2 with ECO 2 +21.5 ps      +4.3 ps       65.2 mW       25 of 25
+LP            +17.9 ps      +3.1 ps       64.8 mW       25 of 25
+============= ============= ============= ============= =============
+
+Power and the paths through the SRAMs are estimates, since the SRAM views
+are typical only.
+
+Hand-off and own checks
+-----------------------
+
+The hand-off views of release 1.1 read back within 2.80 ps of its routed
+block, the grade's within 1.33 ps, L2's and those of L2 with ECO 2 within
+1.12 ps, and LP's, named ``abraxas_aq``, within 1.16 ps, on every port group
+at SS and FF. LP's abstract equals release 1.1's in size and in all 218 pins::
+
+    compare lef: PASS: abraxas_aq.lef equals abraxas_aq.lef in macro abraxas_aq, size 178.74 x 138.51 um and 218 pins in the same order with 267 equal shapes
+
+==================================  ===================  =====================================
+Own check                           Result               Failures or remark
+==================================  ===================  =====================================
+``make check-own-eco1``             15 passed, 1 failed  the listed root-gate miss
+``make check-own-g1250``            15 passed, 1 failed  the listed root-gate miss
+``make check-own-l2``               17 passed, 0 failed
+``make check-own-l2-eco2``          20 passed, 0 failed
+``make check-own-lp``               21 passed, 1 failed  the listed root-gate miss
+``make lp-gate-enable-proof``       proved               by PDR and by k-induction
+``make lp-gate-enable-proof-test``  2 passed, 0 failed
+``make l2-final-equivalence``       EQUIVALENT           its broken copy NOT-EQUIVALENT
+``make l2eco2-gds-compare``         PASS                 M2 to M5 and V1 to V4 only
+``make l2eco2-wrong-input-test``    as expected          passes on the ECO, fails on the patch
+==================================  ===================  =====================================
+
+LP's SRAM gate check counted as many clock edges as accesses at all five
+gated SRAMs and failed, as it must, with SE's gate held open (24,676 edges for
+2,688 accesses). Its SLVT share test now sees the check fail (42.2%), so the
+only listed miss left at LP is the root-gate test of the idle check. Because
+of the three listed misses, ``make signoff`` ended with exit 2, as in
+releases 1.1 to 1.4.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``v1.5`` (``00577c1``) with an empty
+``HOME`` passed 27 of 27 steps in 15 minutes (921 s), beside the release
+run's own checks. Its release lane now runs the gate enable proof and its
+test on broken copies.
