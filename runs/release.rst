@@ -610,9 +610,10 @@ cores were not oversubscribed, the sign-offs three at a time with 5 jobs
 each, and the own checks in three lanes. The run started at 04:02 and ended
 at 06:54 (2 h 51 min). The six layouts took 8 minutes, and their final DEFs
 and netlists are byte-equal to those of the working build, whose sign-offs
-wrote ``runs/signoff.csv`` (LP's at ``8158071``). The GDS files differ only
-in their time stamps: the layer comparison of LP's pair found all 42 layers
-equal (``gds layer diff: PASS: no layer changed``).
+wrote ``runs/signoff.csv`` (LP's at ``8158071``). The GDS files are not
+byte-equal. For LP's pair the layer comparison found all 42 layers equal
+(``gds layer diff: PASS: no layer changed``), and 1,518 bytes differ, as the
+stream's time stamps do. The other five pairs were not compared by layer.
 
 Sign-off
 --------
