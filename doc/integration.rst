@@ -710,6 +710,15 @@ them. All crossings are inside the block, through two-flop synchronizers,
 Gray-coded counters and four-phase handshakes, so you do not need to balance
 the two clocks against each other.
 
+Either clock may stop outside its own reset, and a commit or a framing error
+in flight completes when it runs again. There are two exceptions. A commit
+request that has reached the core's synchronizer but has not been
+acknowledged waits there while ``clk`` is stopped, so keep ``clk`` running
+through a fabric reset in mid-handshake. Otherwise the core can later copy a
+commit set that is changing, or acknowledge the next commit without copying
+it. A core reset while ``hclk`` is stopped loses a framing error that the
+fabric has not yet sampled.
+
 ``clk`` enters a root clock gate at its pin, and the clock tree of the block
 is built behind it. The gated clock stops from the 33rd ``clk`` edge after
 the last wake condition (ABRAXAS-AQ block specification, section Root clock

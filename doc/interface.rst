@@ -13,19 +13,21 @@ reset cannot stall the bus.
 The computation behind each result is given in the ABRAXAS-AQ block
 specification.
 
-This guide describes release 1.4, which holds release 1.1 at 1.125 GHz, its
-1.25 GHz grade, L2, a two-lane derivative, and L2 with ECO 2, which grades a
-block busy whenever its floor is at or above FLOOR_HI. Release 1.1 is release 1.0
-with one new register, OFFSET_LIMIT at 0x020. It limits the QP offset of
-every result, and with its reset value every result is the same as in
-release 1.0. The ports, the latency and the other registers are unchanged.
-The 1.25 GHz grade is release 1.1 with the core clock at 800 ps. Its ports,
-registers and results are release 1.1's, and only the times that follow from
-the core clock change (see The 1.25 GHz grade). Release 1.2.1 lays the grade
+This guide describes release 1.5, which holds release 1.1 at 1.125 GHz, its
+1.25 GHz grade, L2, a two-lane derivative, L2 with ECO 2, which grades a
+block busy whenever its floor is at or above FLOOR_HI, and LP, release 1.1 at
+lower power. Release 1.1 is release 1.0 with one new register, OFFSET_LIMIT
+at 0x020. It limits the QP offset of every result, and with its reset value
+every result is the same as in release 1.0. The ports, the latency and the
+other registers are unchanged. The 1.25 GHz grade is release 1.1 with the
+core clock at 800 ps. Its ports, registers and results are release 1.1's, and
+only the times that follow from the core clock change (see The 1.25 GHz
+grade). Release 1.2.1 lays the grade
 out again and changes nothing that this guide describes. L2 is release 1.1
 with two samples a beat in place of four, as the top module
-``abraxas_aq_l2`` (see L2, two lanes). The parts that are new in release 1.1,
-1.2 and 1.3 are marked as such.
+``abraxas_aq_l2`` (see L2, two lanes). LP's ports, registers and times are
+release 1.1's. The parts that are new in release 1.1, 1.2 and 1.3 are marked
+as such.
 
 Ports
 -----
@@ -88,8 +90,9 @@ The block has no ready signal and takes each beat. No port marks the end of
 a stripe.
 
 After a core reset, beats are discarded until the first beat with ``in_sos``.
-An ``in_sos`` at beat 0 of a row starts a new stripe. An ``in_sos`` at any
-other beat does the same, and it also sets ``STATUS.FRAME_ERROR``. In both
+That ``in_sos`` never sets ``FRAME_ERROR``. An ``in_sos`` at beat 0 of a row
+starts a new stripe. An ``in_sos`` at any other beat does the same, and it
+also sets ``STATUS.FRAME_ERROR``. In both
 cases the blocks of the old stripe whose completing beat had already arrived
 are still delivered.
 
@@ -135,7 +138,7 @@ Offset Name         Access  Reset       Release
 0x008  QP_BASE      RW      0x0301_3F3D
 0x00C  STRENGTH     RW      0x0000_0008
 0x010  COMMIT       WO      none
-0x014  STATUS       RO, W1C 0x0000_0004
+0x014  STATUS       RO, W1C see STATUS
 0x018  RESULTS      RO      0x0000_0000
 0x01C  STRIPES      RO      0x0000_0000
 0x020  OFFSET_LIMIT RW      0x0000_1F20 new in release 1.1
@@ -222,14 +225,16 @@ Bits  Field              Access Reset Meaning
 ===== ================== ====== ===== ==================================================
 [0]   COMMIT_PENDING     RO     0     a commit handshake is in progress
 [1]   COMMITTED          RO     0     a commit was made since the last fabric reset
-[2]   CORE_UNCONFIGURED  RO     1     the core has held its defaults since its last reset
+[2]   CORE_UNCONFIGURED  RO     core  the core has held its defaults since its last reset
 [3]   FRAME_ERROR        W1C    0     an ``in_sos`` arrived in mid-row (sticky)
 ===== ================== ====== ===== ==================================================
 
 Writing 1 to bit 3 clears ``FRAME_ERROR``. Writes to the other bits are
 ignored. ``CORE_UNCONFIGURED`` follows the not-configured level of the core
-through a two-flop synchronizer. It reads 1 from shortly after a core reset
-until the core has copied a commit set.
+through a two-flop synchronizer with no reset, so its reset value is the
+core's level, which is 1 while the core is unconfigured. It reads 1 from
+shortly after a core reset until the core has copied a commit set. After a
+fabric reset alone it shows the core's level from the first read.
 
 RESULTS (0x018) and STRIPES (0x01C)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +249,9 @@ STRIPES  [15:0]  RO     0     ``in_sos`` beats taken, modulo 2^16
 Both counters are kept in the core and cleared by ``rst_n``. They cross to
 ``hclk`` in Gray code through two-flop synchronizers and are converted back
 to binary, so a read lags the core by the synchronizer. A fabric reset alone
-does not clear them.
+does not clear them. The core counts a result at the ``clk`` edge that samples
+its ``out_valid`` high, and an ``in_sos`` beat at the third ``clk`` edge after
+the edge that samples it.
 
 AHB-Lite transfers
 ------------------
@@ -260,7 +267,8 @@ the next read. A read whose address phase falls in the data phase of a write
 to the same register returns the value written, taken from ``hwdata``, with
 the bits outside the fields read as 0.
 
-The block answers ERROR in these cases, and changes no state:
+The block answers ERROR in these cases. It changes no state, and a read that
+gets ERROR does not load ``hrdata``:
 
 ================================ ============================================
 Cause                            Condition in the address phase
@@ -269,7 +277,7 @@ size other than a word           ``hsize`` is not 3'b010
 unaligned address                ``haddr[1:0]`` is not 0
 commit while one is pending      write to COMMIT with ``COMMIT_PENDING`` at 1,
                                  or in the transfer right after another
-                                 COMMIT write
+                                 COMMIT write that got OKAY
 ================================ ============================================
 
 The ERROR response takes two cycles: ``hreadyout`` 0 with ``hresp`` 1, then
@@ -320,11 +328,13 @@ Stripes and sets
 A stripe is graded with the set that was waiting when its ``in_sos`` was
 taken. The start mark travels with the ``in_sos`` beat from capture to the
 decision unit, and its arrival there copies the waiting set into the active
-set. The last
-blocks of the previous stripe, decided after the new ``in_sos``, therefore
-keep the old set. While a start mark is in flight the core makes no copy into
-the waiting set, and a waiting request is copied after the mark has arrived.
-All blocks of a stripe are graded with one set.
+set. The last blocks of the previous stripe, decided after the new
+``in_sos``, therefore keep the old set. A start mark is in flight from ``clk``
+edge ``s+1`` to ``s+16``, where ``s`` is the edge that samples its ``in_sos``,
+and in that time the core makes no copy into the waiting set. At ``s+16`` the
+mark copies the waiting set into the active set, so a waiting request is
+copied at ``s+17`` at the earliest. All blocks of a stripe are graded with one
+set.
 
 Re-request after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,13 +347,22 @@ it does not. A commit set that was not written since ``hresetn`` therefore
 cannot replace the defaults, and you can commit before the first stripe. While
 the re-request is in progress ``COMMIT_PENDING`` reads 1.
 
+With ``COMMITTED`` at 1, ``req`` rises at the end of the ``hclk`` cycle in
+which ``CORE_UNCONFIGURED`` first reads 1. If a handshake is in progress then,
+it rises at the end of the first cycle after that handshake in which
+``CORE_UNCONFIGURED`` still reads 1. A read that shows ``CORE_UNCONFIGURED``
+and ``COMMITTED`` at 1 therefore shows ``COMMIT_PENDING`` at 1. A COMMIT write
+whose address phase falls in the cycle in which ``req`` would rise gets OKAY,
+and its set is committed in place of the re-request.
+
 Resets
 ------
 
 Both resets are active low and synchronous to their clocks. Each must be
 released in step with its clock, within its port budget, and has no
 synchronizer in the block. Either reset alone leaves the other domain running
-normally.
+normally. The synchronizers between the clocks have no reset, and each
+follows its source through either reset.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +412,12 @@ After a core reset:
 * ``RESULTS`` and ``STRIPES`` count from 0,
 * the fabric state, ``FRAME_ERROR`` included, is unchanged.
 
+The reset clears a framing error request that ``hclk`` has not yet sampled. A
+framing error whose ``in_sos`` is sampled fewer than four ``clk`` edges before
+the first edge that samples ``rst_n`` low can therefore be lost (fewer than
+five in the 1.25 GHz grade), and so can one that is still waiting for the
+crossing of an earlier framing error to end.
+
 With ``COMMITTED`` at 1 the fabric then requests the last committed set again
 (see Re-request after a core reset), and its thresholds and offset limits
 apply from the next stripe start after the copy.
@@ -400,12 +425,12 @@ apply from the next stripe start after the copy.
 Fabric reset
 ~~~~~~~~~~~~
 
-``hresetn`` is taken directly by the AHB slave and the register file. While
-it is low, ``hreadyout`` is 1, ``hresp`` is 0 and no transfer is taken, so
-writes are ignored and ``hrdata`` is 0. A transfer whose address phase is in
-the first cycle in which ``hresetn`` is high is taken. The minimum length
-leaves the core time to see a commit request drop and to return an
-acknowledge.
+``hresetn`` is taken directly by the AHB slave and the register file. From
+the first ``hclk`` edge that samples ``hresetn`` low, ``hreadyout`` is 1,
+``hresp`` is 0 and ``hrdata`` is 0, and no transfer is taken. A transfer whose
+address phase is in the first cycle in which ``hresetn`` is high is taken. The
+minimum length leaves the core time to see a commit request drop and to
+return an acknowledge.
 
 After a fabric reset:
 
@@ -449,7 +474,8 @@ Where requests meet
    * - read in the transfer after a write to the same register
      - returns the register's value after that write (for STATUS, the
        flags after the clearing write)
-   * - COMMIT write in the transfer right after another COMMIT write
+   * - COMMIT write in the transfer right after another COMMIT write that
+       got OKAY
      - ERROR, no state change, and a STATUS read there shows
        ``COMMIT_PENDING`` and ``COMMITTED`` at 1
    * - commit whose request crosses while the stripe's ``in_sos`` is in
@@ -501,7 +527,9 @@ release 1.1's ports, pins, register map and reset values, and it gives the
 same results in the same cycles. Every rule of this guide that is stated in
 ``clk`` or ``hclk`` cycles therefore holds unchanged, and only the time that a
 count of ``clk`` cycles takes changes, together with the number of ``clk``
-cycles in one ``hclk`` cycle.
+cycles in one ``hclk`` cycle. That number sets the outcomes in the table
+below and the window in which a core reset can lose a framing error (see Core
+reset).
 
 The port table under Ports stays release 1.1's, 400 ps input on ``in_*`` and
 445 ps output on ``out_*``, because these budgets are time spent outside the

@@ -20,15 +20,16 @@ RTL change needs a reason from a report, a review or a failing test, and the
 outline stays as stated under Floorplan. L2's RTL and outline are frozen too
 (see Outline and floorplan of L2).
 
-This document describes release 1.4, which holds release 1.1, its 1.25 GHz
-grade as laid out again in release 1.2.1, L2, and L2 with ECO 2. Release 1.1 is release 1.0
-with ECO 1. ECO 1 adds the register OFFSET_LIMIT, whose two signed fields
-limit the QP offset of every result. With their defaults every result is
-bit-equal to release 1.0's. The latency, the throughput and the ports are
-unchanged, and the ECO is made on release 1.0's final layout (see Floorplan,
-ECO placement). The 1.25 GHz grade is release 1.1 implemented again for an
-800 ps core clock, with the same function, latency, die and pins (see
-1.25 GHz grade). L2 is release 1.1's function at two samples a cycle, laid
+This document describes release 1.5, which holds release 1.1, its 1.25 GHz
+grade as laid out again in release 1.2.1, L2, L2 with ECO 2, and LP, release
+1.1 at lower power (see LP: release 1.1 at lower power). Release 1.1 is
+release 1.0 with ECO 1. ECO 1 adds the register OFFSET_LIMIT, whose two
+signed fields limit the QP offset of every result. With their defaults every
+result is bit-equal to release 1.0's. The latency, the throughput and the
+ports are unchanged, and the ECO is made on release 1.0's final layout (see
+Floorplan, ECO placement). The 1.25 GHz grade is release 1.1 implemented
+again for an 800 ps core clock, with the same function, latency, die and pins
+(see 1.25 GHz grade). L2 is release 1.1's function at two samples a cycle, laid
 out anew for the encoder rated at 8K and 60 frames/s. Parts new in release
 1.1, 1.2 and 1.3 are marked as such.
 
@@ -47,9 +48,10 @@ never pushes back.
 
 Beats are counted from the beat that carries ``in_sos``. Beat ``k`` of row
 ``n`` carries samples ``x[n][4k]`` to ``x[n][4k+3]``. Beats that arrive after a
-reset and before the first ``in_sos`` are discarded. An ``in_sos`` that
-arrives at a beat other than beat 0 of a row sets the framing error flag, and
-that beat starts a new stripe at row 0, beat 0 all the same. Blocks of the old
+reset and before the first ``in_sos`` are discarded, and that ``in_sos`` never
+sets the framing error flag. An ``in_sos`` that arrives at a beat other than
+beat 0 of a row sets the framing error flag, and that beat starts a new stripe
+at row 0, beat 0 all the same. Blocks of the old
 stripe whose completing beat had already arrived are still delivered.
 
 Block ``(b, c)`` covers rows ``16b`` to ``16b+15`` and samples ``16c`` to
@@ -288,8 +290,11 @@ that was waiting when its ``in_sos`` was taken. The copy from waiting to active
 happens when the stripe's start mark, which travels down the valid pipeline
 with the ``in_sos`` beat, reaches the decision unit, so the last blocks of the
 previous stripe, decided after the new ``in_sos``, keep the old set, the
-offset limits included. While a start mark is in flight the core does not
-fill the waiting set.
+offset limits included. A start mark is in flight from ``clk`` edge ``s+1`` to
+``s+16``, where ``s`` is the edge that samples its ``in_sos``, and in that time
+the core does not fill the waiting set. At ``s+16`` the mark copies the waiting
+set into the active set, so a waiting request is copied at ``s+17`` at the
+earliest.
 
 A set is 90 bits wide (78 in release 1.0), with its fields packed from bit 0
 in the order of the table. The two offset limits are new in release 1.1 and
@@ -476,7 +481,9 @@ Condition      Present at
 ============== ===========================================================
 beat           edges ``c+1`` to ``c+18``, the last being the edge that
                samples ``out_valid`` for the block the beat completes. A
-               beat that completes no block leaves the pipeline sooner.
+               beat that completes no block is present at edges ``c+1`` to
+               ``c+15``, or to ``c+16`` if it carries ``in_sos``, and a beat
+               discarded before the first ``in_sos`` at ``c+1`` and ``c+2``.
 reset          every edge after the first one that samples ``rst_n`` low,
                up to and including the first one that samples it high
 commit         from edge ``A+2`` to the edge at which the core copies the
