@@ -249,3 +249,36 @@ define lp_rtl_proof
 	@echo "rtl equivalence: $(4): proved"
 endef
 PROOF_BUDGET_S ?= 900
+
+# ECO 3: synthesis of a level's patched copy in $(1) for top $(2) with constraints $(3), into $(4)
+define run_eco3_synthesis
+	@echo "eco3 synth: gatesyn on the patched copy in $(1), top $(2)"
+	@mkdir -p $(4)
+	files="$(1)/rtl/aq_pkg.sv $$(LC_ALL=C ls $(1)/rtl/*.sv | grep -v '/aq_pkg\.sv$$')"; \
+		SYNTH_TOP=$(2) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(4) $(3) $$files > $(4)/synth.log 2>&1 || (tail -30 $(4)/synth.log; exit 1)
+	@grep -E "FLOW-040|FLOW-042|PROOF-001" $(4)/synth.log || true
+endef
+
+# ECO 3: synthesis of the patch logic alone, whose cells the layout ECO adds, into $(1)
+define run_eco3_patch_synthesis
+	@echo "eco3 patch: gatesyn on $(ECO3_PATCH_SOURCE)"
+	@mkdir -p $(1)
+	$(SYNTH_TOOL) tools/eco3_patch.tcl $(1) $(ECO3_PATCH_SDC) $(ECO3_PATCH_SOURCE) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(1)/synth.log || true
+endef
+
+# ECO 3 layout: the flow's make with a level's settings $(1) on the ECO's folder $(2), with netlist $(3)
+eco3_layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(1) \
+	WORK_HOME=$(2) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	SYNTH_NETLIST_FILES=$(3) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# ECO 3 on a level's final database, in a session of the flow; $(4) is the log folder
+define run_eco3
+	$(call eco3_layout_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl RUN_LOG_NAME_STEM=5_4_eco3 > /dev/null \
+		|| (tail -30 $(4)/5_4_eco3.log; exit 1)
+	@grep "^ECO3:" $(4)/5_4_eco3.log | grep -v "^ECO3:   " || true
+endef
