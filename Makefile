@@ -1235,3 +1235,136 @@ lp-sram-arrivals: $(ECO1_STAMP_DIR)/layout.done
 			| awk -F'\t' -v OFS='\t' '{print $$1, $$2, $$4, $$3}'; } > $(LP_SRAM_ARRIVALS)
 	@test "$$(grep -c '_macro' $(LP_SRAM_ARRIVALS))" = 9 || (echo "lp-sram-arrivals: FAIL: not nine SRAMs in $(LP_SRAM_ARRIVALS)"; exit 1)
 	@cat $(LP_SRAM_ARRIVALS)
+
+# ECO 3: a settled code for the counters' receiver, as an ECO on each level's signed-off database
+# Each level's patched copy takes the patches in eco/eco3/ after its own, and builds in build/eco3/LEVEL.
+ECO3_LEVELS := release eco1 g1250 l2 l2eco2 lp
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+ECO3_PATCH_SOURCE := eco/eco3/gray_hold_patch.sv
+ECO3_PATCH_SDC := eco/eco3/gray_hold_patch.sdc
+ECO3_PATCH_DIR := $(shell mkdir -p build/eco3/patch && cd build/eco3/patch && pwd -P)
+ECO3_PATCH_CELLS := $(ECO3_PATCH_DIR)/patch_cells.tcl
+
+# Each level's sources, the make target that builds them and its final layout, top, constraints and flow settings
+ECO3_BASE_release := .
+ECO3_BASE_eco1 := $(ECO1_SOURCE)
+ECO3_BASE_g1250 := $(G1250_SOURCE)
+ECO3_BASE_l2 := $(L2_SOURCE)
+ECO3_BASE_l2eco2 := $(L2ECO2_SOURCE)
+ECO3_BASE_lp := $(LP_SOURCE)
+ECO3_SOURCE_TARGET_release :=
+ECO3_SOURCE_TARGET_eco1 := eco1-source
+ECO3_SOURCE_TARGET_g1250 := g1250-source
+ECO3_SOURCE_TARGET_l2 := l2-source
+ECO3_SOURCE_TARGET_l2eco2 := l2eco2-source
+ECO3_SOURCE_TARGET_lp := lp-source
+ECO3_START_TARGET_release := route
+ECO3_START_TARGET_eco1 := eco1
+ECO3_START_TARGET_g1250 := g1250-route
+ECO3_START_TARGET_l2 := l2-route
+ECO3_START_TARGET_l2eco2 := l2eco2-layout
+ECO3_START_TARGET_lp := lp
+ECO3_START_release := build/flow/results/asap7/abraxas_aq/base
+ECO3_START_eco1 := build/eco1/flow/results/asap7/abraxas_aq/base
+ECO3_START_g1250 := $(G1250_BUILD)/flow/results/asap7/abraxas_aq/base
+ECO3_START_l2 := $(L2_BUILD)/flow/results/asap7/abraxas_aq_l2/base
+ECO3_START_l2eco2 := $(L2ECO2_BUILD)/flow/results/asap7/abraxas_aq_l2/base
+ECO3_START_lp := $(LP_BUILD)/flow/results/asap7/abraxas_aq/base
+ECO3_TOP_release := abraxas_aq
+ECO3_TOP_eco1 := abraxas_aq
+ECO3_TOP_g1250 := abraxas_aq
+ECO3_TOP_l2 := abraxas_aq_l2
+ECO3_TOP_l2eco2 := abraxas_aq_l2
+ECO3_TOP_lp := abraxas_aq
+ECO3_SDC_release := $(CURDIR)/constraints/abraxas_aq_func.sdc
+ECO3_SDC_eco1 := $(CURDIR)/constraints/abraxas_aq_func.sdc
+ECO3_SDC_g1250 := $(CURDIR)/constraints/abraxas_aq_g1250_func.sdc
+ECO3_SDC_l2 := $(CURDIR)/constraints/abraxas_aq_l2_func.sdc
+ECO3_SDC_l2eco2 := $(CURDIR)/constraints/abraxas_aq_l2_func.sdc
+ECO3_SDC_lp := $(CURDIR)/constraints/abraxas_aq_func.sdc
+ECO3_CONFIG_release := flow/config.mk
+ECO3_CONFIG_eco1 := flow/config.mk
+ECO3_CONFIG_g1250 := flow/g1250.mk
+ECO3_CONFIG_l2 := flow/l2.mk
+ECO3_CONFIG_l2eco2 := flow/l2.mk
+ECO3_CONFIG_lp := flow/lp.mk
+
+define update_eco3_hash
+	@mkdir -p $(dir $@)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# The patch logic, shared by every level
+$(ECO3_PATCH_DIR)/patch.hash: FORCE
+	$(call update_eco3_hash,$(ECO3_PATCH_SOURCE) $(ECO3_PATCH_SDC) tools/eco3_patch.tcl scripts/eco1_patch_cells.py)
+$(ECO3_PATCH_DIR)/patch.done: $(ECO3_PATCH_DIR)/patch.hash
+	$(call run_eco3_patch_synthesis,$(ECO3_PATCH_DIR))
+	python3 scripts/eco1_patch_cells.py --netlist $(ECO3_PATCH_DIR)/gray_hold_patch.v --output $(ECO3_PATCH_CELLS)
+	@touch $@
+
+# Patched copy, synthesis (through L2's spare stage for L2's levels) and the ECO on the level's final layout
+define eco3_level
+ECO3_BUILD_$(1) := build/eco3/$(1)
+ECO3_SOURCE_$(1) := build/eco3/$(1)/src
+ECO3_STAMPS_$(1) := $$(shell mkdir -p build/eco3/$(1)/stamps && cd build/eco3/$(1)/stamps && pwd -P)
+ECO3_FLOW_$(1) := $$(shell mkdir -p build/eco3/$(1)/flow && cd build/eco3/$(1)/flow && pwd -P)
+ECO3_RESULTS_$(1) := $$(ECO3_FLOW_$(1))/results/asap7/$$(ECO3_TOP_$(1))/base
+ECO3_REPORTS_$(1) := $$(ECO3_FLOW_$(1))/reports/asap7/$$(ECO3_TOP_$(1))/base
+ECO3_LOGS_$(1) := $$(ECO3_FLOW_$(1))/logs/asap7/$$(ECO3_TOP_$(1))/base
+ECO3_NETLIST_$(1) := $$(ECO3_FLOW_$(1))/synth/$$(ECO3_TOP_$(1))$$(if $$(filter l2 l2eco2,$(1)),_spares).v
+
+$$(ECO3_STAMPS_$(1))/source.hash: FORCE
+	$$(if $$(ECO3_SOURCE_TARGET_$(1)),@$$(MAKE) --no-print-directory $$(ECO3_SOURCE_TARGET_$(1)))
+	@find $$(ECO3_BASE_$(1))/rtl $$(ECO3_BASE_$(1))/model $$(ECO3_BASE_$(1))/tb $$(ECO3_BASE_$(1))/design.json -type f | LC_ALL=C sort > $$@.files
+	$$(call update_eco3_hash,$$$$(cat $$@.files) $$(ECO3_PATCHES))
+$$(ECO3_STAMPS_$(1))/source.done: $$(ECO3_STAMPS_$(1))/source.hash
+	@echo "eco3 $(1) source: $$(words $$(ECO3_PATCHES)) ECO 3 patches on a copy of $$(ECO3_BASE_$(1)) in $$(ECO3_SOURCE_$(1))"
+	rm -rf $$(ECO3_SOURCE_$(1)) && mkdir -p $$(ECO3_SOURCE_$(1))
+	cp -r $$(ECO3_BASE_$(1))/rtl $$(ECO3_BASE_$(1))/model $$(ECO3_BASE_$(1))/tb $$(ECO3_BASE_$(1))/design.json $$(ECO3_SOURCE_$(1))/
+	@for patch in $$(ECO3_PATCHES); do \
+		echo "eco3 $(1) source: $$$$patch"; \
+		patch -p1 -s -E -d $$(ECO3_SOURCE_$(1)) --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	$$(if $$(filter release,$(1)),sed -E -i 's#"(rtl|model|tb)/#"$$(ECO3_SOURCE_$(1))/\1/#; s#"tb"#"$$(ECO3_SOURCE_$(1))/tb"#',sed -i 's#"$$(ECO3_BASE_$(1))/#"$$(ECO3_SOURCE_$(1))/#; s#"$$(ECO3_BASE_$(1))/tb"#"$$(ECO3_SOURCE_$(1))/tb"#') $$(ECO3_SOURCE_$(1))/design.json
+	$$(if $$(filter release,$(1)),,@! grep -q '"$$(ECO3_BASE_$(1))/' $$(ECO3_SOURCE_$(1))/design.json \
+		|| (echo "eco3 $(1) source: design.json still names $$(ECO3_BASE_$(1))"; exit 1))
+	@touch $$@
+
+$$(ECO3_STAMPS_$(1))/synth.hash: $$(ECO3_STAMPS_$(1))/source.done FORCE
+	$$(call update_eco3_hash,$$$$(LC_ALL=C ls $$(ECO3_SOURCE_$(1))/rtl/*.sv) $$(ECO3_SDC_$(1)) tools/synth.tcl $$(if $$(filter l2 l2eco2,$(1)),flow/l2_spare_plan.tsv scripts/add_spares.py))
+$$(ECO3_STAMPS_$(1))/synth.done: $$(ECO3_STAMPS_$(1))/synth.hash
+	$$(call run_eco3_synthesis,$$(ECO3_SOURCE_$(1)),$$(ECO3_TOP_$(1)),$$(ECO3_SDC_$(1)),$$(ECO3_FLOW_$(1))/synth)
+	$$(if $$(filter l2 l2eco2,$(1)),python3 scripts/add_spares.py --netlist $$(ECO3_FLOW_$(1))/synth/$$(ECO3_TOP_$(1)).v \
+		--plan flow/l2_spare_plan.tsv --top $$(ECO3_TOP_$(1)) --output $$(ECO3_NETLIST_$(1)) > $$(ECO3_FLOW_$(1))/synth/spares.log \
+		|| (cat $$(ECO3_FLOW_$(1))/synth/spares.log; exit 1))
+	@touch $$@
+
+$$(ECO3_STAMPS_$(1))/layout.hash: $$(ECO3_STAMPS_$(1))/synth.done $$(ECO3_PATCH_DIR)/patch.done FORCE
+	@$$(MAKE) --no-print-directory $$(ECO3_START_TARGET_$(1))
+	$$(call update_eco3_hash,$$(ECO3_START_$(1))/6_final.def $$(ECO3_START_$(1))/scan_chains.txt $$(ECO3_STAMPS_$(1))/synth.hash \
+		$$(ECO3_PATCH_DIR)/patch.hash flow/eco3.tcl flow/final.tcl flow/config.mk $$(ECO3_CONFIG_$(1)))
+$$(ECO3_STAMPS_$(1))/layout.done: $$(ECO3_STAMPS_$(1))/layout.hash
+	@echo "eco3 $(1) layout: running on $$(ECO3_START_$(1))/6_final.odb"
+	rm -rf $$(ECO3_FLOW_$(1))/results $$(ECO3_FLOW_$(1))/reports $$(ECO3_FLOW_$(1))/logs $$(ECO3_FLOW_$(1))/objects
+	@mkdir -p $$(ECO3_RESULTS_$(1)) $$(ECO3_REPORTS_$(1)) $$(ECO3_LOGS_$(1))
+	ECO3_START=$$(CURDIR)/$$(ECO3_START_$(1))/6_final.odb ECO3_OUTPUT=$$(ECO3_RESULTS_$(1))/5_route.odb \
+		ECO3_PATCH_CELLS=$$(ECO3_PATCH_CELLS) ECO3_REGISTERS=$$(ECO3_FLOW_$(1))/synth/registers.tsv \
+		ECO3_CHAINS_IN=$$(CURDIR)/$$(ECO3_START_$(1))/scan_chains.txt ECO3_CHAINS_OUT=$$(ECO3_RESULTS_$(1))/scan_chains.txt \
+		ECO3_REPORT=$$(ECO3_REPORTS_$(1))/eco3.rpt \
+		$$(call run_eco3,$$(CURDIR)/$$(ECO3_CONFIG_$(1)),$$(ECO3_FLOW_$(1)),$$(ECO3_NETLIST_$(1)),$$(ECO3_LOGS_$(1)))
+	cp $$(ECO3_START_$(1))/6_final.sdc $$(ECO3_RESULTS_$(1))/5_route.sdc
+	@echo "eco3 $(1) layout: final views"
+	$$(call eco3_layout_make,$$(CURDIR)/$$(ECO3_CONFIG_$(1)),$$(ECO3_FLOW_$(1)),$$(ECO3_NETLIST_$(1))) do-finish do-gds
+	@touch $$@
+
+.PHONY: eco3-$(1)-source eco3-$(1)-synth eco3-$(1)
+eco3-$(1)-source: $$(ECO3_STAMPS_$(1))/source.done
+eco3-$(1)-synth: $$(ECO3_STAMPS_$(1))/synth.done
+eco3-$(1): $$(ECO3_STAMPS_$(1))/layout.done
+endef
+$(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_level,$(level))))
+
+.PHONY: eco3-patch eco3-layouts
+eco3-patch: $(ECO3_PATCH_DIR)/patch.done
+eco3-layouts: $(foreach level,$(ECO3_LEVELS),eco3-$(level))
