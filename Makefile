@@ -1368,3 +1368,29 @@ $(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_level,$(level))))
 .PHONY: eco3-patch eco3-layouts
 eco3-patch: $(ECO3_PATCH_DIR)/patch.done
 eco3-layouts: $(foreach level,$(ECO3_LEVELS),eco3-$(level))
+
+# The own checks that ECO 3 bears on: scan shift through the new registers with its failing test, the clock tree with
+# the new sinks, outputs after reset, and the threshold voltage share
+ECO3_CHECKS := check-scan-shift check-scan-shift-test check-clock-tree check-reset-x check-vt-share
+ECO3_GRADE_release := release
+ECO3_GRADE_eco1 := release
+ECO3_GRADE_g1250 := g1250
+ECO3_GRADE_l2 := l2
+ECO3_GRADE_l2eco2 := l2eco2
+ECO3_GRADE_lp := lp
+define eco3_checks
+.PHONY: check-own-eco3-$(1)
+check-own-eco3-$(1): eco3-$(1)
+	@passed=0; failed=0; \
+	for target in $$(ECO3_CHECKS); do \
+		echo "check-own-eco3-$(1): $$$$target"; \
+		if $$(MAKE) --no-print-directory $$$$target GRADE=$$(ECO3_GRADE_$(1)) FLOW_BUILD=$$(ECO3_BUILD_$(1))/flow \
+			CHECKS_DIR=$$(ECO3_BUILD_$(1))/checks \
+			RESET_X_ARGS="--design $$(ECO3_SOURCE_$(1))/design.json --period-ns $$(if $$(filter g1250,$(1)),0.8,0.889)$$(if $$(filter l2 l2eco2,$(1)), --lanes 2)" \
+			SCAN_SHIFT_ARGS="$$(if $$(filter l2 l2eco2,$(1)),--lanes 2)"; \
+		then passed=$$$$((passed + 1)); else failed=$$$$((failed + 1)); echo "check-own-eco3-$(1): $$$$target failed"; fi; \
+	done; \
+	echo "$$$$passed passed, $$$$failed failed"; \
+	test $$$$failed -eq 0
+endef
+$(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_checks,$(level))))

@@ -247,9 +247,19 @@ STRIPES  [15:0]  RO     0     ``in_sos`` beats taken, modulo 2^16
 ======== ======= ====== ===== ================================================
 
 Both counters are kept in the core and cleared by ``rst_n``. They cross to
-``hclk`` in Gray code through two-flop synchronizers and are converted back
-to binary, so a read lags the core by the synchronizer. A fabric reset alone
-does not clear them. The core counts a result at the ``clk`` edge that samples
+``hclk`` in Gray code, one two-flop synchronizer a bit. A count changes one
+bit of the code, but a core reset clears many bits at once, and a
+synchronizer that samples among them can hold a code that is neither the old
+count nor 0. The fabric side therefore keeps the previous synchronized code
+and takes a code only when two successive ones agree, and converts the code
+that it took back to binary. A read returns the count that the core held at
+the ``hclk`` edge three cycles before the edge that loads ``hrdata``. While a
+count steps in successive ``hclk`` cycles, the fabric side keeps the last
+code that it took, so a read can be older. RESULTS steps at most once in four
+``clk`` cycles, and at the rated clocks a read of it is at most eight
+``hclk`` cycles old. STRIPES steps in successive cycles only while ``in_sos``
+comes on successive beats, and a read during such a run returns a count from
+before it. A fabric reset alone does not clear them. The core counts a result at the ``clk`` edge that samples
 its ``out_valid`` high, and an ``in_sos`` beat at the third ``clk`` edge after
 the edge that samples it.
 
@@ -607,18 +617,20 @@ at the end of its address phase, when ``hrdata`` is loaded.
      - 7.5 to 12.1 ns
      - 7.5 to 10.0 ns
    * - age of the count that a read of RESULTS or STRIPES returns,
-       2 ``hclk`` cycles (5 ns)
-     - 5.6 ``clk`` cycles
-     - 6.25 ``clk`` cycles
+       3 ``hclk`` cycles (7.5 ns)
+     - 8.4 ``clk`` cycles
+     - 9.4 ``clk`` cycles
 
 Software written for release 1.1 runs on the grade unchanged. A commit ends no
 later than in release 1.1, so a driver that polls ``COMMIT_PENDING`` needs no
 change. RESULTS wraps sooner at full rate, and a driver that counts results
 from the difference of two reads must read it at least every 209 us. The
 Gray-coded counts stay consistent, because every path between the clocks is
-bounded to one core period, now 800 ps, and a count steps at most once a
-core cycle, so a synchronizer never samples a code in which two bits are
-changing.
+bounded to one core period, now 800 ps. A count changes one bit a core cycle
+at most, and the fabric side takes no code that two successive samples do not
+agree on, so the many bits that a core reset clears are never read mixed.
+RESULTS steps every 3.2 ns at most here, and a read of it at full rate is at
+most eleven ``hclk`` cycles old.
 
 L2, two lanes
 -------------
@@ -670,6 +682,9 @@ release 1.1, because its luma port is half as wide and its die is smaller.
    * - shortest time in which RESULTS wraps, 2^16 results at that spacing
      - 233.0 us
      - 466.1 us
+   * - oldest count that a read of RESULTS returns at full rate
+     - 8 ``hclk`` cycles
+     - 5 ``hclk`` cycles
 
 The latency is counted as under Results, and it is the same whatever the gaps
 in the stream and whether the root clock gate was closed. A driver written

@@ -1274,3 +1274,51 @@ design and are not compared. A gate enable held at 1 clocks its macro as
 release 1.1 does, so neither the bench nor the proof can see it. Only a
 gate-level count of each gated macro's clock edges against its accesses
 catches it.
+
+ECO 3: settled counter codes
+----------------------------
+
+ECO 3 changes the fabric side of the two counter crossings in every level and
+nothing else. RESULTS and STRIPES are counted in the core and cross to
+``hclk`` in Gray code, one ``aq_sync`` a bit. A count changes one bit of the
+code, but ``rst_core_n`` clears the Gray register in one step, and a first
+synchronizer stage that samples among the falling bits can hold a mixed code.
+Converted, such a code is a count that the core never held (0x3FFF, taken
+from 0x7FFF on the way to 0, reads as 10,922).
+
+``aq_gray_sync`` therefore keeps the previous synchronized code in
+``gray_last`` and loads ``gray_held`` only when the synchronized code equals
+it. The converter reads ``gray_held``. Every path between the clocks is
+bounded to one core period, which is shorter than an ``hclk`` period, so the
+sample after a mixed one is settled. The reset holds the register at 0, so a
+mixed code is followed by 0 and is never repeated, and it is never taken.
+
+The agreement adds one ``hclk`` cycle. ``hrdata`` is loaded at edge ``e``
+from the code held at ``e-1``, which the first stage sampled at ``e-3``. A
+pair of samples fails to agree when a change is seen at the later one, and a
+change can be seen one edge late. With changes at least ``d`` apart and
+``hclk`` period ``T``, a run of failing pairs is at most
+``(d+T)/(d-T)`` long, and the read is that many cycles older:
+
+========================== =============== ======= ==================
+Level                      RESULTS spacing Run     Oldest read
+========================== =============== ======= ==================
+release 1.0, 1.1, LP       3.56 ns         5       8 ``hclk`` cycles
+1.25 GHz grade             3.2 ns          8       11 ``hclk`` cycles
+L2, L2 with ECO 2          7.11 ns         2       5 ``hclk`` cycles
+========================== =============== ======= ==================
+
+STRIPES steps in successive cycles only while ``in_sos`` arrives on
+successive beats, and a read during such a run returns a count from before
+it.
+
+The change is made as an ECO on each level's signed-off layout. Each counter
+gets 16 ``gray_last`` and 16 ``gray_held`` registers beside its second
+stages, on their clock branch, and 58 gates of logic synthesized from
+``eco/eco3/gray_hold_patch.sv``, which keeps the previous code and selects the
+held one. A buffer of its own drives the new registers' scan enables, so the
+second stages' branch of the scan enable keeps its load. The converter's
+loads move from each second stage to its held register, and the new
+registers follow their second stage in the ``hclk`` chain. No start cell is
+moved, removed or resized. Each level with ECO 3 is signed off as a level of
+its own, with the locked limits of the level that it mends.
