@@ -10,3 +10,8 @@ LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS)
 
 # Window power, which takes laypnr's read_vcd -nets so that a netlist dump names nets as well as pins
 POWER_SCRIPT = tools/window_power.tcl
+
+# Testbench run from an argument file, stopped by timeout if it hangs: argument file, plusargs, log, seconds
+define bench_run
+timeout $(4) $(SIMULATE) -f $(1) --top abraxas_aq_tb $(2) > $(3) 2>&1
+endef
