@@ -1235,3 +1235,77 @@ lp-sram-arrivals: $(ECO1_STAMP_DIR)/layout.done
 			| awk -F'\t' -v OFS='\t' '{print $$1, $$2, $$4, $$3}'; } > $(LP_SRAM_ARRIVALS)
 	@test "$$(grep -c '_macro' $(LP_SRAM_ARRIVALS))" = 9 || (echo "lp-sram-arrivals: FAIL: not nine SRAMs in $(LP_SRAM_ARRIVALS)"; exit 1)
 	@cat $(LP_SRAM_ARRIVALS)
+
+# ECO 3's counter test: STRIPES and RESULTS read in every hclk cycle across core resets, with the synchronizer model
+# sim/sync/aq_sync.sv in place of rtl/aq_sync.sv, whose first stage resolves an input that moved since its last edge to
+# the old or the new level at random. A level's copy with ECO 3's RTL and testbench patches must pass, and its copy
+# with the testbench patch alone must fail on a read of a count that the core never held. LEVEL is release, eco1,
+# g1250, l2, l2eco2 or lp; the copies are build/eco3/LEVEL/src and build/eco3/LEVEL/unmended.
+LEVEL ?= release
+COUNT_RESET_LEVELS := release eco1 g1250 l2 l2eco2 lp
+COUNT_RESET_SEED ?= 1
+COUNT_RESET_SECONDS ?= 300
+ECO3_BUILD ?= build/eco3
+ECO3_RTL_PATCH := eco/eco3/rtl.patch
+ECO3_TB_PATCH := eco/eco3/tb.patch
+COUNT_RESET_MODELS := sim/sync/aq_sync.sv
+COUNT_RESET_EXTRA := $(sort $(wildcard sim/cells/*.v)) $(sort $(wildcard sim/macros/*.v))
+
+# Copy a level's sources, patch the copy and point its design file at it: level, folder, patches
+define eco3_copy
+	rm -rf $(2) && mkdir -p $(2)
+	cp -r $(addprefix $(if $(filter release,$(1)),.,build/$(1)/src)/,rtl model tb design.json) $(2)/
+	@for patch in $(3); do \
+		echo "eco3 source: $(1) with $$patch"; \
+		patch -p1 -s -E -d $(2) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -E -i 's#"(build/[a-z0-9]+/src/)?(rtl|model|tb)/#"$(2)/\2/#; s#"(build/[a-z0-9]+/src/)?tb"#"$(2)/tb"#' $(2)/design.json
+endef
+
+# Run count_reset on a copy and judge the run: folder, pass or fail. A failing run must fail on counter reads alone.
+define count_reset_run
+	@python3 scripts/bench_args.py --design $(1)/design.json --model $(COUNT_RESET_MODELS) --extra $(COUNT_RESET_EXTRA) \
+		--output $(1).args
+	@echo "count reset: $(LEVEL) $(notdir $(1)) with +seed=$(COUNT_RESET_SEED), expected to $(2)"
+	@start=$$(date +%s%N); status=0; \
+	$(call bench_run,$(1).args,+test=count_reset +seed=$(COUNT_RESET_SEED),$(1).log,$(COUNT_RESET_SECONDS)) || status=$$?; \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	grep -E "^count reset: (round [0-9]+, [0-9]+ stripes|.* neither|[0-9]+ counter reads)|^BENCH FAIL: |^BENCH PASS" $(1).log; \
+	wrong=$$(grep -c "^BENCH FAIL .*a count the core did not hold" $(1).log); \
+	other=$$(grep "^BENCH FAIL " $(1).log | grep -vc "a count the core did not hold"); \
+	verdict=$$(grep "^BENCH" $(1).log | tail -1); \
+	if [ $$status -eq 124 ]; then \
+		echo "count reset: FAIL: $(LEVEL) $(notdir $(1)) gave no verdict in $(COUNT_RESET_SECONDS) s, see $(1).log"; exit 1; \
+	elif [ "$(2)" = pass ] && { [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; }; then \
+		echo "count reset: FAIL: $(LEVEL) $(notdir $(1)) should pass, and ended with exit $$status, see $(1).log"; exit 1; \
+	elif [ "$(2)" = fail ] && { [ $$wrong -eq 0 ] || [ $$other -ne 0 ] || [ "$${verdict%%:*}" != "BENCH FAIL" ]; }; then \
+		echo "count reset: FAIL: $(LEVEL) $(notdir $(1)) should fail on wrong counts alone, and gave $$wrong wrong counts, $$other other failures and exit $$status, see $(1).log"; \
+		exit 1; \
+	fi; \
+	echo "count reset: $(LEVEL) $(notdir $(1)) $(2)ed as expected, $$wrong wrong counts read, $$seconds s"
+endef
+
+.PHONY: count-reset-source count-reset-test count-reset-test-unmended count-reset-tests
+count-reset-source: $(addsuffix -source,$(filter-out release,$(filter $(LEVEL),$(COUNT_RESET_LEVELS))))
+	@test -n "$(filter $(LEVEL),$(COUNT_RESET_LEVELS))" || { echo "count reset: LEVEL is one of $(COUNT_RESET_LEVELS)"; exit 1; }
+	$(call eco3_copy,$(LEVEL),$(ECO3_BUILD)/$(LEVEL)/src,$(ECO3_RTL_PATCH) $(ECO3_TB_PATCH))
+	$(call eco3_copy,$(LEVEL),$(ECO3_BUILD)/$(LEVEL)/unmended,$(ECO3_TB_PATCH))
+
+count-reset-test: count-reset-source
+	$(call count_reset_run,$(ECO3_BUILD)/$(LEVEL)/src,pass)
+
+count-reset-test-unmended: count-reset-source
+	$(call count_reset_run,$(ECO3_BUILD)/$(LEVEL)/unmended,fail)
+
+# All twelve runs, level by level, and a line for each at the end
+count-reset-tests:
+	@failed=0; summary=""; \
+	for level in $(COUNT_RESET_LEVELS); do \
+		for target in count-reset-test count-reset-test-unmended; do \
+			if $(MAKE) --no-print-directory $$target LEVEL=$$level; then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+			summary="$$summary$$level $$target: $$result\n"; \
+		done; \
+	done; \
+	printf "$$summary"; \
+	if [ $$failed -ne 0 ]; then echo "count reset: $$failed of 12 targets failed"; exit 1; fi; \
+	echo "count reset: 12 of 12 targets passed"
