@@ -296,11 +296,11 @@ signoff-ci-g1250: g1250-source
 # CI in three lanes side by side: the benches and mutants, release 1.0's flow and checks with LP's proof, and L2's flow
 # and checks.
 # Each lane runs its steps in order into its own log; the logs are printed whole, lane by lane, once all have ended.
-CI_LANE_BENCH := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 signoff-ci-lp
+CI_LANE_BENCH := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 signoff-ci-lp signoff-ci-eco1-eco3
 CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test lp-picture-test check-handoff-lef-pins-test \
 	lp-gate-enable-proof lp-gate-enable-proof-test
 CI_LANE_L2 := signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
-	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test
+	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test count-reset-tests
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_RELEASE) $(CI_LANE_L2)
 CI_LOG_DIR := build/ci-logs
 
@@ -332,20 +332,22 @@ ci-lane:
 	echo "ci: lane of $(words $(CI_LANE)) steps ended $$(date +%H:%M:%S): $$passed passed, $$failed failed" | tee -a $(CI_LANE_LOG).log; \
 	echo "$$passed $$failed" > $(CI_LANE_LOG).counts
 
-# Sign-off of all six levels, then each hand-off, the own checks of release 1.1, the grade, L2, L2 with ECO 2 and LP,
-# the equivalence of L2's final netlist, ECO 2's mask comparison with L2 and its gate-level runs on a wrong patch input.
+# Sign-off of all six levels and of each with ECO 3, then each hand-off, the own checks of release 1.1, the grade, L2,
+# L2 with ECO 2 and LP and of each level with ECO 3, the equivalence of L2's final netlist, ECO 2's mask comparison with
+# L2, its gate-level runs on a wrong patch input, and ECO 3's counter test with and without the mend.
 # The layouts and the checks go in three lanes, which SIGNOFF_LANES=3 runs side by side. SIGNOFF_LEVELS_AT_ONCE levels
 # are signed off side by side, each on SIGNOFF_JOBS jobs. Every lane and level writes its own log in build/signoff-logs.
 # The layouts keep THREADS, since a layout repeats exactly only at the thread count that made it.
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO1_SIGNOFF_CONFIG) $(G1250_SIGNOFF_CONFIG) $(L2_SIGNOFF_CONFIG) $(L2ECO2_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG)
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO1_SIGNOFF_CONFIG) $(G1250_SIGNOFF_CONFIG) $(L2_SIGNOFF_CONFIG) $(L2ECO2_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
+	$(foreach name,eco3 eco1_eco3 g1250_eco3 l2_eco3 l2_eco2_eco3 lp_eco3,signoff/abraxas_aq_$(name).toml)
 SIGNOFF_LANES ?= 1
 SIGNOFF_LEVELS_AT_ONCE ?= 1
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LOG_DIR := build/signoff-logs
-SIGNOFF_LAYOUT_LANES := route,eco1 g1250,lp l2-route,l2eco2
-SIGNOFF_CHECK_LANES := handoff,check-own-eco1,check-own-lp,lp-gate-enable-proof,lp-gate-enable-proof-test \
-	handoff+GRADE=g1250,check-own-g1250,l2-final-equivalence,l2-final-equivalence-test \
-	check-own-l2,check-own-l2-eco2,l2eco2-gds-compare,l2eco2-wrong-input-test
+SIGNOFF_LAYOUT_LANES := route,eco1,eco3-release,eco3-eco1 g1250,lp,eco3-g1250,eco3-lp l2-route,l2eco2,eco3-l2,eco3-l2eco2
+SIGNOFF_CHECK_LANES := handoff,check-own-eco1,check-own-lp,lp-gate-enable-proof,lp-gate-enable-proof-test,check-own-eco3-release,check-own-eco3-eco1 \
+	handoff+GRADE=g1250,check-own-g1250,l2-final-equivalence,l2-final-equivalence-test,check-own-eco3-g1250,check-own-eco3-lp \
+	check-own-l2,check-own-l2-eco2,l2eco2-gds-compare,l2eco2-wrong-input-test,check-own-eco3-l2,check-own-eco3-l2eco2,count-reset-tests
 
 # Run lanes $(1) named $(2): steps apart by commas, words of a step joined by '+'. With $(3) = stop, a lane ends at
 # its first failed step; otherwise every step runs and the failures are counted.
@@ -1467,3 +1469,8 @@ count-reset-tests:
 	printf "$$summary"; \
 	if [ $$failed -ne 0 ]; then echo "count reset: $$failed of 12 targets failed"; exit 1; fi; \
 	echo "count reset: 12 of 12 targets passed"
+
+# Release 1.1 with ECO 3: its bench and mutants on the patched copy
+.PHONY: signoff-ci-eco1-eco3
+signoff-ci-eco1-eco3: eco3-eco1-source
+	signoff run signoff/abraxas_aq_eco1_eco3.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci-eco1-eco3

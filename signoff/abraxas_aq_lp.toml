@@ -73,7 +73,7 @@ reason = "framing error acknowledge, the fabric's synchronized request returned 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_results_counter.gray*", "u_stripes_counter.gray*"]
-reason = "result and stripe counts, Gray-coded so that one bit changes at a time"
+reason = "result and stripe counts in Gray code, which a count changes by one bit and a core reset by many at once, so that a read across a core reset can return a mixed count at this level, which ECO 3 mends"
 
 # The commit set holds still while the request or its acknowledge is up
 [[crossing]]
