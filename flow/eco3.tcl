@@ -390,6 +390,33 @@ foreach counter {results stripes} {
 note "New registers: [llength $new_flops], patch logic cells: [llength $patch_insts], scan enable buffers:\
     [llength $enable_buffers], converter loads moved: $moved_loads"
 
+# Give the new registers on each clock leaf a leaf buffer of their own beside the old one, so that the old leaves keep
+# their load and the registers on them their clock arrival
+set leaves [dict create]
+foreach flop $new_flops {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+}
+set clock_buffers {}
+dict for {leaf flops} $leaves {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 971 "The clock leaf [$leaf getName] has no driver"
+    }
+    set old_buffer [$driver getInst]
+    set index [llength $clock_buffers]
+    set buffer [new_inst [[$old_buffer getMaster] getName] "eco3_clock_buffer_$index" [centroid $flops]]
+    [$buffer findITerm A] connect [pin_net $old_buffer A]
+    set branch [new_net "eco3_clock_leaf_$index"]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    foreach flop $flops {
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $branch
+    }
+    lappend clock_buffers $buffer
+    note "  clock leaf [$leaf getName]: [llength $flops] new registers on eco3_clock_leaf_$index"
+}
+
 # Write the chains with the new registers
 set file [open $::env(ECO3_CHAINS_OUT) w]
 foreach chain [lsort -integer [dict keys $chains]] {
@@ -401,7 +428,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $file
 
 # Place the patch cells among what they connect, then legalize the new cells with every start cell locked
-set new_cells [concat $new_flops $enable_buffers $patch_insts]
+set new_cells [concat $new_flops $clock_buffers $enable_buffers $patch_insts]
 for {set round 0} {$round < 20} {incr round} {
     foreach inst [concat $enable_buffers $patch_insts] {
         set points {}
@@ -599,7 +626,7 @@ if {[llength $missed] > 0} {
 note ""
 set new_cells [concat $new_cells $repair_cells]
 note "Cells added: [llength $new_cells] ([llength $new_flops] registers, [llength $patch_insts] logic,\
-    [llength $enable_buffers] scan enable buffers, [llength $repair_cells] repair buffers)"
+    [llength $clock_buffers] clock buffers, [llength $enable_buffers] scan enable buffers, [llength $repair_cells] repair buffers)"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_cells] {
     note "  [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
 }
