@@ -532,6 +532,16 @@ endif
 HANDOFF_RESULTS_DIR := $(if $(filter eco1,$(HANDOFF_LAYOUT)),$(ECO1_RESULTS_DIR),$(RESULTS_DIR))
 # The ECO 2 section below adds the stamp of that ECO's layout
 HANDOFF_STAMP := $(if $(filter eco1,$(HANDOFF_LAYOUT)),$(ECO1_STAMP_DIR)/layout.done,$(if $(filter l2eco2,$(HANDOFF_LAYOUT)),,$(STAMP_DIR)/route.done))
+# ECO3=LEVEL writes the views of that level with ECO 3 into build/eco3/LEVEL/handoff, under the level's name, with the
+# level's own GRADE and HANDOFF_LAYOUT given as well. Their abstract must equal the level's in size and pins.
+ECO3 ?=
+ifneq ($(ECO3),)
+HANDOFF_LEF_REFERENCE := $(HANDOFF_BUILD)/$(HANDOFF_NAME).lef
+HANDOFF_LEF_COMPARE_ARGS := --pins
+HANDOFF_BUILD := build/eco3/$(ECO3)/handoff
+HANDOFF_RESULTS_DIR := build/eco3/$(ECO3)/flow/results/asap7/$(DESIGN_TOP)/base
+HANDOFF_STAMP := eco3-$(ECO3)
+endif
 HANDOFF_DIR := $(shell mkdir -p $(HANDOFF_BUILD) && cd $(HANDOFF_BUILD) && pwd -P)
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
 HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
@@ -1371,8 +1381,8 @@ $(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_level,$(level))))
 eco3-patch: $(ECO3_PATCH_DIR)/patch.done
 eco3-layouts: $(foreach level,$(ECO3_LEVELS),eco3-$(level))
 
-# The own checks that ECO 3 bears on: scan shift through the new registers with its failing test, the clock tree with
-# the new sinks, outputs after reset, and the threshold voltage share
+# The own checks that ECO 3 bears on: the hand-off views, scan shift through the new registers with its failing test,
+# the clock tree with the new sinks, outputs after reset, and the threshold voltage share
 ECO3_CHECKS := check-scan-shift check-scan-shift-test check-clock-tree check-reset-x check-vt-share
 ECO3_GRADE_release := release
 ECO3_GRADE_eco1 := release
@@ -1380,10 +1390,31 @@ ECO3_GRADE_g1250 := g1250
 ECO3_GRADE_l2 := l2
 ECO3_GRADE_l2eco2 := l2eco2
 ECO3_GRADE_lp := lp
+ECO3_HANDOFF_ARGS_release := HANDOFF_LAYOUT=release
+ECO3_HANDOFF_ARGS_eco1 :=
+ECO3_HANDOFF_ARGS_g1250 := GRADE=g1250
+ECO3_HANDOFF_ARGS_l2 := GRADE=l2
+ECO3_HANDOFF_ARGS_l2eco2 := GRADE=l2eco2
+ECO3_HANDOFF_ARGS_lp := GRADE=lp
+ECO3_HANDOFF_LEF_release := build/handoff/abraxas_aq.lef
+ECO3_HANDOFF_LEF_eco1 := build/handoff/abraxas_aq.lef
+ECO3_HANDOFF_LEF_g1250 := $(G1250_BUILD)/handoff/abraxas_aq.lef
+ECO3_HANDOFF_LEF_l2 := $(L2_BUILD)/handoff/abraxas_aq_l2.lef
+ECO3_HANDOFF_LEF_l2eco2 := $(L2ECO2_BUILD)/handoff/abraxas_aq_l2.lef
+ECO3_HANDOFF_LEF_lp := $(LP_BUILD)/handoff/abraxas_aq.lef
 define eco3_checks
+# Hand-off views of the level with ECO 3, after the level's own, whose abstract they must equal in size and pins
+.PHONY: handoff-eco3-$(1)
+handoff-eco3-$(1): eco3-$(1)
+	$$(if $$(filter l2eco2,$(1)),@test -f $$(ECO3_HANDOFF_LEF_l2) || $$(MAKE) --no-print-directory handoff GRADE=l2)
+	$$(if $$(filter lp,$(1)),@test -f $$(ECO3_HANDOFF_LEF_eco1) || $$(MAKE) --no-print-directory handoff)
+	@test -f $$(ECO3_HANDOFF_LEF_$(1)) || $$(MAKE) --no-print-directory handoff $$(ECO3_HANDOFF_ARGS_$(1))
+	$$(MAKE) --no-print-directory handoff $$(ECO3_HANDOFF_ARGS_$(1)) ECO3=$(1)
+
 .PHONY: check-own-eco3-$(1)
 check-own-eco3-$(1): eco3-$(1)
 	@passed=0; failed=0; \
+	if $$(MAKE) --no-print-directory handoff-eco3-$(1); then passed=1; else failed=1; echo "check-own-eco3-$(1): handoff-eco3-$(1) failed"; fi; \
 	for target in $$(ECO3_CHECKS); do \
 		echo "check-own-eco3-$(1): $$$$target"; \
 		if $$(MAKE) --no-print-directory $$$$target GRADE=$$(ECO3_GRADE_$(1)) FLOW_BUILD=$$(ECO3_BUILD_$(1))/flow \
