@@ -274,6 +274,13 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
+
+# Give a database read from DEF, as L2 with ECO 2's is, the flow's routing layers, which DEF does not carry
+if {[$block getMaxRoutingLayer] < 1} {
+    note "Routing layers: none in the start database, set to the flow's"
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 global_route -start_incremental
 set before [cell_snapshot $block]
 
