@@ -9,9 +9,10 @@ resets and one supply pair. The ports, the registers and the behaviour of
 each reset are specified in the ABRAXAS-AQ interface guide. These notes give
 what you need to place, connect and time the block in a chip.
 
-These notes describe release 1.5, which holds release 1.1, which is release
+These notes describe release 1.6, which holds release 1.1, which is release
 1.0 with ECO 1, the 1.25 GHz grade of release 1.1 as laid out in release
-1.2.1, L2, L2 with ECO 2, and LP, release 1.1 at lower power. The ECO adds the
+1.2.1, L2, L2 with ECO 2, and LP, release 1.1 at lower power, each with
+ECO 3 (see ECO 3). The ECO adds the
 OFFSET_LIMIT register and leaves the ports, the pins, the outline and the
 placement of release 1.0 as they were, so a chip built around release 1.0
 takes release 1.1 without a change to its floorplan or its wiring. The grade
@@ -578,6 +579,44 @@ comparison above, and the gate-level runs of the ECO's bench cases on its
 netlist and on a netlist with one patch input on a neighbouring compare,
 which fail as they must (``make l2eco2-wrong-input-test``). The figures are
 in the run record L2 with ECO 2.
+
+ECO 3
+-----
+
+ECO 3 is new in release 1.6. It changes the fabric side of the RESULTS and
+STRIPES crossings at every level, so that a read never returns a count that
+the core did not hold, even across a core reset (see RESULTS and STRIPES in
+the ABRAXAS-AQ interface guide). A read is one ``hclk`` cycle older than
+before, a step shows two cycles later, and nothing else changes at the
+ports. Each level with ECO 3 is an
+ECO on that level's signed-off layout and keeps its top, die, pins, pin
+order and placement, so a chip that places a level takes it with ECO 3 as a
+new revision of the same block.
+
+================= =================================== ===========================
+Level             With ECO 3                          Hand-off command
+================= =================================== ===========================
+release 1.0       ``abraxas_aq_eco3``                 ``make handoff-eco3-release``
+release 1.1       ``abraxas_aq_eco1_eco3``            ``make handoff-eco3-eco1``
+1.25 GHz grade    ``abraxas_aq_g1250_eco3``           ``make handoff-eco3-g1250``
+L2                ``abraxas_aq_l2_eco3``              ``make handoff-eco3-l2``
+L2 with ECO 2     ``abraxas_aq_l2_eco2_eco3``         ``make handoff-eco3-l2eco2``
+LP                ``abraxas_aq_lp_eco3``              ``make handoff-eco3-lp``
+================= =================================== ===========================
+
+The views go into ``build/eco3/LEVEL/handoff/`` under the level's own names,
+and the abstract equals the level's in size and in every pin, its layer,
+shapes and order. Its obstructions may differ. Each ECO adds 64 registers,
+116 gates, a scan enable buffer for each counter and 5 to 7 ``hclk`` leaf
+buffers, which clock the new registers beside the old leaves, so the old
+leaves keep their load. No cell is moved, removed or resized. The new
+registers join the ``hclk`` scan chain, which grows by 64 flops. The timing
+models read back within 2.81 ps of the routed block at every level, so the
+port budgets and figures of each level's section hold. The masks to remake
+are GCUT, ACTIVE, LIG, LISD, V0, SDT, LVT and, at release 1.0 and 1.1, SLVT,
+and M1 to M7 with V1 to V6. WELL, FIN, GATE, NSELECT, PSELECT, V7, M8, V8 and
+M9 are unchanged at every level, from a layer-by-layer comparison of each
+level's GDS with ECO 3 against its own.
 
 Hand-off views
 --------------

@@ -13,10 +13,11 @@ reset cannot stall the bus.
 The computation behind each result is given in the ABRAXAS-AQ block
 specification.
 
-This guide describes release 1.5, which holds release 1.1 at 1.125 GHz, its
+This guide describes release 1.6, which holds release 1.1 at 1.125 GHz, its
 1.25 GHz grade, L2, a two-lane derivative, L2 with ECO 2, which grades a
 block busy whenever its floor is at or above FLOOR_HI, and LP, release 1.1 at
-lower power. Release 1.1 is release 1.0 with one new register, OFFSET_LIMIT
+lower power, each with ECO 3, which makes the reads of RESULTS and STRIPES
+safe across a core reset (see RESULTS and STRIPES). Release 1.1 is release 1.0 with one new register, OFFSET_LIMIT
 at 0x020. It limits the QP offset of every result, and with its reset value
 every result is the same as in release 1.0. The ports, the latency and the
 other registers are unchanged. The 1.25 GHz grade is release 1.1 with the
@@ -253,15 +254,17 @@ synchronizer that samples among them can hold a code that is neither the old
 count nor 0. The fabric side therefore keeps the previous synchronized code
 and takes a code only when two successive ones agree, and converts the code
 that it took back to binary. A read returns the count that the core held at
-the ``hclk`` edge three cycles before the edge that loads ``hrdata``. While a
-count steps in successive ``hclk`` cycles, the fabric side keeps the last
+the ``hclk`` edge three cycles before the edge that loads ``hrdata``, or the
+count before it if the count stepped in the cycle that ends at that edge. A
+step therefore shows first in a read that loads ``hrdata`` four cycles after
+the first edge that samples it. While a count steps in successive ``hclk`` cycles, the fabric side keeps the last
 code that it took, so a read can be older. RESULTS steps at most once in four
 ``clk`` cycles, and at the rated clocks a read of it is at most eight
 ``hclk`` cycles old. STRIPES steps in successive cycles only while ``in_sos``
 comes on successive beats, and a read during such a run returns a count from
-before it. A fabric reset alone does not clear them. The core counts a result at the ``clk`` edge that samples
-its ``out_valid`` high, and an ``in_sos`` beat at the third ``clk`` edge after
-the edge that samples it.
+before it. A fabric reset alone does not clear them. The core counts a
+result at the ``clk`` edge that samples its ``out_valid`` high, and an
+``in_sos`` beat at the third ``clk`` edge after the edge that samples it.
 
 AHB-Lite transfers
 ------------------

@@ -275,11 +275,17 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Give a database read from DEF, as L2 with ECO 2's is, the flow's routing layers, which DEF does not carry
+# Give a database read from DEF, as L2 with ECO 2's is, the flow's routing layers and supply connections, which
+# DEF does not carry; without them new clock wires reach M8 and new fill cells hang on no supply
 if {[$block getMaxRoutingLayer] < 1} {
     note "Routing layers: none in the start database, set to the flow's"
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+if {[llength [$block getGlobalConnects]] == 0} {
+    note "Supply connections: none in the start database, set to the flow's"
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 }
 global_route -start_incremental
 set before [cell_snapshot $block]
