@@ -11,8 +11,11 @@ a level of its own (``abraxas_aq_eco3``, ``abraxas_aq_eco1_eco3``,
 ``abraxas_aq_l2_eco2_eco3`` and ``abraxas_aq_lp_eco3``), with the locked
 limits of the level that it mends. The layouts were built at 8 threads.
 The sign-off figures come from ``signoff run signoff/NAME.toml --record``
-at SIGNOFF_COMMIT, the own checks from ``make check-own-eco3-LEVEL`` and
-the counter test from ``make count-reset-tests`` at the same commit.
+at ``07f84dd`` for five levels and at ``03004a8`` for L2 with ECO 2, whose
+layout changed there (recorded in the commit that adds this record). The
+five layouts rebuild to the same DEF at ``03004a8`` and after. The own
+checks come from ``make check-own-eco3-LEVEL`` and the counter test from
+``make count-reset-tests`` at ``03004a8``.
 
 The fault
 ---------
@@ -130,14 +133,81 @@ above equal.
 Sign-off
 --------
 
-SIGNOFF_TABLE
+Every level with ECO 3 printed ``SIGNOFF PASS`` with its record written:
+
+============================ ====== ======= ======= ====== ======= ====== ========
+Configuration                Passed Setup   Hold    Power  Placed  Cells  Nets
+                                    SS (ps) FF (ps) (mW)   cells   added  rerouted
+============================ ====== ======= ======= ====== ======= ====== ========
+``abraxas_aq_eco3``          29     +25.4   +9.4    73.37  33,301  189    252
+``abraxas_aq_eco1_eco3``     29     +25.3   +9.4    73.37  33,495  189    252
+``abraxas_aq_g1250_eco3``    29     +18.6   +2.5    82.15  33,381  187    247
+``abraxas_aq_l2_eco3``       29     +21.5   +4.3    65.28  23,876  187    247
+``abraxas_aq_l2_eco2_eco3``  30     +21.5   +4.3    65.28  23,876  187    246
+``abraxas_aq_lp_eco3``       29     +17.9   +3.1    64.84  32,324  189    258
+============================ ====== ======= ======= ====== ======= ====== ========
+
+Setup at SS and hold at FF are each level's own to within 0.4 ps: hold at
+FF rose from +9.0 to +9.4 ps at release 1.0 and from +9.3 to +9.4 ps at
+release 1.1, and the other figures are unchanged. By sign-off's reading no
+end of release 1.1 lies below +9.4 ps, so the ``hwrite`` input's 8.0 ps in
+the ECO's own reading is not the worst there. Power rises by 0.03 to
+0.06 mW. Each run's goals held (no start cell moved, removed or
+resized; cells added within 200 and nets rerouted within 400, as sign-off
+counts them), and its ``frozen`` check found the ports, pins, pin order,
+outline and placement of the level's final layout kept. The equivalence
+check paired every register of the layout with the patched synthesis,
+which is only the equivalence reference: its cell count differs from the
+level's own synthesis by up to 2.2%, since synthesis chose another build
+for the changed RTL, and the layout keeps the level's cells and adds
+ECO 3's. The bench passed its twelve runs (16 items), gate-level
+simulation 24 of 24, and the mutants 28 of 30 and 19 of 20, with the
+three survivors of each level (runs/mutants.rst); one mutant of each draw
+fell in ``aq_gray_sync`` and was caught. L2 with ECO 2's two planted faults
+were caught.
 
 Own checks
 ----------
 
-OWN_TABLE
+``make check-own-eco3-LEVEL`` runs the hand-off views and their read-back,
+scan shift of all nine chains with its failing test (a chain list with a
+flop left out), the clock tree figures, the four-state outputs after both
+resets and the SLVT share on each level with ECO 3. All six passed 6 of 6:
+
+=========== =========== ============ ================== ======= ==========
+Level       ``hclk``    Views read   ``hclk`` insertion SLVT    Abstract
+            chain       back within  (ps)                       against
+                                                                the level's
+=========== =========== ============ ================== ======= ==========
+release 1.0 329 flops   2.81 ps      87.9 to 109.4      13.4%   equal
+release 1.1 354 flops   2.80 ps      83.6 to 112.0      13.4%   equal
+grade       354 flops   1.33 ps      88.6 to 106.5      15.5%   equal
+L2          354 flops   1.12 ps      86.3 to 105.1      12.7%   equal
+L2, ECO 2   354 flops   1.12 ps      86.3 to 105.1      12.7%   equal
+LP          354 flops   1.16 ps      86.5 to 107.1      11.5%   equal
+=========== =========== ============ ================== ======= ==========
+
+"Equal" is in size and in every pin, its layer, shapes and order; the
+obstructions may differ. The ``hclk`` chain of each level grows by the 64
+new registers. ``make count-reset-tests`` passed 12 of 12: each level with
+ECO 3 passes ``count_reset`` with the synchronizer model, and each without
+it fails on wrong counts alone.
 
 What stays open
 ---------------
 
-OPEN_LIST
+- STRIPES steps in successive core cycles while ``in_sos`` arrives on
+  successive beats, and a read during such a run returns the count from
+  before it, however long the run. RESULTS, which steps at most once in
+  four core cycles, has the bounds in the block specification.
+- The age bounds rest on the block specification's derivation. The bench
+  holds reads to a window of 20 ns, and its synchronizers switch at once,
+  so it sees runs of at most four disagreeing pairs at the grade.
+- The synchronizer model runs only in ``count_reset``. The sign-off's bench,
+  coverage and mutants run without it, so they cannot see a mixed code, and
+  a mutant that takes the synchronized code without agreement would survive
+  them. The one mutant drawn in ``aq_gray_sync`` (``gray_last[10]`` stuck at
+  1) was caught by the ordinary bench.
+- ``count_reset`` is not one of the sign-off's twelve runs, which are full.
+- The GDS comparisons were run by hand and are not part of ``make signoff``.
+- The levels' listed items stay as they were (README, Status).
