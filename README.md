@@ -9,7 +9,8 @@ class, grain floor, coherence) a fixed 18 core cycles after the beat that
 completes the block. It is one flat ASAP7 block, `abraxas_aq`, at 889 ps
 (1.125 GHz), with nine SRAM macros, four lanes and a 32-bit AHB-Lite register
 port on a 400 MHz fabric clock. It is released at six levels, from release 1.0
-to LP. Release 1.5 added LP.
+to LP, and release 1.6 delivers each of them with ECO 3, which keeps reads of
+RESULTS and STRIPES from returning a count that the core never held.
 
 <img src="doc/layout.png" alt="Routed ABRAXAS-AQ, release 1.1" width="320">
 
@@ -27,12 +28,46 @@ multipliers and accumulators in the middle.
 | L2 with ECO 2 | `abraxas_aq_l2_eco2` | L2 grading a block busy whenever its floor is at or above FLOOR_HI, made as a metal-only ECO on L2's signed-off layout with one of its spare cells, top `abraxas_aq_l2` |
 | LP | `abraxas_aq_lp` | release 1.1 bit for bit and cycle for cycle at 64.8 mW instead of 73.3 mW, with clock gates in front of five of its SRAMs, laid out again from synthesis on release 1.1's die, pins and pin order |
 
-A chip that places release 1.1 takes the grade or LP unchanged. Release 1.0,
-release 1.1, the grade, L2 and L2 with ECO 2 are exactly as released in 1.4.
-Their RTL, patches, scripts and settings are unchanged, and their layouts
-rebuild byte for byte.
+A core reset clears the counters' Gray registers in one step, and the fabric
+side could sample that many-bit step mixed, as a count that the core never
+held. With ECO 3 the fabric side takes a code only when two successive
+synchronized samples agree, so a read is one `hclk` cycle older ([ECO
+3](runs/eco3.rst)). Each level with ECO 3 is an ECO on that level's
+signed-off layout, signed off as a level of its own with the locked limits of
+the level it mends, that level's final layout as its frozen start, and
+ECO 3's goals (at most 200 cells added and 400 nets rerouted, none moved,
+removed or resized):
+
+| Level | With ECO 3 | Sign-off | Setup SS | Hold FF | Power (estimate) | Cells added | Nets rerouted | Own checks |
+|---|---|---|---|---|---|---|---|---|
+| Release 1.0 | `abraxas_aq_eco3` | `SIGNOFF PASS`, 29 passed | +25.4 ps | +9.4 ps | 73.37 mW | 189 | 252 | 6 of 6 |
+| Release 1.1 | `abraxas_aq_eco1_eco3` | `SIGNOFF PASS`, 29 passed | +25.3 ps | +9.4 ps | 73.37 mW | 189 | 252 | 6 of 6 |
+| 1.25 GHz grade | `abraxas_aq_g1250_eco3` | `SIGNOFF PASS`, 29 passed | +18.6 ps | +2.5 ps | 82.15 mW | 187 | 247 | 6 of 6 |
+| L2 | `abraxas_aq_l2_eco3` | `SIGNOFF PASS`, 29 passed | +21.5 ps | +4.3 ps | 65.28 mW | 187 | 247 | 6 of 6 |
+| L2 with ECO 2 | `abraxas_aq_l2_eco2_eco3` | `SIGNOFF PASS`, 30 passed | +21.5 ps | +4.3 ps | 65.28 mW | 187 | 246 | 6 of 6 |
+| LP | `abraxas_aq_lp_eco3` | `SIGNOFF PASS`, 29 passed | +17.9 ps | +3.1 ps | 64.84 mW | 189 | 258 | 6 of 6 |
+
+The sign-off figures come from `signoff run signoff/NAME.toml --record` at
+`07f84dd` for five levels and at `03004a8` for L2 with ECO 2 (recorded in
+`59bf4fb`), and the own checks (`make check-own-eco3-LEVEL`: hand-off views,
+scan shift and its failing test, clock tree, outputs after reset, SLVT
+share) at `03004a8`. Each added cell count is 64 registers, 116 gates, two
+scan enable buffers and one `hclk` leaf buffer for each old leaf that
+carries a second stage. `make count-reset-tests` passes on every level with
+ECO 3 and fails on wrong counts alone on every level without it.
+
+A chip that places release 1.1 takes the grade or LP unchanged, and a chip
+that places a level takes that level with ECO 3 unchanged. The six levels
+without ECO 3 are exactly as released in 1.5. Their RTL, patches, scripts
+and flow settings are unchanged, and their layouts rebuild byte for byte.
+Their sign-off configurations differ only in the counters' crossing reason,
+which now says that a read across a core reset can be mixed at that level.
 
 ## Targets and results
+
+The table gives each level without ECO 3, from the runs named below it. The
+figures of each level with ECO 3 are in the table above and in [ECO
+3](runs/eco3.rst).
 
 | Target (specification) | Limit | Release 1.1 | 1.25 GHz grade | L2 | L2 with ECO 2 | LP | Check |
 |---|---|---|---|---|---|---|---|
@@ -82,6 +117,10 @@ of 20,753 um2, the rows alone, and is a different figure.
 
 ## Status
 
+Release 1.6 adds ECO 3 at every level, and each level with ECO 3 is signed
+off, as the ECO 3 table shows. Its release run on a clean checkout has not
+been made yet, and no tag names it.
+
 Release 1.5 (`00577c1`, tag `v1.5`) is closed. Its release run, `make signoff
 THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout with an empty build
 folder, rebuilt all six layouts byte for byte and printed `SIGNOFF PASS` for
@@ -94,6 +133,7 @@ with an empty `HOME` in 15 minutes, beside the release run. Commits after
 
 | Level | Stage | Figures from | Open items |
 |---|---|---|---|
+| Each level with ECO 3 | signed off, release run not yet made | sign-off records at `07f84dd` and `03004a8` (recorded in `59bf4fb`) | a read of STRIPES while `in_sos` comes on successive beats returns the count from before the run<br>age bounds of a read from the block specification's derivation, the bench holding reads to 20 ns<br>the sign-off's bench, coverage and mutants run without the synchronizer model, so none of them can see a mixed code<br>`count_reset` outside the sign-off's twelve runs<br>GDS comparisons run by hand (all in [ECO 3](runs/eco3.rst), What stays open)<br>the level's own items below |
 | Release 1.0 | signed off, released in `v1.0` (`1249521`) and again in each release since | its release record in runs/signoff.csv | `idle_power_root_gate_test`, the root-gate idle test miss of `make check-own` at 13.2% ([Closure of the listed weaknesses](runs/closure.rst), Idle power limit)<br>three surviving mutants 11, 16 and 90 ([Surviving mutants](runs/mutants.rst))<br>root gate trials judged only at the edges they choose ([Surviving mutants](runs/mutants.rst), Mutant 97)<br>rtl check's undecided register cones and SRAM inputs ([Closure of the listed weaknesses](runs/closure.rst), Register names and the rtl check)<br>timing models of the functional mode only ([Hand-off views and their read-back](runs/handoff.rst), Not checked)<br>51 gcell edges over the adjusted capacity in the last global route ([Global routing across the west macro columns](runs/route_global_congestion.rst))<br>DRC deck on 51 of 252 windows, none over PE ([Static drop at PE](runs/ir_drop.rst), Unchecked)<br>placed cells at two thirds of the plan's 50,000, with nothing added to reach it ([Cell count by unit](runs/cell_count.rst), Totals) |
 | Release 1.1 | signed off, released in `v1.1` (`d622794`), unchanged in 1.2.1 to 1.5 | sign-off record at `5b186da` | `idle_power_root_gate_test` in `make check-own-eco1` ([ECO 1](runs/eco1.rst), Status and open items)<br>surviving hand-made fault in the stage-17 limit holds, with no drawn mutant in ECO 1's logic ([ECO 1](runs/eco1.rst), Not done)<br>OFFSET_LIMIT's own clock enable unseen at the ports ([ECO 1](runs/eco1.rst), Not done)<br>either outcome accepted for a fabric reset in mid-commit ([ECO 1](runs/eco1.rst), Status and open items)<br>`offset_limit` test inside the `ahb` run ([ECO 1](runs/eco1.rst), What failed on the way)<br>idle check on release 1.0's testbench ([ECO 1](runs/eco1.rst), Status and open items)<br>release 1.0's items |
 | 1.25 GHz grade | signed off, released in `v1.2.1` (`cc307b3`), unchanged in 1.3 to 1.5 | sign-off record at `cc307b3` | `g1250_west_channel_hold_buffers`, 224 of 347 hold buffers in the west channel ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>hold at FF +2.5 ps ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>no RTL change, so no proof against release 1.1 and no planted faults ([1.25 GHz grade](runs/g1250.rst), Not done)<br>`idle_power_root_gate_test` at 13.1% in `make check-own-g1250` ([1.25 GHz grade](runs/g1250.rst), Not done) |
@@ -125,7 +165,7 @@ builds kept across clones. The test command is:
     make ci
 
 .ci/run installs make, Python 3, NumPy and time where they are missing and
-then runs it. It runs 27 steps in three lanes side by side, each into its own
+then runs it. It runs 29 steps in three lanes side by side, each into its own
 log in `build/ci-logs`, printed whole at the end, and closes with a line
 `N passed, N failed`. The steps are the benches and mutants of every level,
 with coverage, locks and planted faults where the level has them, the flows of
@@ -133,7 +173,7 @@ release 1.0 and L2 through global placement with the equivalence of each
 placed netlist with its RTL, the early sign-off, the floorplan checks with
 their bad-input tests, and the tests of the unit count, L2's spare stage and
 spare table, ECO 2's patch script, the GDS and abstract comparisons and LP's
-picture.
+picture, and ECO 3's counter test on each level with and without the mend.
 
 Each level builds from its own copy of the sources into its own folder:
 
@@ -145,17 +185,22 @@ Each level builds from its own copy of the sources into its own folder:
 | L2 | `make l2-source` | `make l2-route` | `build/l2` |
 | L2 with ECO 2 | `make l2eco2-source` | `make l2eco2-layout` | `build/l2eco2` |
 | LP | `make lp-source` | `make lp` | `build/lp` |
+| Each level with ECO 3 | `make eco3-LEVEL-source` | `make eco3-LEVEL` | `build/eco3/LEVEL` |
+
+LEVEL is `release`, `eco1`, `g1250`, `l2`, `l2eco2` or `lp`, and the layout
+of a level with ECO 3 builds the level's own first.
 
 A layout repeats byte for byte only at the thread count that made it, and the
 released layouts were built with `THREADS=8`. To sign off every level, run:
 
     make signoff THREADS=8
 
-It builds all six levels, signs each off, writes the hand-off views, runs the
-project's own checks on the layouts, proves L2's final netlist equal to its
-RTL, compares ECO 2's GDS with L2's and runs its wrong-input gate test.
-`SIGNOFF_FLAGS` passes words such as `--record` or `--release` to the six
-sign-off runs, `SIGNOFF_JOBS` sets each run's jobs, `SIGNOFF_LEVELS_AT_ONCE`
+It builds all six levels and each with ECO 3, signs all twelve off, writes
+the hand-off views, runs the project's own checks on the layouts, proves L2's
+final netlist equal to its RTL, compares ECO 2's GDS with L2's, runs its
+wrong-input gate test and runs ECO 3's counter test on every level with and
+without the mend. `SIGNOFF_FLAGS` passes words such as `--record` or
+`--release` to the twelve sign-off runs, `SIGNOFF_JOBS` sets each run's jobs, `SIGNOFF_LEVELS_AT_ONCE`
 how many run side by side, and `SIGNOFF_LANES=3` builds the layouts and runs
 the own checks in three lanes side by side. `make signoff` exits 2 while the
 listed misses stand. To sign off one built level, run `signoff run` on its
@@ -172,22 +217,24 @@ plain SDC of each mode) are written and read back against the block by:
 | L2 | `make handoff GRADE=l2` | `build/l2/handoff/` | `abraxas_aq_l2` |
 | L2 with ECO 2 | `make handoff GRADE=l2eco2` | `build/l2eco2/handoff/` | `abraxas_aq_l2` |
 | LP | `make handoff GRADE=lp` | `build/lp/handoff/` | `abraxas_aq` |
+| Each level with ECO 3 | `make handoff-eco3-LEVEL` | `build/eco3/LEVEL/handoff/` | the level's |
 
 The [integration notes](doc/integration.rst) tell you how to place, connect
 and time each of them in a chip.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.5 |
+| doc/ | specification (plan.rst), interface guide, design review, integration notes, of release 1.6 |
 | rtl/ | the RTL of release 1.0, one module per file |
-| eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints; eco/eco2/ holds ECO 2's patches, applied after l2/ |
+| eco/ | ECO 1: patches to the RTL, model, testbench and bench list, and the patch logic with its constraints; eco/eco2/ holds ECO 2's patches, applied after l2/; eco/eco3/ holds ECO 3's patches, applied after each level's own, and its patch logic |
 | g1250/ | the grade's patch of the design file: the core clock at 800 ps, its flow settings and constraints |
 | l2/ | L2's patches to the RTL, model, testbench and design file |
 | lp/ | LP's patches to the RTL and design file |
 | model/, tb/ | reference model and testbench of release 1.0 |
-| sim/ | behavioural models of the SRAM macros and the clock gate cell |
+| sim/ | behavioural models of the SRAM macros and the clock gate cell, and of a synchronizer's first stage for ECO 3's counter test |
 | constraints/ | SDC by mode, the release's, the grade's and L2's |
 | flow/, tools/ | layout scripts, and the tool-specific layer |
+| formal/ | the proofs run by the model checker |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run records |
 | scripts/, tests/ | the project's own checks and their tests |
