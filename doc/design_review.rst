@@ -13,7 +13,10 @@ from L2's first full layout pass rather than from a review. Findings M1 to
 M4 concern ECO 2 of release 1.4, a metal-only change of L2's class rule on
 its signed-off layout. Findings P1 to P5 concern LP of release 1.5, the
 power recovery of release 1.1 by clock gates in front of five SRAMs, and come
-from a review of its requirements and plan. All fixes are
+from a review of its requirements and plan. Findings C1 to C4 concern ECO 3
+of release 1.6, which mends the counter crossings at every level. C1 comes
+from a failing case reported against the released levels, and C2 to C4 from
+ECO 3's first layout runs. All fixes are
 part of the ABRAXAS-AQ block specification and the ABRAXAS-AQ interface
 guide, and each finding has a bench run or check that covers it. A bench run is named by its test, such as ``test=commit``.
 
@@ -518,3 +521,46 @@ guide, and each finding has a bench run or check that covers it. A bench run is 
      - the sign-off's hold slack at FF; the clock tree check's insertion at
        every SRAM pin; the arrivals of LP and release 1.1 side by side in the
        run record LP; and the hold buffer count
+   * - C1
+     - STRIPES stands at 0x5555 (Gray 0x7FFF) and is read in every ``hclk``
+       cycle while ``rst_n`` falls. The core reset clears fifteen bits on one
+       edge, a first synchronizer stage takes some old and some new ones,
+       and the next read returns 10,922, a count that the core never held.
+       RESULTS at 53 can read 10 the same way.
+     - high
+     - The fabric side keeps the previous synchronized code and takes a
+       code only when two successive ones agree (ECO 3). A read is one
+       ``hclk`` cycle older, and the block specification bounds its age at
+       full rate.
+     - ``make count-reset-tests``: ``count_reset`` with the synchronizer
+       model passes on every level with ECO 3 and fails on wrong counts
+       alone on every level without it
+   * - C2
+     - The new registers' scan enables hang on the second stages' branch of
+       the scan enable tree. Its load grows by 64 pins, and 20 of them see
+       0.334 ns of slew at SS, over the 0.32 ns limit.
+     - medium
+     - A buffer of each counter's own drives its new registers' scan
+       enables from that branch.
+     - the sign-off's electrical check of each level with ECO 3
+   * - C3
+     - The new registers hang on the old ``hclk`` leaves, whose load doubles
+       (13 to 28 pins). The later leaf arrival takes release 1.1's ``hwrite``
+       input end from 11.6 to 3.8 ps of hold at FF in the ECO's timing, and
+       L2 and LP each need a hold buffer.
+     - medium
+     - Each old leaf that carries a second stage gets a leaf buffer of the
+       same cell beside it, fed from the same net, which clocks the new
+       registers alone.
+     - the ECO's timing record of each level; the sign-off's hold slack at
+       FF; the clock tree check
+   * - C4
+     - L2 with ECO 2's final database is read from DEF, which carries no
+       routing layers and no supply connection rules. The ECO routes new
+       clock leaves partly on M8 and V7, and new fill cells hang on no
+       supply (84,292 pins).
+     - medium
+     - The ECO sets the flow's routing layers and supply connections on a
+       database that has none.
+     - the sign-off's grid check; the GDS comparison against L2 with ECO 2,
+       which finds V7 and above unchanged
