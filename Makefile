@@ -1474,3 +1474,52 @@ count-reset-tests:
 .PHONY: signoff-ci-eco1-eco3
 signoff-ci-eco1-eco3: eco3-eco1-source
 	signoff run signoff/abraxas_aq_eco1_eco3.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci-eco1-eco3
+
+# ECO 3's counter crossing, proved by k-induction on a copy of rtl/ with ECO 3's RTL patch: settled codes at both clock
+# ratios, the age of a RESULTS read at release, L2 and grade spacing, and a trace in which a many-bit count is cleared
+# and the receiver steps from it to 0 past a mixed sample. Each task has 10 minutes; a task that is not proved stops
+# the target.
+ECO3_PROOF_DIR ?= $(shell mkdir -p $(ECO3_BUILD) && cd $(ECO3_BUILD) && pwd -P)/proof
+ECO3_PROOF_TASKS := stripes grade results results_reset l2 grade_results grade_results_reset
+ECO3_PROOF_TEST_TASKS := unmended stripes_reset1 results_age7 results_reset_age8 l2_age4 grade_results_age8
+
+# Copy rtl/ with and without ECO 3's RTL patch, and the proof, into a folder
+define eco3_proof_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	cp -r rtl $(1)/unmended
+	patch -p1 -s -E -d $(1) --no-backup-if-mismatch < $(ECO3_RTL_PATCH)
+	cp formal/eco3_gray_hold.sby formal/eco3_gray_hold_check.sv $(1)/
+endef
+
+.PHONY: eco3-proof eco3-proof-test
+eco3-proof:
+	$(call eco3_proof_copy,$(ECO3_PROOF_DIR))
+	@echo "eco3 proof: $(ECO3_PROOF_TASKS) and reach, started $$(date +%H:%M:%S)"
+	@cd $(ECO3_PROOF_DIR) && sby -f -j 6 eco3_gray_hold.sby $(ECO3_PROOF_TASKS) reach > proof.log 2>&1; \
+		grep -E "summary: .*(successful proof|failed assertion|reached cover)|DONE" proof.log | sed 's/^SBY [0-9:]* //'
+	@for task in $(ECO3_PROOF_TASKS); do \
+		status=$$(cat $(ECO3_PROOF_DIR)/eco3_gray_hold_$$task/status 2>/dev/null); \
+		test "$${status%% *}" = PASS || { echo "eco3 proof: FAIL: $$task ended $${status:-without a status}, not proved"; exit 1; }; \
+	done
+	@grep -q "summary: *reached cover statement eco3_gray_hold_check.load_after_mixed" $(ECO3_PROOF_DIR)/proof.log \
+		|| { echo "eco3 proof: FAIL: no trace steps past a mixed sample of a cleared count, so the proof may be vacuous"; exit 1; }
+	@python3 scripts/eco3_trace.py $(ECO3_PROOF_DIR)/eco3_gray_hold_reach/engine_0/trace0.vcd
+	@echo "eco3 proof: every task proved, ended $$(date +%H:%M:%S)"
+
+# The proof on the unmended receiver must fail on a mixed code with a trace, and so must the mended one with a core
+# reset of one clk edge. Each age one hclk edge below its bound must fail with a trace, so that the bounds are exact.
+eco3-proof-test:
+	$(call eco3_proof_copy,$(ECO3_PROOF_DIR)_test)
+	@echo "eco3 proof test: $(ECO3_PROOF_TEST_TASKS), started $$(date +%H:%M:%S)"
+	@cd $(ECO3_PROOF_DIR)_test && sby -f -j 4 eco3_gray_hold.sby $(ECO3_PROOF_TEST_TASKS) > proof.log 2>&1; \
+		grep -E "summary: .*failed assertion .* step|DONE" proof.log | sed 's/^SBY [0-9:]* //'
+	@for task in $(ECO3_PROOF_TEST_TASKS); do \
+		case $$task in unmended|stripes_reset1) property=settled_code;; *) property=read_age;; esac; \
+		status=$$(cat $(ECO3_PROOF_DIR)_test/eco3_gray_hold_$$task/status 2>/dev/null); \
+		test "$${status%% *}" = FAIL -a -f $(ECO3_PROOF_DIR)_test/eco3_gray_hold_$$task/engine_0/trace.vcd \
+			&& grep -q "\[eco3_gray_hold_$$task\] summary: *failed assertion .*$$property" $(ECO3_PROOF_DIR)_test/proof.log \
+			|| { echo "eco3 proof test: FAIL: $$task ended $${status:-without a status}, with no trace that fails $$property"; exit 1; }; \
+	done
+	@python3 scripts/eco3_trace.py $(ECO3_PROOF_DIR)_test/eco3_gray_hold_unmended/engine_0/trace.vcd
+	@echo "eco3 proof test: the unmended receiver takes a mixed code, and every limit and bound is needed, ended $$(date +%H:%M:%S)"
