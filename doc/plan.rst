@@ -20,9 +20,10 @@ RTL change needs a reason from a report, a review or a failing test, and the
 outline stays as stated under Floorplan. L2's RTL and outline are frozen too
 (see Outline and floorplan of L2).
 
-This document describes release 1.5, which holds release 1.1, its 1.25 GHz
+This document describes release 1.6, which holds release 1.1, its 1.25 GHz
 grade as laid out again in release 1.2.1, L2, L2 with ECO 2, and LP, release
-1.1 at lower power (see LP: release 1.1 at lower power). Release 1.1 is
+1.1 at lower power (see LP: release 1.1 at lower power), each with ECO 3 (see
+ECO 3: settled counter codes). Release 1.1 is
 release 1.0 with ECO 1. ECO 1 adds the register OFFSET_LIMIT, whose two
 signed fields limit the QP offset of every result. With their defaults every
 result is bit-equal to release 1.0's. The latency, the throughput and the
