@@ -298,7 +298,7 @@ signoff-ci-g1250: g1250-source
 # Each lane runs its steps in order into its own log; the logs are printed whole, lane by lane, once all have ended.
 CI_LANE_BENCH := check-tools signoff-ci signoff-ci-eco1 signoff-ci-g1250 signoff-ci-lp signoff-ci-eco1-eco3
 CI_LANE_RELEASE := ci-flow equivalence early check-floorplan check-floorplan-test check-flow-test unit-count-test lp-picture-test check-handoff-lef-pins-test \
-	lp-gate-enable-proof lp-gate-enable-proof-test
+	lp-gate-enable-proof lp-gate-enable-proof-test eco3-proof eco3-proof-test
 CI_LANE_L2 := signoff-ci-l2 l2-ci-flow l2-equivalence l2-check-floorplan l2-check-floorplan-test l2-spare-stage-test spare-table-test \
 	signoff-ci-l2eco2 eco2-patch-test gds-compare-test check-handoff-lef-equal-test count-reset-tests
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_RELEASE) $(CI_LANE_L2)
@@ -334,7 +334,7 @@ ci-lane:
 
 # Sign-off of all six levels and of each with ECO 3, then each hand-off, the own checks of release 1.1, the grade, L2,
 # L2 with ECO 2 and LP and of each level with ECO 3, the equivalence of L2's final netlist, ECO 2's mask comparison with
-# L2, its gate-level runs on a wrong patch input, and ECO 3's counter test with and without the mend.
+# L2, its gate-level runs on a wrong patch input, ECO 3's counter test with and without the mend, and ECO 3's proof.
 # The layouts and the checks go in three lanes, which SIGNOFF_LANES=3 runs side by side. SIGNOFF_LEVELS_AT_ONCE levels
 # are signed off side by side, each on SIGNOFF_JOBS jobs. Every lane and level writes its own log in build/signoff-logs.
 # The layouts keep THREADS, since a layout repeats exactly only at the thread count that made it.
@@ -345,7 +345,7 @@ SIGNOFF_LEVELS_AT_ONCE ?= 1
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LOG_DIR := build/signoff-logs
 SIGNOFF_LAYOUT_LANES := route,eco1,eco3-release,eco3-eco1 g1250,lp,eco3-g1250,eco3-lp l2-route,l2eco2,eco3-l2,eco3-l2eco2
-SIGNOFF_CHECK_LANES := handoff,check-own-eco1,check-own-lp,lp-gate-enable-proof,lp-gate-enable-proof-test,check-own-eco3-release,check-own-eco3-eco1 \
+SIGNOFF_CHECK_LANES := handoff,check-own-eco1,check-own-lp,lp-gate-enable-proof,lp-gate-enable-proof-test,check-own-eco3-release,check-own-eco3-eco1,eco3-proof,eco3-proof-test \
 	handoff+GRADE=g1250,check-own-g1250,l2-final-equivalence,l2-final-equivalence-test,check-own-eco3-g1250,check-own-eco3-lp \
 	check-own-l2,check-own-l2-eco2,l2eco2-gds-compare,l2eco2-wrong-input-test,check-own-eco3-l2,check-own-eco3-l2eco2,count-reset-tests
 

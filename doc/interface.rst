@@ -249,22 +249,23 @@ STRIPES  [15:0]  RO     0     ``in_sos`` beats taken, modulo 2^16
 
 Both counters are kept in the core and cleared by ``rst_n``. They cross to
 ``hclk`` in Gray code, one two-flop synchronizer a bit. A count changes one
-bit of the code, but a core reset clears many bits at once, and a
-synchronizer that samples among them can hold a code that is neither the old
-count nor 0. The fabric side therefore keeps the previous synchronized code
-and takes a code only when two successive ones agree, and converts the code
-that it took back to binary. A read returns the count that the core held at
-the ``hclk`` edge three cycles before the edge that loads ``hrdata``, or the
-count before it if the count stepped in the cycle that ends at that edge. A
-step therefore shows first in a read that loads ``hrdata`` four cycles after
-the first edge that samples it. While a count steps in successive ``hclk`` cycles, the fabric side keeps the last
-code that it took, so a read can be older. RESULTS steps at most once in four
-``clk`` cycles, and at the rated clocks a read of it is at most eight
-``hclk`` cycles old. STRIPES steps in successive cycles only while ``in_sos``
-comes on successive beats, and a read during such a run returns a count from
-before it. A fabric reset alone does not clear them. The core counts a
-result at the ``clk`` edge that samples its ``out_valid`` high, and an
-``in_sos`` beat at the third ``clk`` edge after the edge that samples it.
+bit of the code, but a core reset clears many bits at once, and a synchronizer
+that samples among them can hold a code that is neither the old count nor 0.
+The fabric side therefore keeps the previous synchronized code and takes a
+code only when two successive ones agree, and converts the code that it took
+back to binary. A read returns the count that the core held at the ``hclk``
+edge three cycles before the edge that loads ``hrdata``, or the count before
+it if the count stepped in the cycle that ends at that edge. A step therefore
+shows first in a read that loads ``hrdata`` four cycles after the first edge
+that samples it. While a count steps in successive ``hclk`` cycles, the fabric
+side keeps the last code that it took, so a read can be older. RESULTS steps
+at most once in four ``clk`` cycles, and at the rated clocks a read of it is
+at most eight ``hclk`` cycles old, or nine when a core reset falls among its
+steps. STRIPES steps in successive cycles only while ``in_sos`` comes on
+successive beats, and a read during such a run returns a count from before it.
+A fabric reset alone does not clear them. The core counts a result at the
+``clk`` edge that samples its ``out_valid`` high, and an ``in_sos`` beat at
+the third ``clk`` edge after the edge that samples it.
 
 AHB-Lite transfers
 ------------------

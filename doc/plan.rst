@@ -1291,15 +1291,18 @@ from 0x7FFF on the way to 0, reads as 10,922).
 ``gray_last`` and loads ``gray_held`` only when the synchronized code equals
 it. The converter reads ``gray_held``. Every path between the clocks is
 bounded to one core period, which is shorter than an ``hclk`` period, so the
-sample after a mixed one is settled. The reset holds the register at 0, so a
-mixed code is followed by 0 and is never repeated, and it is never taken.
+sample after a mixed one is settled. The reset holds the register at 0 for
+at least 16 ``clk`` edges, so a mixed code is followed by 0 and is never
+repeated, and it is never taken.
 
 The agreement adds one ``hclk`` cycle. ``hrdata`` is loaded at edge ``e``
 from the code held at ``e-1``, which the first stage sampled at ``e-3``. A
 pair of samples fails to agree when a change is seen at the later one, and a
 change can be seen one edge late. With changes at least ``d`` apart and
 ``hclk`` period ``T``, a run of failing pairs is at most
-``(d+T)/(d-T)`` long, and the read is that many cycles older:
+``(d+T)/(d-T)`` long, and the read is that many cycles older. This bound
+lets a change be seen up to an ``hclk`` period late, where the synchronizer
+sees it at most a ``clk`` period late, so it is loose at the grade:
 
 ========================== =============== ======= ==================
 Level                      RESULTS spacing Run     Oldest read
@@ -1311,7 +1314,32 @@ L2, L2 with ECO 2          7.11 ns         2       5 ``hclk`` cycles
 
 STRIPES steps in successive cycles only while ``in_sos`` arrives on
 successive beats, and a read during such a run returns a count from before
-it.
+it. A core reset that clears a count is one more change in such a run, and
+at release 1.0, 1.1 and LP it can make the oldest read 9 ``hclk`` cycles.
+The bounds hold at the rated ``hclk`` of 2.5 ns. An ``hclk`` period equal to
+the spacing of RESULTS steps (3.2 ns in the grade) lets every sample see a
+new count, and a read then stays old for as long as results come that fast.
+
+The model checker proves the receiver (``make eco3-proof``) on the RTL of
+``aq_gray_counter``, ``aq_sync`` and the patched ``aq_gray_sync``, with a
+first stage that takes each bit that changed in the last ``clk`` period
+before an ``hclk`` edge as old or new at will, free counts, and free core
+resets of at least 16 ``clk`` edges, the shortest ``rst_n`` that the
+interface guide allows. ``hclk`` edges are 2 to 3 ``clk`` edges apart
+(889 ps), or 3 to 4 (800 ps). Every count that the receiver takes is a code
+that the core held between one ``clk`` period before the third ``hclk`` edge
+back and the present edge. With RESULTS steps at least four ``clk`` edges
+apart, a read at release is at most 8 ``hclk`` edges old (9 with a core reset
+behind a count), and at L2 (eight ``clk`` edges apart) at most 5. The grade's
+bound needs a fixed ``hclk`` period, 2.5 ns at any phase against 800 ps: 9
+edges (10 with a reset, 11 with 75 ps of ``hclk`` jitter and a reset). Each
+bound one edge lower fails, and so does the unmended receiver, and the
+mended one with a core reset of one ``clk`` edge, which can show it the same
+mixed sample twice (``make eco3-proof-test``). The age bounds are proved on
+a counter of 4 bits, since the 16-bit base case does not end in 15 minutes;
+the age depends only on when the code changes and whether one bit or many
+change, and 4 bits do not wrap within the 44 ``clk`` edges that a check
+looks back.
 
 The change is made as an ECO on each level's signed-off layout. Each counter
 gets 16 ``gray_last`` and 16 ``gray_held`` registers beside its second
