@@ -69,6 +69,29 @@ when the count was 29, 17.5 ns behind results every 3.2 ns), and 26 of 192
 grade runs over 16 seeds failed under the project's simulator. With 20 ns
 all 1,152 runs of six levels, twelve tests and 16 seeds passed.
 
+The proof
+---------
+
+``make eco3-proof`` (``formal/eco3_gray_hold.sby``, k-induction with
+Yices, about 35 s) proves the patched receiver on the RTL of the counter,
+the synchronizers and the converter, with a first stage that takes each bit
+that changed in the last ``clk`` period before an ``hclk`` edge as old or
+new at will, free counts and free core resets of at least 16 ``clk`` edges.
+What it proves, and the bounds, are in the block specification (ECO 3:
+settled counter codes). Its cover reaches a trace in which code 0x3A93
+(count 11,490) is cleared, the first stage samples 0x3A13, and the receiver
+goes from 11,490 straight to 0. ``make eco3-proof-test`` (about 20 s) needs
+each of these to fail with a trace: the unmended receiver (the core held
+0xB7C1, the first stage sampled 0xB781, and it read 56,062, a count the
+core never held), the mended one with a core reset of one ``clk`` edge, and
+each age bound one ``hclk`` edge lower. The proof found two things that the
+derivation had missed. A core reset behind a count adds one more change, so
+the oldest read at release is 9 ``hclk`` cycles, not 8. The grade's bound
+needs a fixed ``hclk`` period: with ``hclk`` edges free to fall 4 ``clk``
+edges apart, every sample sees a new count and the held code is never
+reloaded. Abc's PDR did not end on any version of the model, so the proof
+rests on k-induction alone.
+
 The ECO
 -------
 
@@ -200,9 +223,15 @@ What stays open
   successive beats, and a read during such a run returns the count from
   before it, however long the run. RESULTS, which steps at most once in
   four core cycles, has the bounds in the block specification.
-- The age bounds rest on the block specification's derivation. The bench
-  holds reads to a window of 20 ns, and its synchronizers switch at once,
-  so it sees runs of at most four disagreeing pairs at the grade.
+- The age bounds are proved on a counter of 4 bits, whose reduction from
+  16 is argued and not proved, and the grade's only for a fixed ``hclk``
+  period (an ``hclk`` period equal to the RESULTS spacing gives no bound).
+  The bench holds reads to a window of 20 ns, and its synchronizers switch
+  at once.
+- The proof assumes core resets of at least 16 ``clk`` edges, the guide's
+  minimum; with one edge the mended receiver can take a mixed code.
+- The proof's model cuts time into ``clk`` edges, and treats the bound of the
+  paths between the clocks, one core period, as given by the constraints.
 - The synchronizer model runs only in ``count_reset``. The sign-off's bench,
   coverage and mutants run without it, so they cannot see a mixed code, and
   a mutant that takes the synchronized code without agreement would survive

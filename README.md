@@ -36,7 +36,8 @@ synchronized samples agree, so a read is one `hclk` cycle older ([ECO
 signed-off layout, signed off as a level of its own with the locked limits of
 the level it mends, that level's final layout as its frozen start, and
 ECO 3's goals (at most 200 cells added and 400 nets rerouted, none moved,
-removed or resized):
+removed or resized). The model checker proves that the mended receiver
+takes only codes that the core held (`make eco3-proof`):
 
 | Level | With ECO 3 | Sign-off | Setup SS | Hold FF | Power (estimate) | Cells added | Nets rerouted | Own checks |
 |---|---|---|---|---|---|---|---|---|
@@ -133,7 +134,7 @@ with an empty `HOME` in 15 minutes, beside the release run. Commits after
 
 | Level | Stage | Figures from | Open items |
 |---|---|---|---|
-| Each level with ECO 3 | signed off, release run not yet made | sign-off records at `07f84dd` and `03004a8` (recorded in `59bf4fb`) | a read of STRIPES while `in_sos` comes on successive beats returns the count from before the run<br>age bounds of a read from the block specification's derivation, the bench holding reads to 20 ns<br>the sign-off's bench, coverage and mutants run without the synchronizer model, so none of them can see a mixed code<br>`count_reset` outside the sign-off's twelve runs<br>GDS comparisons run by hand (all in [ECO 3](runs/eco3.rst), What stays open)<br>the level's own items below |
+| Each level with ECO 3 | signed off, release run not yet made | sign-off records at `07f84dd` and `03004a8` (recorded in `59bf4fb`) | a read of STRIPES while `in_sos` comes on successive beats returns the count from before the run<br>age bounds of a read proved on a 4-bit counter, the grade's for a fixed `hclk` period alone, and the proof's assumption of core resets of at least 16 `clk` edges<br>the sign-off's bench, coverage and mutants run without the synchronizer model, so none of them can see a mixed code<br>`count_reset` outside the sign-off's twelve runs<br>GDS comparisons run by hand (all in [ECO 3](runs/eco3.rst), What stays open)<br>the level's own items below |
 | Release 1.0 | signed off, released in `v1.0` (`1249521`) and again in each release since | its release record in runs/signoff.csv | `idle_power_root_gate_test`, the root-gate idle test miss of `make check-own` at 13.2% ([Closure of the listed weaknesses](runs/closure.rst), Idle power limit)<br>three surviving mutants 11, 16 and 90 ([Surviving mutants](runs/mutants.rst))<br>root gate trials judged only at the edges they choose ([Surviving mutants](runs/mutants.rst), Mutant 97)<br>rtl check's undecided register cones and SRAM inputs ([Closure of the listed weaknesses](runs/closure.rst), Register names and the rtl check)<br>timing models of the functional mode only ([Hand-off views and their read-back](runs/handoff.rst), Not checked)<br>51 gcell edges over the adjusted capacity in the last global route ([Global routing across the west macro columns](runs/route_global_congestion.rst))<br>DRC deck on 51 of 252 windows, none over PE ([Static drop at PE](runs/ir_drop.rst), Unchecked)<br>placed cells at two thirds of the plan's 50,000, with nothing added to reach it ([Cell count by unit](runs/cell_count.rst), Totals) |
 | Release 1.1 | signed off, released in `v1.1` (`d622794`), unchanged in 1.2.1 to 1.5 | sign-off record at `5b186da` | `idle_power_root_gate_test` in `make check-own-eco1` ([ECO 1](runs/eco1.rst), Status and open items)<br>surviving hand-made fault in the stage-17 limit holds, with no drawn mutant in ECO 1's logic ([ECO 1](runs/eco1.rst), Not done)<br>OFFSET_LIMIT's own clock enable unseen at the ports ([ECO 1](runs/eco1.rst), Not done)<br>either outcome accepted for a fabric reset in mid-commit ([ECO 1](runs/eco1.rst), Status and open items)<br>`offset_limit` test inside the `ahb` run ([ECO 1](runs/eco1.rst), What failed on the way)<br>idle check on release 1.0's testbench ([ECO 1](runs/eco1.rst), Status and open items)<br>release 1.0's items |
 | 1.25 GHz grade | signed off, released in `v1.2.1` (`cc307b3`), unchanged in 1.3 to 1.5 | sign-off record at `cc307b3` | `g1250_west_channel_hold_buffers`, 224 of 347 hold buffers in the west channel ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>hold at FF +2.5 ps ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>no RTL change, so no proof against release 1.1 and no planted faults ([1.25 GHz grade](runs/g1250.rst), Not done)<br>`idle_power_root_gate_test` at 13.1% in `make check-own-g1250` ([1.25 GHz grade](runs/g1250.rst), Not done) |
@@ -165,7 +166,7 @@ builds kept across clones. The test command is:
     make ci
 
 .ci/run installs make, Python 3, NumPy and time where they are missing and
-then runs it. It runs 29 steps in three lanes side by side, each into its own
+then runs it. It runs 31 steps in three lanes side by side, each into its own
 log in `build/ci-logs`, printed whole at the end, and closes with a line
 `N passed, N failed`. The steps are the benches and mutants of every level,
 with coverage, locks and planted faults where the level has them, the flows of
@@ -173,7 +174,8 @@ release 1.0 and L2 through global placement with the equivalence of each
 placed netlist with its RTL, the early sign-off, the floorplan checks with
 their bad-input tests, and the tests of the unit count, L2's spare stage and
 spare table, ECO 2's patch script, the GDS and abstract comparisons and LP's
-picture, and ECO 3's counter test on each level with and without the mend.
+picture, and ECO 3's counter test on each level with and without the mend
+and its receiver proof with the proof's failing cases.
 
 Each level builds from its own copy of the sources into its own folder:
 
@@ -199,7 +201,7 @@ It builds all six levels and each with ECO 3, signs all twelve off, writes
 the hand-off views, runs the project's own checks on the layouts, proves L2's
 final netlist equal to its RTL, compares ECO 2's GDS with L2's, runs its
 wrong-input gate test and runs ECO 3's counter test on every level with and
-without the mend. `SIGNOFF_FLAGS` passes words such as `--record` or
+without the mend, and proves ECO 3's receiver. `SIGNOFF_FLAGS` passes words such as `--record` or
 `--release` to the twelve sign-off runs, `SIGNOFF_JOBS` sets each run's jobs, `SIGNOFF_LEVELS_AT_ONCE`
 how many run side by side, and `SIGNOFF_LANES=3` builds the layouts and runs
 the own checks in three lanes side by side. `make signoff` exits 2 while the
