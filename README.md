@@ -197,16 +197,17 @@ released layouts were built with `THREADS=8`. To sign off every level, run:
 
     make signoff THREADS=8
 
-It builds all six levels and each with ECO 3, signs all twelve off, writes
-the hand-off views, runs the project's own checks on the layouts, proves L2's
+It builds all six levels and each with ECO 3, signs all twelve off, writes the
+hand-off views, runs the project's own checks on the layouts, proves L2's
 final netlist equal to its RTL, compares ECO 2's GDS with L2's, runs its
 wrong-input gate test and runs ECO 3's counter test on every level with and
-without the mend, and proves ECO 3's receiver. `SIGNOFF_FLAGS` passes words such as `--record` or
-`--release` to the twelve sign-off runs, `SIGNOFF_JOBS` sets each run's jobs, `SIGNOFF_LEVELS_AT_ONCE`
-how many run side by side, and `SIGNOFF_LANES=3` builds the layouts and runs
-the own checks in three lanes side by side. `make signoff` exits 2 while the
-listed misses stand. To sign off one built level, run `signoff run` on its
-configuration, for example `signoff run signoff/abraxas_aq_lp.toml -j 4`.
+without the mend, and proves ECO 3's receiver. `SIGNOFF_FLAGS` passes words
+such as `--record` or `--release` to the twelve sign-off runs, `SIGNOFF_JOBS`
+sets each run's jobs, `SIGNOFF_LEVELS_AT_ONCE` how many run side by side, and
+`SIGNOFF_LANES=3` builds the layouts and runs the own checks in three lanes
+side by side. `make signoff` exits 2 while the listed misses stand. To sign
+off one built level, run `signoff run` on its configuration, for example
+`signoff run signoff/abraxas_aq_lp.toml -j 4`.
 
 The hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
 plain SDC of each mode) are written and read back against the block by:
