@@ -239,4 +239,7 @@ What stays open
   1) was caught by the ordinary bench.
 - ``count_reset`` is not one of the sign-off's twelve runs, which are full.
 - The GDS comparisons were run by hand and are not part of ``make signoff``.
+- Release 1.6's release run stopped its own-check lanes before their end;
+  the checks of ECO 3 ran by hand in its clone (runs/release.rst, Release
+  1.6).
 - The levels' listed items stay as they were (README, Status).

@@ -704,3 +704,106 @@ CI
 ``HOME`` passed 27 of 27 steps in 15 minutes (921 s), beside the release
 run's own checks. Its release lane now runs the gate enable proof and its
 test on broken copies.
+
+Release 1.6
+===========
+
+Release 1.6 is commit ``18408ee``, tagged ``v1.6``. It holds the six levels
+of release 1.5 as they were released, and each of them with ECO 3
+(runs/eco3.rst). It was cloned into an empty folder, with ``build/`` an
+empty folder inside the clone and the lock folder beside it, and built there
+with::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_LANES=3 \
+        SIGNOFF_LEVELS_AT_ONCE=3 SIGNOFF_JOBS=5
+
+The twelve layouts ran in the three default lanes of 8 threads each, from
+15:10 to 15:16, and the sign-offs three at a time with 5 jobs each. All
+twelve final DEFs and netlists are byte-equal to those of the working
+build, whose sign-offs wrote ``runs/signoff.csv``. The GDS files were not
+compared with the working build's. Their layer comparisons with each
+level's own GDS are in runs/eco3.rst.
+
+Sign-off
+--------
+
+Each level printed its verdict with the report's ``release`` field true and
+its record compared against ``runs/signoff.csv`` (25 of 25 items at every
+level):
+
+================== ======= ===== ===============================================================================================
+Level              Started Ended Verdict
+================== ======= ===== ===============================================================================================
+release 1.0        15:15   15:46 SIGNOFF PASS abraxas_aq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+release 1.1        15:15   15:50 SIGNOFF PASS abraxas_aq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+grade              15:15   15:50 SIGNOFF PASS abraxas_aq_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+L2                 15:46   16:21 SIGNOFF PASS abraxas_aq_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+L2 with ECO 2      15:50   16:27 SIGNOFF PASS abraxas_aq_l2_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+LP                 15:50   16:24 SIGNOFF PASS abraxas_aq_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+release 1.0, ECO 3 16:21   16:48 SIGNOFF PASS abraxas_aq_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+release 1.1, ECO 3 16:24   16:54 SIGNOFF PASS abraxas_aq_eco1_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+grade, ECO 3       16:27   16:56 SIGNOFF PASS abraxas_aq_g1250_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+L2, ECO 3          16:48   17:17 SIGNOFF PASS abraxas_aq_l2_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+L2, ECO 2 and 3    16:54   17:28 SIGNOFF PASS abraxas_aq_l2_eco2_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+LP, ECO 3          16:56   17:27 SIGNOFF PASS abraxas_aq_lp_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+================== ======= ===== ===============================================================================================
+
+LP with ECO 3's run, with the groups that ended before ``slack`` and the
+notes left out::
+
+    signoff 1.6d: abraxas_aq_lp_eco3 (block, asap7)
+    PASS  frozen       5 of 5 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 424 s
+    PASS  slack        36 of 36 items passed, 452 s
+    PASS  bench        16 of 16 items passed, 826 s
+    PASS  drc          3 of 3 items passed, 1686 s
+    PASS  gatesim      24 of 24 items passed, 1709 s
+    PASS  mutants      2 of 2 items passed, 1830 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS abraxas_aq_lp_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every record compared equal, so the figures of the six levels without ECO 3
+are those of release 1.5, and those of the levels with ECO 3 are those in
+runs/eco3.rst.
+
+Own checks
+----------
+
+The own-check lanes of ``make signoff`` started at 17:28 and were stopped
+at 17:54, before their end, so that the session could land with no run in
+progress. By then release 1.1's and the grade's hand-off views had been
+written and read back (within 2.80 ps and 1.33 ps), and ``make
+check-own-eco1``, ``check-own-g1250`` and ``check-own-l2`` had each passed
+their first 14 items and were in the idle power limit test. The rest of
+those lanes did not run in the release run: the root-gate tests,
+``check-own-l2-eco2``, ``check-own-lp``, LP's gate enable proof, L2's final
+equivalence, ECO 2's GDS comparison and wrong-input test. Those levels'
+layouts are byte-equal to release 1.5's, whose release run passed them as
+listed under Release 1.5.
+
+The checks of ECO 3 then ran by hand in the same clone, at ``18408ee``:
+
+=================================== ====================== ===============================
+Check                               Result                 Remark
+=================================== ====================== ===============================
+``make check-own-eco3-release``     6 passed, 0 failed     views within 2.81 ps
+``make check-own-eco3-eco1``        6 passed, 0 failed     views within 2.80 ps
+``make check-own-eco3-g1250``       6 passed, 0 failed     views within 1.33 ps
+``make check-own-eco3-l2``          6 passed, 0 failed     views within 1.12 ps
+``make check-own-eco3-l2eco2``      6 passed, 0 failed     views within 1.12 ps
+``make check-own-eco3-lp``          6 passed, 0 failed     views within 1.16 ps
+``make count-reset-tests``          12 of 12 passed        each unmended copy fails
+=================================== ====================== ===============================
+
+ECO 3's receiver proof and its test are not part of ``18408ee``. They passed
+in the working build at ``f6dd7e8`` and in CI at ``9f16ed0``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``9f16ed0``, which adds ECO 3's receiver
+proof, its test and the README to ``v1.6``, with an empty ``HOME``, passed
+31 of 31 steps in 14 min 41 s, beside the release run's own checks. A clean
+clone of ``8ab36e2``, before the proof, had passed 29 of 29 steps in 12 min
+53 s.

@@ -118,9 +118,18 @@ of 20,753 um2, the rows alone, and is a different figure.
 
 ## Status
 
-Release 1.6 adds ECO 3 at every level, and each level with ECO 3 is signed
-off, as the ECO 3 table shows. Its release run on a clean checkout has not
-been made yet, and no tag names it.
+Release 1.6 (`18408ee`, tag `v1.6`) adds ECO 3 at every level. Its release
+run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout with
+an empty build folder, rebuilt all twelve layouts byte for byte and printed
+`SIGNOFF PASS` for every level, the six without ECO 3 and the six with it,
+with the release bars and its record compared ([Release
+1.6](runs/release.rst)). Its own-check lanes were stopped before their end,
+after 14 passed items each of release 1.1's, the grade's and L2's own checks.
+The checks of every level with ECO 3 and `make count-reset-tests` then passed
+in the same clone. CI passed 31 of 31 steps on a clean clone of `9f16ed0` with
+an empty `HOME` in 15 minutes. Commits after `18408ee` add ECO 3's receiver
+proof and its test (`make eco3-proof`, `make eco3-proof-test`, in CI and in
+`make signoff`) and change the README, the run records and the documents.
 
 Release 1.5 (`00577c1`, tag `v1.5`) is closed. Its release run, `make signoff
 THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout with an empty build
@@ -134,13 +143,13 @@ with an empty `HOME` in 15 minutes, beside the release run. Commits after
 
 | Level | Stage | Figures from | Open items |
 |---|---|---|---|
-| Each level with ECO 3 | signed off, release run not yet made | sign-off records at `07f84dd` and `03004a8` (recorded in `59bf4fb`) | a read of STRIPES while `in_sos` comes on successive beats returns the count from before the run<br>age bounds of a read proved on a 4-bit counter, the grade's for a fixed `hclk` period alone, and the proof's assumption of core resets of at least 16 `clk` edges<br>the sign-off's bench, coverage and mutants run without the synchronizer model, so none of them can see a mixed code<br>`count_reset` outside the sign-off's twelve runs<br>GDS comparisons run by hand (all in [ECO 3](runs/eco3.rst), What stays open)<br>the level's own items below |
+| Each level with ECO 3 | signed off, released in `v1.6` (`18408ee`) | sign-off records at `07f84dd` and `03004a8` (recorded in `59bf4fb`) | a read of STRIPES while `in_sos` comes on successive beats returns the count from before the run<br>age bounds of a read proved on a 4-bit counter, the grade's for a fixed `hclk` period alone, and the proof's assumption of core resets of at least 16 `clk` edges<br>the sign-off's bench, coverage and mutants run without the synchronizer model, so none of them can see a mixed code<br>`count_reset` outside the sign-off's twelve runs<br>GDS comparisons run by hand (all in [ECO 3](runs/eco3.rst), What stays open)<br>the level's own items below |
 | Release 1.0 | signed off, released in `v1.0` (`1249521`) and again in each release since | its release record in runs/signoff.csv | `idle_power_root_gate_test`, the root-gate idle test miss of `make check-own` at 13.2% ([Closure of the listed weaknesses](runs/closure.rst), Idle power limit)<br>three surviving mutants 11, 16 and 90 ([Surviving mutants](runs/mutants.rst))<br>root gate trials judged only at the edges they choose ([Surviving mutants](runs/mutants.rst), Mutant 97)<br>rtl check's undecided register cones and SRAM inputs ([Closure of the listed weaknesses](runs/closure.rst), Register names and the rtl check)<br>timing models of the functional mode only ([Hand-off views and their read-back](runs/handoff.rst), Not checked)<br>51 gcell edges over the adjusted capacity in the last global route ([Global routing across the west macro columns](runs/route_global_congestion.rst))<br>DRC deck on 51 of 252 windows, none over PE ([Static drop at PE](runs/ir_drop.rst), Unchecked)<br>placed cells at two thirds of the plan's 50,000, with nothing added to reach it ([Cell count by unit](runs/cell_count.rst), Totals) |
-| Release 1.1 | signed off, released in `v1.1` (`d622794`), unchanged in 1.2.1 to 1.5 | sign-off record at `5b186da` | `idle_power_root_gate_test` in `make check-own-eco1` ([ECO 1](runs/eco1.rst), Status and open items)<br>surviving hand-made fault in the stage-17 limit holds, with no drawn mutant in ECO 1's logic ([ECO 1](runs/eco1.rst), Not done)<br>OFFSET_LIMIT's own clock enable unseen at the ports ([ECO 1](runs/eco1.rst), Not done)<br>either outcome accepted for a fabric reset in mid-commit ([ECO 1](runs/eco1.rst), Status and open items)<br>`offset_limit` test inside the `ahb` run ([ECO 1](runs/eco1.rst), What failed on the way)<br>idle check on release 1.0's testbench ([ECO 1](runs/eco1.rst), Status and open items)<br>release 1.0's items |
-| 1.25 GHz grade | signed off, released in `v1.2.1` (`cc307b3`), unchanged in 1.3 to 1.5 | sign-off record at `cc307b3` | `g1250_west_channel_hold_buffers`, 224 of 347 hold buffers in the west channel ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>hold at FF +2.5 ps ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>no RTL change, so no proof against release 1.1 and no planted faults ([1.25 GHz grade](runs/g1250.rst), Not done)<br>`idle_power_root_gate_test` at 13.1% in `make check-own-g1250` ([1.25 GHz grade](runs/g1250.rst), Not done) |
-| L2 | signed off, released in `v1.3` (`8cb70ea`), unchanged in 1.4 and 1.5 | sign-off record at `8aa92f0` (recorded in `19341cf`) | three surviving mutants ([L2](runs/l2.rst), Mutants)<br>hold at FF +4.3 ps ([L2](runs/l2.rst), Hold buffers)<br>congestion-map gcells over 100% west of SE and along BS's and SE's pin faces, blockage not adopted ([L2](runs/l2.rst), Global route before detailed routing)<br>spare flops' clock leaves taken from the first full pass ([L2](runs/l2.rst), Open)<br>root-gate test failing at 16.4%, with little margin ([L2](runs/l2.rst), Own checks on the closed layout) |
-| L2 with ECO 2 | signed off, released in `v1.4` (`0afe544`), unchanged in 1.5 | sign-off record at `ee40541` (recorded in `fe0dc23`), the DEF the same from `61ce26a` on | `test=grain_floor` bounds reached once or twice<br>`Q` checked only through the class<br>OFFSET_LIMIT shown bounding a moved block from above only<br>no drawn mutant in the changed class logic<br>`base_held` setup +56.3 ps and the AO22 loading each compare net with two pins<br>no global connection rules in the spliced DEF<br>GDS comparison allowing M1 changes (all [L2 with ECO 2](runs/l2_eco2.rst), Open items)<br>timing views differing in 74 entries by 0.01 ps ([L2 with ECO 2](runs/l2_eco2.rst), Own checks and views) |
-| LP | signed off, released in `v1.5` (`00577c1`) | sign-off record at `8158071` (recorded in `0b923a3`) | `idle_power_root_gate_test` at 12.3% ([LP](runs/lp.rst), What stays open)<br>no drawn mutant holding a gate open, and the gate enable proof not run on such a copy ([LP](runs/lp.rst), What stays open)<br>the enable proof made by the model checker, since the equivalence tool leaves it undecided ([LP](runs/lp.rst), LP's RTL and its proof)<br>hold +3.1 ps FF and setup +17.9 ps SS, thinner than release 1.1's ([LP](runs/lp.rst), What stays open)<br>gated SRAM pins at 34 to 40 ps of slew ([LP](runs/lp.rst), What stays open)<br>register tree up to 24 ps later than release 1.1's, row buffers 8 to 27 ps later ([LP](runs/lp.rst), What stays open) |
+| Release 1.1 | signed off, released in `v1.1` (`d622794`), unchanged in 1.2.1 to 1.6 | sign-off record at `5b186da` | `idle_power_root_gate_test` in `make check-own-eco1` ([ECO 1](runs/eco1.rst), Status and open items)<br>surviving hand-made fault in the stage-17 limit holds, with no drawn mutant in ECO 1's logic ([ECO 1](runs/eco1.rst), Not done)<br>OFFSET_LIMIT's own clock enable unseen at the ports ([ECO 1](runs/eco1.rst), Not done)<br>either outcome accepted for a fabric reset in mid-commit ([ECO 1](runs/eco1.rst), Status and open items)<br>`offset_limit` test inside the `ahb` run ([ECO 1](runs/eco1.rst), What failed on the way)<br>idle check on release 1.0's testbench ([ECO 1](runs/eco1.rst), Status and open items)<br>release 1.0's items |
+| 1.25 GHz grade | signed off, released in `v1.2.1` (`cc307b3`), unchanged in 1.3 to 1.6 | sign-off record at `cc307b3` | `g1250_west_channel_hold_buffers`, 224 of 347 hold buffers in the west channel ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>hold at FF +2.5 ps ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>no RTL change, so no proof against release 1.1 and no planted faults ([1.25 GHz grade](runs/g1250.rst), Not done)<br>`idle_power_root_gate_test` at 13.1% in `make check-own-g1250` ([1.25 GHz grade](runs/g1250.rst), Not done) |
+| L2 | signed off, released in `v1.3` (`8cb70ea`), unchanged in 1.4 to 1.6 | sign-off record at `8aa92f0` (recorded in `19341cf`) | three surviving mutants ([L2](runs/l2.rst), Mutants)<br>hold at FF +4.3 ps ([L2](runs/l2.rst), Hold buffers)<br>congestion-map gcells over 100% west of SE and along BS's and SE's pin faces, blockage not adopted ([L2](runs/l2.rst), Global route before detailed routing)<br>spare flops' clock leaves taken from the first full pass ([L2](runs/l2.rst), Open)<br>root-gate test failing at 16.4%, with little margin ([L2](runs/l2.rst), Own checks on the closed layout) |
+| L2 with ECO 2 | signed off, released in `v1.4` (`0afe544`), unchanged in 1.5 and 1.6 | sign-off record at `ee40541` (recorded in `fe0dc23`), the DEF the same from `61ce26a` on | `test=grain_floor` bounds reached once or twice<br>`Q` checked only through the class<br>OFFSET_LIMIT shown bounding a moved block from above only<br>no drawn mutant in the changed class logic<br>`base_held` setup +56.3 ps and the AO22 loading each compare net with two pins<br>no global connection rules in the spliced DEF<br>GDS comparison allowing M1 changes (all [L2 with ECO 2](runs/l2_eco2.rst), Open items)<br>timing views differing in 74 entries by 0.01 ps ([L2 with ECO 2](runs/l2_eco2.rst), Own checks and views) |
+| LP | signed off, released in `v1.5` (`00577c1`), unchanged in 1.6 | sign-off record at `8158071` (recorded in `0b923a3`) | `idle_power_root_gate_test` at 12.3% ([LP](runs/lp.rst), What stays open)<br>no drawn mutant holding a gate open, and the gate enable proof not run on such a copy ([LP](runs/lp.rst), What stays open)<br>the enable proof made by the model checker, since the equivalence tool leaves it undecided ([LP](runs/lp.rst), LP's RTL and its proof)<br>hold +3.1 ps FF and setup +17.9 ps SS, thinner than release 1.1's ([LP](runs/lp.rst), What stays open)<br>gated SRAM pins at 34 to 40 ps of slew ([LP](runs/lp.rst), What stays open)<br>register tree up to 24 ps later than release 1.1's, row buffers 8 to 27 ps later ([LP](runs/lp.rst), What stays open) |
 
 The two rows of signoff/pending are named above beside their levels. Each
 run record ends with the level's closed work and its commands.
