@@ -1427,6 +1427,30 @@ check-own-eco3-$(1): eco3-$(1)
 	test $$$$failed -eq 0
 endef
 $(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_checks,$(level))))
+
+# Skew among the bits of RESULTS and STRIPES at their first synchronizer stages, at SS and FF, on each level with
+# ECO 3 with the parasitics of its last sign-off run; the block specification and the run record ECO 3 quote it.
+# It is a figure, not a check: it reads no limit and stops on a missing file, register, driver or arrival.
+ECO3_SIGNOFF_release := build/signoff/abraxas_aq_eco3
+ECO3_SIGNOFF_eco1 := build/signoff/abraxas_aq_eco1_eco3
+ECO3_SIGNOFF_g1250 := build/signoff/abraxas_aq_g1250_eco3
+ECO3_SIGNOFF_l2 := build/signoff/abraxas_aq_l2_eco3
+ECO3_SIGNOFF_l2eco2 := build/signoff/abraxas_aq_l2_eco2_eco3
+ECO3_SIGNOFF_lp := build/signoff/abraxas_aq_lp_eco3
+.PHONY: gray-skew
+gray-skew:
+	@mkdir -p $(ECO3_BUILD)/gray_skew
+	@echo "gray skew: level corner counter, earliest and latest offset of a bit (data at D less hclk at CLK), spread, ps"
+	@$(foreach level,$(ECO3_LEVELS),for corner in SS FF; do \
+		if [ $$corner = SS ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
+		log=$(ECO3_BUILD)/gray_skew/$(level)_$$corner.log; \
+		LIBS="$$libs" ODB=$(ECO3_RESULTS_$(level))/6_final.odb SPEF=$(ECO3_SIGNOFF_$(level))/parasitics/$$corner.spef \
+			SDC=$(ECO3_SDC_$(level)) LABEL="$(level)	$$corner" $(LAYOUT_SCRIPT) scripts/gray_skew.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; exit 1; }; \
+		test $$(grep -c "^gray skew: " $$log) -eq 2 || { echo "gray skew: error: $$log has no two counter lines"; exit 1; }; \
+		grep "^gray skew: " $$log; \
+	done &&) true
+
 # ECO 3's counter test: STRIPES and RESULTS read in every hclk cycle across core resets, with the synchronizer model
 # sim/sync/aq_sync.sv in place of rtl/aq_sync.sv, whose first stage resolves an input that moved since its last edge to
 # the old or the new level at random. A level's copy with ECO 3's RTL and testbench patches must pass, and its copy

@@ -261,8 +261,10 @@ that samples it. While a count steps in successive ``hclk`` cycles, the fabric
 side keeps the last code that it took, so a read can be older. RESULTS steps
 at most once in four ``clk`` cycles, and at the rated clocks a read of it is
 at most eight ``hclk`` cycles old, or nine when a core reset falls among its
-steps. STRIPES steps in successive cycles only while ``in_sos`` comes on
-successive beats, and a read during such a run returns a count from before it.
+steps. STRIPES steps in successive ``hclk`` cycles only while ``in_sos``
+beats come less than two ``hclk`` cycles apart, which only framing errors do,
+and while they come less than one ``hclk`` cycle apart a read returns a count
+from before the run.
 A fabric reset alone does not clear them. The core counts a result at the
 ``clk`` edge that samples its ``out_valid`` high, and an ``in_sos`` beat at
 the third ``clk`` edge after the edge that samples it.
@@ -634,7 +636,10 @@ bounded to one core period, now 800 ps. A count changes one bit a core cycle
 at most, and the fabric side takes no code that two successive samples do not
 agree on, so the many bits that a core reset clears are never read mixed.
 RESULTS steps every 3.2 ns at most here, and a read of it at full rate is at
-most eleven ``hclk`` cycles old.
+most eleven ``hclk`` cycles old. ``in_sos`` on every third beat comes 2.4 ns
+apart, 0.1 ns short of an ``hclk`` cycle, which the skew among the code's
+bits can take up, so a read during such a run can return a count from within
+it.
 
 L2, two lanes
 -------------

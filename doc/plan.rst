@@ -1312,13 +1312,24 @@ release 1.0, 1.1, LP       3.56 ns         5       8 ``hclk`` cycles
 L2, L2 with ECO 2          7.11 ns         2       5 ``hclk`` cycles
 ========================== =============== ======= ==================
 
-STRIPES steps in successive cycles only while ``in_sos`` arrives on
-successive beats, and a read during such a run returns a count from before
-it. A core reset that clears a count is one more change in such a run, and
-at release 1.0, 1.1 and LP it can make the oldest read 9 ``hclk`` cycles.
-The bounds hold at the rated ``hclk`` of 2.5 ns. An ``hclk`` period equal to
-the spacing of RESULTS steps (3.2 ns in the grade) lets every sample see a
-new count, and a read then stays old for as long as results come that fast.
+A core reset that clears a count is one more change in a run of failing
+pairs, and at release 1.0, 1.1 and LP it can make the oldest read 9 ``hclk``
+cycles. The bounds hold at the rated ``hclk`` of 2.5 ns. An ``hclk`` period
+equal to the spacing of RESULTS steps (3.2 ns in the grade) lets every sample
+see a new count, and a read then stays old for as long as results come that
+fast.
+
+STRIPES steps in successive ``hclk`` cycles only while ``in_sos`` beats
+come less than two ``hclk`` cycles apart, which only framing errors do, and
+while they come less than one ``hclk`` cycle apart a read returns a count
+from before the run. Each ``hclk`` period then holds a step, so no two
+successive samples agree. A step counts where it reaches the first stages,
+and the bits of a code reach theirs up to 110 ps apart at SS with the
+sign-off's derates (``make gray-skew``). With ``clk`` at 889 ps such beats
+come at least 0.72 ns short of an ``hclk`` period. At the grade, ``in_sos`` on every third
+beat comes 2.4 ns apart, 0.1 ns short, which that skew and the first stage's
+setup and hold window can take up, so a read during such a run can return a
+count from within it.
 
 The model checker proves the receiver (``make eco3-proof``) on the RTL of
 ``aq_gray_counter``, ``aq_sync`` and the patched ``aq_gray_sync``, with a

@@ -216,13 +216,51 @@ new registers. ``make count-reset-tests`` passed 12 of 12: each level with
 ECO 3 passes ``count_reset`` with the synchronizer model, and each without
 it fails on wrong counts alone.
 
+Skew of the codes at the synchronizers
+--------------------------------------
+
+Whether two samples agree depends on when each step reaches its first
+stage. ``make gray-skew`` reads each level's layout with the parasitics of
+its sign-off run above and the functional constraints, derates included,
+and takes each bit's data arrival at its first stage's D less the ``hclk``
+arrival at its CLK, earliest and latest over rise and fall. The spread runs
+from the earliest bit's earliest offset to the latest bit's latest (ps,
+RESULTS / STRIPES), in the commit that adds this section:
+
+=========== ============= =============
+Level       SS            FF
+=========== ============= =============
+release 1.0 94.2 / 97.6   45.5 / 44.2
+release 1.1 95.9 / 101.0  45.8 / 46.1
+grade       100.8 / 98.9  48.0 / 47.8
+L2          108.7 / 107.5 53.2 / 56.5
+L2, ECO 2   110.1 / 107.2 53.8 / 56.4
+LP          92.7 / 95.3   48.2 / 47.6
+=========== ============= =============
+
+``in_sos`` beats less than one ``hclk`` cycle
+apart come at least 0.72 ns short of it with ``clk`` at 889 ps, far more
+than these spreads, so every ``hclk`` period holds a step and a read returns
+a count from before the run. At the grade, ``in_sos`` on every third beat
+comes 2.4 ns apart, 0.1 ns short, which the spread and the first stage's
+setup and hold window can take up, so a read there can return a count from
+within the run. The guide, the block specification and this record said
+before that STRIPES steps in successive cycles only while ``in_sos`` comes
+on successive beats and that a read then returns a count from before the
+run; beats less than two ``hclk`` cycles apart step it in successive
+cycles, and spacings under one ``hclk`` cycle keep a read old, but for the
+grade's every third beat.
+
 What stays open
 ---------------
 
-- STRIPES steps in successive core cycles while ``in_sos`` arrives on
-  successive beats, and a read during such a run returns the count from
-  before it, however long the run. RESULTS, which steps at most once in
-  four core cycles, has the bounds in the block specification.
+- STRIPES steps in successive ``hclk`` cycles only while ``in_sos`` beats
+  come less than two ``hclk`` cycles apart, which only framing errors do,
+  and while they come less than one ``hclk`` cycle apart a read returns a
+  count from before the run, except at the grade's every third beat (above).
+  No test reads STRIPES during such a run: this rests on the mechanism and
+  the measured spread. RESULTS, which steps at most once in four core
+  cycles, has the bounds in the block specification.
 - The age bounds are proved on a counter of 4 bits, whose reduction from
   16 is argued and not proved, and the grade's only for a fixed ``hclk``
   period (an ``hclk`` period equal to the RESULTS spacing gives no bound).

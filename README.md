@@ -143,7 +143,7 @@ with an empty `HOME` in 15 minutes, beside the release run. Commits after
 
 | Level | Stage | Figures from | Open items |
 |---|---|---|---|
-| Each level with ECO 3 | signed off, released in `v1.6` (`18408ee`) | sign-off records at `07f84dd` and `03004a8` (recorded in `59bf4fb`) | a read of STRIPES while `in_sos` comes on successive beats returns the count from before the run<br>age bounds of a read proved on a 4-bit counter, the grade's for a fixed `hclk` period alone, and the proof's assumption of core resets of at least 16 `clk` edges<br>the sign-off's bench, coverage and mutants run without the synchronizer model, so none of them can see a mixed code<br>`count_reset` outside the sign-off's twelve runs<br>GDS comparisons run by hand (all in [ECO 3](runs/eco3.rst), What stays open)<br>the level's own items below |
+| Each level with ECO 3 | signed off, released in `v1.6` (`18408ee`) | sign-off records at `07f84dd` and `03004a8` (recorded in `59bf4fb`) | STRIPES steps in successive `hclk` cycles only while `in_sos` beats come less than two `hclk` cycles apart, which only framing errors do, and while they come less than one `hclk` cycle apart a read returns a count from before the run<br>age bounds of a read proved on a 4-bit counter, the grade's for a fixed `hclk` period alone, and the proof's assumption of core resets of at least 16 `clk` edges<br>the sign-off's bench, coverage and mutants run without the synchronizer model, so none of them can see a mixed code<br>`count_reset` outside the sign-off's twelve runs<br>GDS comparisons run by hand (all in [ECO 3](runs/eco3.rst), What stays open)<br>the level's own items below |
 | Release 1.0 | signed off, released in `v1.0` (`1249521`) and again in each release since | its release record in runs/signoff.csv | `idle_power_root_gate_test`, the root-gate idle test miss of `make check-own` at 13.2% ([Closure of the listed weaknesses](runs/closure.rst), Idle power limit)<br>three surviving mutants 11, 16 and 90 ([Surviving mutants](runs/mutants.rst))<br>root gate trials judged only at the edges they choose ([Surviving mutants](runs/mutants.rst), Mutant 97)<br>rtl check's undecided register cones and SRAM inputs ([Closure of the listed weaknesses](runs/closure.rst), Register names and the rtl check)<br>timing models of the functional mode only ([Hand-off views and their read-back](runs/handoff.rst), Not checked)<br>51 gcell edges over the adjusted capacity in the last global route ([Global routing across the west macro columns](runs/route_global_congestion.rst))<br>DRC deck on 51 of 252 windows, none over PE ([Static drop at PE](runs/ir_drop.rst), Unchecked)<br>placed cells at two thirds of the plan's 50,000, with nothing added to reach it ([Cell count by unit](runs/cell_count.rst), Totals) |
 | Release 1.1 | signed off, released in `v1.1` (`d622794`), unchanged in 1.2.1 to 1.6 | sign-off record at `5b186da` | `idle_power_root_gate_test` in `make check-own-eco1` ([ECO 1](runs/eco1.rst), Status and open items)<br>surviving hand-made fault in the stage-17 limit holds, with no drawn mutant in ECO 1's logic ([ECO 1](runs/eco1.rst), Not done)<br>OFFSET_LIMIT's own clock enable unseen at the ports ([ECO 1](runs/eco1.rst), Not done)<br>either outcome accepted for a fabric reset in mid-commit ([ECO 1](runs/eco1.rst), Status and open items)<br>`offset_limit` test inside the `ahb` run ([ECO 1](runs/eco1.rst), What failed on the way)<br>idle check on release 1.0's testbench ([ECO 1](runs/eco1.rst), Status and open items)<br>release 1.0's items |
 | 1.25 GHz grade | signed off, released in `v1.2.1` (`cc307b3`), unchanged in 1.3 to 1.6 | sign-off record at `cc307b3` | `g1250_west_channel_hold_buffers`, 224 of 347 hold buffers in the west channel ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>hold at FF +2.5 ps ([1.25 GHz grade](runs/g1250.rst), Hold buffers and the west channel)<br>no RTL change, so no proof against release 1.1 and no planted faults ([1.25 GHz grade](runs/g1250.rst), Not done)<br>`idle_power_root_gate_test` at 13.1% in `make check-own-g1250` ([1.25 GHz grade](runs/g1250.rst), Not done) |
